@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------------------
+// gomera_pad_in.v  Input pad
+// ----------------------------------------------------------------------------
+
+module gomera_pad_in (
+  inout  wire pad,
+  output wire to_core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (to_core)
+  );
+
+endmodule
