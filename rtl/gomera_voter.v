@@ -1,0 +1,221 @@
+// ----------------------------------------------------------------------------
+// gomera_voter.v  Lane request voter and resync
+// ----------------------------------------------------------------------------
+
+module gomera_voter (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [2:0]   lane_fetch_valid,
+  input  wire [95:0]  lane_fetch_addr,
+  input  wire [2:0]   lane_data_valid,
+  input  wire [2:0]   lane_data_write,
+  input  wire [2:0]   lane_data_signed,
+  input  wire [2:0]   lane_data_fence,
+  input  wire [95:0]  lane_data_addr,
+  input  wire [95:0]  lane_data_wdata,
+  input  wire [11:0]  lane_data_strb,
+  input  wire [5:0]   lane_data_size,
+  input  wire         lsu_hold,
+  input  wire         icache_hold,
+  output wire         lane_stall,
+  output reg          fetch_valid,
+  output reg  [31:0]  fetch_addr,
+  output reg          data_valid,
+  output reg          data_write,
+  output reg          data_signed,
+  output reg          data_fence,
+  output reg  [31:0]  data_addr,
+  output reg  [31:0]  data_wdata,
+  output reg  [6:0]   data_check,
+  output reg  [3:0]   data_strb,
+  output reg  [1:0]   data_size,
+  output reg          data_parity,
+  output wire         resync_flush,
+  output wire         resync_hold,
+  output wire [3:0]   state_read_index,
+  input  wire [191:0] lane_state_read_data,
+  output wire         state_write_enable,
+  output wire [3:0]   state_write_index,
+  output wire [1:0]   state_write_mask,
+  output wire [63:0]  state_write_data,
+  output wire [2:0]   mismatch,
+  output wire         resync_done,
+  output wire         lockstep_fatal
+);
+
+  localparam FETCH_WIDTH = 33;
+  localparam DATA_WIDTH  = 74;
+
+  // ==========================================================================
+  // Lane requests
+  // ==========================================================================
+
+  // Valid sits in the top bit of each packed request
+  wire [3*FETCH_WIDTH-1:0] lane_fetch_request;
+  wire [3*DATA_WIDTH-1:0]  lane_data_request;
+
+  genvar lane;
+
+  generate
+    for (lane = 0; lane < 3; lane = lane + 1) begin : g_pack
+      assign lane_fetch_request[lane*FETCH_WIDTH +: FETCH_WIDTH] = {lane_fetch_valid[lane],
+                                                                    lane_fetch_addr[lane*32 +: 32]};
+      assign lane_data_request[lane*DATA_WIDTH +: DATA_WIDTH]    = {lane_data_valid[lane],
+                                                                    lane_data_write[lane],
+                                                                    lane_data_signed[lane],
+                                                                    lane_data_fence[lane],
+                                                                    lane_data_addr[lane*32 +: 32],
+                                                                    lane_data_wdata[lane*32 +: 32],
+                                                                    lane_data_strb[lane*4 +: 4],
+                                                                    lane_data_size[lane*2 +: 2]};
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Majority vote
+  // ==========================================================================
+
+  wire [FETCH_WIDTH-1:0] fetch_vote;
+  wire [DATA_WIDTH-1:0]  data_vote;
+
+  gomera_voter_majority #(
+    .WIDTH (FETCH_WIDTH)
+  ) u_fetch_majority (
+    .lanes (lane_fetch_request),
+    .vote  (fetch_vote)
+  );
+
+  gomera_voter_majority #(
+    .WIDTH (DATA_WIDTH)
+  ) u_data_majority (
+    .lanes (lane_data_request),
+    .vote  (data_vote)
+  );
+
+  wire        vote_fetch_valid;
+  wire [31:0] vote_fetch_addr;
+  wire        vote_data_valid;
+  wire        vote_data_write;
+  wire        vote_data_signed;
+  wire        vote_data_fence;
+  wire [31:0] vote_data_addr;
+  wire [31:0] vote_data_wdata;
+  wire [3:0]  vote_data_strb;
+  wire [1:0]  vote_data_size;
+
+  assign {vote_fetch_valid, vote_fetch_addr} = fetch_vote;
+
+  assign {vote_data_valid,
+          vote_data_write,
+          vote_data_signed,
+          vote_data_fence,
+          vote_data_addr,
+          vote_data_wdata,
+          vote_data_strb,
+          vote_data_size} = data_vote;
+
+  // Store path code
+  wire [6:0] vote_data_check;
+  wire       vote_data_parity;
+
+  gomera_secded_encode #(
+    .DATA_WIDTH  (32),
+    .CHECK_WIDTH (7)
+  ) u_check (
+    .data  (vote_data_wdata),
+    .check (vote_data_check)
+  );
+
+  assign vote_data_parity = ^{vote_data_addr, vote_data_strb, vote_data_write, vote_data_size};
+
+  // ==========================================================================
+  // Lane compare
+  // ==========================================================================
+
+  // A lane is compared on valid always and on the other fields only when
+  // the voted valid is set. Fields of an empty slot are not part of a
+  // request, and after a resync the flushed slots may still differ.
+  wire [2:0] fetch_differs;
+  wire [2:0] data_differs;
+  wire [2:0] flagged;
+
+  generate
+    for (lane = 0; lane < 3; lane = lane + 1) begin : g_compare
+      wire [FETCH_WIDTH-1:0] fetch_difference;
+      wire [DATA_WIDTH-1:0]  data_difference;
+
+      assign fetch_difference    = lane_fetch_request[lane*FETCH_WIDTH +: FETCH_WIDTH] ^ fetch_vote;
+      assign data_difference     = lane_data_request[lane*DATA_WIDTH +: DATA_WIDTH] ^ data_vote;
+      assign fetch_differs[lane] = fetch_difference[FETCH_WIDTH-1] | (vote_fetch_valid & (|fetch_difference[FETCH_WIDTH-2:0]));
+      assign data_differs[lane]  = data_difference[DATA_WIDTH-1] | (vote_data_valid & (|data_difference[DATA_WIDTH-2:0]));
+    end
+  endgenerate
+
+  // Only accepted requests are compared. The whole compare closes in V and
+  // its flag is registered at the end of V, so the flush follows in the next
+  // cycle and no later request is accepted. Its depth is close to that of
+  // the parity tree, which V holds anyway.
+  assign flagged = {3{~lane_stall}} & (fetch_differs | data_differs);
+
+  // ==========================================================================
+  // Stall
+  // ==========================================================================
+
+  assign lane_stall = lsu_hold | icache_hold | resync_hold;
+
+  // ==========================================================================
+  // Voted request registers
+  // ==========================================================================
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_addr  <= 32'd0;
+      data_valid  <= 1'b0;
+      data_write  <= 1'b0;
+      data_signed <= 1'b0;
+      data_fence  <= 1'b0;
+      data_addr   <= 32'd0;
+      data_wdata  <= 32'd0;
+      data_check  <= 7'd0;
+      data_strb   <= 4'd0;
+      data_size   <= 2'd0;
+      data_parity <= 1'b0;
+    end else begin
+      fetch_valid <= vote_fetch_valid & ~lane_stall;
+      fetch_addr  <= vote_fetch_addr;
+      data_valid  <= vote_data_valid & ~lane_stall;
+      data_write  <= vote_data_write;
+      data_signed <= vote_data_signed;
+      data_fence  <= vote_data_fence;
+      data_addr   <= vote_data_addr;
+      data_wdata  <= vote_data_wdata;
+      data_check  <= vote_data_check;
+      data_strb   <= vote_data_strb;
+      data_size   <= vote_data_size;
+      data_parity <= vote_data_parity;
+    end
+  end
+
+  // ==========================================================================
+  // Resync sequencer
+  // ==========================================================================
+
+  gomera_voter_resync u_resync (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .flagged              (flagged),
+    .resync_flush         (resync_flush),
+    .resync_hold          (resync_hold),
+    .state_read_index     (state_read_index),
+    .lane_state_read_data (lane_state_read_data),
+    .state_write_enable   (state_write_enable),
+    .state_write_index    (state_write_index),
+    .state_write_mask     (state_write_mask),
+    .state_write_data     (state_write_data),
+    .mismatch             (mismatch),
+    .resync_done          (resync_done),
+    .lockstep_fatal       (lockstep_fatal)
+  );
+
+endmodule
