@@ -1,0 +1,14 @@
+/* ------------------------------------------------------------------------ */
+/* link.ld  Memory layout of the test programs                              */
+/* ------------------------------------------------------------------------ */
+
+OUTPUT_ARCH(riscv)
+ENTRY(_start)
+
+SECTIONS
+{
+  .text 0x00000000 : { *(.text.start) *(.text*) }
+  .data 0x00010000 : { *(.data*) *(.rodata*) *(.sdata*) }
+  .bss ALIGN(8) : { *(.bss*) *(.sbss*) }
+  .signature 0x000F0000 : { *(.signature) }
+}
