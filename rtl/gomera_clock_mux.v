@@ -9,8 +9,8 @@ module gomera_clock_mux (
   output wire clk_out
 );
 
-  // The select is a mode pin and only changes with both clocks stopped,
-  // so the plain mux needs no glitch protection.
+  // The select is a static mode pin (test_mode), so a plain mux is enough
+  // and no glitch-free switch is needed
   sg13g2_mux2_2 u_cell (
     .A0 (clk0),
     .A1 (clk1),
