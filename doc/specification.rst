@@ -1,0 +1,834 @@
+=================================
+Gomera-LSU design specification
+=================================
+
+1. Design
+=========
+
+Gomera-LSU is a radiation-tolerant microcontroller for small satellites. Three
+identical RV32E lanes run the same program in lockstep. Every request that
+leaves a lane passes a bitwise two-of-three voter, so a single upset lane
+cannot reach memory, and a lane that disagrees is rebuilt from the voted state
+without software. Behind the voter sit one load-store unit (LSU) with a 4 KiB
+two-way write-through data cache and an 8-entry store buffer, a 2 KiB
+direct-mapped instruction cache, and a memory controller for a 16-bit
+SRAM/PROM bus with 6 check bits at one third of CLK. Every memory read is
+checked by a SEC-DED code, and a scrubber walks both caches in the background.
+An SPI register port gives a host access to status, error counters, fault
+injection and the memory BIST.
+
+The chip is built in IHP SG13G2 with the kit's standard cells, SRAM macros and
+I/O pads, at 133 MHz (7.5 ns) on CLK, in a 68-pad frame. The lane is a
+hardened partition, built once and placed three times. Hardening keeps the
+lanes apart in synthesis, where a flat run would merge equal registers across
+lanes and remove the redundancy. It also separates them physically against a
+single particle strike, and lets the top close with a small netlist.
+
+Everything that can be observed at the pins and in the registers is given in
+*Gomera-LSU interface specification*. The signals and handshakes between the
+units are fixed in *Gomera-LSU unit interfaces*. This document gives the
+structure, the sizes, the timing budgets and the physical plan behind them.
+
+2. Units
+========
+
+The units and their planned sizes are listed below. Sizes are standard cells
+after synthesis, before scan insertion, clock tree and repair, and are
+estimates until the first synthesis.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 12 10 38
+
+   * - Unit
+     - Module
+     - Level
+     - Cells
+     - Content
+   * - Lane (3 copies)
+     - ``gomera_lane``
+     - partition
+     - 7,500 each
+     - RV32E five-stage pipeline, 15 x 32 register file in flops, machine-mode
+       CSRs, load scoreboard, state port, stall clock gate
+   * - Voter and resync
+     - ``gomera_voter``
+     - top
+     - 1,500
+     - majority vote of fetch and data requests, mismatch flags, store check
+       bits and parity, resync sequencer
+   * - Load-store unit
+     - ``gomera_lsu``
+     - top
+     - 4,500
+     - D-cache pipeline, replay queue, store buffer, SEC-DED, scrubber
+   * - Instruction cache
+     - ``gomera_icache``
+     - top
+     - 1,000
+     - fetch pipeline, SEC-DED, line fill, scrubber
+   * - Memory controller
+     - ``gomera_memctl``
+     - top
+     - 2,000
+     - bus sequencer at CLK/3, (22,16) code, read-modify-write, two request
+       ports
+   * - Control
+     - ``gomera_spi``, ``gomera_status``, ``gomera_mbist``,
+       ``gomera_clkrst``
+     - top
+     - 1,500
+     - SPI slave, status registers, March sequencer, reset synchronizers,
+       clock divider and muxes, ``error_flag``
+
+The planned total is 33,000 cells, against about 32,000 in the requirements. The store
+buffer moves the size most. Its depth ``SB_DEPTH`` is 8 as planned and may lie
+between 4 and 12. It is set after the first synthesis to bring the total
+nearest 32,000. The instruction cache controller has no size of its own in the
+requirements, and its 1,000 cells are an estimate of this document.
+
+After scan insertion, clock tree and repair, the standard cells of all levels
+are estimated at 640,000 um2. Section 9 derives the die from that figure.
+
+3. Memories
+===========
+
+All eight memories are single-port IHP macros with BIST ports. Their sizes are
+those of the kit's LEF, as listed below.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - ``u_dcache_data_w0b0``, ``_w0b1``, ``_w1b0``, ``_w1b1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - way w, word b of each 8-byte line
+   * - ``u_dcache_tag``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - both ways' tags and valid bits, not-last-filled way
+   * - ``u_icache_data_b0``, ``_b1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - word b of each line
+   * - ``u_icache_tag``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - tag and valid bit
+
+The macro area is 6 x 70,850 + 93,181 + 49,488 = 567,768 um2. The stored word
+and tag formats, and the codes that protect them, are those of *Gomera-LSU
+unit interfaces*, sections 3.2 and 6.
+
+Each instance sits behind a wrapper (``gomera_sram_256x48``, ``_256x64`` or
+``_256x32``). The wrapper ties ``A_DLY`` high and the bit masks to all ones,
+drives ``A_BIST_CLK`` from the ``A_CLK`` net, and brings the BIST port out to
+the MBIST controller. The functional address, data and read paths carry no
+test logic.
+
+The replacement bit of the D-cache tag word records the way that was not last
+filled. It changes only when a line is filled, so a load hit never writes the
+tag macro.
+
+At the slow corner the clock-to-output of the 256x48 macro is 5.26 to 5.50 ns
+over clock slews up to 0.35 ns and loads up to 64 fF (kit Liberty). Every read
+is therefore registered right at the macro pins, with no logic in that cycle.
+The input hold times at the slow corner (0.87 ns on address, 1.09 ns on data)
+are larger than at the fast corner, which section 10 takes into account. All
+pins lie on the lower long edge in the unrotated orientation, so each macro is
+placed with that edge facing a logic channel.
+
+The kit's fast view of these macros is characterized at 1.32 V and -55 C. It
+is used at the fast corner beside the standard cells' -40 C view.
+
+4. Pipelines and timing budget
+==============================
+
+4.1 Load pipeline
+-----------------
+
+A load hit takes exactly 5 cycles from the lane's address register to its
+bypass. The cycles of the data cache pipeline are listed below.
+
+.. list-table:: Data cache pipeline
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Cycle
+     - Work
+     - Ends in
+   * - V
+     - three lane request buses cross to the voter, bitwise majority, mismatch
+       compare, store check bits and parity
+     - voted request register at the D-cache address pins
+   * - A
+     - SRAM address and enable setup for the two data macros of the bank and
+       the tag macro, store-buffer address compare, store-buffer write for a
+       store
+     - SRAM input latch, forward-match register
+   * - R
+     - SRAM access, youngest matching store-buffer word and byte mask copied
+       out
+     - read registers at the SRAM pins, forward register
+   * - C
+     - SEC-DED correction of both ways, of the forwarded word and of the tag
+       word, tag compare
+     - corrected register
+   * - S
+     - way select, store-buffer byte merge, alignment and sign extension, wire
+       to the farthest lane
+     - lane load-return register and bypass
+
+A hit accepts a new load in every cycle, which is 133 M loads/s. A store is
+voted, enters the store buffer at the end of A, and drains in order to the
+cache (on a hit) and to the bus, using SRAM slots that no load needs. An
+uncached store drains to the bus without a cache slot. A load compares against
+the store buffer in its own A cycle, so a store voted one cycle earlier is
+already seen. A partial store that hits reads the cached word, merges it and
+writes it back with fresh check bits.
+
+A miss stalls all three lanes and fills the 8-byte line in 4 bus beats. The
+wire in cycle S runs from the LSU channel to the farthest lane pins, about
+1.3 mm Manhattan in the floorplan of section 9 (estimate).
+
+4.2 Read cycle
+--------------
+
+Cycle R holds the SRAM access and nothing else. Its budget at the slow corner
+is listed below.
+
+======================================================  =========
+Item                                                    Time (ns)
+======================================================  =========
+SRAM clock-to-output, slowest entry used                5.50
+Late derate, 5%                                         0.275
+Setup uncertainty                                       0.225
+Read register setup and pin wire (estimate)             0.20
+Total                                                   6.20
+Period                                                  7.50
+Left for skew between macro clock pin and register      1.30
+======================================================  =========
+
+The 1.3 ns left covers the whole skew window of 0.6 ns (section 10) with
+0.7 ns to spare, so the read registers need no useful skew.
+
+4.3 Ordering rules
+------------------
+
+.. note::
+
+   The message model and the pipeline model of the LSU decide the exact cycle
+   of each rule below and may add rules. When the models have run, their
+   decided rules replace this table, each marked with the model that decided
+   it. Until then the table holds the rules as planned, and the RTL is held
+   to their outcomes in *Gomera-LSU interface specification*, section 7.
+
+The ordering rules of the LSU are listed below.
+
+.. list-table:: Ordering rules
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - ID
+     - Rule
+     - Reason
+   * - O1
+     - A load that misses, or an uncached load, holds every younger request in
+       V to C. The held requests are replayed in order after it, and results
+       reach the lanes in program order.
+     - Younger loads would read the tag before the fill and fill the line a
+       second time.
+   * - O2
+     - A replayed load matches only store-buffer entries that are older than
+       its first A cycle. A buffered store is never replayed, since it entered
+       the buffer once at the end of its own A cycle.
+     - A replayed load could otherwise take data from a younger store, and a
+       store could be entered twice.
+   * - O3
+     - A load whose bytes lie in two or more matching store-buffer entries is
+       held until those stores have drained, and is then replayed to read the
+       cache or memory.
+     - Forwarding merges one entry only, so the bytes of the other store would
+       come from the stale cache word.
+   * - O4
+     - A store entry drains neither to the cache nor to the bus while an older
+       load is unresolved (in V to C, or waiting for its fill). Its hit is
+       decided at drain time, after any fill to its set.
+     - A younger store would otherwise reach memory before an older load reads
+       it, or miss a line that the fill then installs stale.
+   * - O5
+     - An uncached load reaches the bus only after every older store has been
+       written.
+     - The uncached range is in program order.
+   * - O6
+     - A correctable error is fixed in line for the access. The word is
+       rewritten only by a scrub slot that reads, corrects and writes it with
+       no other write to that set in between. Otherwise the scrub step is
+       skipped and retried.
+     - A queued write-back of the old word would overwrite a newer store.
+   * - O7
+     - An uncorrectable error in a cache word invalidates the line, and the
+       access is served as a miss.
+     - A write-through cache holds no dirty data.
+   * - O8
+     - A fill with an uncorrectable beat is not installed. Only the access
+       whose own word is bad sees the error.
+     - A detected error must never be rewritten with fresh check bits.
+   * - O9
+     - An uncorrectable bus error ends a fetch with a precise instruction
+       access fault (mcause 1). A load gets zero in its register and an
+       imprecise load error, and younger accesses complete. A byte store's
+       merge read leaves its half-word unwritten and raises an imprecise store
+       error.
+     - By the time the bus answers, younger instructions may have retired.
+   * - O10
+     - An uncached store does not look up the data cache. A cached copy of the
+       same word keeps its old value until the line is replaced, so software
+       must not write a cached line through the uncached range.
+     - A lookup would need a cache slot, which a stream of hits never
+       leaves.
+
+4.4 Store path protection
+-------------------------
+
+Shared logic after the voter is not voted, so the store path carries its own
+code. Store data gets its 7 check bits, and the address and strobes get
+parity, at the voter output. They stay with the store through the buffer, the
+merge and the memory controller. Forwarded words are copied out of the buffer
+in cycle R, so a freed entry can be reused at once, and pass the corrector in
+cycle C beside the two cache ways. Drained words pass it before they are
+written. The memory controller corrects the word before it encodes each
+half-word, and drops a write whose parity fails, which is reported as a store
+error.
+
+4.5 Fetch path and lane
+-----------------------
+
+The fetch path has the same five stages without the store buffer, and a fetch
+hit also takes exactly 5 cycles. The lane predicts the next sequential address,
+and a taken branch or jump restarts fetch from the execute stage.
+
+The lane is an in-order pipeline with fetch, decode, execute, memory and
+writeback stages. Its memory stage is cycle V of a data request, and its fetch
+stage is cycle V of a fetch. Load results arrive through a second register-file
+write port, and a scoreboard stalls any instruction that reads or writes a
+register whose load is still in flight. The lane's clock gate sits inside the
+lane and stops the pipeline on a stall. The load and fetch return registers,
+the scoreboard and the cycle counter stay on the ungated clock, so a return is
+never lost and ``mcycle`` counts every cycle.
+
+The lane holds the CSRs mstatus, mie, mip, mtvec, mscratch, mepc, mcause,
+mtval, misa, mhartid and the cycle and instret counters. It traps on the cases
+of *Gomera-LSU unit interfaces*, section 5, and takes one external interrupt
+from the status unit. FENCE.I drains the store buffer and invalidates the
+instruction cache. Every lane register has a reset value, so the three lanes
+agree from the first cycle.
+
+4.6 Lane boundary
+-----------------
+
+Each path that crosses the lane boundary is split between the lane and the
+top. The shares of the 7.5 ns period are listed below.
+
+=================================================  =========  ==========
+Ports                                              Top share  Lane share
+=================================================  =========  ==========
+Fetch and data requests, state read data           70%        30%
+Fetch and load returns                             70%        30%
+Stall, resync, state writes, fault injection, irq  40%        60%
+Scan enable, scan in and out                       50%        50%
+=================================================  =========  ==========
+
+Requests and state words leave lane registers, and the top's share covers the
+wire to the voter under lane 1, the majority and the check-bit code. The top's
+share of a return covers the work of cycle S, and the lane only registers it.
+The lane's share of the control inputs covers the stall clock gate enable and
+the register-file write decode.
+
+5. Voter and resync
+===================
+
+5.1 Vote
+--------
+
+The voter takes the bitwise majority of every field of both request buses
+(valid, write, address, store data, byte strobes, size, sign and fence flags).
+A lane whose request differs from the vote in any field is flagged.
+
+5.2 Sequence
+------------
+
+The resync sequence is that of *Gomera-LSU unit interfaces*, section 2. The
+flag is registered at the end of V, and in the next cycle (the flush cycle)
+every lane discards each instruction in its memory, execute, decode and fetch
+stages and every fetch in flight. The instruction voted in V is then in
+writeback and completes, and its voted request goes on normally because the
+majority is correct.
+
+The resume PC of each lane is the architectural next PC of the last
+instruction that left its memory stage. That is the branch or jump target,
+the trap vector, or the sequential address. A taken branch still in execute
+is discarded with its target, so it cannot steer the resume.
+
+The sequence never waits for the bus. The flush discards every instruction
+that has not left the memory stage, so nothing that is still to be issued can
+depend on a bus access. Loads already accepted stay in the LSU and return to
+all three lanes, and buffered stores and fills go on during the copy.
+
+The copy reads the 16 state word pairs from all three lanes, votes them
+bitwise and writes them back to all three. The word map is that of
+*Gomera-LSU unit interfaces*, section 2.2. Two write rules keep it safe
+against loads that return during the copy:
+
+* The voter clears the write mask of every register whose voted scoreboard
+  bit is set, because the load's return writes the same value to all three
+  lanes.
+* The lane writes the scoreboard word as the AND of the written value and its
+  own current bits, after any return in the same cycle. A return during the
+  copy therefore clears its bit for good, and no register is left pending.
+
+Two or more lanes flagged in one vote cannot be corrected. The voter then
+raises ``lockstep_fatal`` and holds the lanes until the core reset, and the
+status unit raises ``error_flag``.
+
+5.3 Length
+----------
+
+The sequence has a fixed length, because it waits for nothing outside the
+voter. Its cycles are listed below, counted from the vote in which the lane
+disagreed.
+
+=========  ==================================================
+Cycle      Step
+=========  ==================================================
+0          vote with the disagreement, flag registered
+1          flush
+2 to 17    read of pairs 0 to 15, one pair per cycle
+18, 19     vote and write of the last pair
+20         ``resync_done``, fetch restarts from the resume PC
+=========  ==================================================
+
+The sequence takes 21 cycles against the limit of 40, at every store-buffer
+depth and bus load. From cycle 20 the three lanes hold the same state and
+fetch the same address, so lockstep is restored there. The first fetch is an
+ordinary one. On a hit its instruction issues about 6 cycles later, and on a
+miss it waits for its line fill like any other fetch.
+
+5.4 Errors
+----------
+
+An uncorrectable bus error on a load is imprecise. The load writes zero to its
+register, the status unit records its address, counts it and raises
+``error_flag`` (and ``irq`` if enabled), and younger accesses complete. A load
+that returns during a resync therefore never needs a precise trap that the
+flush would have to undo.
+
+5.5 Fault injection
+-------------------
+
+An SPI register flips one chosen bit of a chosen lane's fetch PC or of one of
+its registers x1 to x15, and a check-bit mask corrupts the next write to a
+chosen memory. The registers are those of *Gomera-LSU interface
+specification*, section 4.2. They are product features for in-orbit
+self-test, and they also let the testbench reach the resync and EDAC paths
+from the pins.
+
+6. Address map and bus
+======================
+
+The address map is given in *Gomera-LSU interface specification*, section 2,
+and the bus cycles and accesses in its section 3. A word store is two bus
+writes, and a byte store is a read-modify-write of its half-word, because the
+6 check bits cover 16 bits.
+
+The bus runs at CLK/3 (44.3 MHz), and the forwarded clock ``mem_clk`` leaves
+on its own pad. The bus outputs are launched one CLK cycle after ``mem_clk``
+rises and are sampled by the memory at the next ``mem_clk`` rising edge. Read
+data is captured by the CLK edge that coincides with the next ``mem_clk``
+rising edge after the one at which the memory sampled the read. Both are multicycle paths qualified by the divider's enables, and the
+testbench asserts the phase of each.
+
+The SPI port runs in mode 0. ``spi_miso`` is launched on the SCK rising edge
+at which the host samples the previous bit. The host changes ``spi_mosi`` after an SCK falling edge,
+and ``spi_cs_n`` falls at least 50 ns before the first rising edge. Both input
+budgets are therefore counted from the falling edge, and the SDC sets them with
+``-clock_fall``.
+
+The port budgets at the pins follow from these edges, as listed below.
+
+==============  =========  ==========  ==============
+Path            Window     Outside     Left for chip
+==============  =========  ==========  ==============
+Bus outputs     15.0 ns    10.0 ns     5.0 ns
+Bus read data   22.5 ns    12.0 ns     10.5 ns
+MISO            100 ns     45 ns       55 ns
+MOSI, CS        50 ns      40 ns       10 ns
+==============  =========  ==========  ==============
+
+The bus output window is the 15 ns from the launch to the next sampling edge.
+Data and ``mem_clk`` leave through the same 30 mA pads into the same 10 pF, so
+the pad delay of about 4.1 ns at the slow corner (kit Liberty) cancels except
+for its derate. The read window is the bus period, from the edge at which the
+memory sees the read to the capturing edge. The memory launches from the
+``mem_clk`` pin, so the 10.5 ns left must also carry the ``mem_clk`` output pad
+delay. A falling-edge launch of MISO would leave 5 ns, less than its pad
+alone. The MOSI window is the half period from the host's falling edge to the
+capturing rising edge.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks and their periods in each mode are listed below. These names are
+used in the SDC and in the locked limits.
+
+===========  ==================================  ========  =========  ========
+Clock        Source                              func      shift      mbist
+===========  ==================================  ========  =========  ========
+``clk``      pad ``clk``                         7.5 ns    40 ns      7.5 ns
+``mem_clk``  CLK/3, generated on port            22.5 ns   held low   22.5 ns
+             ``mem_clk``
+``sck``      pad ``spi_sck``, asynchronous       100 ns    muxed to   100 ns
+                                                           ``clk``
+===========  ==================================  ========  =========  ========
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps on every clock.
+Derates are 5% early and late on cells and nets. Every output drives 10 pF in
+every mode.
+
+The modes are set at the pins and in the registers as listed below.
+
+========  =============  ===========  ==========================================
+Mode      ``test_mode``  ``scan_en``  State
+========  =============  ===========  ==========================================
+func      0              0            application
+shift     1              1            scan chains shift on ``clk``
+mbist     0              0            ``CORE_HOLD`` set, MBIST running on ``clk``
+========  =============  ===========  ==========================================
+
+7.2 Corners
+-----------
+
+The timing corners are listed below.
+
+=================  ===============  =====================================
+Corner             Use              SRAM view
+=================  ===============  =====================================
+slow_1p08V_125C    setup and hold   slow_1p08V_125C
+typ_1p20V_25C      power            typ_1p20V_25C
+fast_1p32V_m40C    hold             fast_1p32V_m55C
+=================  ===============  =====================================
+
+7.3 Resets
+----------
+
+The pin reset ``rst_n`` is asynchronous and is synchronized per clock domain.
+It is asserted asynchronously and released synchronously. The CLK-domain
+reset clears the lanes, caches and controllers and then clears all tags in
+256 cycles before the first fetch. The core reset (``CORE_HOLD``) clears the
+lanes, caches, LSU and memory controller only.
+
+In the SCK domain, ``spi_cs_n`` high clears only the bit counter and the shift
+register. The request toggle, the held command and data, and the CLK-side
+toggle tracker are cleared only by the chip reset, on both sides together, so
+the end of a frame never looks like a new request. SPI accesses to CLK-domain
+registers are refused while the CLK domain is in reset.
+
+What each reset clears, and its minimum length, are given in *Gomera-LSU
+interface specification*, section 6.
+
+7.4 Crossings and clock gates
+-----------------------------
+
+Each crossing between ``sck`` and ``clk`` uses a request toggle through a
+two-stage synchronizer, with the data held stable, and is listed as a crossing
+in the sign-off configuration. ``rst_n`` enters through the reset
+synchronizers only.
+
+Every clock gate is one wrapper around sg13g2_slgcp_1, forced on by
+``scan_en``. Gates sit inside each lane for stalls, on each store-buffer entry
+and on the cache read registers.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+There are four scan chains, each about a quarter of the flops, as listed below.
+
+=====  ======================================  ===============  ===============
+Chain  Content                                 Scan in          Scan out
+=====  ======================================  ===============  ===============
+0      lane 0 chain, then top flops            ``mem_data[0]``  ``mem_data[4]``
+1      lane 1 chain, then top flops            ``mem_data[1]``  ``mem_data[5]``
+2      lane 2 chain, then top flops            ``mem_data[2]``  ``mem_data[6]``
+3      top flops only                          ``mem_data[3]``  ``mem_data[7]``
+=====  ======================================  ===============  ===============
+
+The chains shift at 25 MHz on ``clk`` with ``test_mode`` and ``scan_en``
+high. The share of top flops on each chain is set by the flow to balance the
+four lengths.
+
+8.2 Memory BIST
+---------------
+
+MBIST is started and read over SPI while the core is held. It runs March C-
+with a solid and a checkerboard background on all eight macros in parallel,
+through their BIST ports only, and reports pass or fail per macro.
+
+March C- makes 10 accesses per word, so one background takes 10 x 256 = 2,560
+cycles and both take 5,120. With the turnaround of each March element the run
+is about 5,200 cycles (39 us), against the 50,000 allowed and the bound of
+6,000 in *Gomera-LSU interface specification*, section 4.3. Releasing the hold
+restarts the core through its reset and tag initialization.
+
+9. Pads and floorplan
+=====================
+
+9.1 Pads
+--------
+
+There are 68 pads, 17 per side, as counted below.
+
+=======  ======  ===========  =========  =====
+Side     Signal  vdd and vss  iovdd and  Total
+                              iovss
+=======  ======  ===========  =========  =====
+North    9       4            4          17
+West     11      2            4          17
+East     17      0            0          17
+South    17      0            0          17
+Total    54      6            8          68
+=======  ======  ===========  =========  =====
+
+The pad order, as placed by the chip top ``gomera``, is listed below.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Side
+     - Pads
+   * - North, west to east
+     - ``clk`` (north-west corner slot), vss, vdd, iovss, iovdd, ``rst_n``,
+       ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``error_flag``,
+       ``test_mode``, ``scan_en``, iovdd, iovss, vdd, vss
+   * - West, north to south
+     - ``mem_clk``, iovdd, iovss, ``mem_ce_n``, ``mem_oe_n``, ``mem_we_n``,
+       vdd, vss, ``mem_addr[18]``, ``mem_addr[17]``, iovdd, iovss,
+       ``mem_check[5]`` to ``mem_check[1]``
+   * - East, north to south
+     - ``mem_addr[16]`` to ``mem_addr[0]``
+   * - South, west to east
+     - ``mem_data[15]`` to ``mem_data[0]``, ``mem_check[0]``
+
+Inputs use sg13g2_IOPadIn, outputs sg13g2_IOPadOut30mA and the bus data and
+check bits sg13g2_IOPadInOut30mA.
+
+9.2 Die size
+------------
+
+The die is square. The core outline follows from 53% utilization, counting
+every standard cell of all levels and the SRAMs. The derivation is listed
+below.
+
+=================================================  ==============
+Item                                               Value
+=================================================  ==============
+Standard cells, all levels (estimate)              640,000 um2
+SRAM macros                                        567,768 um2
+Sum                                                1,207,768 um2
+Core area at 53%                                   2.28 mm2
+Core side                                          1,510 um
+Core side carried in this document                 1,520 um
+Core to pad cells, per side                        70 um
+Pad cell depth                                     180 um
+Bond pad                                           70 um
+Bond pad to die edge (seal ring)                   70 um
+Die side, 1,520 + 2 x (70 + 180 + 70 + 70)         2,300 um
+=================================================  ==============
+
+The 1,520 um core corresponds to 656,000 um2 of cells. Each 10,000 um2 of
+cells adds about 6 um to the core side. The row of pads between the corner
+cells is 2,300 - 2 x 320 = 1,660 um long per side, and the 17 pads take
+17 x 80 = 1,360 um of it. The 70 um between core and pads holds the core ring
+and the pad connections.
+
+The outline is set at RTL freeze from the real synthesis. Until then every
+figure in this section is an estimate.
+
+9.3 Floorplan
+-------------
+
+The floorplan follows the data flow, from the lanes at the north edge to the
+data cache at the south edge. Its vertical stack is listed below from north to
+south, with the heights that must fit the core.
+
+.. list-table:: Floorplan stack
+   :header-rows: 1
+   :widths: 16 68 16
+
+   * - Band
+     - Content
+     - Height (um)
+   * - Lanes
+     - three lanes of about 470 x 530 um, 25 um apart, request and response
+       pins on their south edges
+     - 530
+   * - Voter channel
+     - voter centred under lane 1, SPI and clock-reset logic under the north
+       control pads
+     - 130
+   * - I-cache
+     - ``u_icache_data_b0``, ``_b1``, pins down, facing the tag row across the
+       I-cache channel
+     - 119 + 120
+   * - Tags
+     - ``u_icache_tag`` and ``u_dcache_tag``, pins up
+     - 119
+   * - D-cache
+     - way 0 row (pins down), LSU channel, way 1 row (pins up) against the
+       south core edge
+     - 119 + 150 + 119
+   * - Halos
+     - between rows that stand back to back, and at the core edges
+     - about 100
+
+The stack is about 1,506 um in the 1,520 um core, so it is tight. The lane
+outline and the channel heights are set from the first synthesis, and if the
+stack does not fit the 53% outline, the floorplan is reworked and the
+utilization is kept.
+
+The macro orientations follow from the pins, which lie on the lower edge of
+the unrotated macro. Rows with pins down are placed R0, and rows with pins up
+are mirrored about the x axis (MX). No macro is turned by 90 degrees.
+
+The lane row is 3 x 470 + 2 x 25 = 1,460 um wide. The data rows are
+2 x 596.48 = 1,193 um wide and the tag row 416.64 + 784.48 = 1,201 um, so about
+320 um of width beside the macro rows holds the memory controller and the
+routes to the east and west bus pads. Both ways of a data cache bank meet in
+the LSU channel. The D-cache tag pins face the I-cache channel, so the tag
+read registers, the tag correction and the compare sit there, and only the
+way hits cross the way 0 row to the LSU channel in cycle C.
+
+Macros are placed by script, by query on their instance names, and the
+floorplan is checked against the core outline at every change.
+
+10. Clock tree
+==============
+
+The CLK pad is in the north-west corner slot, about 1.6 mm Manhattan from the
+centre of the core (estimate). A buffered trunk on Metal5, with double width
+and double spacing, takes the clock to the centre of the sinks. From there a
+balanced tree feeds the lane clock pins, the eight SRAM clock nets and the top
+registers. The lanes' own tree latency is taken from their timing views, and
+the top tree drives their pins that much earlier.
+
+The tree limits are listed below. Both are measured flat, over every register
+and every one of the 16 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of eight
+macros) at every level, by the project's own script.
+
+====================================  ========
+Limit                                 Value
+====================================  ========
+Insertion delay from the ``clk`` pad  3.5 ns
+Skew                                  0.6 ns
+====================================  ========
+
+The SRAMs' input hold times are larger at the slow corner than at the fast
+one, and exceed the clock-to-output of the flops that drive them by about
+0.6 ns with ideal clocks. Their clock pins are therefore aimed at the early
+end of the skew window, and hold delay cells are budgeted in the pin channels.
+
+11. Power grid
+==============
+
+The grid is built by layer, as listed below. Metal1, Metal3, Metal5 and
+TopMetal2 run horizontally in the kit, and Metal2, Metal4 and TopMetal1
+vertically.
+
+==========  ===========================================================
+Layer       Use
+==========  ===========================================================
+Metal1      standard-cell rails, top and lane
+Metal5      straps over the SRAMs, crossing the macros' Metal4 supply pins
+TopMetal1   vertical straps over the core, the lane's supply pins
+TopMetal2   core ring and horizontal straps over the core
+==========  ===========================================================
+
+The SRAMs block Metal1 to Metal4, so the grid over them runs on Metal5 and
+TopMetal1. The macro supply pins ``VDD!`` and ``VDDARRAY!`` join ``vdd``, and
+``VSS!`` joins ``vss``. Each lane's Metal1 rails rise by via stacks to its
+vertical TopMetal1 straps, since Metal1 and Metal5 run in the same direction.
+The lane's signals use Metal2 to Metal5, and the top joins its straps from
+TopMetal2 only, so top signals route around the lanes.
+
+Two TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um
+and they run side by side for more than 50 um (rule TM2.bR). This holds for
+the ring and the straps too, and the project's own script measures it on the
+final layout.
+
+Static IR drop is within 3% per rail, shared as 2% at the top and 1% inside
+the lane, because the drops of the two levels add. The three core supply pairs
+are on the north and west sides only, so the south-east corner is the
+farthest point of the grid.
+
+12. Sign-off
+============
+
+12.1 Levels
+-----------
+
+The sign-off levels are listed below. Their limits are locked in
+``signoff/gomera.limits.toml`` and ``signoff/gomera_lane.limits.toml``.
+
+============  ========================================  ========  ==============
+Level         Content                                   IR share  Modes
+============  ========================================  ========  ==============
+gomera        chip with pad ring, seal ring and fill    2%        func, shift,
+                                                                  mbist
+gomera_lane   lane partition                            1%        func, shift
+============  ========================================  ========  ==============
+
+The testbench is the chip's own, and it tests the lane where it stands, in all
+three copies. The design is signed off when sign-off passes at both levels in
+every mode, and the MBIST and scan-shift simulations pass on the final
+netlist.
+
+12.2 Throughput goal
+--------------------
+
+The goal holds ``hit_loads_per_kcycle`` (sign-off figure
+``bench_hit_loads_per_kcycle``) at 995 or more. The figure is
+1000 x L / W, where L is the number of voted loads in a straight run of at
+least 400 independent loads that hit, with both caches warm, and W is the
+number of CLK cycles that the testbench counts between the bus writes of two
+marker stores, one just before the run and one just after it.
+
+With no stall the markers and loads issue one per cycle, so W is L + 1. At
+401 loads that gives 1000 x 401 / 402 = 997.5, and a single miss (4 bus beats,
+at least 12 cycles) takes the figure below 970.
+
+Three rules keep the count equal to the issue window:
+
+* L + 1 is a multiple of 3. The bus writes start only at bus cycle
+  boundaries, and a window of whole bus cycles is then counted the same in
+  every phase. Otherwise the count moves by up to 2 cycles.
+* The markers are uncached stores, which drain without a cache slot
+  (rule O10). A cached marker would wait for a slot that the loads never
+  leave.
+* Each marker follows a load directly. Both markers then wait for an older
+  load under rule O4 by the same number of cycles.
+
+The testbench also reads ``mcycle`` before the first marker and after the
+second, and checks the difference against its own count. A counter that
+stopped during stalls would show a figure near 997.5 where the true one is
+about 950.
