@@ -1,0 +1,297 @@
+=========================
+Gomera-LSU design review
+=========================
+
+The architecture was checked against the requirements before any design work,
+by working concrete cases through it step by step and recomputing its budgets.
+Every fault kept below has a failing case, and the architecture was then fixed.
+A second reading of the fixed plan, and the work on *Gomera-LSU design
+specification*, added the later rows.
+
+1. Findings
+===========
+
+The findings are listed below with the failing case, the severity, the fix
+taken and the test or run that covers it. Bench runs are named by their
+plusargs (``test=resync``). None of the tests or runs in the last column had
+been run when this table was written, and their results stand in the
+testbench report and the run records.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight buffered word stores hold the bus for 48 CLK, and an uncached
+       load behind them returns about 56 cycles after its vote. The resync
+       waited for that load before copying state, so lockstep came back after
+       66 to 90 cycles, and longer at ``SB_DEPTH`` 12.
+     - high
+     - The resync never waits for the bus. Voted loads stay in the LSU and the
+       copy runs at two words per cycle, 21 cycles in all.
+     - ``test=resync`` with a full buffer of word stores and of byte stores,
+       each followed by an uncached and by a missing load, and a lane fault
+       injected on that load
+   * - R2
+     - The copy read rd in cycle k and wrote the voted value at k+2, while the
+       pending load wrote rd at k+1. All three lanes then agreed on the stale
+       value.
+     - high, silent
+     - The copy skips every register whose load is pending, and the return
+       writes all three lanes.
+     - ``test=resync`` with the fault injected during a fill, checking the
+       loaded register afterwards
+   * - R3
+     - A load corrected word W and queued the old W for write-back. A store to
+       W drained first, and the write-back then left the old W in the cache
+       with valid check bits. The scrubber and a fill between correction and
+       write-back did the same.
+     - high, silent
+     - A corrected word is rewritten only by a scrub slot that reads, corrects
+       and writes it with no other write to that set in between.
+     - LSU pipeline model with a one-word error (load, store, scrub and fill
+       on one set), and ``test=edac`` with the check-bit mask in that sequence
+       followed by a reload
+   * - R4
+     - For ``lw t0,0(a0)`` then ``sw t1,0(a0)`` on a cold line, the store
+       could drain before the load's miss was registered. The fill then read
+       the younger value, or the store missed the absent line and the refilled
+       line stayed stale.
+     - high
+     - A store drains neither to the cache nor to the bus while an older load
+       is unresolved, and its hit is decided at drain time.
+     - ``test=ordering`` with 0, 1 and 2 instructions between, checking t0 and
+       a reload, and the same case in the LSU pipeline model
+   * - R5
+     - Three younger loads to the same cold line read the tag before the
+       fill, and the next one filled the line into the second way as well.
+       Their returns and up to five fetches arrived while the lanes' clocks
+       were gated.
+     - high
+     - A miss or an uncached load holds every younger request in V to C and
+       replays them in order. The stall gate sits inside the lane, and the
+       return registers, scoreboard and cycle counter are ungated.
+     - ``test=ordering`` with four loads to one cold line, checking the values,
+       exactly one 4-beat fill and a later store and reload, and an RTL
+       assertion on a return while the lane's gate is closed
+   * - R6
+     - The lane row was 3 x 500 + 2 x 50 = 1,600 um wide in a 1,520 um core,
+       and the 784 um tag macro did not fit beside the 1,193 um data rows. The
+       100 um LSU channel held 87,000 um2 of cells at 73% before scan.
+     - high
+     - A new stack with lanes of about 470 x 530 um, a tag row of its own, a
+       150 um LSU channel and the memory controller beside the macro rows,
+       set from the first synthesis.
+     - floorplan script with macro placement, the floorplan check in CI, and a
+       run through global placement at the 53% outline
+   * - R7
+     - Metal1 and Metal5 both run horizontally in the kit, so about five lane
+       rails in six reached no strap.
+     - medium
+     - The lane's rails rise by via stacks to vertical TopMetal1 straps, which
+       are its supply pins, and the top joins them from TopMetal2.
+     - ``check_power_grid`` in the lane flow, and the lane's IR drop in the
+       ``gomera_lane`` sign-off run
+   * - R8
+     - Clearing the SPI request toggle with CS took it from 1 to 0, which the
+       CLK side saw as a new request once per frame. A CS rise within about
+       3 CLK of the last SCK edge could lose the real write, and a core-hold
+       release could replay one.
+     - medium
+     - CS high clears only the bit counter and the shift register. The toggle,
+       the held data and the CLK-side tracker are cleared only by the chip
+       reset, on both sides together.
+     - ``test=spi`` with CS rising 0.5, 1, 2, 3 and 5 CLK after the last SCK
+       edge and a hold release, checking one register access per frame, and
+       the sign-off crossing check
+   * - R9
+     - A byte store's read-modify-write can run 40 instructions after the
+       store retired, and writing the merged half-word with fresh check bits
+       would make a detected error silently valid. A fill's unrequested word
+       has the same gap.
+     - medium
+     - The half-word is left unwritten and an imprecise store error is
+       raised. A fill with an uncorrectable beat is not installed.
+     - ``test=edac`` with 2-bit errors under a buffered byte store and in the
+       unrequested word of a fill
+   * - R10
+     - A flip in a waiting store-buffer entry was encoded with fresh check
+       bits at the drain, and all three lanes later loaded the same wrong
+       word.
+     - medium
+     - Check bits and parity are made at the voter output and travel with the
+       store through the buffer, the merge and the memory controller.
+     - store-path fault-injection simulation, which flips each store-path
+       register once during a store workload and requires every flip to be
+       corrected or reported
+   * - R11
+     - A load matched entry X in A, X was freed at the end of its bus write, a
+       stalled store took the slot, and the load merged the new store's data
+       in S.
+     - medium
+     - The matching word and byte mask are copied out in cycle R.
+     - LSU pipeline model, and ``test=ordering`` sweeping the bus phase from 0
+       to 5 CLK against a full buffer
+   * - R12
+     - With the cycle counter behind the lane's stall gate, a run with one
+       miss read 997.5 loads per 1,000 cycles where the true figure was about
+       950.
+     - medium
+     - The counter is ungated, and the testbench counts CLK cycles itself
+       between marker writes on the bus.
+     - ``test=workload`` with a miss forced inside the timed window, comparing
+       the counter with the testbench count
+   * - R13
+     - SRAM input hold at the slow corner is 0.87 ns on address and 1.09 ns on
+       data, against about 0.29 ns of clock-to-output, so hold slack was about
+       -0.63 ns with ideal clocks.
+     - low
+     - SRAM clock pins are aimed at the early end of the skew window, and hold
+       delay cells are budgeted in the pin channels.
+     - slow-corner hold report on every macro pin after clock tree synthesis,
+       and sign-off hold at slow_1p08V_125C
+   * - R14
+     - A recency bit changes on hits, and each change is a tag
+       read-modify-write, so two aliased arrays would run at 0.5 loads per
+       cycle.
+     - low
+     - A not-last-filled bit, changed only at a fill.
+     - ``test=workload`` over two aliased arrays
+   * - R15
+     - Every ``A_BIST_*`` input is timed against ``A_BIST_CLK`` only, so in
+       mbist mode about 108 inputs per macro were unconstrained, and the skew
+       script counted only eight macro clock pins.
+     - low
+     - The wrapper drives ``A_BIST_CLK`` from the ``A_CLK`` net, and the skew
+       script lists all 16 pins.
+     - ``report_checks -unconstrained`` in mbist mode, and the skew script's
+       sink count
+   * - R16
+     - A load needing bytes of two buffered stores merged the youngest entry
+       only and took the other bytes from the cache word, which the older
+       store had not yet reached, so it returned stale data.
+     - high, silent
+     - The load is held until the matching stores have drained, and is then
+       replayed (rule O3).
+     - ``test=ordering``, and the LSU pipeline model
+   * - R17
+     - A replayed load compared against the whole buffer and could take data
+       from a store younger than itself. A held store could also be entered
+       into the buffer a second time on replay.
+     - high, silent
+     - A replay matches only entries older than the load's first A cycle, and
+       a buffered store is never replayed (rule O2).
+     - LSU pipeline model, and ``test=ordering``
+   * - R18
+     - The resync resumed at the PC of the oldest flushed instruction, the one
+       in decode. With a taken branch in execute, that instruction was on the
+       fall-through path, so all three lanes resumed on the wrong path.
+     - high, silent
+     - The flush discards memory, execute, decode and fetch, and the resume PC
+       is the architectural next PC of the last instruction that left the
+       memory stage.
+     - ``test=resync`` with the fault injected while a taken branch is in
+       execute
+   * - R19
+     - A load that returned during the copy cleared its scoreboard bit, and
+       the copy then wrote back the voted scoreboard, read before the return,
+       with the bit set. No second return comes, so the register stayed
+       pending and its readers stalled for good.
+     - high
+     - The lane writes the scoreboard as the AND of the written value and its
+       current bits, after any return in the same cycle.
+     - ``test=resync`` with a load returning in each cycle of the copy
+   * - R20
+     - An uncorrectable bus error on a load reached the lane as an access
+       fault after younger instructions had retired, so the trap could not be
+       precise.
+     - medium
+     - Load bus errors are imprecise. The load writes zero, the status unit
+       reports the address, and younger accesses complete.
+     - ``test=edac``
+   * - R21
+     - Instructions past issue had to complete before the copy. A store or an
+       uncached load held in the memory stage behind a full store buffer then
+       kept the resync waiting for the bus, beyond 40 cycles.
+     - high
+     - The flush discards every instruction that has not left the memory
+       stage, and the copy never waits for the bus.
+     - ``test=resync`` behind a full store buffer (the R1 runs)
+   * - R22
+     - The testbench counts the throughput window at the bus. Bus writes start
+       only at bus cycle boundaries, so a window of 401 cycles reads 399 or
+       402. A cached start marker waits for a cache slot that the loads never
+       leave, and a stop marker behind a load waits for it under rule O4
+       while a start marker without one does not.
+     - medium
+     - The run length L makes L + 1 a multiple of 3, the markers are uncached
+       stores that need no cache slot (rule O10), and each marker follows a
+       load directly.
+     - ``test=workload``, with the ``mcycle`` difference checked against the
+       testbench count
+   * - R23
+     - The uncached range reaches the same memory as the cached one. An
+       uncached store to a word that is cached left the cache outcome
+       unstated.
+     - medium
+     - An uncached store does not look up the cache, and the cached copy
+       keeps its old value until replaced (rule O10). Software must not write
+       a cached line through the uncached range.
+     - ``test=ordering`` with an uncached store to a cached word, then a
+       cached and an uncached load of it
+   * - R24
+     - In SPI mode 0 the host changes MOSI after the falling edge. An input
+       budget of 40 ns counted from the rising edge would show 60 ns of the
+       window where the host leaves 10 ns.
+     - low
+     - The MOSI and CS budgets are counted from the SCK falling edge
+       (``-clock_fall``).
+     - sign-off port budgets in func and mbist, and ``test=spi``
+   * - R25
+     - After resync the first fetch is an ordinary one. If it misses behind a
+       full store buffer, its fill can wait for 48 CLK of word-store writes,
+       or 72 CLK of byte-store merges, so no bound on the first issue can
+       hold.
+     - low
+     - The 40-cycle limit runs from the vote with the disagreement to
+       ``resync_done``, where the three lanes hold the same state and fetch
+       the same address.
+     - ``test=resync``, measuring to ``resync_done``
+   * - R26
+     - The macros' pins lie on the lower edge when unrotated, so an unrotated
+       tag row has its pins down, against the back of the way 0 row and away
+       from the I-cache channel.
+     - low
+     - Rows with pins up are mirrored about the x axis (MX), and no macro is
+       turned by 90 degrees. The D-cache tag logic sits in the I-cache
+       channel, and only the way hits cross to the LSU channel.
+     - floorplan check in CI (macro orientation), and the floorplan script
+
+2. Figures that held
+====================
+
+The figures below were recomputed by hand from the kit's views and held. They
+are derived in *Gomera-LSU design specification*, in the sections given. The
+slack that the bus and SPI paths keep comes from sign-off timing, which had
+not run when this table was written.
+
+==============================================  ========================  =======
+Figure                                          Value                     Section
+==============================================  ========================  =======
+Pads per side, signal and supply                9 + 8, 11 + 6, 17, 17     9.1
+Pad row per side                                1,360 of 1,660 um         9.2
+Macro area                                      567,768 um2               3
+Half-word address width for 1 MiB               19 bits                   6
+Read cycle at the slow corner                   6.2 of 7.5 ns             4.2
+Bus output window against budget                15 against 10 ns          6
+Bus read window against budget                  22.5 against 12 ns        6
+MISO window against budget                      100 against 45 ns         6
+Resync length                                   21 of 40 cycles           5.3
+MBIST length                                    about 5,200 cycles        8.2
+Throughput with no stall                        997.5 loads per kcycle    12.2
+==============================================  ========================  =======
