@@ -5,7 +5,7 @@ Gomera-LSU design review
 The architecture was checked against the requirements before any design work,
 by working concrete cases through it step by step and recomputing its budgets.
 Every fault kept below has a failing case, and the architecture was then fixed.
-A second reading of the fixed plan, and the work on *Gomera-LSU design
+A second reading of the fixed architecture, and the work on *Gomera-LSU design
 specification*, added the later rows.
 
 1. Findings
@@ -55,8 +55,8 @@ testbench report and the run records.
      - A corrected word is rewritten only by a scrub slot that reads, corrects
        and writes it with no other write to that set in between.
      - LSU pipeline model with a one-word error (load, store, scrub and fill
-       on one set), and ``test=edac`` with the check-bit mask in that sequence
-       followed by a reload
+       on one set), and ``test=edac_cache`` with the check-bit mask in that
+       sequence followed by a reload
    * - R4
      - For ``lw t0,0(a0)`` then ``sw t1,0(a0)`` on a cold line, the store
        could drain before the load's miss was registered. The fill then read
@@ -117,8 +117,8 @@ testbench report and the run records.
      - medium
      - The half-word is left unwritten and an imprecise store error is
        raised. A fill with an uncorrectable beat is not installed.
-     - ``test=edac`` with 2-bit errors under a buffered byte store and in the
-       unrequested word of a fill
+     - ``test=edac_bus`` with 2-bit errors under a buffered byte store and in
+       the unrequested word of a fill
    * - R10
      - A flip in a waiting store-buffer entry was encoded with fresh check
        bits at the drain, and all three lanes later loaded the same wrong
@@ -213,9 +213,9 @@ testbench report and the run records.
      - medium
      - Load bus errors are imprecise. The load writes zero, the status unit
        reports the address, and younger accesses complete.
-     - ``test=edac``
+     - ``test=edac_bus``
    * - R21
-     - Instructions past issue had to complete before the copy. A store or an
+     - Instructions past decode had to complete before the copy. A store or an
        uncached load held in the memory stage behind a full store buffer then
        kept the resync waiting for the bus, beyond 40 cycles.
      - high
@@ -255,8 +255,8 @@ testbench report and the run records.
    * - R25
      - After resync the first fetch is an ordinary one. If it misses behind a
        full store buffer, its fill can wait for 48 CLK of word-store writes,
-       or 72 CLK of byte-store merges, so no bound on the first issue can
-       hold.
+       or 72 CLK of byte-store merges, so no bound on the first instruction
+       after the resync can hold.
      - low
      - The 40-cycle limit runs from the vote with the disagreement to
        ``resync_done``, where the three lanes hold the same state and fetch

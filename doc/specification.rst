@@ -376,8 +376,8 @@ the trap vector, or the sequential address. A taken branch still in execute
 is discarded with its target, so it cannot steer the resume.
 
 The sequence never waits for the bus. The flush discards every instruction
-that has not left the memory stage, so nothing that is still to be issued can
-depend on a bus access. Loads already accepted stay in the LSU and return to
+that has not left the memory stage, so no instruction left in the pipeline can
+hold the copy while it waits for the bus. Loads already accepted stay in the LSU and return to
 all three lanes, and buffered stores and fills go on during the copy.
 
 The copy reads the 16 state word pairs from all three lanes, votes them
@@ -416,7 +416,7 @@ Cycle      Step
 The sequence takes 21 cycles against the limit of 40, at every store-buffer
 depth and bus load. From cycle 20 the three lanes hold the same state and
 fetch the same address, so lockstep is restored there. The first fetch is an
-ordinary one. On a hit its instruction issues about 6 cycles later, and on a
+ordinary one. On a hit its instruction reaches execute about 6 cycles later, and on a
 miss it waits for its line fill like any other fetch.
 
 5.4 Errors
@@ -813,11 +813,11 @@ least 400 independent loads that hit, with both caches warm, and W is the
 number of CLK cycles that the testbench counts between the bus writes of two
 marker stores, one just before the run and one just after it.
 
-With no stall the markers and loads issue one per cycle, so W is L + 1. At
-401 loads that gives 1000 x 401 / 402 = 997.5, and a single miss (4 bus beats,
-at least 12 cycles) takes the figure below 970.
+With no stall the markers and loads leave the memory stage one per cycle, so
+W is L + 1. At 401 loads that gives 1000 x 401 / 402 = 997.5, and a single
+miss (4 bus beats, at least 12 cycles) takes the figure below 970.
 
-Three rules keep the count equal to the issue window:
+Three rules keep the count at L + 1 in every run without a stall:
 
 * L + 1 is a multiple of 3. The bus writes start only at bus cycle
   boundaries, and a window of whole bus cycles is then counted the same in
