@@ -187,8 +187,8 @@ bit order is that of *Gomera-LSU interface specification*, section 4.3.
 ----------------------
 
 The ``FAULT_INJECT`` and ``CHECK_MASK`` registers let the host upset one lane
-or corrupt one cache write on a running part. The chip then resyncs or
-corrects without software, and the counters ``RESYNC_COUNT``, ``CORRECTED``
-and ``UNCORRECTABLE`` record the events. ``error_flag`` stays low for these, and rises
-only for errors that were not corrected (*Gomera-LSU interface specification*,
-section 5).
+or corrupt one cache write on a running part. The chip then resyncs or corrects
+without software, and the counters ``RESYNC_COUNT``, ``CORRECTED`` and
+``UNCORRECTABLE`` record the events. ``error_flag`` stays low for these, and
+rises only for errors that were not corrected (*Gomera-LSU interface
+specification*, section 5).

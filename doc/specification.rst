@@ -81,11 +81,11 @@ estimates until the first synthesis.
      - SPI slave, status registers, March sequencer, reset synchronizers,
        clock divider and muxes, ``error_flag``
 
-The planned total is 33,000 cells, against about 32,000 in the requirements. The store
-buffer moves the size most. Its depth ``SB_DEPTH`` is 8 as planned and may lie
-between 4 and 12. It is set after the first synthesis to bring the total
-nearest 32,000. The instruction cache controller has no size of its own in the
-requirements, and its 1,000 cells are an estimate of this document.
+The planned total is 33,000 cells, against about 32,000 in the requirements.
+The store buffer moves the size most. Its depth ``SB_DEPTH`` is 8 as planned
+and may lie between 4 and 12, and it is set after the first synthesis to bring
+the total nearest 32,000. The instruction cache controller has no size of its
+own in the requirements, and its 1,000 cells are an estimate of this document.
 
 After scan insertion, clock tree and repair, the standard cells of all levels
 are estimated at 640,000 um2. Section 9 derives the die from that figure.
@@ -194,7 +194,7 @@ writes it back with fresh check bits.
 
 A miss stalls all three lanes and fills the 8-byte line in 4 bus beats. The
 wire in cycle S runs from the LSU channel to the farthest lane pins, about
-1.3 mm Manhattan in the floorplan of section 9 (estimate).
+1.4 mm Manhattan in the floorplan of section 9 (estimate).
 
 4.2 Read cycle
 --------------
@@ -375,10 +375,10 @@ instruction that left its memory stage. That is the branch or jump target,
 the trap vector, or the sequential address. A taken branch still in execute
 is discarded with its target, so it cannot steer the resume.
 
-The sequence never waits for the bus. The flush discards every instruction
-that has not left the memory stage, so no instruction left in the pipeline can
-hold the copy while it waits for the bus. Loads already accepted stay in the LSU and return to
-all three lanes, and buffered stores and fills go on during the copy.
+The sequence never waits for the bus. The flush discards every instruction that
+has not left the memory stage, so no instruction left in the pipeline can hold
+the copy while it waits for the bus. Loads already accepted stay in the LSU and
+return to all three lanes, and buffered stores and fills go on during the copy.
 
 The copy reads the 16 state word pairs from all three lanes, votes them
 bitwise and writes them back to all three. The word map is that of
@@ -414,9 +414,9 @@ Cycle      Step
 =========  ==================================================
 
 The sequence takes 21 cycles against the limit of 40, at every store-buffer
-depth and bus load. From cycle 20 the three lanes hold the same state and
-fetch the same address, so lockstep is restored there. The first fetch is an
-ordinary one. On a hit its instruction reaches execute about 6 cycles later, and on a
+depth and bus load. From cycle 20 the three lanes hold the same state and fetch
+the same address, so lockstep is restored there. The first fetch is an ordinary
+one. On a hit its instruction reaches execute about 6 cycles later, and on a
 miss it waits for its line fill like any other fetch.
 
 5.4 Errors
@@ -446,18 +446,19 @@ and the bus cycles and accesses in its section 3. A word store is two bus
 writes, and a byte store is a read-modify-write of its half-word, because the
 6 check bits cover 16 bits.
 
-The bus runs at CLK/3 (44.3 MHz), and the forwarded clock ``mem_clk`` leaves
-on its own pad. The bus outputs are launched one CLK cycle after ``mem_clk``
-rises and are sampled by the memory at the next ``mem_clk`` rising edge. Read
-data is captured by the CLK edge that coincides with the next ``mem_clk``
-rising edge after the one at which the memory sampled the read. Both are multicycle paths qualified by the divider's enables, and the
-testbench asserts the phase of each.
+The bus runs at CLK/3 (44.3 MHz), and the forwarded clock ``mem_clk`` leaves on
+its own pad. The bus outputs are launched one CLK cycle after ``mem_clk`` rises
+and are sampled by the memory at the next ``mem_clk`` rising edge. Read data is
+captured by the CLK edge that coincides with the next ``mem_clk`` rising edge
+after the one at which the memory sampled the read. Both are multicycle paths
+qualified by the divider's enables, and the testbench asserts the phase of
+each.
 
-The SPI port runs in mode 0. ``spi_miso`` is launched on the SCK rising edge
-at which the host samples the previous bit. The host changes ``spi_mosi`` after an SCK falling edge,
-and ``spi_cs_n`` falls at least 50 ns before the first rising edge. Both input
-budgets are therefore counted from the falling edge, and the SDC sets them with
-``-clock_fall``.
+The SPI port runs in mode 0. ``spi_miso`` is launched on the SCK rising edge at
+which the host samples the previous bit. The host changes ``spi_mosi`` after an
+SCK falling edge, and ``spi_cs_n`` falls at least 50 ns before the first rising
+edge. Both input budgets are therefore counted from the falling edge, and the
+SDC sets them with ``-clock_fall``.
 
 The port budgets at the pins follow from these edges, as listed below.
 
@@ -771,10 +772,10 @@ vertical TopMetal1 straps, since Metal1 and Metal5 run in the same direction.
 The lane's signals use Metal2 to Metal5, and the top joins its straps from
 TopMetal2 only, so top signals route around the lanes.
 
-Two TopMetal2 lines must be at least 5 um apart where one of them is wider than 5 um
-and they run side by side for more than 50 um (rule TM2.bR). This holds for
-the ring and the straps too, and the project's own script measures it on the
-final layout.
+Two TopMetal2 lines must be at least 5 um apart where one of them is wider than
+5 um and they run side by side for more than 50 um (rule TM2.bR). This holds
+for the ring and the straps too, and the project's own script measures it on
+the final layout.
 
 Static IR drop is within 3% per rail, shared as 2% at the top and 1% inside
 the lane, because the drops of the two levels add. The three core supply pairs
