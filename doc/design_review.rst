@@ -225,25 +225,23 @@ testbench report and the run records.
    * - R22
      - The testbench counts the throughput window at the bus. Bus writes start
        only at bus cycle boundaries, so a window of 401 cycles reads 399 or
-       402. A cached start marker waits for a cache slot that the loads never
-       leave, and a stop marker behind a load waits for it under rule O4
-       while a start marker without one does not.
+       402. A stop marker that follows a load also waits for it under rule O4,
+       while a start marker without a load before it does not, and the count
+       grows by a cycle.
      - medium
-     - The run length L makes L + 1 a multiple of 3, the markers are uncached
-       stores that need no cache slot (rule O10), and each marker follows a
-       load directly.
-     - ``test=workload``, with the ``mcycle`` difference checked against the
-       testbench count
+     - The run length L makes L + 1 a multiple of 3, and each marker follows a
+       load directly. The ``mcycle`` difference must exceed the testbench count
+       by exactly 2.
+     - ``test=workload``
    * - R23
-     - The uncached range reaches the same memory as the cached one. An
-       uncached store to a word that is cached left the cache outcome
-       unstated.
+     - The uncached range reaches the same memory as the cached one, and the
+       outcome of an uncached store to a word that is cached was unstated.
      - medium
-     - An uncached store does not look up the cache, and the cached copy
-       keeps its old value until replaced (rule O10). Software must not write
-       a cached line through the uncached range.
-     - ``test=ordering`` with an uncached store to a cached word, then a
-       cached and an uncached load of it
+     - An uncached store also updates the cached copy, so every load returns
+       the latest older store in either range (rule O10).
+     - LSU pipeline model, whose uncached stores share the cached lines, and
+       ``test=ordering`` with an uncached store to a cached word followed by a
+       cached load of it
    * - R24
      - In SPI mode 0 the host changes MOSI after the falling edge. An input
        budget of 40 ns counted from the rising edge would show 60 ns of the

@@ -186,8 +186,8 @@ bypass. The cycles of the data cache pipeline are listed below.
 
 A hit accepts a new load in every cycle, which is 133 M loads/s. A store is
 voted, enters the store buffer at the end of A, and drains in order to the
-cache (on a hit) and to the bus, using SRAM slots that no load needs. An
-uncached store drains to the bus without a cache slot. A load compares against
+cache (on a hit) and to the bus, using SRAM slots that no load needs. A load
+compares against
 the store buffer in its own A cycle, so a store voted one cycle earlier is
 already seen. A partial store that hits reads the cached word, merges it and
 writes it back with fresh check bits.
@@ -287,11 +287,10 @@ The ordering rules of the LSU are listed below.
        error.
      - By the time the bus answers, younger instructions may have retired.
    * - O10
-     - An uncached store does not look up the data cache. A cached copy of the
-       same word keeps its old value until the line is replaced, so software
-       must not write a cached line through the uncached range.
-     - A lookup would need a cache slot, which a stream of hits never
-       leaves.
+     - A store to the uncached range also updates a cached copy of the same
+       word, as a cached store does. Every load returns the latest older
+       store, whichever range either of them uses.
+     - Both ranges reach the same memory.
 
 4.4 Store path protection
 -------------------------
@@ -818,18 +817,17 @@ With no stall the markers and loads leave the memory stage one per cycle, so
 W is L + 1. At 401 loads that gives 1000 x 401 / 402 = 997.5, and a single
 miss (4 bus beats, at least 12 cycles) takes the figure below 970.
 
-Three rules keep the count at L + 1 in every run without a stall:
+Two rules keep the count at L + 1 in every run without a stall:
 
 * L + 1 is a multiple of 3. The bus writes start only at bus cycle
   boundaries, and a window of whole bus cycles is then counted the same in
   every phase. Otherwise the count moves by up to 2 cycles.
-* The markers are uncached stores, which drain without a cache slot
-  (rule O10). A cached marker would wait for a slot that the loads never
-  leave.
-* Each marker follows a load directly. Both markers then wait for an older
-  load under rule O4 by the same number of cycles.
+* The two markers are stores of the same kind, and each follows a load
+  directly. Both then wait for an older load under rule O4, and reach the
+  bus with the same delay after they leave the memory stage.
 
-The testbench also reads ``mcycle`` before the first marker and after the
-second, and checks the difference against its own count. A counter that
+The testbench also reads ``mcycle`` just before the first marker and just
+after the second. The difference must exceed its own count by exactly the
+two instructions outside the window, and the run fails otherwise. A counter that
 stopped during stalls would show a figure near 997.5 where the true one is
 about 950.
