@@ -1,0 +1,192 @@
+// ----------------------------------------------------------------------------
+// gomera_lane_loads.v  Load returns, pending FIFO and scoreboard
+// ----------------------------------------------------------------------------
+
+module gomera_lane_loads (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        load_return_valid,
+  input  wire [31:0] load_return_data,
+  input  wire        push,
+  input  wire [3:0]  push_index,
+  input  wire        push_fence,
+  input  wire        fence_issue,
+  input  wire        resync_flush,
+  input  wire        snapshot_enable,
+  input  wire        scoreboard_write,
+  input  wire [15:1] scoreboard_written,
+  output wire        return_write,
+  output wire [3:0]  return_index,
+  output wire [31:0] return_data,
+  output wire [15:1] scoreboard,
+  output wire [3:0]  outstanding,
+  output reg         fence_wait
+);
+
+  localparam DEPTH = 8;
+
+  // ==========================================================================
+  // Return register
+  // ==========================================================================
+
+  reg        returned;
+  reg [31:0] returned_data;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned      <= 1'b0;
+      returned_data <= 32'd0;
+    end else begin
+      returned      <= load_return_valid;
+      returned_data <= load_return_data;
+    end
+  end
+
+  assign return_data = returned_data;
+
+  // ==========================================================================
+  // Pending FIFO
+  // ==========================================================================
+
+  // Entry: fence flag and destination register, in acceptance order. A load
+  // to x0 keeps its slot, since its return still comes.
+  reg  [5*DEPTH-1:0] entries;
+  reg  [2:0]         head;
+  reg  [2:0]         tail;
+  reg  [3:0]         count;
+  reg  [15:1]        pending;
+  reg  [15:1]        snapshot;
+  reg                fence_sent;
+  wire [4:0]         head_entry;
+  wire               pop;
+  wire               fence_done;
+
+  assign head_entry   = entries[head*5 +: 5];
+  assign pop          = returned & (count != 4'd0);
+  assign return_write = pop & ~head_entry[4] & (head_entry[3:0] != 4'd0);
+  assign return_index = head_entry[3:0];
+  assign fence_done   = pop & head_entry[4];
+  assign scoreboard   = pending;
+  assign outstanding  = count;
+
+  // Bit r of a [15:1] mask sits r - 1 places up
+  wire [15:1] pop_mask;
+  wire [15:1] push_mask;
+  wire [15:1] pending_after_pop;
+
+  assign pop_mask          = return_write ? (15'd1 << (head_entry[3:0] - 4'd1)) : 15'd0;
+  assign push_mask         = (push & ~push_fence & (push_index != 4'd0)) ? (15'd1 << (push_index - 4'd1)) : 15'd0;
+  assign pending_after_pop = pending & ~pop_mask;
+
+  // ==========================================================================
+  // Resync repair
+  // ==========================================================================
+
+  // A lane that disagreed in the vote of a load pushed that load alone, or
+  // alone missed it. The scoreboard write of the copy finds either case at
+  // the FIFO tail: a tail load whose bit the vote clears is dropped, and a
+  // bit that the vote holds but this lane lacked at the read is appended.
+  wire [2:0]  last;
+  wire [4:0]  tail_entry;
+  wire [3:0]  count_after_pop;
+  wire        drop_tail;
+  wire [15:1] missing;
+  reg  [3:0]  missing_index;
+  wire        append;
+  integer     bit_index;
+
+  assign last            = tail - 3'd1;
+  assign tail_entry      = entries[last*5 +: 5];
+  assign count_after_pop = count - {3'd0, pop};
+
+  wire [15:0] pending_bits;
+  wire [15:0] written_bits;
+
+  assign pending_bits = {pending_after_pop, 1'b0};
+  assign written_bits = {scoreboard_written, 1'b0};
+
+  assign drop_tail = scoreboard_write
+                   & (count_after_pop != 4'd0)
+                   & ~tail_entry[4]
+                   & pending_bits[tail_entry[3:0]]
+                   & ~written_bits[tail_entry[3:0]];
+
+  assign missing = scoreboard_written & ~snapshot;
+  assign append  = scoreboard_write & (missing != 15'd0);
+
+  always @* begin
+    missing_index = 4'd0;
+    for (bit_index = 15; bit_index >= 1; bit_index = bit_index - 1) begin
+      if (missing[bit_index]) begin
+        missing_index = bit_index[3:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // FIFO and scoreboard update
+  // ==========================================================================
+
+  wire [2:0]  insert;
+  wire        insert_enable;
+  wire [4:0]  insert_entry;
+  wire [15:1] append_mask;
+
+  assign insert        = tail - {2'd0, drop_tail};
+  assign insert_enable = push | append;
+  assign insert_entry  = append ? {1'b0, missing_index} : {push_fence, push_index};
+  assign append_mask   = append ? (15'd1 << (missing_index - 4'd1)) : 15'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entries  <= {5*DEPTH{1'b0}};
+      head     <= 3'd0;
+      tail     <= 3'd0;
+      count    <= 4'd0;
+      pending  <= 15'd0;
+      snapshot <= 15'd0;
+    end else begin
+      if (insert_enable) begin
+        entries[insert*5 +: 5] <= insert_entry;
+      end
+      head  <= head + {2'd0, pop};
+      tail  <= insert + {2'd0, insert_enable};
+      count <= count_after_pop - {3'd0, drop_tail} + {3'd0, insert_enable};
+      if (scoreboard_write) begin
+        pending <= (pending_after_pop & scoreboard_written) | append_mask;
+      end else begin
+        pending <= pending_after_pop | push_mask;
+      end
+      if (snapshot_enable) begin
+        snapshot <= pending;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // FENCE.I wait
+  // ==========================================================================
+
+  // Fetch stays stopped from the fence leaving execute until its return. A
+  // flush keeps the wait only for a fence that was already accepted.
+  wire fence_sent_next;
+
+  assign fence_sent_next = (push & push_fence) | (fence_sent & ~fence_done);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fence_sent <= 1'b0;
+      fence_wait <= 1'b0;
+    end else begin
+      fence_sent <= fence_sent_next;
+      if (resync_flush) begin
+        fence_wait <= fence_sent_next;
+      end else if (fence_issue) begin
+        fence_wait <= 1'b1;
+      end else if (fence_done) begin
+        fence_wait <= 1'b0;
+      end
+    end
+  end
+
+endmodule
