@@ -663,8 +663,7 @@ class Gomera:
                 self.status.write((address >> 2) & 0x3FF, value)
             return
         physical = address & (MEMORY_BYTES - 1)
-        if region == "cached":
-            self.dcache.store(physical, size == 4)
+        self.dcache.store(physical, size == 4)
         if size == 1:
             half = physical & ~1
             if not self.memory.read_half(half)[1]:

@@ -2,68 +2,143 @@
 # workload.s  Sustained hitting loads for throughput and power
 # ----------------------------------------------------------------------------
 
-# The timed block runs four times. The first run warms both caches, and the
-# bench reports the last window. The window code is the number of loads.
+# Window codes from 0x1000 are throughput windows whose low 12 bits give the
+# number of loads. Each timed block runs twice, and only the second, warm
+# run counts. The activity of the whole run serves for power.
 
     .include "common.inc"
 
-    .equ LOADS, 464
+    .equ LOADS,          464
+    .equ CODE_TABLE,     0x1000 + LOADS
+    .equ CODE_ALIASED,   0x2000 + LOADS
+    .equ CODE_MISS,      0x0020
+    .equ ALIAS_DISTANCE, 2048
+    .equ COLD_LINE,      0x00030780
+
+# Destination register of load n, rotating over eight registers, more than
+# the five-cycle load latency, so the scoreboard never stalls. t1 is left to
+# the window macros.
+.macro LOAD_AT n, offset, base
+    .if (\n % 8) == 0
+    lw      t2, \offset(\base)
+    .elseif (\n % 8) == 1
+    lw      a0, \offset(\base)
+    .elseif (\n % 8) == 2
+    lw      a1, \offset(\base)
+    .elseif (\n % 8) == 3
+    lw      a2, \offset(\base)
+    .elseif (\n % 8) == 4
+    lw      a3, \offset(\base)
+    .elseif (\n % 8) == 5
+    lw      a4, \offset(\base)
+    .elseif (\n % 8) == 6
+    lw      a5, \offset(\base)
+    .else
+    lw      sp, \offset(\base)
+    .endif
+.endm
 
     PROGRAM_START
     la      s0, table
-    li      s1, 4
+    lw      t1, 0(s0)
+    li      s1, 2
 1:
-    jal     ra, timed_block
+    jal     ra, table_block
     addi    s1, s1, -1
     bnez    s1, 1b
-    j       finish
+    j       miss_window
 
 # ============================================================================
-# Timed block
+# Table block: LOADS - 1 loads, and the stop macro's load
 # ============================================================================
 
-# Placed after the caller so that the whole loop fits the 2 KiB I-cache
-# without aliasing. Destinations rotate over eight registers, more than the
-# five-cycle load latency, so the scoreboard never stalls.
-.macro LOAD8 offset
-    lw      t1, \offset(s0)
-    lw      t2, \offset+4(s0)
-    lw      a0, \offset+8(s0)
-    lw      a1, \offset+12(s0)
-    lw      a2, \offset+16(s0)
-    lw      a3, \offset+20(s0)
-    lw      a4, \offset+24(s0)
-    lw      a5, \offset+28(s0)
-.endm
-
+# The block starts at 0x80 and ends below 0x800, so the caller above and the
+# block share no I-cache line.
     .balign 128
-timed_block:
-    WINDOW_START LOADS
-    .set offset, 0
-    .rept LOADS / 8
-    LOAD8 offset
-    .set offset, offset + 32
+table_block:
+    WINDOW_START CODE_TABLE, s0
+    .set number, 0
+    .rept LOADS - 1
+    LOAD_AT number, 4 * (number + 1), s0
+    .set number, number + 1
     .endr
-    WINDOW_STOP
+    WINDOW_STOP s0
     ret
+
+# ============================================================================
+# One miss inside a timed window
+# ============================================================================
+
+    .balign 2048
+miss_window:
+    li      s1, COLD_LINE
+    WINDOW_START CODE_MISS, s0
+    .set number, 0
+    .rept 32
+    LOAD_AT number, 4 * number, s0
+    .set number, number + 1
+    .endr
+    lw      a0, 0(s1)
+    .rept 32
+    LOAD_AT number, 4 * number, s0
+    .set number, number + 1
+    .endr
+    WINDOW_STOP s0
+    la      s1, results
+    SAVE    a0
+
+# ============================================================================
+# Two arrays in the same sets, loaded alternately
+# ============================================================================
+
+    la      s0, array_a
+    li      a0, ALIAS_DISTANCE
+    add     s1, s0, a0
+    lw      t1, 0(s0)
+    j       2f
+
+# The caller sits in the last I-cache lines that the block leaves free.
+    .balign 2048
+    .skip 128
+aliased_block:
+    WINDOW_START CODE_ALIASED, s0
+    .set number, 0
+    .rept LOADS - 1
+    .if (number % 2) == 0
+    LOAD_AT number, 4 * (number / 2), s1
+    .else
+    LOAD_AT number, 4 * ((number + 1) / 2), s0
+    .endif
+    .set number, number + 1
+    .endr
+    WINDOW_STOP s0
+    ret
+2:
+    jal     ra, aliased_block
+    jal     ra, aliased_block
 
 # ============================================================================
 # Results
 # ============================================================================
 
-    .balign 4096
-finish:
-    DUMP_REGS sig_regs
-    la      t0, sig_sum
+    la      s1, results + 4
+    SAVE    t2
+    SAVE    a1
+    SAVE    a2
+    SAVE    a3
+    SAVE    a4
+    SAVE    a5
+    SAVE    sp
+    la      s0, table
     li      t1, 0
     li      t2, LOADS
-2:
+3:
     lw      a0, 0(s0)
     add     t1, t1, a0
     addi    s0, s0, 4
     addi    t2, t2, -1
-    bnez    t2, 2b
-    sw      t1, 0(t0)
+    bnez    t2, 3b
+    SAVE    t1
     FINISH
 
     .data
@@ -75,10 +150,23 @@ table:
     .set index, index + 1
     .endr
 
+    .balign 2048
+array_a:
+    .set index, 0
+    .rept LOADS / 2
+    .word (index * 0x00010001) ^ 0x0A0A0A0A
+    .set index, index + 1
+    .endr
+    .balign 2048
+array_b:
+    .set index, 0
+    .rept LOADS / 2
+    .word (index * 0x00010001) ^ 0x50505050
+    .set index, index + 1
+    .endr
+
     .section .signature, "aw"
 signature_begin:
-sig_regs:
-    .fill 16, 4, 0xA5A5A5A5
-sig_sum:
-    .fill 1, 4, 0xA5A5A5A5
+results:
+    .fill 9, 4, 0xA5A5A5A5
 signature_end:

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# bench.mk  Test programs and chip testbench targets
+# ----------------------------------------------------------------------------
+
+# Included by the top Makefile. BUILD and THREADS come from there.
+
+BENCH_DIR      := $(BUILD)/tb
+BENCH_THREADS  := $(if $(filter-out 1 2 3,$(THREADS)),4,$(THREADS))
+BENCH_RUNS     := workload isa traps ordering resync edac_cache edac_bus spi resets
+BENCH_PERIOD   := 7.5
+
+KIT_LIBS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS   := $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+                  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+BENCH_SOURCES  := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/*.sv))
+PROGRAM_SOURCES := $(sort $(wildcard tests/cases/*.s))
+PROGRAM_OUTPUTS := $(foreach kind,hex sig cmd,$(PROGRAM_SOURCES:.s=.$(kind)))
+
+.PHONY: programs bench bench-build bench-one
+
+# ============================================================================
+# Programs
+# ============================================================================
+
+# Rewrites the committed images and expected signatures from their sources
+programs:
+	python3 tests/build_programs --build $(BENCH_DIR)/programs -q
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+$(BENCH_DIR)/obj/gomera_tb: $(BENCH_SOURCES) $(PROGRAM_OUTPUTS) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps --top-module gomera_tb \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --Mdir $(BENCH_DIR)/obj -o gomera_tb -j $(BENCH_THREADS) \
+	  -CFLAGS -O1 $(BENCH_MODELS) $(filter-out $(PROGRAM_OUTPUTS) tb/bench.mk,$^) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/obj/gomera_tb
+
+# One run: make bench-one TEST=resync [PLUSARGS=+seed=2]
+bench-one: bench-build
+	@mkdir -p $(BENCH_DIR)/runs
+	@start=$$(date +%s%N); \
+	$(BENCH_DIR)/obj/gomera_tb +verilator+seed+1 +test=$(TEST) $(PLUSARGS) +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/runs/$(TEST).log 2>&1; \
+	status=$$?; \
+	wall=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/runs/$(TEST).log | tail -1); \
+	printf '%-12s %6d ms  %s\n' $(TEST) $$wall "$${verdict:-no verdict (exit $$status)}"; \
+	tail -1 $(BENCH_DIR)/runs/$(TEST).log | grep -qx 'BENCH PASS'
+
+# Every run, as the sign-off bench check runs them; fails if any run fails
+bench: bench-build
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory bench-one TEST=$$run || failed=1; \
+	done; \
+	exit $$failed
