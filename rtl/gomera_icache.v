@@ -59,8 +59,12 @@ module gomera_icache (
   reg [1:0]  mode;
   reg [7:0]  clear_set;
   reg        clear_for_invalidate;
-  reg        invalidate_pending;
+  reg [1:0]  invalidate_count;
   reg        install;
+
+  wire invalidate_pending;
+
+  assign invalidate_pending = invalidate_count != 2'd0;
 
   // Replay queue of fetch word addresses, oldest at the head
   reg [29:0] queue [0:3];
@@ -450,7 +454,7 @@ module gomera_icache (
       mode                 <= MODE_CLEAR;
       clear_set            <= 8'd0;
       clear_for_invalidate <= 1'b0;
-      invalidate_pending   <= 1'b0;
+      invalidate_count     <= 2'd0;
       hold                 <= 1'b1;
       invalidate_done      <= 1'b0;
     end else begin
@@ -461,7 +465,8 @@ module gomera_icache (
       if (clear_start) begin
         clear_for_invalidate <= invalidate_wanted;
       end
-      invalidate_pending <= invalidate_wanted & ~clear_start;
+      // Each pulse gets its own clear and its own done
+      invalidate_count <= invalidate_count + {1'b0, invalidate} - {1'b0, clear_start & invalidate_wanted};
       invalidate_done    <= clear_end & clear_for_invalidate;
 
       // Held while a miss, a clear or a replay owns the pipeline. The hold
@@ -507,7 +512,10 @@ module gomera_icache (
   wire scrub_needs_write;
   wire scrub_invalidate;
 
-  assign scrub_tick       = scrub_interval != 16'd0 & scrub_count >= scrub_interval - 16'd1;
+  wire scrub_off;
+
+  assign scrub_off        = scrub_interval == 16'd0;
+  assign scrub_tick       = ~scrub_off & scrub_count >= scrub_interval - 16'd1;
   assign scrub_normal     = mode == MODE_NORMAL;
   assign scrub_line_valid = ~tag_bad & tag_word[21];
 
@@ -525,7 +533,7 @@ module gomera_icache (
       scrub_set   <= 8'd0;
       scrub_force <= 1'b0;
     end else begin
-      scrub_count <= scrub_tick ? 16'd0 : scrub_count + 16'd1;
+      scrub_count <= (scrub_tick | scrub_off) ? 16'd0 : scrub_count + 16'd1;
       scrub_force <= 1'b0;
       case (scrub_state)
         SCRUB_IDLE: begin
@@ -538,7 +546,9 @@ module gomera_icache (
         // A free port cycle comes with any gap in the fetch stream. After
         // three more intervals without one, a one-cycle hold makes one.
         SCRUB_READ: begin
-          if (scrub_read & ~write_now) begin
+          if (scrub_off) begin
+            scrub_state <= SCRUB_IDLE;
+          end else if (scrub_read & ~write_now) begin
             scrub_state <= SCRUB_FLIGHT;
           end else if (scrub_tick) begin
             scrub_laps  <= scrub_laps + 2'd1;

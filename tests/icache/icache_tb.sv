@@ -379,7 +379,12 @@ module icache_tb;
   integer uncorrectable_before;
   integer count;
 
+  integer seed;
+
   initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+      index = $urandom(seed);
+    end
     for (index = 0; index < 256; index = index + 1) begin
       u_icache_data_b0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index] = {$urandom, $urandom};
       u_icache_data_b1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index] = {$urandom, $urandom};
@@ -505,9 +510,12 @@ module icache_tb;
     running = 1'b1;
     start = cycle;
     count = scrub_hold_count;
-    run_cycles(256 * 3 * 8);
+    index = scrub_steps;
+    while (scrub_steps - index < 257 && cycle - start < 20000) begin
+      @(posedge clk);
+    end
     $display("scrub under a full fetch stream: %0d steps, %0d hold cycles in %0d cycles",
-             scrub_steps, scrub_hold_count - count, cycle - start);
+             scrub_steps - index, scrub_hold_count - count, cycle - start);
     drain;
     scrub_interval = 16'd0;
     expect_equal(corrected_count - corrected_before >= 1, 1, "scrubber found the masked word");
@@ -525,7 +533,11 @@ module icache_tb;
     next_fetch = 32'd0;
     region_words = 256;
     running = 1'b1;
-    run_cycles(2000);
+    index = scrub_steps;
+    start = cycle;
+    while (scrub_steps - index < 257 && cycle - start < 20000) begin
+      @(posedge clk);
+    end
     drain;
     scrub_interval = 16'd0;
     fetch_percent = 100;

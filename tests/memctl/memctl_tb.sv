@@ -387,7 +387,12 @@ module memctl_tb;
   reg [15:0] half;
   reg [21:0] saved;
 
+  integer seed;
+
   initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+      index = $urandom(seed);
+    end
     for (index = 0; index < 524288; index = index + 1) begin
       half = $urandom;
       memory[index] = {bus_check(half), half};
