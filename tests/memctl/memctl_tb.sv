@@ -353,11 +353,13 @@ module memctl_tb;
     byte_mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
+  // Mostly the shapes a lane sends, and now and then any other mask
   function [3:0] random_strobes(input integer pick);
-    case (pick % 3)
+    case (pick % 4)
       0:       random_strobes = 4'b1111;
       1:       random_strobes = 4'b0011 << (2 * ($urandom % 2));
-      default: random_strobes = 4'b0001 << ($urandom % 4);
+      2:       random_strobes = 4'b0001 << ($urandom % 4);
+      default: random_strobes = 4'd1 + $urandom % 15;
     endcase
   endfunction
 
