@@ -363,8 +363,12 @@ module gomera_icache (
   // is pushed, which keeps the hit decision off the entry enables. The tail
   // never reaches the head, because at most four fetches are ever waiting.
   wire [1:0] queue_tail;
+  wire [2:0] queue_count_next;
+  wire [2:0] replay_issued_next;
 
-  assign queue_tail = queue_head + queue_count[1:0];
+  assign queue_tail         = queue_head + queue_count[1:0];
+  assign queue_count_next   = queue_count + {2'd0, push} - {2'd0, pop};
+  assign replay_issued_next = replay_issued + {2'd0, replay_issue} - {2'd0, pop};
 
   integer entry;
 
@@ -387,11 +391,11 @@ module gomera_icache (
       if (pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_count <= queue_count_next;
       if (miss | (mode == MODE_REPLAY & invalidate)) begin
         replay_issued <= 3'd0;
       end else begin
-        replay_issued <= replay_issued + {2'd0, replay_issue} - {2'd0, pop};
+        replay_issued <= replay_issued_next;
       end
     end
   end
@@ -402,14 +406,10 @@ module gomera_icache (
 
   wire       clear_end;
   wire       invalidate_wanted;
-  wire [2:0] queue_count_next;
-  wire [2:0] replay_issued_next;
   reg  [1:0] mode_next;
 
-  assign clear_end          = clearing & clear_set == 8'd255;
-  assign invalidate_wanted  = invalidate | invalidate_pending;
-  assign queue_count_next   = queue_count + {2'd0, push} - {2'd0, pop};
-  assign replay_issued_next = replay_issued + {2'd0, replay_issue} - {2'd0, pop};
+  assign clear_end         = clearing & clear_set == 8'd255;
+  assign invalidate_wanted = invalidate | invalidate_pending;
 
   always @(*) begin
     mode_next = mode;
@@ -465,9 +465,10 @@ module gomera_icache (
       if (clear_start) begin
         clear_for_invalidate <= invalidate_wanted;
       end
+
       // Each pulse gets its own clear and its own done
       invalidate_count <= invalidate_count + {1'b0, invalidate} - {1'b0, clear_start & invalidate_wanted};
-      invalidate_done    <= clear_end & clear_for_invalidate;
+      invalidate_done  <= clear_end & clear_for_invalidate;
 
       // Held while a miss, a clear or a replay owns the pipeline. The hold
       // drops in the cycle after the last replay issue, so no lane request
