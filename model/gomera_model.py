@@ -700,6 +700,12 @@ class Gomera:
             self.icache.scrub()
         elif kind == "spi_write":
             self.status.write(action[1], action[2])
+        elif kind in ("bus_writes", "bus_reads"):
+            pass
+        elif kind == "flag":
+            if int(self.status.error_flag()) != action[1]:
+                raise ModelError("error_flag is %d at the marker, the program expects %d"
+                                 % (self.status.error_flag(), action[1]))
         else:
             raise ModelError("unknown action %r" % (kind,))
 

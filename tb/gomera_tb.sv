@@ -88,6 +88,7 @@ module gomera_tb;
   localparam int KIND_SPI_WRITE  = 4;
   localparam int KIND_BUS_WRITES = 5;
   localparam int KIND_BUS_READS  = 6;
+  localparam int KIND_FLAG       = 7;
 
   // SPI register indices
   localparam logic [6:0] REG_ID               = 7'h00;
@@ -279,6 +280,10 @@ module gomera_tb;
         KIND_CORRUPT:
           u_memory.corrupt(int'(command_field(number, 2) >> 1) & 20'h7FFFF,
                            command_field(number, 3), command_field(number, 4));
+        KIND_FLAG:
+          if (error_flag !== command_field(number, 2)[0])
+            fail($sformatf("error_flag is %b at command %0h, expected %0d", error_flag, code,
+                           command_field(number, 2)));
         KIND_BUS_WRITES, KIND_BUS_READS: begin
           int first;
           first = int'(command_field(number, 2) >> 1) & 20'h7FFFC;
@@ -497,6 +502,8 @@ module gomera_tb;
       fail($sformatf("%s: ended with code %04x", program_name, end_code));
     else
       $display("%s: end marker at cycle %0d", program_name, end_cycle);
+    if (end_seen && error_flag !== 1'b0)
+      fail($sformatf("%s: error_flag is %b at the end", program_name, error_flag));
     check_signature();
     check_windows();
     check_injections();
@@ -553,8 +560,10 @@ module gomera_tb;
       $display("miss window: %0d CLK cycles", window_count[WINDOW_MISS]);
     else
       fail("the window with a miss is missing");
-    $display("FIGURE hit_loads_per_kcycle %0.1f", figure);
-    $display("FIGURE aliased_loads_per_kcycle %0.1f", aliased);
+    if (figure > 0.0)
+      $display("FIGURE hit_loads_per_kcycle %0.1f", figure);
+    if (aliased > 0.0)
+      $display("FIGURE aliased_loads_per_kcycle %0.1f", aliased);
     $display("FIGURE workload_start_ns %0.1f", start);
     $display("FIGURE workload_stop_ns %0.1f", $realtime);
   endtask
@@ -933,7 +942,7 @@ module gomera_tb;
       "traps":      test_program("traps", 1'b1, 60000);
       "ordering":   test_program("ordering", 1'b1, 150000);
       "resync":     test_program("resync", 1'b1, 200000);
-      "edac_cache": test_program("edac_cache", 1'b0, 100000);
+      "edac_cache": test_program("edac_cache", 1'b1, 100000);
       "edac_bus":   test_program("edac_bus", 1'b0, 100000);
       "spi":        test_spi();
       "resets":     test_resets();

@@ -10,5 +10,7 @@ SECTIONS
   .text 0x00000000 : { *(.text.start) *(.text*) }
   .data 0x00010000 : { *(.data*) *(.rodata*) *(.sdata*) }
   .bss ALIGN(8) : { *(.bss*) *(.sbss*) }
+  .cold 0x00040000 : { *(.cold) }
+  .warm 0x00050000 : { *(.warm) }
   .signature 0x000F0000 : { *(.signature) }
 }

@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------------
+# ordering.s  Requests that meet on one address or resource
+# ----------------------------------------------------------------------------
+
+    .include "common.inc"
+
+    .equ COLD,   0x00040000
+    .equ WARM,   0x00050000
+    .equ HOLE,   0x00000100
+
+    PROGRAM_START
+    j       main
+
+# Data hole at 0x100 for the two-store merge
+    .org HOLE
+    .word   0, 0
+
+main:
+    la      s1, results
+    li      s0, WARM
+
+# Warm the first 1 KiB of WARM
+    mv      a0, s0
+    li      a1, 128
+1:
+    lw      a2, 0(a0)
+    addi    a0, a0, 8
+    addi    a1, a1, -1
+    bnez    a1, 1b
+
+# ============================================================================
+# Load then store to one cold word, 0 to 2 instructions apart
+# ============================================================================
+
+    li      a4, COLD
+    li      a1, 0x11112222
+    lw      a0, 0(a4)
+    sw      a1, 0(a4)
+    lw      a2, 64(a4)
+    nop
+    sw      a1, 64(a4)
+    lw      a3, 128(a4)
+    nop
+    nop
+    sw      a1, 128(a4)
+    SAVE    a0
+    SAVE    a2
+    SAVE    a3
+    lw      a0, 0(a4)
+    SAVE    a0
+    lw      a0, 64(a4)
+    SAVE    a0
+    lw      a0, 128(a4)
+    SAVE    a0
+
+# ============================================================================
+# Four loads to one cold line: one fill, then a store and a reload
+# ============================================================================
+
+#! on 0x10 bus_reads 0x00040200 4
+    li      a4, COLD + 0x200
+    COMMAND_SYNC 0x10
+    lw      a0, 0(a4)
+    lw      a1, 4(a4)
+    lw      a2, 0(a4)
+    lw      a3, 4(a4)
+    SAVE    a0
+    SAVE    a1
+    SAVE    a2
+    SAVE    a3
+    li      a0, 0x0BADCAFE
+    sw      a0, 0(a4)
+    lw      a1, 0(a4)
+    SAVE    a1
+    lw      a1, 0(a4)
+    SAVE    a1
+
+# ============================================================================
+# Forwarding against a full store buffer, bus phase 0 to 5
+# ============================================================================
+
+# The oldest entry may free while the load that matched it is in the
+# pipeline, and the store behind it takes the slot.
+.macro FORWARD_WORDS phase, stores, offset
+    lw      t0, MARKER_END(gp)
+    li      a0, 0x30000000 + \offset
+    .rept \phase
+    nop
+    .endr
+    .set slot, 0
+    .rept \stores
+    sw      a0, \offset + 8 * slot(s0)
+    addi    a0, a0, 1
+    .set slot, slot + 1
+    .endr
+    lw      a2, \offset(s0)
+    sw      a0, \offset + 8 * \stores(s0)
+    lw      a3, \offset + 8 * (\stores - 1)(s0)
+    lw      a5, \offset + 8 * \stores(s0)
+    SAVE    a2
+    SAVE    a3
+    SAVE    a5
+.endm
+
+.macro FORWARD_BYTES phase, offset
+    lw      t0, MARKER_END(gp)
+    li      a0, 0x40 + \offset
+    .rept \phase
+    nop
+    .endr
+    .set slot, 0
+    .rept 8
+    sb      a0, \offset + 8 * slot + 1(s0)
+    addi    a0, a0, 1
+    .set slot, slot + 1
+    .endr
+    lbu     a2, \offset + 1(s0)
+    sb      a0, \offset + 65(s0)
+    lhu     a3, \offset + 56(s0)
+    lbu     a5, \offset + 65(s0)
+    SAVE    a2
+    SAVE    a3
+    SAVE    a5
+.endm
+
+    .set phase, 0
+    .rept 6
+    FORWARD_WORDS phase, 8, 0
+    FORWARD_WORDS phase, 9, 256
+    FORWARD_BYTES phase, 512
+    .set phase, phase + 1
+    .endr
+
+# ============================================================================
+# One load from two buffered byte stores
+# ============================================================================
+
+    li      a4, HOLE
+    li      a0, 0x11
+    li      a1, 0x22
+    sb      a0, 0(a4)
+    sb      a1, 1(a4)
+    lw      a2, 0(a4)
+    SAVE    a2
+    sw      zero, 0(a4)
+    lw      a2, 0(a4)
+    sb      a1, 0(a4)
+    sb      a0, 1(a4)
+    lw      a2, 0(a4)
+    SAVE    a2
+
+# A half-word store merged with the cached word
+    li      a0, 0xAABBCCDD
+    sw      a0, 768(s0)
+    lbu     a2, 769(s0)
+    SAVE    a2
+    lh      a2, 770(s0)
+    SAVE    a2
+    li      a1, 0x1234
+    sh      a1, 768(s0)
+    lw      a2, 768(s0)
+    SAVE    a2
+
+# ============================================================================
+# A load replayed behind a miss must not see the younger store
+# ============================================================================
+
+#! on 0x11 bus_writes 0x00050340 2
+#! on 0x12 bus_writes 0x00040408 2
+    li      a4, COLD
+    li      a0, 0x5555AAAA
+    COMMAND_SYNC 0x11
+    lw      a1, 0x300(a4)
+    lw      a2, 0x340(s0)
+    sw      a0, 0x340(s0)
+    SAVE    a2
+    lw      a2, 0x340(s0)
+    SAVE    a2
+    COMMAND_SYNC 0x12
+    lw      a1, 0x380(a4)
+    lw      a2, 0x408(a4)
+    sw      a0, 0x408(a4)
+    SAVE    a2
+    lw      a2, 0x408(a4)
+    SAVE    a2
+
+# ============================================================================
+# Uncached accesses against buffered stores and cached copies
+# ============================================================================
+
+    li      a3, UNCACHED
+    add     a3, a3, s0
+    li      a0, 0x600DF00D
+    sw      a0, 0x360(s0)
+    lw      a2, 0x360(a3)
+    SAVE    a2
+    lw      a2, 0x368(s0)
+    li      a0, 0xFEEDBEEF
+    sw      a0, 0x368(a3)
+    lw      a2, 0x368(s0)
+    SAVE    a2
+    li      a0, 0x77
+    sb      a0, 0x36B(a3)
+    lw      a2, 0x368(s0)
+    SAVE    a2
+
+# ============================================================================
+# A fill and a store to the same line
+# ============================================================================
+
+    li      a4, COLD + 0x600
+    li      a0, 0x12121212
+    lw      a1, 0(a4)
+    sw      a0, 4(a4)
+    lw      a2, 4(a4)
+    SAVE    a1
+    SAVE    a2
+    li      a3, UNCACHED
+    add     a3, a3, a4
+    lw      a2, 4(a3)
+    SAVE    a2
+    FINISH
+
+# Cold lines hold a pattern, so that a stale or zero value shows
+    .section .cold, "aw"
+    .set index, 0
+    .rept 512
+    .word ((index * 0x01010101) ^ 0xC3C3C3C3) & 0xFFFFFFFF
+    .set index, index + 1
+    .endr
+
+    .section .signature, "aw"
+signature_begin:
+results:
+    .fill 96, 4, 0xA5A5A5A5
+signature_end:
