@@ -11,6 +11,7 @@ BENCH_PERIOD   := 7.5
 
 KIT_LIBS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS   := $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+                  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                   $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -35,11 +36,13 @@ programs:
 # Testbench
 # ============================================================================
 
+# The kit's pad models declare every pad pin inout, which Verilator reports
+# as a drive of the chip's input ports (ASSIGNIN), so that error is waived.
 $(BENCH_DIR)/obj/gomera_tb: $(BENCH_SOURCES) $(PROGRAM_OUTPUTS) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps --top-module gomera_tb \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-	  -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  -Wno-ZERODLY -Wno-ASSIGNIN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	  --Mdir $(BENCH_DIR)/obj -o gomera_tb -j $(BENCH_THREADS) \
 	  -CFLAGS -O1 $(BENCH_MODELS) $(filter-out $(PROGRAM_OUTPUTS) tb/bench.mk,$^) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
