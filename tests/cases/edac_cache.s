@@ -44,6 +44,7 @@
     lw      a0, 128(a5)
     lw      a0, 192(a5)
     lw      a0, 256(a5)
+    lw      a0, 320(a5)
     COUNTS
 
 # ============================================================================
@@ -106,6 +107,35 @@
     lw      a2, 128(a5)
     SAVE    a2
     COUNTS
+
+# Byte stores into a word with a one-bit error while the scrubber runs. A
+# scrub write of the old word after a store drained would bring back old
+# bytes. Whether the scrubber or the first store corrects the word first is
+# not fixed, so the counts of this case are not compared.
+    ARM     TARGET_DCACHE_DATA, 0x02
+    li      a1, 0x66666666
+    sw      a1, 320(a5)
+    DRAIN
+    li      a0, 1
+    sw      a0, REG_SCRUB_INTERVAL(s0)
+    li      a1, 0x11
+    .set slot, 0
+    .rept 12
+    sb      a1, 320 + (slot % 4)(a5)
+    addi    a1, a1, 0x11
+    lw      a2, 320(a5)
+    .set slot, slot + 1
+    .endr
+    li      a0, 3000
+4:
+    addi    a0, a0, -1
+    bnez    a0, 4b
+    sw      zero, REG_SCRUB_INTERVAL(s0)
+    COMMAND 0x32
+    lw      a2, 320(a5)
+    SAVE    a2
+    sw      zero, REG_CORRECTED(s0)
+    sw      zero, REG_UNCORRECTABLE(s0)
 
 # A byte store into a word with a one-bit error corrects, merges and writes
     ARM     TARGET_DCACHE_DATA, 0x10
@@ -228,6 +258,7 @@ tag_probe:
 
 #! on 0x30 scrub
 #! on 0x31 scrub
+#! on 0x32 scrub
 
     .section .warm, "aw"
     .set index, 0

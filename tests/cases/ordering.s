@@ -205,6 +205,72 @@ main:
     SAVE    a2
 
 # ============================================================================
+# Cases from the LSU protocol models
+# ============================================================================
+
+# Replay forwarding from a younger store: L1 misses, L2 is replayed and must
+# not take S's byte
+    li      a4, COLD + 0x480
+    li      a0, 1
+    sb      a0, 0(a4)
+    lw      a1, 0(a4)
+    lw      a2, 0(a4)
+    sb      zero, 0(a4)
+    SAVE    a1
+    SAVE    a2
+    lw      a2, 0(a4)
+    SAVE    a2
+
+# A store held behind an uncached load is written once
+#! on 0x13 bus_writes 0x000404C0 2
+    li      a4, UNCACHED + COLD + 0x4C0
+    li      a0, 0x5C
+    COMMAND_SYNC 0x13
+    sb      a0, 1(a4)
+    lw      a1, 0x100(a4)
+    sb      a0, 3(a4)
+    lw      a2, 0(a4)
+    SAVE    a1
+    SAVE    a2
+
+# A queued uncached load is not overtaken by a younger store
+    li      a4, COLD + 0x500
+    li      a3, UNCACHED
+    add     a3, a3, a4
+    li      a0, 0x0D0C0B0A
+    sw      a0, 0(a4)
+    .word   0x0000100F
+    lw      a1, 0(a3)
+    sb      zero, 0(a4)
+    SAVE    a1
+    lw      a1, 0(a4)
+    SAVE    a1
+
+# Two stores, an uncached load and a store: no deadlock
+    li      a0, 0x31
+    sw      a0, 0x520 - 0x500(a4)
+    sw      a0, 0x528 - 0x500(a4)
+    lw      a1, 0x530 - 0x500(a3)
+    sw      a0, 0x538 - 0x500(a4)
+    SAVE    a1
+    lw      a1, 0x538 - 0x500(a4)
+    SAVE    a1
+
+# Code patched in the lines right after FENCE.I, which the fetch may already
+# be filling when the invalidation comes
+    la      a4, patched
+    li      a0, 0x00200593
+    li      a1, 0x00300613
+    sw      a0, 0(a4)
+    sw      a1, 4(a4)
+    .word   0x0000100F
+patched:
+    li      a1, 1
+    li      a2, 1
+    SAVE    a1
+    SAVE    a2
+
+# ============================================================================
 # A fill and a store to the same line
 # ============================================================================
 
