@@ -327,6 +327,7 @@ module gomera_tb;
         else begin
           window_count[open_code] = at - open_cycle;
           last_window = open_code;
+          $display("window %0h: %0d CLK cycles", open_code, at - open_cycle);
         end
         open_code = -1;
       end
@@ -935,6 +936,7 @@ module gomera_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     watchdog_us = test_name == "spi" || test_name == "resets" ? 4000.0 : 1500.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("run %s, CLK %0.3f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
       "workload":   test_workload();
