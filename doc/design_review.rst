@@ -5,17 +5,18 @@ Gomera-LSU design review
 The architecture was checked against the requirements before any design work,
 by working concrete cases through it step by step and recomputing its budgets.
 Every fault kept below has a failing case, and the architecture was then fixed.
-A second reading of the fixed architecture, and the work on *Gomera-LSU design
-specification*, added the later rows.
+A second reading of the fixed architecture, the work on *Gomera-LSU design
+specification* and the LSU protocol models added the later rows.
 
 1. Findings
 ===========
 
 The findings are listed below with the failing case, the severity, the fix
 taken and the test or run that covers it. Bench runs are named by their
-plusargs (``test=resync``). None of the tests or runs in the last column had
-been run when this table was written, and their results stand in the
-testbench report and the run records.
+plusargs (``test=resync``). The LSU models were run as recorded in
+*Gomera-LSU load-store protocol models*, section 1. None of the bench runs and
+flow checks in the last column had been run when this table was written, and
+their results stand in the testbench report and the run records.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -64,7 +65,8 @@ testbench report and the run records.
        line stayed stale.
      - high
      - A store drains neither to the cache nor to the bus while an older load
-       is unresolved, and its hit is decided at drain time.
+       is unresolved, and its hit is decided after its bus write (rules P6
+       and P7).
      - ``test=ordering`` with 0, 1 and 2 instructions between, checking t0 and
        a reload, and the same case in the LSU pipeline model
    * - R5
@@ -177,7 +179,7 @@ testbench report and the run records.
        store had not yet reached, so it returned stale data.
      - high, silent
      - The load is held until the matching stores have drained, and is then
-       replayed (rule O3).
+       replayed (rule P5).
      - ``test=ordering``, and the LSU pipeline model
    * - R17
      - A replayed load compared against the whole buffer and could take data
@@ -185,7 +187,7 @@ testbench report and the run records.
        into the buffer a second time on replay.
      - high, silent
      - A replay matches only entries older than the load's first A cycle, and
-       a buffered store is never replayed (rule O2).
+       a buffered store is never replayed (rules P1 and P2).
      - LSU pipeline model, and ``test=ordering``
    * - R18
      - The resync resumed at the PC of the oldest flushed instruction, the one
@@ -225,7 +227,7 @@ testbench report and the run records.
    * - R22
      - The testbench counts the throughput window at the bus. Bus writes start
        only at bus cycle boundaries, so a window of 401 cycles reads 399 or
-       402. A stop marker that follows a load also waits for it under rule O4,
+       402. A stop marker that follows a load also waits for it under rule P6,
        while a start marker without a load before it does not, and the count
        grows by a cycle.
      - medium
@@ -238,7 +240,7 @@ testbench report and the run records.
        outcome of an uncached store to a word that is cached was unstated.
      - medium
      - An uncached store also updates the cached copy, so every load returns
-       the latest older store in either range (rule O10).
+       the latest older store in either range (rule U1).
      - LSU pipeline model, whose uncached stores share the cached lines, and
        ``test=ordering`` with an uncached store to a cached word followed by a
        cached load of it
@@ -259,7 +261,8 @@ testbench report and the run records.
      - The 40-cycle limit runs from the vote with the disagreement to
        ``resync_done``, where the three lanes hold the same state and fetch
        the same address.
-     - ``test=resync``, measuring to ``resync_done``
+     - ``test=resync``, which bounds the growth of a window at 43 cycles,
+       refetch included, so it cannot see the sequence alone
    * - R26
      - The macros' pins lie on the lower edge when unrotated, so an unrotated
        tag row has its pins down, against the back of the way 0 row and away
@@ -269,6 +272,42 @@ testbench report and the run records.
        turned by 90 degrees. The D-cache tag logic sits in the I-cache
        channel, and only the way hits cross to the LSU channel.
      - floorplan check in CI (macro orientation), and the floorplan script
+   * - R27
+     - ``sw`` to X, FENCE.I, uncached ``lw`` X (U), ``sb`` to X (S). FENCE.I
+       flushed in C and U went to the replay queue. Only requests in V to C
+       or waiting for a fill held a store back, so S wrote the bus before U
+       read it, and U then waited for a head position that had passed.
+     - high
+     - The drain also counts the tails of requests in the replay queue
+       (rule P6).
+     - LSU pipeline model, and ``test=ordering``
+   * - R28
+     - Two stores, an uncached ``lw``, then a store that entered the buffer as
+       the uncached load moved to the miss register. The load waited for an
+       empty buffer and the younger store waited for the load, a deadlock.
+     - high
+     - An uncached load, status load or FENCE.I waits only until the head
+       pointer reaches its own tail (rule P8).
+     - LSU pipeline model, and ``test=ordering``
+   * - R29
+     - ``lw`` X fills the line, then a ``sw`` to X whose write the memory
+       controller drops for an address parity error. The drain had already
+       written the cache, so cache and memory disagreed.
+     - medium
+     - A drained store writes the cache only after its ``write_done``, and
+       not at all when ``write_error`` comes with it (rule M2).
+     - LSU message model. No bench case, because an address parity error
+       cannot be made from the pins.
+   * - R30
+     - An I-cache fill was served, two buffered stores then wrote the same
+       line, and FENCE.I drained them and invalidated the I-cache. The fill's
+       answer arrived after the invalidation and was installed, so the lanes
+       refetched the old code.
+     - high
+     - The I-cache discards a fill that was outstanding when the invalidation
+       arrived (rule M3).
+     - LSU message model, and ``test=ordering`` with code patched in the
+       lines after FENCE.I
 
 2. Figures that held
 ====================

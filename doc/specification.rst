@@ -185,12 +185,11 @@ bypass. The cycles of the data cache pipeline are listed below.
      - lane load-return register and bypass
 
 A hit accepts a new load in every cycle, which is 133 M loads/s. A store is
-voted, enters the store buffer at the end of A, and drains in order to the
-cache (on a hit) and to the bus, using SRAM slots that no load needs. A load
-compares against
-the store buffer in its own A cycle, so a store voted one cycle earlier is
-already seen. A partial store that hits reads the cached word, merges it and
-writes it back with fresh check bits.
+voted, enters the store buffer at the end of A, and drains in order, first to
+the bus and then, after its ``write_done``, to the cache on a hit, using SRAM
+slots that no load needs. A load compares against the store buffer in its own A
+cycle, so a store voted one cycle earlier is already seen. A partial store that
+hits reads the cached word, merges it and writes it back with fresh check bits.
 
 A miss stalls all three lanes and fills the 8-byte line in 4 bus beats. The
 wire in cycle S runs from the LSU channel to the farthest lane pins, about
@@ -220,77 +219,190 @@ The 1.3 ns left covers the whole skew window of 0.6 ns (section 10) with
 4.3 Ordering rules
 ------------------
 
-.. note::
+The ordering rules of the LSU were decided on two Murphi models, checked with
+rumur before the RTL was written. The message model holds the messages
+between the LSU, the memory controller and the I-cache, and treats any
+message that a state does not expect as an error. The pipeline model steps
+cycles V to S one clock edge at a time, with the tag and data arrays, the
+store buffer, the replay queue, the miss register and the scrub slot. Both
+check data, order, ownership and deadlock. Their sizes, results and what they
+leave out are given in *Gomera-LSU load-store protocol models*, sections 1
+and 5.
 
-   The message model and the pipeline model of the LSU decide the exact cycle
-   of each rule below and may add rules. When the models have run, their
-   decided rules replace this table, each marked with the model that decided
-   it. Until then the table holds the rules as planned, and the RTL is held
-   to their outcomes in *Gomera-LSU interface specification*, section 7.
+Each request that can read the buffer (a load, uncached load, status load or
+FENCE.I) records the buffer's allocation pointer in its first A cycle, as its
+tail. The rules of the pipeline are listed below with the cycle at which each
+acts.
 
-The ordering rules of the LSU are listed below.
-
-.. list-table:: Ordering rules
+.. list-table:: Pipeline rules
    :header-rows: 1
-   :widths: 6 54 40
+   :widths: 6 14 62 18
 
-   * - ID
+   * - Rule
+     - Cycle
+     - Action
+     - Decided by
+   * - P1
+     - end of A
+     - A store is written into the store buffer. It is never replayed and
+       never written a second time. A store that finds the buffer full is
+       queued.
+     - pipeline model
+   * - P2
+     - end of the first A
+     - A load-like request records its tail. Forwarding in every later A
+       cycle of the same request sees only entries allocated before its tail.
+     - pipeline model
+   * - P3
+     - A, R
+     - The youngest older matching entry is chosen in A. Its word and byte
+       mask are copied out in R, so a freed entry can be reused at once.
+     - pipeline model
+   * - P4
+     - C
+     - A load that misses, hits an uncorrectable word or needs split
+       forwarding (P5), and every uncached load, status load or FENCE.I,
+       moves at the end of C to the miss register (to the replay queue for
+       P5). The requests in A and R move to the replay queue in program
+       order, and ``lsu_hold`` is set. The request accepted in that cycle is
+       queued behind them.
+     - pipeline model
+   * - P5
+     - C
+     - If the youngest older matching entry does not cover every byte that
+       the load needs and another older entry matches, the load is replayed
+       once the buffer's head pointer equals its tail.
+     - pipeline model
+   * - P6
+     - any
+     - The head entry starts its bus write only when no unresolved request
+       (in A, R, C, the miss register or the replay queue) has a tail equal
+       to the head pointer, and no line fill is between its request and its
+       install. The miss register has priority on the port.
+     - pipeline model
+   * - P7
+     - after ``write_done``
+     - The head entry checks the tag and, on a hit, merges and writes its
+       word. It is freed after that write.
+     - pipeline model
+   * - P8
+     - miss register
+     - An uncached load, status load or FENCE.I waits until the head pointer
+       equals its tail. The uncached load then reads the bus, the status load
+       reads the status unit, and FENCE.I runs the I-cache invalidation. Each
+       returns through S.
+     - pipeline model
+   * - P9
+     - after the miss register frees
+     - The replay queue sends one request per cycle into A, in order. A
+       queued store waits for a free entry and a P5 load for its tail.
+       ``lsu_hold`` is high while the miss register is busy, the queue is not
+       empty or the buffer is full.
+     - pipeline model
+
+Errors, the scrubber and the uncached range follow the rules listed below.
+
+.. list-table:: Error and range rules
+   :header-rows: 1
+   :widths: 6 76 18
+
+   * - Rule
+     - Action
+     - Decided by
+   * - E1
+     - A correctable word is corrected in C for the access and is not written
+       back. The scrub slot reads a word in a cycle in which A, a fill install
+       and a drain write leave the arrays free, and writes the corrected word
+       in a later free cycle only if no other write reached that set in
+       between. It does not start while the miss register is busy.
+     - pipeline model
+   * - E2
+     - An uncorrectable word seen by a load makes the miss register
+       invalidate that way before the fill is requested.
+     - pipeline model
+   * - E3
+     - A fill with any uncorrectable half-word is not installed. A load whose
+       own word is uncorrectable returns zero with ``load_return_error``. The
+       error is imprecise, and younger requests already accepted complete
+       normally.
+     - pipeline model
+   * - U1
+     - Uncached stores drain like cached ones. Their drain also updates a
+       cached copy of the same word, and cached loads forward from them, so
+       the two ranges stay coherent.
+     - pipeline model
+
+The rules of the request port between the LSU and the memory controller are
+listed below.
+
+.. list-table:: Memory port rules
+   :header-rows: 1
+   :widths: 6 76 18
+
+   * - Rule
+     - Action
+     - Decided by
+   * - M1
+     - The LSU has at most one request outstanding. A request that is
+       presented stays until it is taken.
+     - message model
+   * - M2
+     - A drained store writes the D-cache only after its ``write_done``, and
+       not at all when ``write_error`` comes with it. The store is then lost,
+       ``store_error`` is pulsed with the entry's address, and cache and
+       memory still agree.
+     - message model
+   * - M3
+     - The I-cache discards a line fill that was outstanding when
+       ``icache_invalidate`` arrived.
+     - message model
+
+The outcome of an uncorrectable bus read for each kind of access is that of
+*Gomera-LSU interface specification*, section 3.3. A fetch of a bad word
+takes a precise instruction access fault (mcause 1) when it reaches execute.
+
+Each counterexample that the models found on the rules as first planned is
+listed below with the rule that removed it and the bench run that repeats it.
+
+.. list-table:: Model counterexamples
+   :header-rows: 1
+   :widths: 44 12 16 28
+
+   * - Case
      - Rule
-     - Reason
-   * - O1
-     - A load that misses, or an uncached load, holds every younger request in
-       V to C. The held requests are replayed in order after it, and results
-       reach the lanes in program order.
-     - Younger loads would read the tag before the fill and fill the line a
-       second time.
-   * - O2
-     - A replayed load matches only store-buffer entries that are older than
-       its first A cycle. A buffered store is never replayed, since it entered
-       the buffer once at the end of its own A cycle.
-     - A replayed load could otherwise take data from a younger store, and a
-       store could be entered twice.
-   * - O3
-     - A load whose bytes lie in two or more matching store-buffer entries is
-       held until those stores have drained, and is then replayed to read the
-       cache or memory.
-     - Forwarding merges one entry only, so the bytes of the other store would
-       come from the stale cache word.
-   * - O4
-     - A store entry drains neither to the cache nor to the bus while an older
-       load is unresolved (in V to C, or waiting for its fill). Its hit is
-       decided at drain time, after any fill to its set.
-     - A younger store would otherwise reach memory before an older load reads
-       it, or miss a line that the fill then installs stale.
-   * - O5
-     - An uncached load reaches the bus only after every older store has been
-       written.
-     - The uncached range is in program order.
-   * - O6
-     - A correctable error is fixed in line for the access. The word is
-       rewritten only by a scrub slot that reads, corrects and writes it with
-       no other write to that set in between. Otherwise the scrub step is
-       skipped and retried.
-     - A queued write-back of the old word would overwrite a newer store.
-   * - O7
-     - An uncorrectable error in a cache word invalidates the line, and the
-       access is served as a miss.
-     - A write-through cache holds no dirty data.
-   * - O8
-     - A fill with an uncorrectable beat is not installed. Only the access
-       whose own word is bad sees the error.
-     - A detected error must never be rewritten with fresh check bits.
-   * - O9
-     - An uncorrectable bus error ends a fetch with a precise instruction
-       access fault (mcause 1). A load gets zero in its register and an
-       imprecise load error, and younger accesses complete. A byte store's
-       merge read leaves its half-word unwritten and raises an imprecise store
-       error.
-     - By the time the bus answers, younger instructions may have retired.
-   * - O10
-     - A store to the uncached range also updates a cached copy of the same
-       word, as a cached store does. Every load returns the latest older
-       store, whichever range either of them uses.
-     - Both ranges reach the same memory.
+     - Model
+     - Bench run
+   * - load needing bytes of two buffered stores
+     - P5
+     - pipeline
+     - ``test=ordering``
+   * - replayed load forwarding from a younger store
+     - P1, P2
+     - pipeline
+     - ``test=ordering``
+   * - store behind an uncached load entered twice
+     - P1
+     - pipeline
+     - ``test=ordering``
+   * - queued uncached load overtaken by a younger store
+     - P6
+     - pipeline
+     - ``test=ordering``
+   * - uncached load waiting for an empty buffer, deadlock
+     - P8
+     - pipeline
+     - ``test=ordering``
+   * - store error after the cache write
+     - M2
+     - message
+     - none, since an address parity error cannot be made from the pins
+   * - I-cache fill across FENCE.I
+     - M3
+     - message
+     - ``test=ordering``
+
+The pipeline model also finds R3, R4, R5 and R11 of *Gomera-LSU design
+review* again when their fixes are taken back.
 
 4.4 Store path protection
 -------------------------
@@ -823,11 +935,11 @@ Two rules keep the count at L + 1 in every run without a stall:
   boundaries, and a window of whole bus cycles is then counted the same in
   every phase. Otherwise the count moves by up to 2 cycles.
 * The two markers are stores of the same kind, and each follows a load
-  directly. Both then wait for an older load under rule O4, and reach the
+  directly. Both then wait for an older load under rule P6, and reach the
   bus with the same delay after they leave the memory stage.
 
-The testbench also reads ``mcycle`` just before the first marker and just
-after the second. The difference must exceed its own count by exactly the
-two instructions outside the window, and the run fails otherwise. A counter that
+The testbench also reads ``mcycle`` just before the first marker and just after
+the second. The difference must exceed its own count by exactly the two
+instructions outside the window, and the run fails otherwise. A counter that
 stopped during stalls would show a figure near 997.5 where the true one is
 about 950.
