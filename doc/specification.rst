@@ -553,9 +553,10 @@ from the pins.
 ======================
 
 The address map is given in *Gomera-LSU interface specification*, section 2,
-and the bus cycles and accesses in its section 3. A word store is two bus
-writes, and a byte store is a read-modify-write of its half-word, because the
-6 check bits cover 16 bits.
+and the bus cycles and accesses in its section 3. The 1 MiB range holds 512 Ki
+half-words, so the bus address has 19 bits (byte address bits 19 to 1). A word
+store is two bus writes, and a byte store is a read-modify-write of its
+half-word, because the 6 check bits cover 16 bits.
 
 The bus runs at CLK/3 (44.3 MHz), and the forwarded clock ``mem_clk`` leaves on
 its own pad. The bus outputs are launched one CLK cycle after ``mem_clk`` rises
