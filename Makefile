@@ -26,13 +26,16 @@ include flow/flow.mk
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 
+KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+IO_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+# Elaborate the chip against the kit's cells, pads and macros as black boxes
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
-	  -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
-	  --top-module gomera_core $(filter-out rtl/gomera.v rtl/gomera_pad_%.v,$(RTL_FILES)) \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x*_c2_bm_bist.v) \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+	yosys -q -p "read_liberty -lib $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -lib $(IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+	  $(foreach m,256x48 256x64 256x32,read_liberty -lib $(SRAM_LIB)/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib;) \
+	  read_verilog -sv $(RTL_FILES); hierarchy -check -top gomera"
 
 # LSU protocol models (rumur), run outside CI
 model:
