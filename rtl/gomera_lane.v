@@ -165,7 +165,9 @@ module gomera_lane (
   assign redirect_memory_target = memory_trap ? trap_vector : return_pc;
 
   assign redirect        = redirect_memory | redirect_execute;
-  assign redirect_target = redirect_memory ? redirect_memory_target : redirect_execute_target;
+  // The target is selected by the memory stage contents alone, since
+  // execute never redirects while memory holds a trap or mret
+  assign redirect_target = (memory_valid & (memory_trap | memory_mret)) ? redirect_memory_target : redirect_execute_target;
   assign kill            = resync_flush | redirect;
 
   assign data_accept = data_valid & ~lane_stall & ~resync_flush & ~resync_hold;
@@ -417,7 +419,7 @@ module gomera_lane (
     .read_b_data   (read_b_data),
     .pair_index    (state_read_index[2:0]),
     .pair_data     (register_pair),
-    .write_enable  (writeback_write & (advance | resync_flush)),
+    .write_enable  (writeback_write),
     .write_index   (writeback_rd),
     .write_data    (writeback_result),
     .return_enable (return_write),

@@ -164,47 +164,60 @@ module gomera_lane_csr (
   // Counters
   // ==========================================================================
 
-  // mcycle takes the voted value plus the 3 cycles from the state read to
-  // the write, so that it goes on as if no copy had run
-  wire        cycle_state;
-  wire        cycle_csr;
-  wire [63:0] cycle_base;
-  wire [63:0] cycle_step;
+  // A counter half is loaded by a CSR write or by the state port, which
+  // never come in the same cycle. Each half increments on its own, with the
+  // carry into the high half taken from the low half's register, and the
+  // late commit and state controls only select at the end.
+  //
+  // mcycle must go on as if no copy had run, so it owes the 3 cycles from
+  // the state read to the write. They are added with the next count rather
+  // than on the late written value. Nothing reads mcycle in that cycle.
+  reg         cycle_owed;
+  wire [31:0] load_low;
+  wire [31:0] load_high;
+  wire        cycle_low;
+  wire        cycle_high;
+  wire        instret_low;
+  wire        instret_high;
+  wire [31:0] cycle_step;
+  wire        cycle_carry;
+  wire [63:0] cycle_counted;
+  wire        instret_carry;
+  wire [63:0] instret_counted;
   wire        retire;
-  wire        instret_state;
-  wire        instret_csr;
 
-  assign cycle_state = write_pair_12;
-  assign cycle_csr   = write_mcycle | write_mcycleh;
+  assign load_low  = state_csr ? state_write_data[31:0]  : written;
+  assign load_high = state_csr ? state_write_data[63:32] : written;
 
-  assign cycle_base = cycle_state ? {word_high ? state_write_data[63:32] : mcycle[63:32],
-                                     word_low  ? state_write_data[31:0]  : mcycle[31:0]} :
-                      cycle_csr   ? {write_mcycleh ? written : mcycle[63:32],
-                                     write_mcycle  ? written : mcycle[31:0]} :
-                                    mcycle;
+  assign cycle_low    = (write_pair_12 & word_low)  | write_mcycle;
+  assign cycle_high   = (write_pair_12 & word_high) | write_mcycleh;
+  assign instret_low  = (write_pair_13 & word_low)  | write_minstret;
+  assign instret_high = (write_pair_13 & word_high) | write_minstreth;
 
-  assign cycle_step = cycle_state ? 64'd3 :
-                      cycle_csr   ? 64'd0 :
-                                    64'd1;
+  assign cycle_step    = cycle_owed ? 32'd4 : 32'd1;
+  assign cycle_carry   = cycle_owed ? (&mcycle[31:2]) : (&mcycle[31:0]);
+  assign cycle_counted = {mcycle[63:32] + {31'd0, cycle_carry}, mcycle[31:0] + cycle_step};
 
-  assign retire        = commit & ~trap;
-  assign instret_state = write_pair_13;
-  assign instret_csr   = write_minstret | write_minstreth;
+  assign instret_carry   = &minstret[31:0];
+  assign instret_counted = {minstret[63:32] + {31'd0, instret_carry}, minstret[31:0] + 32'd1};
+  assign retire          = commit & ~trap;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mcycle   <= 64'd0;
-      minstret <= 64'd0;
+      cycle_owed <= 1'b0;
+      mcycle     <= 64'd0;
+      minstret   <= 64'd0;
     end else begin
-      mcycle <= cycle_base + cycle_step;
-      if (instret_state) begin
-        minstret <= {word_high ? state_write_data[63:32] : minstret[63:32],
-                     word_low  ? state_write_data[31:0]  : minstret[31:0]};
-      end else if (instret_csr) begin
-        minstret <= {write_minstreth ? written : minstret[63:32],
-                     write_minstret  ? written : minstret[31:0]};
+      cycle_owed <= write_pair_12;
+      if (cycle_low | cycle_high) begin
+        mcycle <= {cycle_high ? load_high : mcycle[63:32], cycle_low ? load_low : mcycle[31:0]};
+      end else begin
+        mcycle <= cycle_counted;
+      end
+      if (instret_low | instret_high) begin
+        minstret <= {instret_high ? load_high : minstret[63:32], instret_low ? load_low : minstret[31:0]};
       end else if (retire) begin
-        minstret <= minstret + 64'd1;
+        minstret <= instret_counted;
       end
     end
   end
@@ -264,7 +277,7 @@ module gomera_lane_csr (
       end
 
       if (commit & trap) begin
-        mepc <= next_pc;
+        mepc <= next_pc - 30'd1;
       end else if (write_mepc) begin
         mepc <= written[31:2];
       end else if (write_pair_10 & word_high) begin

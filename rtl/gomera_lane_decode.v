@@ -68,7 +68,8 @@ module gomera_lane_decode (
   wire       free;
 
   assign free = ~decode_valid | ~stall;
-  assign take = advance & ~kill & free & supply_valid;
+  // The fetch unit drops a take in a cycle that kills its path
+  assign take = advance & free & supply_valid;
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,13 +77,13 @@ module gomera_lane_decode (
       decode_instr <= 32'd0;
       decode_fault <= 1'b0;
       decode_pc    <= 30'd0;
-    end else if (kill) begin
-      decode_valid <= 1'b0;
-    end else if (free) begin
-      decode_valid <= supply_valid;
-      decode_instr <= supply_instr;
-      decode_fault <= supply_fault;
-      decode_pc    <= supply_pc;
+    end else begin
+      decode_valid <= ~kill & (free ? supply_valid : decode_valid);
+      if (free) begin
+        decode_instr <= supply_instr;
+        decode_fault <= supply_fault;
+        decode_pc    <= supply_pc;
+      end
     end
   end
 

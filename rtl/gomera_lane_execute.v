@@ -188,18 +188,19 @@ module gomera_lane_execute (
   end
 
   // The address register also holds the result of other instructions and
-  // the mtval of a trap
+  // the mtval of a trap. A branch always leaves its target there, so that
+  // the late compare does not select it.
   wire [31:0] value;
   wire [31:2] next_pc;
   wire        send;
 
-  assign value = target_misaligned            ? target :
-                 (execute_jal | execute_jalr) ? link :
+  assign value = (execute_jal | execute_jalr) ? (target[1] ? target : link) :
+                 execute_branch               ? target :
                                                 alu_result;
 
-  assign next_pc = trap  ? execute_pc :
-                   taken ? target[31:2] :
-                           sequential;
+  // A trap leaves the sequential PC, and the trap commit takes one word off
+  // it for mepc. That keeps the late address checks out of this select.
+  assign next_pc = (taken & ~target[1] & ~interrupt & ~execute_trap) ? target[31:2] : sequential;
 
   assign send = execute_valid & ~trap & (access | execute_fence);
 

@@ -32,7 +32,8 @@ module gomera_lane_fetch (
   input  wire [4:0]  inject_bit
 );
 
-  localparam DEPTH = 8;
+  localparam [4:0] SLOTS = 5'd6;
+  localparam [2:0] LAST  = 3'd5;
 
   // ==========================================================================
   // Path control
@@ -53,30 +54,54 @@ module gomera_lane_fetch (
   assign restart = restart_pending & ~quiet & ~state_write_enable;
   assign steer   = restart | redirect;
   assign kill    = resync_flush | steer;
-  assign target  = restart ? resume_pc : redirect_target;
+  // Redirects never come while a restart is pending, so the early flag
+  // selects the target
+  assign target  = restart_pending ? resume_pc : redirect_target;
+
+  // ==========================================================================
+  // Return register
+  // ==========================================================================
+
+  // A return is only registered in the cycle it arrives, since cycle S
+  // leaves little of the period, and is counted in the next.
+  reg        arrived;
+  reg [31:0] arrived_instr;
+  reg        arrived_error;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived       <= 1'b0;
+      arrived_instr <= 32'd0;
+      arrived_error <= 1'b0;
+    end else begin
+      arrived       <= fetch_return_valid;
+      arrived_instr <= fetch_return_instr;
+      arrived_error <= fetch_return_error;
+    end
+  end
 
   // ==========================================================================
   // Fetches in flight
   // ==========================================================================
 
-  // Every accepted fetch gets exactly one return. On a new path all fetches
-  // still in flight are stale and their returns are dropped. While a resync
+  // Every accepted fetch gets exactly one return, and stays counted until
+  // its return has been registered and looked at. On a new path all fetches
+  // still counted are stale and their returns are dropped. While a resync
   // runs every return is dropped, and the restart marks all that remain.
   reg  [3:0] pending;
   reg  [3:0] discard;
   reg  [3:0] snapshot;
   wire [3:0] pending_counted;
   wire [3:0] pending_next;
-  wire       live_return;
+  wire       live;
 
-  assign pending_counted = pending + {3'd0, accept} - {3'd0, fetch_return_valid};
+  assign pending_counted = pending + {3'd0, accept} - {3'd0, arrived};
   assign in_flight       = pending;
+  assign live            = arrived & (discard == 4'd0) & ~restart_pending;
 
   // The copy writes the voted count as read, so the returns since the read
   // are taken off again. The sum wraps like the count itself.
   assign pending_next = in_flight_write ? in_flight_written + pending_counted - snapshot : pending_counted;
-
-  assign live_return = fetch_return_valid & (discard == 4'd0) & ~restart_pending & ~kill;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,8 +111,8 @@ module gomera_lane_fetch (
     end else begin
       pending <= pending_next;
       if (steer) begin
-        discard <= pending_next;
-      end else if (fetch_return_valid & (discard != 4'd0)) begin
+        discard <= pending_counted;
+      end else if (arrived & (discard != 4'd0)) begin
         discard <= discard - 4'd1;
       end
       if (snapshot_enable) begin
@@ -97,15 +122,12 @@ module gomera_lane_fetch (
   end
 
   // ==========================================================================
-  // Return register and queue
+  // Queue
   // ==========================================================================
 
   // Returns that decode cannot take at once wait in the queue, which is on
   // the ungated clock and so also takes returns during a stall.
-  reg                 returned;
-  reg  [31:0]         returned_instr;
-  reg                 returned_error;
-  reg  [33*DEPTH-1:0] queue;
+  reg  [33*SLOTS-1:0] queue;
   reg  [2:0]          head;
   reg  [2:0]          tail;
   reg  [3:0]          count;
@@ -113,35 +135,37 @@ module gomera_lane_fetch (
   wire [32:0]         head_entry;
   wire                pop;
   wire                push;
+  wire [2:0]          head_next;
+  wire [2:0]          tail_next;
 
   assign queue_empty = count == 4'd0;
   assign head_entry  = queue[head*33 +: 33];
   assign pop         = take & ~queue_empty & ~kill;
-  assign push        = returned & ~(take & queue_empty) & ~kill;
+  assign push        = live & ~(take & queue_empty) & ~kill;
+  assign head_next   = (head == LAST) ? 3'd0 : head + 3'd1;
+  assign tail_next   = (tail == LAST) ? 3'd0 : tail + 3'd1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      returned       <= 1'b0;
-      returned_instr <= 32'd0;
-      returned_error <= 1'b0;
-      queue          <= {33*DEPTH{1'b0}};
-      head           <= 3'd0;
-      tail           <= 3'd0;
-      count          <= 4'd0;
+      queue <= {33*SLOTS{1'b0}};
+      head  <= 3'd0;
+      tail  <= 3'd0;
+      count <= 4'd0;
     end else begin
-      returned       <= live_return;
-      returned_instr <= fetch_return_instr;
-      returned_error <= fetch_return_error;
       if (push) begin
-        queue[tail*33 +: 33] <= {returned_error, returned_instr};
+        queue[tail*33 +: 33] <= {arrived_error, arrived_instr};
       end
       if (kill) begin
         head  <= 3'd0;
         tail  <= 3'd0;
         count <= 4'd0;
       end else begin
-        head  <= head + {2'd0, pop};
-        tail  <= tail + {2'd0, push};
+        if (pop) begin
+          head <= head_next;
+        end
+        if (push) begin
+          tail <= tail_next;
+        end
         count <= count + {3'd0, push} - {3'd0, pop};
       end
     end
@@ -157,10 +181,10 @@ module gomera_lane_fetch (
   reg  [31:2] fill_pc;
   wire        fault_ready;
 
-  assign fault_ready  = fault & queue_empty & ~returned & (pending == discard);
-  assign supply_valid = ~queue_empty | returned | fault_ready;
-  assign supply_instr = queue_empty ? returned_instr : head_entry[31:0];
-  assign supply_fault = queue_empty ? (~returned | returned_error) : head_entry[32];
+  assign fault_ready  = fault & queue_empty & ~live & (pending == discard);
+  assign supply_valid = ~queue_empty | live | fault_ready;
+  assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];
+  assign supply_fault = queue_empty ? (~live | arrived_error) : head_entry[32];
   assign supply_pc    = fill_pc;
 
   always @(posedge clk or negedge rst_n) begin
@@ -177,8 +201,12 @@ module gomera_lane_fetch (
   // Request register
   // ==========================================================================
 
-  // A new request is presented only when every fetch that can still return
-  // finds a queue slot, counted without the slots that decode frees.
+  // A new request is presented only when every fetch that can still
+  // return, this one included, finds a queue slot. The count assumes that
+  // the request now presented is accepted and that no path is killed, which
+  // keeps the late stall and redirect out of it and costs nothing in steady
+  // flow. Stale fetches are counted too.
+  wire        consumed;
   wire [4:0]  occupancy;
   wire        room;
   wire [31:0] sequential;
@@ -190,8 +218,9 @@ module gomera_lane_fetch (
   wire        valid_next;
   wire [31:0] flip;
 
-  assign occupancy           = {1'b0, pending} + {4'd0, returned} + {1'b0, count} + {4'd0, accept};
-  assign room                = occupancy < 5'd8;
+  assign consumed            = take & (~queue_empty | live);
+  assign occupancy           = {1'b0, pending} + {4'd0, fetch_valid} + {1'b0, count} - {4'd0, consumed};
+  assign room                = occupancy < SLOTS;
   assign sequential          = fetch_addr + 32'd4;
   assign target_in_range     = target[31:20] == 12'd0;
   assign sequential_in_range = sequential[31:20] == 12'd0;
