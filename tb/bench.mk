@@ -59,7 +59,7 @@ bench-one: bench-build
 	wall=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/runs/$(TEST).log | tail -1); \
 	printf '%-12s %6d ms  %s\n' $(TEST) $$wall "$${verdict:-no verdict (exit $$status)}"; \
-	tail -1 $(BENCH_DIR)/runs/$(TEST).log | grep -qx 'BENCH PASS'
+	grep -v '^- ' $(BENCH_DIR)/runs/$(TEST).log | tail -1 | grep -qx 'BENCH PASS'
 
 # Every run, as the sign-off bench check runs them; fails if any run fails
 bench: bench-build

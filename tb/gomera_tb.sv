@@ -89,6 +89,7 @@ module gomera_tb;
   localparam int KIND_BUS_WRITES = 5;
   localparam int KIND_BUS_READS  = 6;
   localparam int KIND_FLAG       = 7;
+  localparam int KIND_COMPARE    = 8;
 
   // SPI register indices
   localparam logic [6:0] REG_ID               = 7'h00;
@@ -421,14 +422,18 @@ module gomera_tb;
     end
   endtask
 
+  // Windows with a lane fault, from the host or from the CPU, against their
+  // baselines
   task automatic check_injections();
     for (int number = 0; number < command_count; number++) begin
       int code;
+      int kind;
       int baseline;
-      if (int'(command_field(number, 1)) != KIND_INJECT)
+      kind = int'(command_field(number, 1));
+      if (kind != KIND_INJECT && kind != KIND_COMPARE)
         continue;
       code = int'(command_field(number, 0));
-      baseline = int'(command_field(number, 4));
+      baseline = int'(command_field(number, kind == KIND_INJECT ? 4 : 2));
       if (!window_count.exists(code) || !window_count.exists(baseline)) begin
         fail($sformatf("injection %0d: window %0d or its baseline %0d missing", code, code, baseline));
         continue;
@@ -442,11 +447,11 @@ module gomera_tb;
         cpu_count = window_record.exists(code) ? window_record[code] : window_report[code];
         cpu_base = window_record.exists(baseline) ? window_record[baseline] : window_report[baseline];
         cpu_delta = longint'(cpu_count) - longint'(cpu_base);
-        $display("injection %0d at +%0d cycles: window %0d against %0d, +%0d bus, +%0d mcycle",
-                 code, inject_cycle.exists(code) ? inject_cycle[code] - trigger_cycle[code] : -1,
+        $display("injection %0h%s: window %0d against %0d, delta %0d bus and %0d mcycle", code,
+                 inject_cycle.exists(code) ? $sformatf(" at +%0d cycles", inject_cycle[code] - trigger_cycle[code]) : "",
                  window_count[code], window_count[baseline], bus_delta, cpu_delta);
         if (bus_delta > RESYNC_LIMIT || cpu_delta > RESYNC_LIMIT)
-          fail($sformatf("injection %0d: lockstep came back after +%0d bus and +%0d mcycle cycles",
+          fail($sformatf("injection %0h: lockstep came back after %0d bus and %0d mcycle cycles",
                          code, bus_delta, cpu_delta));
       end
     end
@@ -935,7 +940,7 @@ module gomera_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    watchdog_us = test_name == "spi" || test_name == "resets" ? 4000.0 : 1500.0;
+    watchdog_us = test_name == "spi" || test_name == "resets" || test_name == "resync" ? 4000.0 : 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("run %s, CLK %0.3f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
@@ -943,7 +948,7 @@ module gomera_tb;
       "isa":        test_program("isa", 1'b1, 60000);
       "traps":      test_program("traps", 1'b1, 60000);
       "ordering":   test_program("ordering", 1'b1, 150000);
-      "resync":     test_program("resync", 1'b1, 200000);
+      "resync":     test_program("resync", 1'b1, 450000);
       "edac_cache": test_program("edac_cache", 1'b1, 100000);
       "edac_bus":   test_program("edac_bus", 1'b0, 100000);
       "spi":        test_spi();

@@ -112,7 +112,12 @@ module gomera_tb_memory (
   realtime mem_clk_rise_time = 0;
   bit phase_known = 0;
 
+  // Set at a CLK rising edge with rst_n low, so that the reset checks start
+  // no earlier than half a cycle after rst_n falls.
+  bit reset_held = 0;
+
   always @(posedge clk) begin
+    reset_held = !rst_n;
     cycle <= cycle + 1;
     clk_rise_time = $realtime;
     phase = phase + 1;
@@ -128,12 +133,8 @@ module gomera_tb_memory (
     mem_clk_rise_time = $realtime;
   end
 
-  realtime reset_fall_time = 0;
-
-  always @(negedge rst_n) begin
+  always @(negedge rst_n)
     phase_known = 0;
-    reset_fall_time = $realtime;
-  end
 
   always @(negedge mem_clk) begin
     if (rst_n && phase_known && phase != 1)
@@ -264,7 +265,7 @@ module gomera_tb_memory (
           && {mem_check, mem_data} !== 22'h3FFFFF)
         fail($sformatf("chip drives mem_data (%06x) outside a write cycle", {mem_check, mem_data}));
     end
-    if (!rst_n && $realtime > reset_fall_time) begin
+    if (!rst_n && reset_held) begin
       if (mem_ce_n !== 1'b1)
         fail("mem_ce_n low during the chip reset");
       if (mem_clk !== 1'b0)

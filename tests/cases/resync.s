@@ -104,13 +104,83 @@
     SAVE    a0
 .endm
 
+# The first run of each scenario only brings it to a steady start and is not
+# compared, because it follows a different scenario.
 .macro RUN kind, count
+    .balign 64
+    HOST_DELAY
+    SCENARIO \kind, 0x100 * \kind + 0xF0
     .set index, 0
     .rept \count
     .balign 64
     HOST_DELAY
     SCENARIO \kind, 0x100 * \kind + index
     .set index, index + 1
+    .endr
+.endm
+
+# kind 8: the CPU itself flips bit 5 of a1 in lane 1. A load (a miss, or a
+# hit from code 0x810 onwards) is followed after a given number of
+# instructions by a load from a1, which disagrees while the first load is
+# pending, so that load returns during the flush or the state copy. The
+# window holds no store, so its mcycle difference is checked as well. The
+# code runs twice and only the second, warm pass flips a lane, so that no
+# I-cache miss falls between the mcycle reads and the markers.
+.macro COPY_RACE code, distance, missing, lane
+    li      t2, 2
+    li      a5, COLD + 8 * ((\code) & 0xFF)
+5:
+    addi    a1, s0, 0x100
+    li      a4, STATUS_BASE
+    .if \lane == 3
+    li      a0, (5 << 7) | (11 << 2) | 3
+    .else
+    addi    a0, t2, -1
+    slli    a0, a0, 1
+    addi    a0, a0, (5 << 7) | (11 << 2) | 1
+    .endif
+    sw      a0, REG_FAULT_INJECT(a4)
+    lw      a0, REG_ID(a4)
+    nop
+    nop
+    nop
+    nop
+    WINDOW_START \code, s0
+    .if \missing
+    lw      a2, 0(a5)
+    .else
+    lw      a2, 24(s0)
+    .endif
+    .rept \distance
+    nop
+    .endr
+    lw      a3, 0(a1)
+    add     a3, a3, a2
+    WINDOW_STOP s0
+    addi    a5, a5, 0x400
+    addi    t2, t2, -1
+    bnez    t2, 5b
+    SAVE    a1
+    SAVE    a2
+    SAVE    a3
+    lw      a0, REG_RESYNC_COUNT(a4)
+    SAVE    a0
+    sw      zero, REG_RESYNC_COUNT(a4)
+    li      a0, 0x700
+    sw      a0, REG_ERROR_STATUS(a4)
+.endm
+
+# Each distance runs first with lane 3, which flips nothing, as its baseline
+.macro COPY_RACES first, count, missing
+    .balign 64
+    COPY_RACE 0x800 + \first + 0x40, 0, \missing, 3
+    .set distance, 0
+    .rept \count
+    .balign 64
+    COPY_RACE 0x900 + \first + distance, distance, \missing, 3
+    .balign 64
+    COPY_RACE 0x800 + \first + distance, distance, \missing, 1
+    .set distance, distance + 1
     .endr
 .endm
 
@@ -122,6 +192,8 @@ scenarios:
     RUN     5, 13
     RUN     6, 9
     RUN     7, 11
+    COPY_RACES 0x00, 12, 1
+    COPY_RACES 0x10, 6, 0
     FINISH
 
 # ============================================================================
@@ -138,14 +210,18 @@ scenarios:
 #! sweep 0x601 8 inject 0x00000182 0 3 0x600
 #! sweep 0x701 10 inject 0x00000180 0 3 0x700
 
+# Windows of kind 8 against their baselines
+#! sweep_compare 0x800 12 0x900
+#! sweep_compare 0x810 6 0x910
+
 # A flip of a2 (x12) while its load is pending is overwritten by the return
 # and never disagrees, so those counts are not fixed.
-#! mask results+852 0x00000000 2
-#! mask results+876 0x00000000 2
-#! mask results+900 0x00000000 2
-#! mask results+924 0x00000000 2
-#! mask results+948 0x00000000 2
 #! mask results+972 0x00000000 2
+#! mask results+996 0x00000000 2
+#! mask results+1020 0x00000000 2
+#! mask results+1044 0x00000000 2
+#! mask results+1068 0x00000000 2
+#! mask results+1092 0x00000000 2
 
 # Patterns in the warm and the cold lines
     .section .warm, "aw"
@@ -165,5 +241,7 @@ scenarios:
     .section .signature, "aw"
 signature_begin:
 results:
-    .fill 61 * RESULT_SIZE / 4, 4, 0xA5A5A5A5
+    .fill 68 * RESULT_SIZE / 4, 4, 0xA5A5A5A5
+copy_races:
+    .fill 38 * 16 / 4, 4, 0xA5A5A5A5
 signature_end:

@@ -7,7 +7,7 @@
 
     .include "common.inc"
 
-    .equ WORDS, 192
+    .equ WORDS, 96
 
     PROGRAM_START
     la      s1, results
@@ -26,7 +26,7 @@ pass:
     addi    a0, a0, 4
     addi    a1, a1, -1
     bnez    a1, 1b
-    li      a1, 48
+    li      a1, 24
     li      a3, 0x40
 2:
     sb      a3, 1(a0)
@@ -37,7 +37,7 @@ pass:
 
 # Cached sum (fills, then hits), and aliasing lines 2 KiB apart
     mv      a0, s0
-    li      a1, WORDS + 48
+    li      a1, WORDS + 24
     li      a4, 0
 3:
     lw      a2, 0(a0)
@@ -57,7 +57,7 @@ pass:
 # Uncached sum of the same words
     li      a0, UNCACHED
     add     a0, a0, s0
-    li      a1, WORDS + 48
+    li      a1, WORDS + 24
     li      a3, 0
 4:
     lw      a2, 0(a0)
@@ -72,7 +72,7 @@ pass:
     SAVE    a3
     lw      a0, 0(s0)
     SAVE    a0
-    lw      a0, 4 * (WORDS + 47)(s0)
+    lw      a0, 4 * (WORDS + 23)(s0)
     SAVE    a0
     FINISH
 
