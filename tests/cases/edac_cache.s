@@ -212,22 +212,35 @@
 # I-cache data and tag
 # ============================================================================
 
-# FENCE.I drains the store that arms the mask and invalidates the I-cache.
-# Both share one line, so no fill comes between them in program order. The
-# refetch of the next line (data) or the invalidation (tag) takes the mask. Which word or set takes it is not fixed, so only a nonzero count
-# and the program's own results are checked.
+# The code of a case runs twice. The first pass arms a zero mask and skips
+# FENCE.I, so that in the second pass every line around the arming store is
+# in the I-cache and no fill is in flight when the mask is armed. FENCE.I
+# then drains the store and invalidates the I-cache, and the refetch of the
+# next line (data) or the invalidation (tag) takes the mask. Which word or
+# set takes it is not fixed, so only a nonzero count and the program's own
+# results are checked.
 .macro ICACHE_CASE target, mask, label
+    li      a4, 2
+6:
+    li      a0, \target
+    addi    t2, a4, -1
+    bnez    t2, 7f
     li      a0, \target | \mask
+7:
     li      a3, 2
     li      a2, 0
     .balign 8
     sw      a0, REG_CHECK_MASK(s0)
+    nop
+    bnez    t2, \label
     .word   0x0000100F
 \label:
     addi    a2, a2, 3
     addi    a2, a2, 5
     addi    a3, a3, -1
     bnez    a3, \label
+    addi    a4, a4, -1
+    bnez    a4, 6b
     SAVE    a2
     jal     ra, tag_probe
     SAVE    a1
