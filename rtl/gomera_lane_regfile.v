@@ -38,6 +38,7 @@ module gomera_lane_regfile (
 
   assign read_a_data = registers[read_a_index*32 +: 32];
   assign read_b_data = registers[read_b_index*32 +: 32];
+  assign pair_data   = registers[pair_index*64 +: 64];
 
   // ==========================================================================
   // Fault flip
@@ -66,13 +67,11 @@ module gomera_lane_regfile (
     end
   end
 
-  // The flip borrows the state pair port for its read. A state read in the
-  // same cycle then returns the wrong pair from this lane alone, and the
-  // vote of the other two lanes masks it.
-  wire [2:0] pair_select;
+  // The flip reads its register through its own port, selected by the
+  // registered request, so that no port input reaches the write data
+  wire [31:0] inject_word;
 
-  assign pair_select = inject_active ? inject_register[3:1] : pair_index;
-  assign pair_data   = registers[pair_select*64 +: 64];
+  assign inject_word = registers[inject_register*32 +: 32];
 
   // ==========================================================================
   // Write ports
@@ -132,8 +131,7 @@ module gomera_lane_regfile (
   // The flip lands on the value the register takes at the end of the cycle
   assign flip_base  = return_hit[inject_register] ? return_data :
                       writeback_target            ? write_data :
-                      inject_register[0]          ? pair_data[63:32] :
-                                                    pair_data[31:0];
+                                                    inject_word;
   assign flip_value = flip_base ^ (32'd1 << inject_position);
 
   assign write_even   = (flip_first_port & ~inject_register[0]) ? flip_value : first_even;
