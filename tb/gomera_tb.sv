@@ -956,6 +956,7 @@ module gomera_tb;
       default:      fail({"unknown test ", test_name});
     endcase
     errors += u_memory.errors + u_spi.errors;
+    $display("FIGURE cycles %0d", cycle());
     if (errors == 0)
       $display("BENCH PASS");
     else

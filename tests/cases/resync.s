@@ -194,6 +194,7 @@ scenarios:
     RUN     7, 11
     COPY_RACES 0x00, 12, 1
     COPY_RACES 0x10, 6, 0
+    DUMP_REGS registers
     FINISH
 
 # ============================================================================
@@ -209,6 +210,10 @@ scenarios:
 #! sweep 0x507 6 inject 0x00000231 0 5 0x500
 #! sweep 0x601 8 inject 0x00000182 0 3 0x600
 #! sweep 0x701 10 inject 0x00000180 0 3 0x700
+
+# Registers at the end: tp holds an mcycle value and t0 a difference of two
+#! mask registers+16 0x00000000
+#! mask registers+20 0x00000000
 
 # Windows of kind 8 against their baselines
 #! sweep_compare 0x800 12 0x900
@@ -244,4 +249,6 @@ results:
     .fill 68 * RESULT_SIZE / 4, 4, 0xA5A5A5A5
 copy_races:
     .fill 38 * 16 / 4, 4, 0xA5A5A5A5
+registers:
+    .fill 16, 4, 0xA5A5A5A5
 signature_end:
