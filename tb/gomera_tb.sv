@@ -528,7 +528,7 @@ module gomera_tb;
   endtask
 
   // ==========================================================================
-  // SPI helpers
+  // SPI access
   // ==========================================================================
 
   task automatic spi_expect(input logic [6:0] index, input logic [31:0] wanted, input string what);
