@@ -1167,6 +1167,8 @@ module gomera_lsu #(
       end else if (~hit | fwd_bad) begin
         act_write = 1'b0;
       end
+    end else if (c_kind != K_SCRUB) begin
+      act_write = 1'b0;
     end else if (tag_bad) begin
       act_tag       = 1'b1;
       act_tag_word  = 45'd0;
