@@ -37,12 +37,15 @@ module gomera_clkrst (
   // Core reset
   // ==========================================================================
 
+  // The core reset moves only at the edge where bus outputs change, so a
+  // bus cycle that the memory has sampled is never cut short.
   reg core_run;
+  reg launch;
 
   always @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       core_run <= 1'b0;
-    end else begin
+    end else if (launch) begin
       core_run <= ~(core_hold | mbist_active);
     end
   end
@@ -81,7 +84,6 @@ module gomera_clkrst (
   // high in phase 2). Phase 3 is never entered and leads back to phase 0.
   reg [1:0] phase;
   reg       mem_clk_high;
-  reg       launch;
   reg       capture;
 
   always @(posedge clk or negedge chip_rst_n) begin

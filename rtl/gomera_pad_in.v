@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gomera_pad_in (
-  inout  wire pad,
+  input  wire pad,
   output wire to_core
 );
 
