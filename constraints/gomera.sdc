@@ -1,0 +1,221 @@
+# ----------------------------------------------------------------------------
+# gomera.sdc  Chip constraints for every mode
+# ----------------------------------------------------------------------------
+
+# Sign-off names the mode (func, shift or mbist). The flow reads this file
+# without one and then leaves scan_en free, so that it also repairs hold on
+# the chain paths, at the functional period.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift mbist flow}} {
+  error "gomera.sdc: unknown mode $mode"
+}
+
+set bus_outputs [get_ports {mem_addr* mem_ce_n mem_oe_n mem_we_n mem_data* mem_check*}]
+set bus_inputs  [get_ports {mem_data* mem_check*}]
+set spi_inputs  [get_ports {spi_mosi spi_cs_n}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# test_mode and scan_en are low in the application. Scan shift holds both high
+# and rst_n inactive, and test_mode selects clk in place of SCK on the SPI
+# flops and holds mem_clk low.
+if {$mode in {func mbist flow}} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode in {func mbist}} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# check_setup finds clocks without the case analysis, so the SCK mux behind the
+# spi_sck pad also has its unselected input disabled: clk in func and mbist,
+# SCK in shift.
+set sck_mux {}
+foreach cell [get_fanout -from [get_ports spi_sck] -flat -only_cells -levels 2] {
+  if {[string match sg13g2_mux2* [get_property $cell ref_name]]} {
+    lappend sck_mux $cell
+  }
+}
+if {$mode in {func mbist flow}} {
+  set_disable_timing -from A1 -to X $sck_mux
+}
+if {$mode eq "shift"} {
+  set_disable_timing -from A0 -to X $sck_mux
+}
+
+# ============================================================================
+# clk
+# ============================================================================
+
+set clk_period [expr {$mode eq "shift" ? 40.0 : 7.5}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# ============================================================================
+# mem_clk
+# ============================================================================
+
+# The bus clock leaves on its own pad, high for one CLK cycle in three, so its
+# edges are CLK edges 1, 3 and 7. It is timed at the port, where the memory
+# sees it. Scan shift holds it low.
+if {$mode in {func mbist}} {
+  create_generated_clock -name mem_clk -source [get_ports clk] -edges {1 3 7} [get_ports mem_clk]
+}
+
+# The flow times the bus against an ideal copy of mem_clk instead, because
+# timing-driven placement in OpenROAD 26Q2 aborts (an assertion in
+# RequiredCmp) on a clock generated through the divider flop.
+if {$mode eq "flow"} {
+  create_clock -name mem_clk -period [expr {3 * $clk_period}] -waveform [list 0.0 $clk_period]
+}
+
+# ============================================================================
+# sck
+# ============================================================================
+
+if {$mode ne "shift"} {
+  create_clock -name sck -period 100.0 [get_ports spi_sck]
+}
+
+# ============================================================================
+# Uncertainty and derates
+# ============================================================================
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold  0.05  [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Board
+# ============================================================================
+
+# Every output drives 10 pF on the board, and board drivers give 1 ns edges.
+set_load 10.0 [all_outputs]
+set_input_transition 1.0 [all_inputs]
+
+# ============================================================================
+# Memory bus
+# ============================================================================
+
+if {$mode ne "shift"} {
+  set_output_delay -clock mem_clk -max 10.0 $bus_outputs
+  set_output_delay -clock mem_clk -min 0.0  $bus_outputs
+  set_input_delay  -clock mem_clk -max 12.0 $bus_inputs
+  set_input_delay  -clock mem_clk -min 0.0  $bus_inputs
+
+  set bus_launch_registers {}
+  foreach pin [get_fanin -to $bus_outputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend bus_launch_registers $pin
+    }
+  }
+  set bus_capture_registers {}
+  foreach pin [get_fanout -from $bus_inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [llength [get_pins -of_objects $cell -filter "is_register_clock==1"]]} {
+      lappend bus_capture_registers $pin
+    }
+  }
+
+  # The bus output registers load only in the CLK cycle after mem_clk rises
+  # (bus_launch), so their data has two CLK cycles to the next mem_clk edge.
+  # Hold stays on the mem_clk edge before that launch.
+  set_multicycle_path -setup 2 -start -from $bus_launch_registers -to [get_clocks mem_clk]
+  set_multicycle_path -hold  1 -start -from $bus_launch_registers -to [get_clocks mem_clk]
+
+  # The read data registers load only in the CLK cycle that ends on the next
+  # mem_clk edge (bus_capture), three CLK cycles after the edge that launched
+  # the read. Hold stays on the launching edge. The chain inputs on
+  # mem_data[3:0] are among these endpoints and are not sampled outside shift.
+  set_multicycle_path -setup 3 -end -from [get_clocks mem_clk] -to $bus_capture_registers
+  set_multicycle_path -hold  2 -end -from [get_clocks mem_clk] -to $bus_capture_registers
+}
+
+# ============================================================================
+# SPI port
+# ============================================================================
+
+# Mode 0: the host changes MOSI and CS on the falling SCK edge and samples
+# MISO on the rising one, one SCK cycle after the chip launched it.
+if {$mode ne "shift"} {
+  set_input_delay  -clock sck -clock_fall -max 40.0 $spi_inputs
+  set_input_delay  -clock sck -clock_fall -min 0.0  $spi_inputs
+  set_output_delay -clock sck -max 45.0 [get_ports spi_miso]
+  set_output_delay -clock sck -min 0.0  [get_ports spi_miso]
+}
+
+# SCK and CLK are asynchronous. Commands and responses cross as a request
+# toggle through a two-stage synchronizer with the data held stable, so each
+# crossing is bounded to one CLK period and has no hold check.
+if {$mode ne "shift"} {
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks sck] -to [get_clocks clk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks sck]
+}
+
+# ============================================================================
+# Reset, status and scan pins
+# ============================================================================
+
+# rst_n is asynchronous and reaches only the reset synchronizers, so it is
+# bounded to one CLK period and has no hold check.
+if {$mode ne "shift"} {
+  set_input_delay -clock clk 0.0 [get_ports rst_n]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
+
+# mem_clk is the clock that the bus is timed against at the pin, so its own
+# path to the pad is no data path. The output delay only marks the port as
+# constrained.
+if {$mode in {func mbist}} {
+  set_output_delay -clock clk 0.0 [get_ports mem_clk]
+  set_false_path -to [get_ports mem_clk]
+}
+
+# error_flag is a level that the host polls. It may take two CLK cycles to
+# settle at the pad behind its 10 pF load.
+if {$mode ne "shift"} {
+  set_output_delay -clock clk -max 0.0 [get_ports error_flag]
+  set_output_delay -clock clk -min 0.0 [get_ports error_flag]
+  set_multicycle_path -setup 2 -to [get_ports error_flag]
+  set_multicycle_path -hold  1 -to [get_ports error_flag]
+}
+
+# The flow times the scan enable at the functional period.
+if {$mode eq "flow"} {
+  set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports scan_en]
+  set_input_delay -clock clk -min 0.0                        [get_ports scan_en]
+}
+
+# In shift the chains use mem_data[3:0] in and mem_data[7:4] out, and every
+# pin is timed against clk with 40% of the period on each side of the chip.
+# spi_sck is among them, though the SCK mux leaves it unused.
+if {$mode eq "shift"} {
+  set shift_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk rst_n test_mode scan_en}} {
+      lappend shift_inputs $port
+    }
+  }
+  set_input_delay  -clock clk -max [expr {0.4 * $clk_period}] $shift_inputs
+  set_input_delay  -clock clk -min 0.0                        $shift_inputs
+  set_output_delay -clock clk -max [expr {0.4 * $clk_period}] [all_outputs]
+  set_output_delay -clock clk -min 0.0                        [all_outputs]
+}

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Make targets for the lane and chip flows
+# ----------------------------------------------------------------------------
+
+GOMERA_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(GOMERA_ROOT)/flow
+FLOW_BUILD  := $(GOMERA_ROOT)/build/flow
+
+# Each run is pinned to its own thread count, and at most two run at once.
+FLOW_THREADS ?= 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
+
+FLOW_RTL    := $(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v))
+COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl)
+PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-timing \
+        gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-timing \
+        floorplan-check
+
+# ============================================================================
+# Lane
+# ============================================================================
+
+LANE_ORFS       = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/lane/config.mk WORK_HOME=$(FLOW_BUILD)/lane
+LANE_RESULTS    = $(FLOW_BUILD)/lane/results/ihp-sg13g2/gomera_lane/base
+LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
+
+$(LANE_RESULTS)/1_synth.odb: $(FLOW_RTL) $(GOMERA_ROOT)/constraints/gomera_lane.sdc $(COMMON_DEPS) $(FLOW_DIR)/lane/config.mk
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) synth
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(FLOW_DIR)/lane/pdn.tcl
+	$(LANE_ORFS) do-floorplan
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/lane/scan_stitch.tcl
+	$(LANE_ORFS) $(GPL_STEPS)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(LANE_ORFS) $(PLACE_STEPS)
+
+# The chip reads the lane through its abstract. Each timing view is written in
+# a session with only its own corner loaded, since with several loaded the fast
+# view takes the slow clock-to-output. Each library is renamed after its
+# corner, so that the chip can load all of them in one session.
+LANE_CORNERS = slow fast typ
+LANE_VIEWS   = $(LANE_RESULTS)/gomera_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/gomera_lane_$(corner).lib)
+
+$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
+	$(foreach corner,$(LANE_CORNERS),\
+	  $(LANE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$(corner) do-generate_abstract && \
+	  sed -i '1s/^library *( *gomera_lane *)/library (gomera_lane_$(corner))/' $(LANE_RESULTS)/gomera_lane_$(corner).lib &&) true
+
+lane-synth:     $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-gpl:       $(LANE_RESULTS)/3_3_place_gp.odb
+lane-place:     $(LANE_PLACED_ODB)
+lane-abstract:  $(LANE_VIEWS)
+
+# Cells, utilization and slack at placement, one session per mode
+lane-timing: $(LANE_PLACED_ODB)
+	$(foreach mode,func shift,\
+	  $(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl SIGNOFF_MODE=$(mode) RUN_LOG_NAME_STEM=place_timing_$(mode) &&) true
+
+# ============================================================================
+# Chip
+# ============================================================================
+
+GOMERA_ORFS       = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/gomera/config.mk WORK_HOME=$(FLOW_BUILD)/gomera
+GOMERA_RESULTS    = $(FLOW_BUILD)/gomera/results/ihp-sg13g2/gomera/base
+GOMERA_SYNTH_V    = $(GOMERA_RESULTS)/1_2_yosys.v
+GOMERA_GPL_ODB    = $(GOMERA_RESULTS)/3_3_place_gp.odb
+GOMERA_PLACED_ODB = $(GOMERA_RESULTS)/3_place.odb
+
+GOMERA_FLOORPLAN_DEPS = $(addprefix $(FLOW_DIR)/gomera/,die.tcl pinout.tcl pads.tcl macros.tcl rows.tcl pdn.tcl)
+
+$(GOMERA_RESULTS)/1_synth.odb: $(FLOW_RTL) $(GOMERA_ROOT)/constraints/gomera.sdc $(COMMON_DEPS) \
+                               $(FLOW_DIR)/gomera/config.mk $(FLOW_DIR)/gomera/keep_pads.tcl $(LANE_VIEWS)
+	$(GOMERA_ORFS) clean_synth
+	$(GOMERA_ORFS) synth
+
+$(GOMERA_SYNTH_V): $(GOMERA_RESULTS)/1_synth.odb
+
+$(GOMERA_RESULTS)/2_floorplan.odb: $(GOMERA_RESULTS)/1_synth.odb $(LANE_RESULTS)/1_synth.odb $(GOMERA_FLOORPLAN_DEPS)
+	$(GOMERA_ORFS) do-floorplan
+
+$(GOMERA_GPL_ODB): $(GOMERA_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/gomera/scan_stitch.tcl
+	$(GOMERA_ORFS) $(GPL_STEPS)
+
+$(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
+	$(GOMERA_ORFS) $(PLACE_STEPS)
+
+gomera-synth:     $(GOMERA_SYNTH_V)
+gomera-floorplan: $(GOMERA_RESULTS)/2_floorplan.odb
+gomera-gpl:       $(GOMERA_GPL_ODB)
+gomera-place:     $(GOMERA_PLACED_ODB)
+
+gomera-timing: $(GOMERA_PLACED_ODB)
+	$(foreach mode,func shift mbist,\
+	  $(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl SIGNOFF_MODE=$(mode) RUN_LOG_NAME_STEM=place_timing_$(mode) &&) true
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+# Holds each level's placed database and settings to the floorplan and scan
+# targets. Global placement still lets cells into the halos, so both levels
+# are checked after legalization.
+floorplan-check: $(LANE_PLACED_ODB) $(GOMERA_PLACED_ODB)
+	$(LANE_ORFS) run RUN_SCRIPT=$(CHECK) CHECK_LEVEL=lane CHECK_ODB=$(LANE_PLACED_ODB) RUN_LOG_NAME_STEM=check_floorplan
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(CHECK) CHECK_LEVEL=gomera CHECK_ODB=$(GOMERA_PLACED_ODB) RUN_LOG_NAME_STEM=check_floorplan

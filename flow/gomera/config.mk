@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# config.mk  Chip flow settings
+# ----------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = gomera
+export DESIGN_NICKNAME = gomera
+
+LANE_RESULTS = $(GOMERA_BUILD)/lane/results/ihp-sg13g2/gomera_lane/base
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) $(LANE_RESULTS)/gomera_lane.lef
+export ADDITIONAL_SLOW_LIBS += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_RESULTS)/gomera_lane_slow.lib
+export ADDITIONAL_FAST_LIBS += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) $(LANE_RESULTS)/gomera_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib) $(LANE_RESULTS)/gomera_lane_typ.lib
+export ADDITIONAL_GDS       += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+
+export LANE_SYNTH_ODB = $(LANE_RESULTS)/1_synth.odb
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The lane is hardened, so the chip reads it from its Liberty view and never
+# sees its RTL. Equal registers of the three lanes can then not be merged.
+export VERILOG_FILES          = $(filter-out %/gomera_lane.v,$(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v)))
+export SDC_FILE               = $(GOMERA_ROOT)/constraints/gomera.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# Input pads would otherwise serve ABC as buffers.
+export DONT_USE_CELLS        += sg13g2_IOPad*
+export SYNTH_CANONICALIZE_TCL = $(GOMERA_FLOW)/gomera/keep_pads.tcl
+
+# The output pads' pad pins meet the ports through an assign, which a buffer
+# would otherwise fill. OpenROAD merges the two nets when it reads the assign.
+export SYNTH_INSBUF = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The die follows from 53% core utilization, so neither DIE_AREA nor
+# CORE_AREA is set here.
+export CORE_UTILIZATION_TARGET = 53
+export PRE_FLOORPLAN_TCL       = $(GOMERA_FLOW)/gomera/die.tcl
+export FOOTPRINT_TCL           = $(GOMERA_FLOW)/gomera/pads.tcl
+export MACRO_PLACEMENT_TCL     = $(GOMERA_FLOW)/gomera/macros.tcl
+export TAPCELL_TCL             = $(GOMERA_FLOW)/gomera/rows.tcl
+export PDN_TCL                 = $(GOMERA_FLOW)/gomera/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export DONT_BUFFER_PORTS             = 1
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
