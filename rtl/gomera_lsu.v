@@ -125,11 +125,13 @@ module gomera_lsu #(
     end
   endfunction
 
+  // Only load-like requests record a tail, and they carry no store data
   function [OP_WIDTH-1:0] with_tail;
     input [OP_WIDTH-1:0] op;
     input [POINTER-1:0]  tail;
     begin
       with_tail = op;
+      with_tail[F_WDATA +: 39] = 39'd0;
       with_tail[F_TAILED] = 1'b1;
       with_tail[F_TAIL +: POINTER] = tail;
     end

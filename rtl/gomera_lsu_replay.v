@@ -40,8 +40,8 @@ module gomera_lsu_replay #(
     for (index = 0; index < SLOTS; index = index + 1) begin
       next_slot[index] = {WIDTH{1'b0}};
       source = index[1:0] - front_count + {1'b0, pop};
-      if (index < front_end) begin
-        next_slot[index] = front[index*WIDTH +: WIDTH];
+      if (index < front_end && index < 3) begin
+        next_slot[index] = front[(index % 3)*WIDTH +: WIDTH];
       end else if (index < kept_end) begin
         next_slot[index] = slot[source];
       end else if (index == kept_end) begin
@@ -53,14 +53,8 @@ module gomera_lsu_replay #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 3'd0;
-      for (index = 0; index < SLOTS; index = index + 1) begin
-        slot[index] <= {WIDTH{1'b0}};
-      end
     end else begin
       count <= next_count;
-      for (index = 0; index < SLOTS; index = index + 1) begin
-        slot[index] <= next_slot[index];
-      end
     end
   end
 
@@ -68,6 +62,14 @@ module gomera_lsu_replay #(
 
   generate
     for (position = 0; position < SLOTS; position = position + 1) begin : g_slot
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot[position] <= {WIDTH{1'b0}};
+        end else begin
+          slot[position] <= next_slot[position];
+        end
+      end
+
       assign slots[position*WIDTH +: WIDTH] = slot[position];
     end
   endgenerate

@@ -207,6 +207,8 @@ module gomera_lsu_store_buffer #(
     end
   end
 
+  integer search;
+
   reg [DEPTH-1:0]       match_r;
   reg [INDEX_WIDTH-1:0] tail_r;
 
@@ -236,12 +238,12 @@ module gomera_lsu_store_buffer #(
     below_found = 1'b0;
     any_index   = {INDEX_WIDTH{1'b0}};
     copy_match  = 1'b0;
-    for (index = 0; index < DEPTH; index = index + 1) begin
-      if (match_r[index]) begin
-        any_index  = index[INDEX_WIDTH-1:0];
+    for (search = 0; search < DEPTH; search = search + 1) begin
+      if (match_r[search]) begin
+        any_index  = search[INDEX_WIDTH-1:0];
         copy_match = 1'b1;
-        if (index < tail_r) begin
-          below_index = index[INDEX_WIDTH-1:0];
+        if (search < tail_r) begin
+          below_index = search[INDEX_WIDTH-1:0];
           below_found = 1'b1;
         end
       end
