@@ -181,21 +181,13 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_ports rst_n]
 }
 
-# mem_clk is the clock that the bus is timed against at the pin, so its own
-# path to the pad is no data path. The output delay only marks the port as
-# constrained.
-if {$mode in {func mbist}} {
-  set_output_delay -clock clk 0.0 [get_ports mem_clk]
-  set_false_path -to [get_ports mem_clk]
-}
-
-# error_flag is a level that the host polls. It may take two CLK cycles to
-# settle at the pad behind its 10 pF load.
+# error_flag is a level that the host reads at any time, so it is bounded to
+# two CLK periods behind its 10 pF load and has no hold check. The output
+# delay only marks the port as constrained.
 if {$mode ne "shift"} {
-  set_output_delay -clock clk -max 0.0 [get_ports error_flag]
-  set_output_delay -clock clk -min 0.0 [get_ports error_flag]
-  set_multicycle_path -setup 2 -to [get_ports error_flag]
-  set_multicycle_path -hold  1 -to [get_ports error_flag]
+  set_output_delay -clock clk 0.0 [get_ports error_flag]
+  set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -to [get_ports error_flag]
+  set_false_path -hold -to [get_ports error_flag]
 }
 
 # The flow times the scan enable at the functional period.
@@ -204,9 +196,10 @@ if {$mode eq "flow"} {
   set_input_delay -clock clk -min 0.0                        [get_ports scan_en]
 }
 
-# In shift the chains use mem_data[3:0] in and mem_data[7:4] out, and every
-# pin is timed against clk with 40% of the period on each side of the chip.
-# spi_sck is among them, though the SCK mux leaves it unused.
+# In shift the chains use mem_data[3:0] in and mem_data[7:4] out, and test
+# mode keeps the mem_data[3:0] drivers off. spi_sck is an input there too,
+# though the SCK mux leaves it unused. The delays only mark the ports as
+# constrained.
 if {$mode eq "shift"} {
   set shift_inputs {}
   foreach port [all_inputs] {
@@ -214,8 +207,24 @@ if {$mode eq "shift"} {
       lappend shift_inputs $port
     }
   }
-  set_input_delay  -clock clk -max [expr {0.4 * $clk_period}] $shift_inputs
-  set_input_delay  -clock clk -min 0.0                        $shift_inputs
-  set_output_delay -clock clk -max [expr {0.4 * $clk_period}] [all_outputs]
-  set_output_delay -clock clk -min 0.0                        [all_outputs]
+  set shift_outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ni {mem_data[0] mem_data[1] mem_data[2] mem_data[3]}} {
+      lappend shift_outputs $port
+    }
+  }
+  set_input_delay  -clock clk 0.0 $shift_inputs
+  set_output_delay -clock clk 0.0 $shift_outputs
+
+  # No path reaches the mem_data[3:0] drivers, so no bound covers them and
+  # they carry the same 40% budget as a plain output delay.
+  set_output_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports {mem_data[0] mem_data[1] mem_data[2] mem_data[3]}]
+  set_output_delay -clock clk -min 0.0                        [get_ports {mem_data[0] mem_data[1] mem_data[2] mem_data[3]}]
+
+  # The tester drives and strobes every pin away from the clk edges, so each
+  # side of the chip is bounded to 40% of the period with no hold check.
+  set_max_delay [expr {0.4 * $clk_period}] -from $shift_inputs
+  set_max_delay [expr {0.4 * $clk_period}] -to $shift_outputs
+  set_false_path -hold -from $shift_inputs
+  set_false_path -hold -to $shift_outputs
 }

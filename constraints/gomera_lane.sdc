@@ -48,11 +48,14 @@ if {$mode eq "shift"} {
 # ============================================================================
 
 # The chip drives every input from a repeater and loads every output with
-# about 300 um of channel wire. The clock port gets no driving cell, so the
-# timing views written from this file carry none in their arcs.
+# about 300 um of channel wire. The flow writes the lane's timing views, which
+# would count a driver on clk into every arc, so only sign-off drives clk.
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+if {$mode ne "flow"} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.05 [all_outputs]
 
 # ============================================================================
