@@ -78,7 +78,7 @@ module gomera_lsu #(
 
   localparam INDEX_WIDTH = (SB_DEPTH > 8) ? 4 : (SB_DEPTH > 4) ? 3 : 2;
   localparam POINTER     = INDEX_WIDTH + 1;
-  localparam OP_WIDTH    = 83 + POINTER;
+  localparam OP_WIDTH    = 86 + POINTER;
 
   localparam integer       SB_LIMIT = SB_DEPTH;
   localparam [POINTER-1:0] SB_FULL  = SB_LIMIT[POINTER-1:0];
@@ -93,11 +93,11 @@ module gomera_lsu #(
   localparam F_SIZE   = 75;
   localparam F_WRITE  = 77;
   localparam F_SIGNED = 78;
-  localparam F_FENCE  = 79;
   localparam F_PARITY = 80;
   localparam F_TAILED = 81;
   localparam F_WAIT   = 82;
   localparam F_TAIL   = 83;
+  localparam F_KIND   = 83 + POINTER;
 
   // Kinds in the pipeline
   localparam [2:0] K_LOAD  = 3'd0;
@@ -108,19 +108,22 @@ module gomera_lsu #(
   localparam [2:0] K_DRAIN = 3'd5;
   localparam [2:0] K_SCRUB = 3'd6;
 
-  function [2:0] kind_of;
-    input [OP_WIDTH-1:0] op;
+  // The kind is decoded once, when the request arrives, and travels with it
+  function [2:0] request_kind;
+    input        fence;
+    input        write;
+    input [31:12] addr;
     begin
-      if (op[F_FENCE]) begin
-        kind_of = K_FENCE;
-      end else if (op[F_WRITE]) begin
-        kind_of = K_STORE;
-      end else if (op[F_ADDR+31:F_ADDR+12] == 20'hFFFFF) begin
-        kind_of = K_SLOAD;
-      end else if (op[F_ADDR+31:F_ADDR+20] == 12'h800) begin
-        kind_of = K_ULOAD;
+      if (fence) begin
+        request_kind = K_FENCE;
+      end else if (write) begin
+        request_kind = K_STORE;
+      end else if (addr[31:12] == 20'hFFFFF) begin
+        request_kind = K_SLOAD;
+      end else if (addr[31:20] == 12'h800) begin
+        request_kind = K_ULOAD;
       end else begin
-        kind_of = K_LOAD;
+        request_kind = K_LOAD;
       end
     end
   endfunction
@@ -139,7 +142,8 @@ module gomera_lsu #(
 
   wire [OP_WIDTH-1:0] arrival;
 
-  assign arrival = {{POINTER{1'b0}}, 1'b0, 1'b0, request_parity, request_fence, request_signed,
+  assign arrival = {request_kind(request_fence, request_write, request_addr[31:12]),
+                    {POINTER{1'b0}}, 1'b0, 1'b0, request_parity, request_fence, request_signed,
                     request_write, request_size, request_strb, request_check, request_wdata,
                     request_addr};
 
@@ -265,7 +269,7 @@ module gomera_lsu #(
     .alloc_check   (a_op[F_CHECK +: 7]),
     .alloc_strb    (a_op[F_STRB +: 4]),
     .alloc_parity  (a_parity),
-    .alloc_status  (kind_of(a_op) == K_STORE && a_op[F_ADDR+31:F_ADDR+12] == 20'hFFFFF),
+    .alloc_status  (a_op[F_ADDR+31:F_ADDR+12] == 20'hFFFFF),
     .release_head  (sb_release),
     .lookup        (sb_lookup),
     .lookup_addr   (a_op[F_ADDR+19:F_ADDR+2]),
@@ -346,13 +350,13 @@ module gomera_lsu #(
   wire       a_read;
 
   assign q_nonempty   = q_count != 3'd0;
-  assign q_head_kind  = kind_of(q_head);
+  assign q_head_kind  = q_head[F_KIND +: 3];
   assign q_head_ready = (q_head_kind == K_STORE) ? ~sb_full :
                         q_head[F_WAIT]          ? (sb_head_pointer == q_head[F_TAIL +: POINTER]) :
                                                   1'b1;
 
-  assign a_from_queue   = q_nonempty & m_idle & q_head_ready & ~init_busy;
-  assign a_from_arrival = request_valid & ~q_nonempty & m_idle & ~init_busy &
+  assign a_from_queue   = q_nonempty & m_idle & q_head_ready & ~init_busy & ~flush_r;
+  assign a_from_arrival = request_valid & ~q_nonempty & m_idle & ~init_busy & ~flush_r &
                           ~(request_write & sb_full);
 
   always @(*) begin
@@ -365,7 +369,7 @@ module gomera_lsu #(
   end
 
   assign a_valid    = a_from_queue | a_from_arrival;
-  assign a_kind     = kind_of(a_op);
+  assign a_kind     = a_op[F_KIND +: 3];
   assign a_loadlike = a_valid & (a_kind != K_STORE);
   assign a_to_r     = a_loadlike;
   assign a_read     = a_valid & (a_kind == K_LOAD);
@@ -780,29 +784,48 @@ module gomera_lsu #(
   // Replay queue fill at a flush
   // ==========================================================================
 
-  // Program order: the request in C when it is held for split forwarding,
-  // then R, then A. A store in A has entered the buffer and is not taken
-  // back.
-  reg [OP_WIDTH-1:0] c_held;
+  // The requests taken back at a flush go on to C and R with their valid
+  // bits cleared, the one held for split forwarding to the miss register,
+  // and enter the queue from there one cycle later. This keeps the tag
+  // compare out of the queue's input muxes. Program order: the request held
+  // in C, then R, then A. A store in A has entered the buffer and is not
+  // taken back.
+  reg                flush_r;
+  reg                held_retry;
+  reg                held_c;
+  reg                held_r;
+  reg [OP_WIDTH-1:0] m_held;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_r    <= 1'b0;
+      held_retry <= 1'b0;
+      held_c     <= 1'b0;
+      held_r     <= 1'b0;
+    end else begin
+      flush_r    <= flush;
+      held_retry <= c_retry;
+      held_c     <= flush & r_program;
+      held_r     <= flush & a_to_r;
+    end
+  end
 
   always @(*) begin
-    c_held = c_op;
-    c_held[F_WAIT] = 1'b1;
+    m_held = m_op;
+    m_held[F_WAIT] = 1'b1;
     q_front_count = 2'd0;
     q_front = {3*OP_WIDTH{1'b0}};
-    if (flush) begin
-      if (c_retry) begin
-        q_front[0 +: OP_WIDTH] = c_held;
-        q_front_count = 2'd1;
-      end
-      if (r_program) begin
-        q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = r_op;
-        q_front_count = q_front_count + 1'b1;
-      end
-      if (a_to_r) begin
-        q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = with_tail(a_op, a_tail);
-        q_front_count = q_front_count + 1'b1;
-      end
+    if (held_retry) begin
+      q_front[0 +: OP_WIDTH] = m_held;
+      q_front_count = 2'd1;
+    end
+    if (held_c) begin
+      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = c_op;
+      q_front_count = q_front_count + 1'b1;
+    end
+    if (held_r) begin
+      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = r_op;
+      q_front_count = q_front_count + 1'b1;
     end
   end
 
@@ -829,7 +852,9 @@ module gomera_lsu #(
     drain_blocked = blocks(a_loadlike, with_tail(a_op, a_tail), issue_pointer);
     drain_blocked = drain_blocked | blocks(r_program, r_op, issue_pointer);
     drain_blocked = drain_blocked | blocks(c_program, c_op, issue_pointer);
-    drain_blocked = drain_blocked | blocks(~m_idle, m_op, issue_pointer);
+    drain_blocked = drain_blocked | blocks(~m_idle | held_retry, m_op, issue_pointer);
+    drain_blocked = drain_blocked | blocks(held_c, c_op, issue_pointer);
+    drain_blocked = drain_blocked | blocks(held_r, r_op, issue_pointer);
     for (slot = 0; slot < 4; slot = slot + 1) begin
       drain_blocked = drain_blocked |
                       blocks(slot < q_count, q_slots[slot*OP_WIDTH +: OP_WIDTH], issue_pointer);
@@ -880,6 +905,9 @@ module gomera_lsu #(
       icache_invalidate <= 1'b0;
       case (m_state)
         M_IDLE: begin
+          if (c_retry) begin
+            m_op <= c_op;
+          end
           if (c_miss | c_uncached) begin
             m_op        <= c_op;
             m_kind      <= c_kind;
@@ -1508,7 +1536,8 @@ module gomera_lsu #(
     if (!rst_n) begin
       hold <= 1'b1;
     end else begin
-      hold <= (init_busy & (init_set != 8'hFF)) | m_busy_next | (q_next_count != 3'd0) | sb_full_next;
+      hold <= (init_busy & (init_set != 8'hFF)) | flush | m_busy_next | (q_next_count != 3'd0) |
+              sb_full_next;
     end
   end
 

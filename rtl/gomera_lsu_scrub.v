@@ -18,6 +18,11 @@ module gomera_lsu_scrub (
   // interval of zero stops the walk.
   reg [15:0] timer;
   reg        busy;
+  wire       counting;
+  wire       expired;
+
+  assign counting = ~busy & ~due & (interval != 16'd0);
+  assign expired  = timer >= interval - 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,15 +33,15 @@ module gomera_lsu_scrub (
       if (grant) begin
         due  <= 1'b0;
         busy <= 1'b1;
+      end else if (counting & expired) begin
+        due <= 1'b1;
       end else if (finish) begin
-        busy  <= 1'b0;
+        busy <= 1'b0;
+      end
+      if (finish) begin
         timer <= 16'd0;
-      end else if (~busy & ~due & (interval != 16'd0)) begin
-        if (timer >= interval - 1'b1) begin
-          due <= 1'b1;
-        end else begin
-          timer <= timer + 1'b1;
-        end
+      end else if (counting & ~expired) begin
+        timer <= timer + 1'b1;
       end
     end
   end

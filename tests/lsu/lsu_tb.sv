@@ -577,8 +577,9 @@ module lsu_tb;
   task automatic settle();
     int idle_cycles;
     idle_cycles = 0;
-    while ((queued.size() != 0 || expected.size() != 0 || dut.sb_count != 0 ||
-            dut.m_state != 4'd0 || dut.q_count != 3'd0) && idle_cycles < 5000) begin
+    while ((queued.size() != 0 || expected.size() != 0 || request_valid || busy ||
+            dut.sb_count != 0 || dut.m_state != 4'd0 || dut.q_count != 3'd0) &&
+           idle_cycles < 5000) begin
       @(posedge clk);
       if (request_valid || load_return_valid || mem_write_done) begin
         idle_cycles = 0;
