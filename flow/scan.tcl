@@ -2,22 +2,12 @@
 # scan.tcl  Scan chain stitching by location
 # ----------------------------------------------------------------------------
 
-# Scan flops of the block, except those whose instance name matches a pattern
-# in skip. A hardened lane is a block master and is never listed.
-proc scan_flops {{skip {}}} {
+# Scan flops of the block. A hardened lane is a block master and is never
+# listed.
+proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]
-    set skipped 0
-    foreach pattern $skip {
-      if {[string match $pattern $name]} {
-        set skipped 1
-      }
-    }
-    if {!$skipped} {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
       lappend flops $inst
     }
   }

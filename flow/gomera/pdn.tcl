@@ -15,8 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring and straps
 # ============================================================================
 
-# The ring lines are 10 um wide, so TM2.bR asks 5 um between them. The straps
-# stay at 5 um, below the width where that rule starts.
+# The ring runs on TopMetal2 along the north and south sides and on TopMetal1
+# along the east and west sides. With TopMetal2 on all four sides the straps
+# of the outer net could not cross the inner ring, and pdngen then leaves the
+# lanes unjoined (PDN-0233). The ring lines are 10 um wide, so TM2.bR asks
+# 5 um between them. The straps stay at 5 um, below the width where that rule
+# starts.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 -core_offsets 5.0 -connect_to_pads
