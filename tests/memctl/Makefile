@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 ROOT        := ../..
 BUILD       ?= $(ROOT)/build/mem_rtl/memctl
 RTL         ?= $(ROOT)/rtl
+SEEDS       ?= 1 2 3 4 5 6 7 8
 
 SOURCES := memctl_tb.sv \
            $(RTL)/gomera_memctl.v \
@@ -15,8 +16,12 @@ SOURCES := memctl_tb.sv \
 
 .PHONY: test
 
-test:
+test: $(foreach seed,$(SEEDS),seed-$(seed))
+
+$(BUILD)/memctl_tb.vvp: $(SOURCES)
 	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/memctl_tb.vvp $(SOURCES)
-	timeout 300 vvp -n $(BUILD)/memctl_tb.vvp | tee $(BUILD)/memctl.log
-	grep -q '^memctl: [0-9]* passed, 0 failed$$' $(BUILD)/memctl.log
+	iverilog -g2012 -o $@ $(SOURCES)
+
+seed-%: $(BUILD)/memctl_tb.vvp
+	timeout 300 vvp -n $< +seed=$* | tee $(BUILD)/memctl_seed$*.log
+	grep -q '^memctl: [0-9]* passed, 0 failed$$' $(BUILD)/memctl_seed$*.log

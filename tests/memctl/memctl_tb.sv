@@ -87,6 +87,15 @@ module memctl_tb;
     end
   endtask
 
+  task expect_covered(input integer count, input string what);
+    begin
+      checks = checks + 1;
+      if (count == 0) begin
+        fail($sformatf("%s: none", what));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Reference codes
   // ==========================================================================
@@ -390,10 +399,18 @@ module memctl_tb;
   reg [21:0] saved;
 
   integer seed;
+  integer uncached_words [0:1];
+  integer uncached_halves [0:3];
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
       index = $urandom(seed);
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      uncached_halves[index] = 0;
+      if (index < 2) begin
+        uncached_words[index] = 0;
+      end
     end
     for (index = 0; index < 524288; index = index + 1) begin
       half = $urandom;
@@ -423,6 +440,35 @@ module memctl_tb;
       expect_equal(answer_data, {32'd0, word_of(addr + 4) & byte_mask(strb)}, "uncached half-word or byte");
       expect_pattern("R", "uncached half-word or byte");
     end
+
+    // Uncached reads at each word and half-word of one line
+    lsu_access(2'd2, 32'h0000_0000, 32'h2222_1111, 4'b1111);
+    lsu_access(2'd2, 32'h0000_0004, 32'h4444_3333, 4'b1111);
+    lsu_access(2'd0, 32'h0000_0000, 32'd0, 4'd0);
+    expect_equal(answer_data, 64'h4444_3333_2222_1111, "line before uncached reads");
+    for (index = 0; index < 14; index = index + 1) begin
+      addr = 32'h8000_0000 + 4 * (index / 7);
+      strb = (index % 7 == 0) ? 4'b1111 :
+             (index % 7 < 3)  ? (4'b0011 << (2 * (index % 7 - 1))) :
+                                (4'b0001 << (index % 7 - 3));
+      trace = "";
+      lsu_access(2'd1, addr, 32'd0, strb);
+      data = addr[2] ? 32'h4444_3333 : 32'h2222_1111;
+      expect_equal(answer_data, {32'd0, data & byte_mask(strb)},
+                   $sformatf("uncached read at %h, strobes %b", addr, strb));
+      expect_equal(answer_error, 4'd0, $sformatf("uncached read at %h, strobes %b, error bits", addr, strb));
+      expect_pattern((strb == 4'b1111) ? "RR" : "R", "uncached read of one line");
+    end
+
+    // A double error in the lower half of the upper word
+    flip_memory(19'd2, 22'h000006);
+    lsu_access(2'd1, 32'h8000_0004, 32'd0, 4'b1111);
+    expect_equal(answer_error, 4'b0001, "uncached word with a bad lower half, error bits");
+    expect_equal(answer_data[31:16], 16'h4444, "uncached word with a bad lower half, good half");
+    lsu_access(2'd1, 32'h8000_0004, 32'd0, 4'b1100);
+    expect_equal(answer_error, 4'b0000, "uncached upper half beside a bad half, error bits");
+    expect_equal(answer_data, {32'd0, 32'h4444_0000}, "uncached upper half beside a bad half");
+    flip_memory(19'd2, 22'h000006);
 
     // Stores, with the bus cycles of each
     trace = "";
@@ -582,9 +628,16 @@ module memctl_tb;
           expect_equal(answer_data, line_of(addr), "random fill");
         end
         1: begin
+          addr = addr | 32'h8000_0000;
           strb = random_strobes($urandom);
           lsu_access(2'd1, addr, 32'd0, strb);
           expect_equal(answer_data, {32'd0, word_of(addr) & byte_mask(strb)}, "random uncached read");
+          expect_equal(answer_error, 4'd0, "random uncached read, error bits");
+          if (|strb[3:2] && |strb[1:0]) begin
+            uncached_words[addr[2]] = uncached_words[addr[2]] + 1;
+          end else begin
+            uncached_halves[{addr[2], |strb[3:2]}] = uncached_halves[{addr[2], |strb[3:2]}] + 1;
+          end
         end
         default: begin
           strb = random_strobes($urandom);
@@ -596,6 +649,14 @@ module memctl_tb;
           expect_stored_check(addr + 2);
         end
       endcase
+    end
+
+    // Random uncached reads must have reached both words and all four halves
+    for (index = 0; index < 2; index = index + 1) begin
+      expect_covered(uncached_words[index], $sformatf("random uncached word reads at word %0d", index));
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      expect_covered(uncached_halves[index], $sformatf("random uncached narrow reads at half-word %0d", index));
     end
 
     // Core reset during a word store, then a read in the first cycle after
