@@ -47,6 +47,28 @@ export FASTROUTE_TCL = $(GOMERA_FLOW)/fastroute.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's Liberty allows a fanout of 8, on clock nets too, so leaf clusters
+# hold 8 sinks at most and the root is buffered every 100 um. Timing is
+# repaired in POST_CTS_TCL instead of the stock step, after the SDC has been
+# read again on the built tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(GOMERA_FLOW)/post_cts.tcl
+export GOMERA_SDC             = $(SDC_FILE)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Decap cells break M1.b next to some cells, so rows are filled with plain
+# fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

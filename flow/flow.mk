@@ -13,13 +13,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
 
 FLOW_RTL    := $(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v))
 COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl)
+CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
+ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS := do-finish do-gds
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-timing \
-        gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-timing \
-        floorplan-check
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final \
+        lane-abstract lane-timing \
+        gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-cts gomera-grt gomera-route \
+        gomera-final gomera-timing floorplan-check
 
 # ============================================================================
 # Lane
@@ -42,22 +46,38 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(FLOW_DIR)/sc
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_ORFS) $(PLACE_STEPS)
 
-# The chip reads the lane through its abstract. Each timing view is written in
-# a session with only its own corner loaded, since with several loaded the fast
-# view takes the slow clock-to-output. Each library is renamed after its
-# corner, so that the chip can load all of them in one session.
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_DEPS)
+	$(LANE_ORFS) do-cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_route.tcl
+	$(LANE_ORFS) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_ORFS) $(ROUTE_STEPS)
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_route.odb
+	$(LANE_ORFS) $(FINAL_STEPS)
+
+# The chip reads the routed lane through its abstract. Each timing view is
+# written in a session with only its own corner loaded, since with several
+# loaded the fast view takes the slow clock-to-output. Each library is renamed
+# after its corner, so that the chip can load all of them in one session.
 LANE_CORNERS = slow fast typ
 LANE_VIEWS   = $(LANE_RESULTS)/gomera_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/gomera_lane_$(corner).lib)
 
-$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb
 	$(foreach corner,$(LANE_CORNERS),\
-	  $(LANE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$(corner) do-generate_abstract && \
+	  $(LANE_ORFS) CORNERS=$(corner) do-generate_abstract && \
 	  sed -i '1s/^library *( *gomera_lane *)/library (gomera_lane_$(corner))/' $(LANE_RESULTS)/gomera_lane_$(corner).lib &&) true
 
 lane-synth:     $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-gpl:       $(LANE_RESULTS)/3_3_place_gp.odb
 lane-place:     $(LANE_PLACED_ODB)
+lane-cts:       $(LANE_RESULTS)/4_cts.odb
+lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
+lane-route:     $(LANE_RESULTS)/5_route.odb
+lane-final:     $(LANE_RESULTS)/6_final.gds
 lane-abstract:  $(LANE_VIEWS)
 
 # Cells, utilization and slack at placement, one session per mode
@@ -93,10 +113,42 @@ $(GOMERA_GPL_ODB): $(GOMERA_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW
 $(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
 	$(GOMERA_ORFS) $(PLACE_STEPS)
 
+$(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS)
+	$(GOMERA_ORFS) do-cts
+
+$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/lane_diodes.tcl
+	$(GOMERA_ORFS) do-5_1_grt
+
+$(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
+	$(GOMERA_ORFS) $(ROUTE_STEPS)
+
+$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_route.odb
+	$(GOMERA_ORFS) do-finish
+
+# Seal ring and fill come from the kit's KLayout scripts. Metal and TopMetal
+# fill is added to the top cell of the streamed GDS. Activ and GatPoly fill is
+# left out, since on a die of this size that step runs for hours.
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GOMERA_SEAL = $(FLOW_BUILD)/gomera/sealring.gds
+
+$(GOMERA_SEAL): $(GOMERA_RESULTS)/6_final.odb
+	read -r units width height < <(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print units, $$7, $$8; exit}' $(GOMERA_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$((width / units)) -rd height=$$((height / units)) -rd output=$@
+
+$(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL)
+	$(GOMERA_ORFS) do-gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(GOMERA_RESULTS)/6_final_filled.gds $@
+	mv $(GOMERA_RESULTS)/6_final_filled.gds $@
+
 gomera-synth:     $(GOMERA_SYNTH_V)
 gomera-floorplan: $(GOMERA_RESULTS)/2_floorplan.odb
 gomera-gpl:       $(GOMERA_GPL_ODB)
 gomera-place:     $(GOMERA_PLACED_ODB)
+gomera-cts:       $(GOMERA_RESULTS)/4_cts.odb
+gomera-grt:       $(GOMERA_RESULTS)/5_1_grt.odb
+gomera-route:     $(GOMERA_RESULTS)/5_route.odb
+gomera-final:     $(GOMERA_RESULTS)/6_final.gds
 
 gomera-timing: $(GOMERA_PLACED_ODB)
 	$(foreach mode,func shift mbist,\

@@ -64,3 +64,17 @@ export MAX_ROUTING_LAYER = TopMetal2
 export DONT_BUFFER_PORTS             = 1
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/lane_diodes.tcl
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# The seal ring is drawn to the die outline by the kit's own script and merged
+# into the top cell with the GDS.
+export SEAL_GDS = $(GOMERA_BUILD)/gomera/sealring.gds

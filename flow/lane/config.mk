@@ -47,3 +47,9 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_di
 
 export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/lane/scan_stitch.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/lane/global_route.tcl

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl  Timing repair on the built clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival, which the SDC can
+# only measure once the tree exists, so it is read again here. The flow has
+# unset SDC_FILE by this stage.
+set ::clock_tree_built 1
+source $::env(GOMERA_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
