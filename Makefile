@@ -8,7 +8,8 @@ BUILD        ?= build
 THREADS      ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci lint model programs bench signoff-function signoff-early \
+
+.PHONY: all ci lint model programs-check signoff-function signoff-early \
         signoff signoff-lane signoff-gomera views clean
 
 all: ci
@@ -48,14 +49,19 @@ model:
 # Function checks of both levels, as CI runs them
 signoff-function:
 	signoff run signoff/gomera_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/gomera.toml --only lock,design,bench --out $(BUILD)/signoff/ci_gomera
+	signoff run signoff/gomera.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_gomera
 
 # Constraints and taps before routing, every level
-signoff-early: lane-place
+signoff-early: lane-place gomera-place
 	signoff run signoff/gomera_lane.toml --early $(LANE_PLACED_ODB) --out $(BUILD)/signoff/early_lane
-	signoff run signoff/gomera.toml --early $(GOMERA_SYNTH_V) --out $(BUILD)/signoff/early_gomera
+	signoff run signoff/gomera.toml --early $(GOMERA_PLACED_ODB) --out $(BUILD)/signoff/early_gomera
 
-ci: programs bench signoff-function lane-gpl floorplan-check signoff-early
+# The committed program images and signatures must be what their generator
+# gives from the committed sources
+programs-check: programs
+	git diff --exit-code -- tests/cases
+
+ci: programs-check signoff-function lane-gpl floorplan-check signoff-early
 
 signoff-lane: lane-final
 	signoff run signoff/gomera_lane.toml

@@ -50,7 +50,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "gomera_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -33,3 +33,80 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Implementation files
+# ============================================================================
+
+[files]
+synth = "build/flow/gomera/results/ihp-sg13g2/gomera/base/1_2_yosys.v"
+odb   = "build/flow/gomera/results/ihp-sg13g2/gomera/base/6_final.odb"
+gds   = "build/flow/gomera/results/ihp-sg13g2/gomera/base/6_final.gds"
+
+# ============================================================================
+# Hardened lane, from its own flow
+# ============================================================================
+
+[[macro]]
+name = "gomera_lane"
+lef  = "build/flow/lane/results/ihp-sg13g2/gomera_lane/base/gomera_lane.lef"
+gds  = "build/flow/lane/results/ihp-sg13g2/gomera_lane/base/6_final.gds"
+lib  = { slow = "build/flow/lane/results/ihp-sg13g2/gomera_lane/base/gomera_lane_slow.lib", typical = "build/flow/lane/results/ihp-sg13g2/gomera_lane/base/gomera_lane_typ.lib", fast = "build/flow/lane/results/ihp-sg13g2/gomera_lane/base/gomera_lane_fast.lib" }
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gomera.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gomera.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/gomera.sdc"]
+
+# Test mode turns the chain input pads' drivers off, so only an output
+# delay covers them, and the specification gives no shift budget.
+[[timing.port]]
+name      = ["mem_data[0]", "mem_data[1]", "mem_data[2]", "mem_data[3]"]
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "synthesis"
+reason = "scan flops are mapped at synthesis and the chains are stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the chip reset pin is asynchronous and is synchronized per clock domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode takes the resets straight from the pin for control during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.request_toggle", "u_core.u_spi.acknowledge_toggle"]
+reason = "SPI request and acknowledge toggles between SCK and CLK"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_data", "u_core.u_spi.read_hold"]
+reason = "command, write data and read data are held stable while the toggle crosses"
