@@ -452,3 +452,6 @@ resource is listed below.
      - MBIST runs only while ``CORE_HOLD`` is set, so the core never meets it
    * - uncached load after buffered stores
      - the load reaches the bus after all older stores have been written
+   * - uncached store to a word that is also cached
+     - the store also updates the cached copy, so the cached and uncached
+       windows always read the same value

@@ -254,7 +254,9 @@ store error. The I-cache port takes line fills only.
 
 ``icache_invalidate`` is a one-cycle pulse from the LSU. The I-cache then holds
 fetch, clears every tag, and pulses ``invalidate_done``. A request that is
-waiting in the I-cache at that time is served after the invalidation.
+waiting in the I-cache at that time is served after the invalidation. A line
+fill that was outstanding when the pulse arrived is discarded, so that no line
+read before the fence survives it.
 
 ``check_mask_arm`` pulses with a ``check_mask_target`` (0 D-cache data, 1
 D-cache tag, 2 I-cache data, 3 I-cache tag). The cache that owns the target
