@@ -494,6 +494,13 @@ CSR_MCYCLE    = 0xB00
 CSR_MINSTRET  = 0xB02
 CSR_MCYCLEH   = 0xB80
 CSR_MINSTRETH = 0xB82
+CSR_CYCLE     = 0xC00
+CSR_INSTRET   = 0xC02
+CSR_CYCLEH    = 0xC80
+CSR_INSTRETH  = 0xC82
+CSR_MVENDORID = 0xF11
+CSR_MARCHID   = 0xF12
+CSR_MIMPID    = 0xF13
 CSR_MHARTID   = 0xF14
 
 MISA_VALUE = 0x4000_0010
@@ -566,15 +573,15 @@ class Gomera:
             return self.mtval
         if number == CSR_MIP:
             return MIE_MEIE if self.status.irq() else 0
-        if number == CSR_MCYCLE:
+        if number in (CSR_MCYCLE, CSR_CYCLE):
             return self.cycles & 0xFFFF_FFFF
-        if number == CSR_MCYCLEH:
+        if number in (CSR_MCYCLEH, CSR_CYCLEH):
             return self.cycles >> 32
-        if number == CSR_MINSTRET:
+        if number in (CSR_MINSTRET, CSR_INSTRET):
             return self.instret & 0xFFFF_FFFF
-        if number == CSR_MINSTRETH:
+        if number in (CSR_MINSTRETH, CSR_INSTRETH):
             return self.instret >> 32
-        if number == CSR_MHARTID:
+        if number in (CSR_MVENDORID, CSR_MARCHID, CSR_MIMPID, CSR_MHARTID):
             return 0
         raise Trap(CAUSE_ILLEGAL, self.instruction)
 
@@ -896,6 +903,8 @@ class Gomera:
                         self.mstatus &= ~MSTATUS_MIE
                     self.mstatus |= MSTATUS_MPIE
                     return self.mepc
+                if instruction == 0x1050_0073:
+                    return next_pc
                 raise illegal
             if funct3 == 4:
                 raise illegal

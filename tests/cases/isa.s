@@ -277,6 +277,54 @@ here:
     la      a2, sig_cycles
     sw      a1, 0(a2)
 
+# User counters alias mcycle and minstret. Each pair is read back to back,
+# so the difference is one instruction. The loop runs twice so that the
+# second, saved pass fetches from a warm I-cache without a bubble.
+    li      a5, 2
+1:
+    csrr    a0, cycle
+    csrr    a1, mcycle
+    csrr    a2, mcycle
+    csrr    a3, cycle
+    csrr    a4, instret
+    csrr    t1, minstret
+    csrr    t2, minstret
+    csrr    s0, instret
+    sub     a1, a1, a0
+    sub     a3, a3, a2
+    sub     t1, t1, a4
+    sub     s0, s0, t2
+    addi    a5, a5, -1
+    bnez    a5, 1b
+    SAVE    a1
+    SAVE    a3
+    SAVE    t1
+    SAVE    s0
+    csrr    a0, cycleh
+    csrr    a1, mcycleh
+    sub     a1, a1, a0
+    SAVE    a1
+    csrr    a0, instreth
+    SAVE    a0
+
+# Identification registers read zero
+    li      a0, -1
+    csrr    a0, mvendorid
+    SAVE    a0
+    li      a0, -1
+    csrr    a0, marchid
+    SAVE    a0
+    li      a0, -1
+    csrr    a0, mimpid
+    SAVE    a0
+
+# WFI retires as a no-op
+    csrr    a3, minstret
+    wfi
+    csrr    a4, minstret
+    sub     a4, a4, a3
+    SAVE    a4
+
 # ============================================================================
 # FENCE and FENCE.I over patched code
 # ============================================================================

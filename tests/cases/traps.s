@@ -27,6 +27,8 @@
     .word   0x00100813
     csrr    a0, 0x7C0
     csrw    mhartid, a0
+    csrw    cycle, a0
+    csrs    instreth, a0
 
 # Misaligned and faulting data accesses leave their destination unchanged
     li      a1, 0x10002
@@ -168,4 +170,4 @@ trap_log:
 signature_end:
 
 # The interrupted instruction lies anywhere in the wait loop
-#! mask trap_log+0x144 0x00000000
+#! mask trap_log+0x164 0x00000000
