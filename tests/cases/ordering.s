@@ -285,6 +285,101 @@ patched:
     add     a3, a3, a4
     lw      a2, 4(a3)
     SAVE    a2
+
+# ============================================================================
+# Loads at every offset of a line, cached and uncached
+# ============================================================================
+
+# Eight loads back to back, then their results
+.macro LINE_LOADS base
+    lw      a0, 0(\base)
+    lw      a1, 4(\base)
+    lh      a2, 0(\base)
+    lh      a5, 2(\base)
+    lh      t1, 4(\base)
+    lh      t2, 6(\base)
+    lhu     s0, 2(\base)
+    lhu     ra, 6(\base)
+    SAVE_LOADED
+    .irp kind, lb, lbu
+    \kind   a0, 0(\base)
+    \kind   a1, 1(\base)
+    \kind   a2, 2(\base)
+    \kind   a5, 3(\base)
+    \kind   t1, 4(\base)
+    \kind   t2, 5(\base)
+    \kind   s0, 6(\base)
+    \kind   ra, 7(\base)
+    SAVE_LOADED
+    .endr
+.endm
+
+.macro SAVE_LOADED
+    SAVE    a0
+    SAVE    a1
+    SAVE    a2
+    SAVE    a5
+    SAVE    t1
+    SAVE    t2
+    SAVE    s0
+    SAVE    ra
+.endm
+
+# The first table line is read uncached before any fill, then through a
+# fill, then uncached again while cached
+    la      a4, line_table
+    li      a3, UNCACHED
+    add     a3, a3, a4
+    LINE_LOADS a3
+    LINE_LOADS a4
+    LINE_LOADS a3
+
+# Stores of each size to the cached line, each reloaded at once both ways
+    li      a0, 0xE1F20314
+    sw      a0, 4(a4)
+    lw      a1, 4(a3)
+    lh      a2, 6(a3)
+    SAVE    a1
+    SAVE    a2
+    li      a0, 0x8F7E
+    sh      a0, 6(a3)
+    lhu     a1, 6(a3)
+    lw      a2, 4(a4)
+    SAVE    a1
+    SAVE    a2
+    li      a0, 0x96
+    sb      a0, 5(a3)
+    lb      a1, 5(a3)
+    lw      a2, 4(a4)
+    SAVE    a1
+    SAVE    a2
+    li      a0, 0x4C3D
+    sh      a0, 2(a3)
+    lw      a1, 0(a3)
+    lhu     a2, 2(a4)
+    SAVE    a1
+    SAVE    a2
+    li      a0, 0x07
+    sb      a0, 7(a4)
+    lbu     a1, 7(a3)
+    lw      a2, 4(a4)
+    SAVE    a1
+    SAVE    a2
+    LINE_LOADS a3
+    LINE_LOADS a4
+
+# Uncached stores to the second line, which is not cached, then uncached
+# reloads and the first fill
+    addi    a3, a3, 8
+    addi    a4, a4, 8
+    li      a0, 0x6B5A4938
+    sw      a0, 4(a3)
+    li      a0, 0xC1D2
+    sh      a0, 2(a3)
+    li      a0, 0xF0
+    sb      a0, 7(a3)
+    LINE_LOADS a3
+    LINE_LOADS a4
     FINISH
 
 # Cold lines hold a pattern, so that a stale or zero value shows
@@ -295,8 +390,15 @@ patched:
     .set index, index + 1
     .endr
 
+# Every byte differs and the sign bits alternate, so a load that takes the
+# wrong half-word or word of the line shows
+    .balign 8
+line_table:
+    .word   0x34A39211, 0x7867D6C5
+    .word   0x8C7BE95A, 0xBD2C4F9E
+
     .section .signature, "aw"
 signature_begin:
 results:
-    .fill 96, 4, 0xA5A5A5A5
+    .fill 320, 4, 0xA5A5A5A5
 signature_end:
