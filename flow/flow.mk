@@ -23,7 +23,7 @@ CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final \
         lane-abstract lane-timing \
         gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-cts gomera-grt gomera-route \
-        gomera-final gomera-timing floorplan-check
+        gomera-final gomera-timing lane-report gomera-report floorplan-check
 
 # ============================================================================
 # Lane
@@ -84,6 +84,12 @@ lane-abstract:  $(LANE_VIEWS)
 lane-timing: $(LANE_PLACED_ODB)
 	$(foreach mode,func shift,\
 	  $(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl SIGNOFF_MODE=$(mode) RUN_LOG_NAME_STEM=place_timing_$(mode) &&) true
+
+# Cells, area and slack of a later stage (STAGE=4_cts, 5_1_grt, 5_route or 6_final)
+STAGE ?= 6_final
+
+lane-report:
+	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_report.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
 
 # ============================================================================
 # Chip
@@ -153,6 +159,9 @@ gomera-final:     $(GOMERA_RESULTS)/6_final.gds
 gomera-timing: $(GOMERA_PLACED_ODB)
 	$(foreach mode,func shift mbist,\
 	  $(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_timing.tcl SIGNOFF_MODE=$(mode) RUN_LOG_NAME_STEM=place_timing_$(mode) &&) true
+
+gomera-report:
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_report.tcl REPORT_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
 
 # ============================================================================
 # Floorplan check
