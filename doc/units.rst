@@ -101,24 +101,42 @@ instruction access fault (mcause 1) when that instruction reaches execute.
 2.1 Sequence
 ------------
 
-A lane whose request differs from the vote in any field is flagged in V. The
-flag is registered at the end of V. In the next cycle (the flush cycle) the
-voter asserts ``resync_flush`` for one cycle and ``resync_hold`` until the
-copy ends, and ignores every lane request while either is high.
+A lane whose request differs from the vote in any field is flagged. A
+difference in ``fetch_valid``, ``data_valid``, ``data_write`` or
+``data_fence`` gives an early flag in V, registered at the end of V. These
+fields decide whether a lane records a pending load, and the copy can repair
+only one such record that differs. A difference in any other field gives a
+late flag. It is reduced to one bit per 16-bit group in V and registered, and
+the lane is flagged from that register in V+1, with the flag registered at the
+end of V+1. The request in V+1 is still accepted, like every request in a
+cycle with ``lane_stall`` low. The other fields count only when the voted
+``valid`` of their request is set and the request was accepted.
+
+In the cycle after a registered flag (the flush cycle) the voter asserts
+``resync_flush`` for one cycle and ``resync_hold`` until the copy ends, and
+ignores every lane request while either is high.
 
 In the flush cycle each lane discards every instruction in its memory,
-execute, decode and fetch stages and every fetch still in flight. The
-instruction whose request was voted in V is in writeback and completes. Its
+execute, decode and fetch stages and every fetch still in flight. The last
+instruction that left the memory stage is in writeback and completes. Its
 voted request proceeds normally, because the majority is correct. The resume
-PC of each lane is the architectural next PC of the last instruction that
-left its memory stage: the branch or jump target, the trap vector or the
-sequential address. Loads already accepted stay in the LSU and return to all
-three lanes.
+PC of each lane is the architectural next PC of that instruction: the branch
+or jump target, the trap vector or the sequential address. Loads already
+accepted stay in the LSU and return to all three lanes.
 
 The copy then reads 16 word pairs from all three lanes, votes them bitwise and
-writes them back to all three. Two or more lanes flagged in one vote is not
-corrected: the voter raises ``lockstep_fatal``, holds the lanes until the core
-reset, and the status unit raises ``error_flag``.
+writes them back to all three.
+
+The cases that are not corrected are listed below. In each the voter raises
+``lockstep_fatal``, holds the lanes until the core reset and never pulses
+``resync_done``, and the status unit raises ``error_flag``.
+
+* Two or more lanes flagged in one cycle. An early flag of one vote and a late
+  flag of the vote before it count together. After a late flag the request in
+  V+1 has been accepted as well.
+* A late flag in the flush cycle for a lane other than the one being rebuilt.
+  Its request was accepted, so the vote of two faulty lanes may have reached
+  the LSU.
 
 2.2 State port timing
 ---------------------
@@ -164,8 +182,9 @@ The word map is listed below.
 
 The voter reads pair 0 first and keeps the voted scoreboard for the rest of
 the copy. After the last write, ``resync_hold`` falls and all three lanes
-resume fetch from the voted resume PC. ``resync_done`` pulses for one cycle.
-The whole sequence takes 21 cycles from the flag and must never exceed 40.
+resume fetch from the voted resume PC. ``resync_done`` pulses for one cycle, 19
+cycles after the flush cycle. Counted from V, the sequence takes 21 cycles for
+an early flag and 22 for a late one, and must never exceed 40.
 
 2.3 Fault injection
 -------------------

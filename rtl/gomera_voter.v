@@ -132,30 +132,63 @@ module gomera_voter (
   // Lane compare
   // ==========================================================================
 
-  // A lane is compared on valid always and on the other fields only when
-  // the voted valid is set. Fields of an empty slot are not part of a
-  // request, and after a resync the flushed slots may still differ.
-  wire [2:0] fetch_differs;
-  wire [2:0] data_differs;
+  // Valid, write and fence decide whether a lane pushes a load, so they are
+  // compared in V and flag the lane at its end. The other fields are reduced
+  // to 16-bit groups in V and flag the lane from registers one cycle later,
+  // which keeps the lane wires out of the flag decode. A group counts only
+  // with the registered voted valid, because an empty or flushed slot may
+  // hold anything.
+  wire [2:0] kind_differs;
+  wire [2:0] early_flagged;
+  wire [2:0] late_flagged;
   wire [2:0] flagged;
+
+  localparam GROUPS = 7;
+
+  wire [3*GROUPS-1:0] group_differs;
+  reg  [3*GROUPS-1:0] group_differed;
 
   generate
     for (lane = 0; lane < 3; lane = lane + 1) begin : g_compare
       wire [FETCH_WIDTH-1:0] fetch_difference;
       wire [DATA_WIDTH-1:0]  data_difference;
+      wire [GROUPS-1:0]      differs;
 
-      assign fetch_difference    = lane_fetch_request[lane*FETCH_WIDTH +: FETCH_WIDTH] ^ fetch_vote;
-      assign data_difference     = lane_data_request[lane*DATA_WIDTH +: DATA_WIDTH] ^ data_vote;
-      assign fetch_differs[lane] = fetch_difference[FETCH_WIDTH-1] | (vote_fetch_valid & (|fetch_difference[FETCH_WIDTH-2:0]));
-      assign data_differs[lane]  = data_difference[DATA_WIDTH-1] | (vote_data_valid & (|data_difference[DATA_WIDTH-2:0]));
+      assign fetch_difference = lane_fetch_request[lane*FETCH_WIDTH +: FETCH_WIDTH] ^ fetch_vote;
+      assign data_difference  = lane_data_request[lane*DATA_WIDTH +: DATA_WIDTH] ^ data_vote;
+
+      // Valid, write and fence
+      assign kind_differs[lane] = fetch_difference[32]
+                                | data_difference[73]
+                                | (vote_data_valid & (data_difference[72] | data_difference[70]));
+
+      // Address and store data halves, then sign, strobes and size
+      assign differs[6] = |fetch_difference[31:16];
+      assign differs[5] = |fetch_difference[15:0];
+      assign differs[4] = |data_difference[69:54];
+      assign differs[3] = |data_difference[53:38];
+      assign differs[2] = |data_difference[37:22];
+      assign differs[1] = |data_difference[21:6];
+      assign differs[0] = data_difference[71] | (|data_difference[5:0]);
+
+      assign group_differs[lane*GROUPS +: GROUPS] = differs;
+      assign late_flagged[lane]                   = (fetch_valid & (|group_differed[lane*GROUPS+5 +: 2]))
+                                                  | (data_valid & (|group_differed[lane*GROUPS +: 5]));
     end
   endgenerate
 
-  // Only accepted requests are compared. The whole compare closes in V and
-  // its flag is registered at the end of V, so the flush follows in the next
-  // cycle and no later request is accepted. Its depth is close to that of
-  // the parity tree, which V holds anyway.
-  assign flagged = {3{~lane_stall}} & (fetch_differs | data_differs);
+  assign early_flagged = {3{~lane_stall}} & kind_differs;
+
+  // An early flag of one vote meets the late flag of the vote before
+  assign flagged = early_flagged | late_flagged;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_differed <= {3*GROUPS{1'b0}};
+    end else begin
+      group_differed <= group_differs;
+    end
+  end
 
   // ==========================================================================
   // Stall

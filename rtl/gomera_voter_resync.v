@@ -23,19 +23,25 @@ module gomera_voter_resync (
   // Flag decode
   // ==========================================================================
 
-  // flagged is only set in cycles with lane_stall low, so a new flag never
-  // arrives while a copy runs or after lockstep is lost.
-  wire several_flagged;
-  wire one_flagged;
+  // Flags arrive only for accepted votes. The late flag of the vote just
+  // before the flush still arrives in the flush cycle. That vote went on to
+  // the LSU, so a lane other than the one being rebuilt is a second fault.
+  wire [2:0] fresh;
+  wire       several_flagged;
+  wire       one_flagged;
+  wire       second_fault;
+
+  assign fresh = flagged & (resync_flush ? ~mismatch : {3{~resync_hold}});
 
   gomera_voter_majority #(
     .WIDTH (1)
   ) u_flag_majority (
-    .lanes (flagged),
+    .lanes (fresh),
     .vote  (several_flagged)
   );
 
-  assign one_flagged = (|flagged) & ~several_flagged;
+  assign one_flagged  = (|fresh) & ~several_flagged & ~resync_flush;
+  assign second_fault = resync_flush & (|fresh);
 
   // ==========================================================================
   // Read, vote and write stages
@@ -91,10 +97,10 @@ module gomera_voter_resync (
       state_write_data   <= 64'd0;
       resync_done        <= 1'b0;
     end else begin
-      mismatch       <= flagged;
-      lockstep_fatal <= lockstep_fatal | several_flagged;
+      mismatch       <= fresh;
+      lockstep_fatal <= lockstep_fatal | several_flagged | second_fault;
       resync_flush   <= one_flagged;
-      resync_hold    <= one_flagged | several_flagged | lockstep_fatal | (resync_hold & ~last_write);
+      resync_hold    <= (|fresh) | lockstep_fatal | (resync_hold & ~last_write);
 
       // The first read waits one cycle after the flush, so that the
       // instruction in writeback has written its register.
@@ -114,7 +120,7 @@ module gomera_voter_resync (
       state_write_mask   <= ~skip_pair;
       state_write_data   <= state_vote;
 
-      resync_done <= last_write;
+      resync_done <= last_write & ~lockstep_fatal;
     end
   end
 
