@@ -1,0 +1,171 @@
+// ----------------------------------------------------------------------------
+// scan_shift_tb.v  Scan chain flush of a placed netlist
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/10ps
+
+module scan_shift_tb;
+
+`ifdef CHIP
+  localparam CHAINS = 4;
+`else
+  localparam CHAINS = 1;
+`endif
+
+  localparam PERIOD  = 40.0;
+  localparam MAXIMUM = 8192;
+
+  reg               clk = 1'b0;
+  reg  [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
+  wire [CHAINS-1:0] scan_out;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+`ifdef CHIP
+  wire [15:0] mem_data;
+  wire [5:0]  mem_check;
+  wire [18:0] mem_addr;
+
+  assign mem_data[3:0] = scan_in;
+  assign scan_out      = mem_data[7:4];
+
+  // The SPI bit counter and shift register are cleared by spi_cs_n high in
+  // every mode, so spi_cs_n is held low to let them shift.
+
+  gomera dut (
+    .clk        (clk),
+    .rst_n      (1'b1),
+    .spi_sck    (1'b0),
+    .spi_cs_n   (1'b0),
+    .spi_mosi   (1'b0),
+    .spi_miso   (),
+    .error_flag (),
+    .test_mode  (1'b1),
+    .scan_en    (1'b1),
+    .mem_clk    (),
+    .mem_ce_n   (),
+    .mem_oe_n   (),
+    .mem_we_n   (),
+    .mem_addr   (mem_addr),
+    .mem_data   (mem_data),
+    .mem_check  (mem_check)
+  );
+`else
+  gomera_lane dut (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .scan_en  (1'b1),
+    .scan_in  (scan_in[0]),
+    .scan_out (scan_out[0])
+  );
+`endif
+
+  // ==========================================================================
+  // Expected lengths
+  // ==========================================================================
+
+  integer expected [0:CHAINS-1];
+  integer measured [0:CHAINS-1];
+  integer limit;
+  integer chain;
+  integer value;
+
+  initial begin
+    limit = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value)) begin
+        $display("SCAN FAIL: no +length%0d given", chain);
+        $finish;
+      end
+      expected[chain] = value;
+      if (expected[chain] > limit)
+        limit = expected[chain];
+    end
+    limit = limit + 64;
+    if (limit > MAXIMUM) begin
+      $display("SCAN FAIL: chains longer than %0d flops", MAXIMUM);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Shift
+  // ==========================================================================
+
+  // Inputs change and outputs are sampled on the falling edge, half a period
+  // away from every flop's capture.
+  reg     [CHAINS-1:0] pattern [0:2 * MAXIMUM];
+  integer              seed = 1;
+  integer              cycle;
+  integer              errors = 0;
+  integer              found;
+  reg     [CHAINS-1:0] sample;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    #1;
+
+    // Flush zeros through the longest chain
+    for (cycle = 0; cycle < limit; cycle = cycle + 1) begin
+      @(negedge clk);
+      scan_in = {CHAINS{1'b0}};
+    end
+    @(negedge clk);
+    if (scan_out !== {CHAINS{1'b0}}) begin
+      $display("SCAN FAIL: outputs %b after %0d zeros", scan_out, limit);
+      $finish;
+    end
+
+    // A one marks the head of the pattern, random bits follow it
+    pattern[0] = {CHAINS{1'b1}};
+    for (cycle = 1; cycle < 2 * limit; cycle = cycle + 1)
+      pattern[cycle] = $random(seed);
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
+      measured[chain] = -1;
+
+    for (cycle = 0; cycle < 2 * limit; cycle = cycle + 1) begin
+      scan_in = pattern[cycle];
+      @(negedge clk);
+      sample = scan_out;
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        if (sample[chain] !== 1'b0 && sample[chain] !== 1'b1) begin
+          if (errors < 10)
+            $display("SCAN FAIL: chain %0d output %b at shift %0d", chain, sample[chain], cycle + 1);
+          errors = errors + 1;
+        end else if (measured[chain] < 0) begin
+          if (sample[chain] === 1'b1)
+            measured[chain] = cycle + 1;
+        end else if (sample[chain] !== pattern[cycle + 1 - measured[chain]][chain]) begin
+          if (errors < 10)
+            $display("SCAN FAIL: chain %0d bit %0d of the pattern came out as %b",
+                     chain, cycle + 1 - measured[chain], sample[chain]);
+          errors = errors + 1;
+        end
+      end
+    end
+
+    // Lengths
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      if (measured[chain] < 0) begin
+        $display("SCAN FAIL: chain %0d marker not seen within %0d shifts", chain, 2 * limit);
+        errors = errors + 1;
+      end else begin
+        $display("SCAN chain %0d length %0d expected %0d, %0d pattern bits compared",
+                 chain, measured[chain], expected[chain], 2 * limit - measured[chain]);
+        if (measured[chain] != expected[chain])
+          errors = errors + 1;
+      end
+    end
+
+    if (errors == 0)
+      $display("SCAN PASS");
+    else
+      $display("SCAN FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
