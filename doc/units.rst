@@ -106,11 +106,12 @@ difference in ``fetch_valid``, ``data_valid``, ``data_write`` or
 ``data_fence`` gives an early flag in V, registered at the end of V. These
 fields decide whether a lane records a pending load, and the copy can repair
 only one such record that differs. A difference in any other field gives a
-late flag. It is reduced to one bit per 16-bit group in V and registered, and
-the lane is flagged from that register in V+1, with the flag registered at the
-end of V+1. The request in V+1 is still accepted, like every request in a
-cycle with ``lane_stall`` low. The other fields count only when the voted
-``valid`` of their request is set and the request was accepted.
+late flag. In V each lane's difference is reduced to one bit per byte of both
+addresses and the store data, plus one bit for sign, strobes and size, and
+these bits are registered. The lane is flagged from them in V+1, and the flag
+is registered at the end of V+1. The request in V+1 is still accepted, like
+every request in a cycle with ``lane_stall`` low. The other fields count only
+when the voted ``valid`` of their request is set and the request was accepted.
 
 In the cycle after a registered flag (the flush cycle) the voter asserts
 ``resync_flush`` for one cycle and ``resync_hold`` until the copy ends, and

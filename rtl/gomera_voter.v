@@ -134,7 +134,7 @@ module gomera_voter (
 
   // Valid, write and fence decide whether a lane pushes a load, so they are
   // compared in V and flag the lane at its end. The other fields are reduced
-  // to 16-bit groups in V and flag the lane from registers one cycle later,
+  // to 8-bit groups in V and flag the lane from registers one cycle later,
   // which keeps the lane wires out of the flag decode. A group counts only
   // with the registered voted valid, because an empty or flushed slot may
   // hold anything.
@@ -143,10 +143,12 @@ module gomera_voter (
   wire [2:0] late_flagged;
   wire [2:0] flagged;
 
-  localparam GROUPS = 7;
+  localparam GROUPS = 13;
 
   wire [3*GROUPS-1:0] group_differs;
   reg  [3*GROUPS-1:0] group_differed;
+
+  genvar group;
 
   generate
     for (lane = 0; lane < 3; lane = lane + 1) begin : g_compare
@@ -162,18 +164,22 @@ module gomera_voter (
                                 | data_difference[73]
                                 | (vote_data_valid & (data_difference[72] | data_difference[70]));
 
-      // Address and store data halves, then sign, strobes and size
-      assign differs[6] = |fetch_difference[31:16];
-      assign differs[5] = |fetch_difference[15:0];
-      assign differs[4] = |data_difference[69:54];
-      assign differs[3] = |data_difference[53:38];
-      assign differs[2] = |data_difference[37:22];
-      assign differs[1] = |data_difference[21:6];
+      // Fetch address bytes
+      for (group = 0; group < 4; group = group + 1) begin : g_fetch
+        assign differs[9+group] = |fetch_difference[8*group +: 8];
+      end
+
+      // Data address and store data bytes
+      for (group = 0; group < 8; group = group + 1) begin : g_data
+        assign differs[1+group] = |data_difference[6+8*group +: 8];
+      end
+
+      // Sign, strobes and size
       assign differs[0] = data_difference[71] | (|data_difference[5:0]);
 
       assign group_differs[lane*GROUPS +: GROUPS] = differs;
-      assign late_flagged[lane]                   = (fetch_valid & (|group_differed[lane*GROUPS+5 +: 2]))
-                                                  | (data_valid & (|group_differed[lane*GROUPS +: 5]));
+      assign late_flagged[lane]                   = (fetch_valid & (|group_differed[lane*GROUPS+9 +: 4]))
+                                                  | (data_valid & (|group_differed[lane*GROUPS +: 9]));
     end
   endgenerate
 
