@@ -20,6 +20,7 @@ all: ci
 
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ============================================================================
 # RTL checks
