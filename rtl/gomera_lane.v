@@ -156,7 +156,6 @@ module gomera_lane (
   wire        redirect_memory;
   wire [31:2] redirect_memory_target;
   wire        redirect;
-  wire [31:2] redirect_target;
   wire        kill;
   wire        data_accept;
 
@@ -164,11 +163,8 @@ module gomera_lane (
   assign redirect_memory        = commit & (memory_trap | memory_mret);
   assign redirect_memory_target = memory_trap ? trap_vector : return_pc;
 
-  assign redirect        = redirect_memory | redirect_execute;
-  // The target is selected by the memory stage contents alone, since
-  // execute never redirects while memory holds a trap or mret
-  assign redirect_target = (memory_valid & (memory_trap | memory_mret)) ? redirect_memory_target : redirect_execute_target;
-  assign kill            = resync_flush | redirect;
+  assign redirect = redirect_memory | redirect_execute;
+  assign kill     = resync_flush | redirect;
 
   assign data_accept = data_valid & ~lane_stall & ~resync_flush & ~resync_hold;
 
@@ -204,8 +200,10 @@ module gomera_lane (
     .fetch_return_valid (fetch_return_valid),
     .fetch_return_instr (fetch_return_instr),
     .fetch_return_error (fetch_return_error),
-    .redirect           (redirect),
-    .redirect_target    (redirect_target),
+    .redirect_memory    (redirect_memory),
+    .memory_target      (redirect_memory_target),
+    .redirect_execute   (redirect_execute),
+    .execute_target     (redirect_execute_target),
     .redirect_hold      (fence_issue),
     .resume_pc          (resume_pc),
     .fence_wait         (fence_wait),

@@ -91,21 +91,24 @@ module gomera_lane_execute (
   // ALU and branch
   // ==========================================================================
 
+  // Branches keep the signedness in funct3 bit 1, SLT and SLTU in bit 0
   wire [31:0] sum;
   wire [31:0] alu_result;
+  wire        compare_unsigned;
   wire        equal;
   wire        less;
-  wire        less_unsigned;
+
+  assign compare_unsigned = execute_branch ? execute_condition[1] : execute_condition[0];
 
   gomera_lane_alu u_alu (
-    .operand_a     (operand_a),
-    .operand_b     (operand_b),
-    .operation     (execute_operation),
-    .sum           (sum),
-    .result        (alu_result),
-    .equal         (equal),
-    .less          (less),
-    .less_unsigned (less_unsigned)
+    .operand_a        (operand_a),
+    .operand_b        (operand_b),
+    .operation        (execute_operation),
+    .compare_unsigned (compare_unsigned),
+    .sum              (sum),
+    .result           (alu_result),
+    .equal            (equal),
+    .less             (less)
   );
 
   wire        condition_met;
@@ -114,8 +117,7 @@ module gomera_lane_execute (
   wire [31:2] sequential;
   wire [31:0] link;
 
-  assign condition_met = (execute_condition[2] ? (execute_condition[1] ? less_unsigned : less) : equal)
-                       ^ execute_condition[0];
+  assign condition_met = (execute_condition[2] ? less : equal) ^ execute_condition[0];
 
   assign taken      = execute_jal | execute_jalr | (execute_branch & condition_met);
   assign target     = execute_jalr ? {sum[31:1], 1'b0} : execute_auxiliary;

@@ -14,8 +14,10 @@ module gomera_lane_fetch (
   input  wire        fetch_return_valid,
   input  wire [31:0] fetch_return_instr,
   input  wire        fetch_return_error,
-  input  wire        redirect,
-  input  wire [31:2] redirect_target,
+  input  wire        redirect_memory,
+  input  wire [31:2] memory_target,
+  input  wire        redirect_execute,
+  input  wire [31:2] execute_target,
   input  wire        redirect_hold,
   input  wire [31:2] resume_pc,
   input  wire        fence_wait,
@@ -45,18 +47,24 @@ module gomera_lane_fetch (
   wire        quiet;
   wire        accept;
   wire        restart;
+  wire        early_steer;
   wire        steer;
   wire        kill;
-  wire [31:2] target;
+  wire [31:2] early_target;
+  wire [31:2] late_target;
 
-  assign quiet   = resync_flush | resync_hold;
-  assign accept  = fetch_valid & ~lane_stall & ~quiet;
-  assign restart = restart_pending & ~quiet & ~state_write_enable;
-  assign steer   = restart | redirect;
-  assign kill    = resync_flush | steer;
-  // Redirects never come while a restart is pending, so the early flag
-  // selects the target
-  assign target  = restart_pending ? resume_pc : redirect_target;
+  assign quiet       = resync_flush | resync_hold;
+  assign accept      = fetch_valid & ~lane_stall & ~quiet;
+  assign restart     = restart_pending & ~quiet & ~state_write_enable;
+  assign early_steer = restart | redirect_memory;
+  assign steer       = early_steer | redirect_execute;
+  assign kill        = resync_flush | steer;
+
+  // The execute redirect is decided late in the cycle, so it selects last,
+  // between its own target and everything else. Redirects never come while
+  // a restart is pending, so the early flag selects the target.
+  assign early_target = restart_pending ? resume_pc : memory_target;
+  assign late_target  = restart_pending ? resume_pc : execute_target;
 
   // ==========================================================================
   // Return register
@@ -152,7 +160,9 @@ module gomera_lane_fetch (
       tail  <= 3'd0;
       count <= 4'd0;
     end else begin
-      if (push) begin
+      // A return is written at the tail whether or not it stays, so the
+      // late take and kill reach only the pointers
+      if (live) begin
         queue[tail*33 +: 33] <= {arrived_error, arrived_instr};
       end
       if (kill) begin
@@ -190,9 +200,11 @@ module gomera_lane_fetch (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_pc <= 30'd0;
-    end else if (steer) begin
-      fill_pc <= target;
-    end else if (take & ~kill) begin
+    end else if (redirect_execute) begin
+      fill_pc <= late_target;
+    end else if (early_steer) begin
+      fill_pc <= early_target;
+    end else if (take & ~resync_flush) begin
       fill_pc <= fill_pc + 30'd1;
     end
   end
@@ -210,9 +222,12 @@ module gomera_lane_fetch (
   wire [4:0]  occupancy;
   wire        room;
   wire [31:0] sequential;
-  wire        target_in_range;
+  wire        early_in_range;
+  wire        late_in_range;
   wire        sequential_in_range;
+  wire [31:0] address_early;
   wire [31:0] address_next;
+  wire        fault_early;
   wire        fault_next;
   wire        restart_pending_next;
   wire        valid_next;
@@ -222,24 +237,30 @@ module gomera_lane_fetch (
   assign occupancy           = {1'b0, pending} + {4'd0, fetch_valid} + {1'b0, count} - {4'd0, consumed};
   assign room                = occupancy < SLOTS;
   assign sequential          = fetch_addr + 32'd4;
-  assign target_in_range     = target[31:20] == 12'd0;
+  assign early_in_range      = early_target[31:20] == 12'd0;
+  assign late_in_range       = late_target[31:20] == 12'd0;
   assign sequential_in_range = sequential[31:20] == 12'd0;
 
-  assign address_next = steer  ? {target, 2'b00} :
-                        accept ? sequential      :
-                                 fetch_addr;
+  assign address_early = early_steer ? {early_target, 2'b00} :
+                         accept      ? sequential            :
+                                       fetch_addr;
 
-  assign fault_next = steer        ? ~target_in_range     :
-                      resync_flush ? 1'b0                 :
-                      accept       ? ~sequential_in_range :
-                                     fault;
+  assign address_next = redirect_execute ? {late_target, 2'b00} : address_early;
+
+  assign fault_early = early_steer  ? ~early_in_range      :
+                       resync_flush ? 1'b0                 :
+                       accept       ? ~sequential_in_range :
+                                      fault;
+
+  assign fault_next = redirect_execute ? ~late_in_range : fault_early;
 
   assign restart_pending_next = resync_flush | (restart_pending & ~restart);
 
+  // A fence hold comes only with the execute redirect
   assign valid_next = ~fault_next
                     & room
                     & ~fence_wait
-                    & ~(redirect & redirect_hold)
+                    & ~redirect_hold
                     & ~restart_pending_next
                     & ~quiet;
 
