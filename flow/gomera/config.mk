@@ -69,7 +69,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 # Routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/lane_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/global_route.tcl
 
 # ============================================================================
 # Final

@@ -1,6 +1,22 @@
 # ----------------------------------------------------------------------------
-# lane_diodes.tcl  Antenna diodes at the lane edges
+# global_route.tcl  Chip routing capacity and lane-edge diodes
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# Capacity
+# ============================================================================
+
+# With the floorplan's 0.65 on Metal2 and 0.5 on Metal3, global routing kept
+# about 10,000 overflows in the voter channel and the I-cache rows after 50
+# rounds, mostly on the vertical layers. Signals cross the lanes on the top
+# metals only, so those keep more of their tracks.
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.15 TopMetal2 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Lane-edge diodes
+# ============================================================================
 
 # The lane's abstract carries no antenna values, so check_antennas can't see
 # the gates behind its inputs or the driver behind its outputs. A diode is
@@ -51,4 +67,4 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-puts "lane_diodes: $count diodes at the lane edges"
+puts "global_route: $count diodes at the lane edges"
