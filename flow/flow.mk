@@ -49,8 +49,10 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_DEPS)
 	$(LANE_ORFS) do-cts
 
+# Repair at global route is left out in the lane. With a setup miss of 2 ns
+# still in the RTL, its incremental reroute had not ended after 10 minutes.
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_route.tcl
-	$(LANE_ORFS) do-5_1_grt
+	$(LANE_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_ORFS) $(ROUTE_STEPS)
@@ -122,8 +124,10 @@ $(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
 $(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS)
 	$(GOMERA_ORFS) do-cts
 
-$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/lane_diodes.tcl
-	$(GOMERA_ORFS) do-5_1_grt
+# Repair at global route is left out here too, while the voter compare path
+# misses setup by 6 ns in the RTL.
+$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl
+	$(GOMERA_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
