@@ -18,3 +18,19 @@ xcheck:
 
 utilization:
 	openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/utilization.tcl
+
+# ============================================================================
+# Pictures for the run records
+# ============================================================================
+
+comma        := ,
+space        := $(eval) $(eval)
+PICTURE_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(subst $(space),$(comma),$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef))
+
+# make picture ODB=build/.../4_cts.odb PNG=runs/NAME.png [LEF=extra.lef]
+picture:
+	mkdir -p $(CHECKS_BUILD)/picture
+	echo "read_db $(ODB); write_def $(CHECKS_BUILD)/picture/picture.def" > $(CHECKS_BUILD)/picture/write_def.tcl
+	openroad -no_init -no_splash -exit $(CHECKS_BUILD)/picture/write_def.tcl > $(CHECKS_BUILD)/picture/write_def.log
+	klayout -zz -r $(CHECKS_ROOT)/scripts/placement_image.py -rd def=$(CHECKS_BUILD)/picture/picture.def \
+	  -rd png=$(PNG) -rd lefs=$(PICTURE_LEFS)$(if $(LEF),$(comma)$(abspath $(LEF))) -rd size=600
