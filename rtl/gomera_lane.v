@@ -109,6 +109,7 @@ module gomera_lane (
 
   wire        redirect_execute;
   wire [31:2] redirect_execute_target;
+  wire        redirect_execute_in_range;
   wire        fence_issue;
 
   wire        memory_valid;
@@ -204,6 +205,7 @@ module gomera_lane (
     .memory_target      (redirect_memory_target),
     .redirect_execute   (redirect_execute),
     .execute_target     (redirect_execute_target),
+    .execute_in_range   (redirect_execute_in_range),
     .redirect_hold      (fence_issue),
     .resume_pc          (resume_pc),
     .fence_wait         (fence_wait),
@@ -317,6 +319,7 @@ module gomera_lane (
     .execute_cause           (execute_cause),
     .redirect_execute        (redirect_execute),
     .redirect_execute_target (redirect_execute_target),
+    .redirect_in_range       (redirect_execute_in_range),
     .fence_issue             (fence_issue),
     .data_valid              (data_valid),
     .data_write              (data_write),

@@ -37,6 +37,7 @@ module gomera_lane_execute (
   input  wire [3:0]  execute_cause,
   output wire        redirect_execute,
   output wire [31:2] redirect_execute_target,
+  output wire        redirect_in_range,
   output wire        fence_issue,
   output reg         data_valid,
   output reg         data_write,
@@ -125,6 +126,62 @@ module gomera_lane_execute (
   assign link       = {sequential, 2'b00};
 
   // ==========================================================================
+  // Address regions
+  // ==========================================================================
+
+  // Loads, stores and jalr add a sign-extended 12-bit immediate, so the
+  // upper 20 bits of the sum are those of the base plus -1, 0 or +1. The
+  // region checks are made on the base for all three and selected by the
+  // carry out of the low 12 bits, which keeps the full carry chain out of
+  // the trap and fetch decisions.
+  wire [19:0] base;
+  wire        low_carry;
+  wire        step_up;
+  wire        step_down;
+  wire        low_ones;
+  wire        low_zero;
+  wire        low_fe;
+  wire        top_000;
+  wire        top_001;
+  wire        top_7ff;
+  wire        top_800;
+  wire        top_801;
+  wire        top_fff;
+
+  assign base      = operand_a[31:12];
+  assign low_carry = operand_a[11:0] > ~operand_b[11:0];
+  assign step_up   = low_carry & ~operand_b[11];
+  assign step_down = ~low_carry & operand_b[11];
+
+  assign low_ones = base[7:0] == 8'hFF;
+  assign low_zero = base[7:0] == 8'h00;
+  assign low_fe   = base[7:0] == 8'hFE;
+  assign top_000  = base[19:8] == 12'h000;
+  assign top_001  = base[19:8] == 12'h001;
+  assign top_7ff  = base[19:8] == 12'h7FF;
+  assign top_800  = base[19:8] == 12'h800;
+  assign top_801  = base[19:8] == 12'h801;
+  assign top_fff  = base[19:8] == 12'hFFF;
+
+  // Cached range (sum[31:20] == 0x000), uncached range (0x800) and status
+  // page (sum[31:12] == 0xFFFFF)
+  wire cached;
+  wire uncached;
+  wire status_page;
+
+  assign cached = step_up   ? (top_000 & ~low_ones) | (top_fff & low_ones) :
+                  step_down ? (top_000 & ~low_zero) | (top_001 & low_zero) :
+                              top_000;
+
+  assign uncached = step_up   ? (top_800 & ~low_ones) | (top_7ff & low_ones) :
+                    step_down ? (top_800 & ~low_zero) | (top_801 & low_zero) :
+                                top_800;
+
+  assign status_page = step_up   ? top_fff & low_fe :
+                       step_down ? top_000 & low_zero :
+                                   top_fff & low_ones;
+
+  // ==========================================================================
   // Traps
   // ==========================================================================
 
@@ -140,7 +197,7 @@ module gomera_lane_execute (
 
   assign access     = execute_load | execute_store;
   assign misaligned = ((execute_size == 2'd1) & sum[0]) | ((execute_size == 2'd2) & (sum[1:0] != 2'd0));
-  assign in_map     = (sum[31:20] == 12'h000) | (sum[31:20] == 12'h800) | (sum[31:12] == 20'hFFFFF);
+  assign in_map     = cached | uncached | status_page;
 
   assign target_misaligned = taken & target[1];
 
@@ -164,6 +221,10 @@ module gomera_lane_execute (
                           & ((taken & ~target[1]) | execute_fence);
 
   assign redirect_execute_target = execute_fence ? sequential : target[31:2];
+
+  assign redirect_in_range = execute_fence ? sequential[31:20] == 12'd0 :
+                             execute_jalr  ? cached :
+                                             execute_auxiliary[31:20] == 12'd0;
   assign fence_issue             = redirect_execute & execute_fence;
 
   // ==========================================================================

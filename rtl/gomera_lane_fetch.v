@@ -18,6 +18,7 @@ module gomera_lane_fetch (
   input  wire [31:2] memory_target,
   input  wire        redirect_execute,
   input  wire [31:2] execute_target,
+  input  wire        execute_in_range,
   input  wire        redirect_hold,
   input  wire [31:2] resume_pc,
   input  wire        fence_wait,
@@ -238,7 +239,7 @@ module gomera_lane_fetch (
   assign room                = occupancy < SLOTS;
   assign sequential          = fetch_addr + 32'd4;
   assign early_in_range      = early_target[31:20] == 12'd0;
-  assign late_in_range       = late_target[31:20] == 12'd0;
+  assign late_in_range       = restart_pending ? resume_pc[31:20] == 12'd0 : execute_in_range;
   assign sequential_in_range = sequential[31:20] == 12'd0;
 
   assign address_early = early_steer ? {early_target, 2'b00} :
