@@ -110,3 +110,13 @@ reason = "SPI request and acknowledge toggles between SCK and CLK"
 scheme = "qualified"
 from   = ["u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_data", "u_core.u_spi.read_hold"]
 reason = "command, write data and read data are held stable while the toggle crosses"
+
+# ============================================================================
+# Board loads on the pads
+# ============================================================================
+
+# The output pads' Liberty limits (1.2 ns slew, a few pF) lie below the
+# specification's 10 pF board load, which their tables still cover.
+[[timing.macro_pin]]
+name   = ["u_pad_*.u_cell/pad"]
+reason = "10 pF board load on every output pad, beyond the pad's own Liberty limit but inside its tables"
