@@ -1,0 +1,67 @@
+===================
+Gomera-LSU run log
+===================
+
+Every flow run that decided something is listed below, with the stage it
+reached. Slack is at the slow corner in mode func unless noted, with ideal
+clocks before the clock tree and propagated clocks after it. Overflow and DRC
+counts are given once a run reaches global and detailed routing.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - L1
+     - lane
+     - 980706f
+     - detailed placement
+     - -1.918
+     - -394.6
+     - +0.073 (fast)
+     - not run
+     - not run
+     - 246,443
+   * - C1
+     - chip
+     - 980706f
+     - detailed placement
+     - -6.367
+     - -401.5
+     - -0.385
+     - not run
+     - not run
+     - 438,096
+   * - L2
+     - lane
+     - abe9e9b
+     - clock tree, then routing
+     - -1.56
+     - not recorded
+     - +0.05
+     - see record
+     - see record
+     - not recorded
+   * - C2
+     - chip
+     - abe9e9b
+     - clock tree
+     - -6.440
+     - -3,219.7
+     - -2.667 (slow), -3.556 (fast)
+     - not run
+     - not run
+     - 527,559
+
+The records of the runs that decided something are ``first_placement.rst``
+and ``clock_tree.rst``. Run L2 and C2 were made from a working tree that also
+held RTL changes not yet committed at the time (lane and LSU timing work), so
+their figures are indicative until they are repeated from a commit.
