@@ -180,6 +180,7 @@ module gomera_lsu #(
   localparam [3:0] M_STATUS_DATA = 4'd7;
   localparam [3:0] M_INVALIDATE = 4'd8;
   localparam [3:0] M_RETURN     = 4'd9;
+  localparam [3:0] M_CORRECT    = 4'd10;
 
   localparam [1:0] I_IDLE   = 2'd0;
   localparam [1:0] I_ISSUE  = 2'd1;
@@ -399,6 +400,8 @@ module gomera_lsu #(
   wire       scrub_due;
   wire [7:0] scrub_set;
   wire       scrub_bank;
+  wire       install_ready;
+  wire       pending_ready;
   wire       g_init;
   wire       g_install;
   wire       g_pending;
@@ -413,9 +416,12 @@ module gomera_lsu #(
   assign drain_read_request = (d_state == D_UPDATE) & ~maint_busy;
   assign scrub_request      = scrub_due & ~maint_busy & m_idle & (d_state != D_UPDATE) & ~init_busy;
 
+  assign install_ready = ~init_busy & (m_state == M_INSTALL) & ~drain_in_update;
+  assign pending_ready = pw_valid & ~pw_abort;
+
   assign g_init       = slot_free & init_busy;
-  assign g_install    = slot_free & ~init_busy & (m_state == M_INSTALL) & ~drain_in_update;
-  assign g_pending    = slot_free & ~init_busy & ~g_install & pw_valid & ~pw_abort;
+  assign g_install    = slot_free & install_ready;
+  assign g_pending    = slot_free & ~init_busy & ~install_ready & pending_ready;
   assign g_inval      = slot_free & ~init_busy & ~g_install & ~g_pending & (m_state == M_INVAL) &
                         ~drain_in_update;
   assign g_maint      = slot_free & ~a_to_r & ~init_busy & ~g_install & ~g_pending & ~g_inval &
@@ -476,10 +482,10 @@ module gomera_lsu #(
   // Cycle A: SRAM pins
   // ==========================================================================
 
-  // Fill words and the tag word of the miss register
+  // Fill words, or both corrected ways, and the tag word of the miss register
   reg  [44:0] m_tag_word;
   reg  [63:0] m_line;
-  reg         m_inval_way;
+  reg         m_hit_way;
   wire        victim;
   wire [44:0] install_tag;
   wire [44:0] inval_tag;
@@ -495,8 +501,8 @@ module gomera_lsu #(
                                          m_tag_word[44];
   assign install_tag = victim ? {1'b0, 1'b1, m_line_tag, m_tag_word[21:0]} :
                                 {1'b1, m_tag_word[43:22], 1'b1, m_line_tag};
-  assign inval_tag   = m_inval_way ? {m_tag_word[44], 1'b0, m_tag_word[42:0]} :
-                                     {m_tag_word[44:22], 1'b0, m_tag_word[20:0]};
+  assign inval_tag   = m_hit_way ? {m_tag_word[44], 1'b0, m_tag_word[42:0]} :
+                                   {m_tag_word[44:22], 1'b0, m_tag_word[20:0]};
   assign m_write_tag = (m_state == M_INSTALL) ? install_tag : inval_tag;
 
   gomera_secded_encode #(
@@ -539,34 +545,43 @@ module gomera_lsu #(
     slot_set         = a_op[F_ADDR+10:F_ADDR+3];
     slot_data_enable = 4'b0000;
     slot_data_write  = 4'b0000;
-    slot_tag_word    = 52'd0;
-    for (macro = 0; macro < 4; macro = macro + 1) begin
-      slot_word[macro] = pw_data[38:0] ^ {data_mask, 32'd0};
-    end
     if (a_read | g_maint) begin
       slot_set         = a_read ? a_op[F_ADDR+10:F_ADDR+3] : maint_addr[10:3];
       slot_data_enable = {slot_bank_macros, slot_bank_macros};
     end else if (g_init) begin
-      slot_set      = init_set;
-      slot_tag_word = {tag_mask, 45'd0};
+      slot_set = init_set;
     end else if (g_install) begin
       slot_set         = m_op[F_ADDR+10:F_ADDR+3];
       slot_data_enable = victim ? 4'b1100 : 4'b0011;
       slot_data_write  = slot_data_enable;
-      slot_tag_word    = {m_write_check ^ tag_mask, m_write_tag};
-      slot_word[0]     = {install_check0 ^ data_mask, m_line[31:0]};
-      slot_word[1]     = {install_check1 ^ data_mask, m_line[63:32]};
-      slot_word[2]     = {install_check0 ^ data_mask, m_line[31:0]};
-      slot_word[3]     = {install_check1 ^ data_mask, m_line[63:32]};
     end else if (g_pending) begin
-      slot_set      = pw_set;
-      slot_tag_word = pw_data ^ {tag_mask, 45'd0};
+      slot_set = pw_set;
       if (~pw_tag) begin
         slot_data_enable[pw_macro] = 1'b1;
         slot_data_write[pw_macro]  = 1'b1;
       end
     end else if (g_inval) begin
-      slot_set      = m_op[F_ADDR+10:F_ADDR+3];
+      slot_set = m_op[F_ADDR+10:F_ADDR+3];
+    end
+  end
+
+  // Write data follows the writer in line for the slot, not the grant, as a
+  // granted read writes nothing. This keeps the load decision of A off the
+  // write data pins.
+  always @(*) begin
+    slot_tag_word = pw_data ^ {tag_mask, 45'd0};
+    for (macro = 0; macro < 4; macro = macro + 1) begin
+      slot_word[macro] = pw_data[38:0] ^ {data_mask, 32'd0};
+    end
+    if (init_busy) begin
+      slot_tag_word = {tag_mask, 45'd0};
+    end else if (install_ready) begin
+      slot_tag_word = {m_write_check ^ tag_mask, m_write_tag};
+      slot_word[0]  = {install_check0 ^ data_mask, m_line[31:0]};
+      slot_word[1]  = {install_check1 ^ data_mask, m_line[63:32]};
+      slot_word[2]  = {install_check0 ^ data_mask, m_line[31:0]};
+      slot_word[3]  = {install_check1 ^ data_mask, m_line[63:32]};
+    end else if (~pending_ready) begin
       slot_tag_word = {m_write_check ^ tag_mask, m_write_tag};
     end
   end
@@ -758,25 +773,49 @@ module gomera_lsu #(
   wire        hit1;
   wire        hit;
   wire        hit_bad;
-  wire        hit_corrected;
   wire        hit_ok;
   wire        c_hit_return;
   wire        c_miss;
   wire        c_uncached;
 
-  assign lookup_tag    = {1'b0, c_op[F_ADDR+30:F_ADDR+11]};
-  assign valid0        = ~tag_bad & tag_fixed[21];
-  assign valid1        = ~tag_bad & tag_fixed[43];
-  assign hit0          = valid0 & (tag_fixed[20:0] == lookup_tag);
-  assign hit1          = valid1 & (tag_fixed[42:22] == lookup_tag);
-  assign hit           = hit0 | hit1;
-  assign hit_bad       = hit0 ? way0_bad : way1_bad;
-  assign hit_corrected = hit0 ? way0_corrected : way1_corrected;
-  assign hit_ok        = hit & ~hit_bad;
+  assign lookup_tag = {1'b0, c_op[F_ADDR+30:F_ADDR+11]};
+  assign valid0     = ~tag_bad & tag_fixed[21];
+  assign valid1     = ~tag_bad & tag_fixed[43];
+  assign hit0       = valid0 & (tag_fixed[20:0] == lookup_tag);
+  assign hit1       = valid1 & (tag_fixed[42:22] == lookup_tag);
+  assign hit        = hit0 | hit1;
+  assign hit_bad    = hit0 ? way0_bad : way1_bad;
+  assign hit_ok     = hit & ~hit_bad;
+
+  // The flush is decided on the tag word as read, in parallel with its
+  // correction. A load whose tag word has any error goes to the miss
+  // register like a miss, and the miss register decides from the corrected
+  // word one cycle later. This keeps the correction off the flush, hold and
+  // replay paths.
+  wire [6:0] tag_recomputed;
+  wire       tag_error;
+  wire       raw_hit0;
+  wire       raw_hit1;
+  wire       raw_hit;
+  wire       raw_ok;
+
+  gomera_secded_encode #(
+    .DATA_WIDTH  (45),
+    .CHECK_WIDTH (7)
+  ) u_tag_check (
+    .data  (rd_tag[44:0]),
+    .check (tag_recomputed)
+  );
+
+  assign tag_error = |(tag_recomputed ^ rd_tag[51:45]);
+  assign raw_hit0  = rd_tag[21] & (rd_tag[20:0] == lookup_tag);
+  assign raw_hit1  = rd_tag[43] & (rd_tag[42:22] == lookup_tag);
+  assign raw_hit   = raw_hit0 | raw_hit1;
+  assign raw_ok    = ~tag_error & raw_hit & ~(raw_hit0 ? way0_bad : way1_bad);
 
   assign c_retry      = c_program & (c_kind == K_LOAD) & c_fwd_split;
-  assign c_hit_return = c_program & (c_kind == K_LOAD) & ~c_fwd_split & hit_ok;
-  assign c_miss       = c_program & (c_kind == K_LOAD) & ~c_fwd_split & ~hit_ok;
+  assign c_hit_return = c_program & (c_kind == K_LOAD) & ~c_fwd_split & raw_ok;
+  assign c_miss       = c_program & (c_kind == K_LOAD) & ~c_fwd_split & ~raw_ok;
   assign c_uncached   = c_program & (c_kind != K_LOAD);
   assign flush        = c_retry | c_miss | c_uncached;
 
@@ -866,6 +905,8 @@ module gomera_lsu #(
   // ==========================================================================
 
   reg  [31:0] m_word;
+  reg         m_hit;
+  reg         m_hit_ok;
   reg  [31:0] m_fwd_data;
   reg  [3:0]  m_fwd_mask;
   reg         m_error;
@@ -894,7 +935,9 @@ module gomera_lsu #(
       m_op              <= {OP_WIDTH{1'b0}};
       m_kind            <= K_LOAD;
       m_tag_word        <= 45'd0;
-      m_inval_way       <= 1'b0;
+      m_hit_way         <= 1'b0;
+      m_hit             <= 1'b0;
+      m_hit_ok          <= 1'b0;
       m_line            <= 64'd0;
       m_word            <= 32'd0;
       m_fwd_data        <= 32'd0;
@@ -905,10 +948,10 @@ module gomera_lsu #(
       icache_invalidate <= 1'b0;
       case (m_state)
         M_IDLE: begin
-          if (c_retry) begin
-            m_op <= c_op;
-          end
-          if (c_miss | c_uncached) begin
+          // Every program request in C is copied while the register is idle,
+          // so the miss decision steers only the state and not the wide
+          // enables behind the tag correction and compare.
+          if (c_program) begin
             m_op        <= c_op;
             m_kind      <= c_kind;
             if (pw_tag_same_set) begin
@@ -916,17 +959,34 @@ module gomera_lsu #(
             end else begin
               m_tag_word <= tag_bad ? 45'd0 : tag_fixed;
             end
-            m_inval_way <= hit1 & ~hit0;
+            m_hit_way   <= hit1 & ~hit0;
+            m_hit       <= hit;
+            m_hit_ok    <= hit_ok;
+            m_line      <= {way1_data, way0_data};
             m_fwd_data  <= fwd_data;
             m_fwd_mask  <= c_fwd_mask;
             m_error     <= c_fwd_match & fwd_bad;
+          end
+          if (c_miss | c_uncached) begin
             if (c_uncached) begin
               m_state <= M_DRAIN;
-            end else if (hit) begin
+            end else if (tag_error) begin
+              m_state <= M_CORRECT;
+            end else if (raw_hit) begin
               m_state <= M_INVAL;
             end else begin
               m_state <= M_PORT;
             end
+          end
+        end
+        M_CORRECT: begin
+          if (m_hit_ok) begin
+            m_word  <= m_hit_way ? m_line[63:32] : m_line[31:0];
+            m_state <= M_RETURN;
+          end else if (m_hit) begin
+            m_state <= M_INVAL;
+          end else begin
+            m_state <= M_PORT;
           end
         end
         M_INVAL: begin
@@ -1162,71 +1222,26 @@ module gomera_lsu #(
   // Cycle C to S
   // ==========================================================================
 
-  // A drain writes its merged word, or invalidates the way when it cannot
-  // merge into an uncorrectable word. A scrub step rewrites at most one word
-  // per visit and visits the same position again after a write, so a second
-  // error there is found next.
-  reg        act_write;
-  reg        act_tag;
-  reg        act_way;
-  reg [44:0] act_tag_word;
-  reg        act_corrected;
-  wire       drain_full;
+  // Way of the access: the hit way, or for a scrub step the first valid way
+  // with a corrected word
+  wire c_way;
 
-  assign drain_full = &c_fwd_mask;
-
-  always @(*) begin
-    act_write     = 1'b1;
-    act_tag       = 1'b0;
-    act_way       = hit1 & ~hit0;
-    act_tag_word  = tag_fixed;
-    act_corrected = 1'b1;
-    if (c_kind == K_DRAIN) begin
-      if (tag_bad) begin
-        act_tag       = 1'b1;
-        act_tag_word  = 45'd0;
-        act_corrected = 1'b0;
-      end else if (hit & ~drain_full & hit_bad) begin
-        act_tag       = 1'b1;
-        act_corrected = 1'b0;
-        if (hit0) begin
-          act_tag_word[21] = 1'b0;
-        end else begin
-          act_tag_word[43] = 1'b0;
-        end
-      end else if (~hit | fwd_bad) begin
-        act_write = 1'b0;
-      end
-    end else if (c_kind != K_SCRUB) begin
-      act_write = 1'b0;
-    end else if (tag_bad) begin
-      act_tag       = 1'b1;
-      act_tag_word  = 45'd0;
-      act_corrected = 1'b0;
-    end else if (tag_corrected) begin
-      act_tag = 1'b1;
-    end else if (valid0 & way0_bad) begin
-      act_tag          = 1'b1;
-      act_tag_word[21] = 1'b0;
-      act_corrected    = 1'b0;
-    end else if (valid1 & way1_bad) begin
-      act_tag          = 1'b1;
-      act_tag_word[43] = 1'b0;
-      act_corrected    = 1'b0;
-    end else if (valid0 & way0_corrected) begin
-      act_way = 1'b0;
-    end else if (valid1 & way1_corrected) begin
-      act_way = 1'b1;
-    end else begin
-      act_write = 1'b0;
-    end
-  end
+  assign c_way = (c_kind == K_SCRUB) ? ~(valid0 & way0_corrected) : (hit1 & ~hit0);
 
   reg        s_return;
   reg        s_scrub;
-  reg        s_write_tag;
-  reg        s_corrected;
-  reg [44:0] s_tag_word;
+  reg        s_load;
+  reg [44:0] s_tag_fixed;
+  reg        s_tag_corrected;
+  reg        s_tag_bad;
+  reg        s_hit0;
+  reg        s_hit1;
+  reg        s_way0_corrected;
+  reg        s_way0_bad;
+  reg        s_way1_corrected;
+  reg        s_way1_bad;
+  reg        s_fwd_match;
+  reg        s_fwd_corrected;
   reg [1:0]  s_macro;
   reg [7:0]  s_set;
   reg [31:0] s_word0;
@@ -1245,10 +1260,18 @@ module gomera_lsu #(
       s_return          <= 1'b0;
       s_drain           <= 1'b0;
       s_scrub           <= 1'b0;
-      s_write           <= 1'b0;
-      s_write_tag       <= 1'b0;
-      s_corrected       <= 1'b0;
-      s_tag_word        <= 45'd0;
+      s_load            <= 1'b0;
+      s_tag_fixed       <= 45'd0;
+      s_tag_corrected   <= 1'b0;
+      s_tag_bad         <= 1'b0;
+      s_hit0            <= 1'b0;
+      s_hit1            <= 1'b0;
+      s_way0_corrected  <= 1'b0;
+      s_way0_bad        <= 1'b0;
+      s_way1_corrected  <= 1'b0;
+      s_way1_bad        <= 1'b0;
+      s_fwd_match       <= 1'b0;
+      s_fwd_corrected   <= 1'b0;
       s_macro           <= 2'd0;
       s_set             <= 8'd0;
       s_word0           <= 32'd0;
@@ -1265,12 +1288,20 @@ module gomera_lsu #(
       s_return          <= c_hit_return | m_to_s;
       s_drain           <= c_valid & (c_kind == K_DRAIN);
       s_scrub           <= c_valid & (c_kind == K_SCRUB);
-      s_write           <= act_write;
-      s_write_tag       <= act_tag;
-      s_corrected       <= act_corrected;
-      s_tag_word        <= act_tag_word;
+      s_load            <= c_program & (c_kind == K_LOAD) & ~c_fwd_split;
+      s_tag_fixed       <= tag_fixed;
+      s_tag_corrected   <= tag_corrected;
+      s_tag_bad         <= tag_bad;
+      s_hit0            <= hit0;
+      s_hit1            <= hit1;
+      s_way0_corrected  <= way0_corrected;
+      s_way0_bad        <= way0_bad;
+      s_way1_corrected  <= way1_corrected;
+      s_way1_bad        <= way1_bad;
+      s_fwd_match       <= c_fwd_match;
+      s_fwd_corrected   <= c_fwd_match & fwd_corrected;
       s_set             <= c_op[F_ADDR+10:F_ADDR+3];
-      s_macro           <= {act_way, c_op[F_ADDR+2]};
+      s_macro           <= {c_way, c_op[F_ADDR+2]};
       if (m_to_s) begin
         s_word0    <= m_word;
         s_word1    <= m_word;
@@ -1285,7 +1316,7 @@ module gomera_lsu #(
       end else begin
         s_word0    <= way0_data;
         s_word1    <= way1_data;
-        s_select1  <= act_way;
+        s_select1  <= c_way;
         s_fwd_data <= fwd_data;
         s_fwd_mask <= (c_kind == K_SCRUB) ? 4'd0 : c_fwd_mask;
         s_offset   <= c_op[F_ADDR +: 2];
@@ -1297,6 +1328,74 @@ module gomera_lsu #(
     end
   end
 
+  // ==========================================================================
+  // Cycle S: maintenance decision
+  // ==========================================================================
+
+  // A drain writes its merged word, or invalidates the way when it cannot
+  // merge into an uncorrectable word. A scrub step rewrites at most one word
+  // per visit and visits the same position again after a write, so a second
+  // error there is found next. Both decide here from the checks registered
+  // in C, which keeps the tag compare off the write path. For a drain,
+  // s_error flags an uncorrectable buffered word.
+  wire       s_valid0;
+  wire       s_valid1;
+  wire       s_hit;
+  wire       s_hit_bad;
+  wire       s_hit_corrected;
+  wire       drain_full;
+  reg        s_write_tag;
+  reg        s_corrected;
+  reg [44:0] s_tag_word;
+
+  assign s_valid0        = ~s_tag_bad & s_tag_fixed[21];
+  assign s_valid1        = ~s_tag_bad & s_tag_fixed[43];
+  assign s_hit           = s_hit0 | s_hit1;
+  assign s_hit_bad       = s_hit0 ? s_way0_bad : s_way1_bad;
+  assign s_hit_corrected = s_hit0 ? s_way0_corrected : s_way1_corrected;
+  assign drain_full      = &s_fwd_mask;
+
+  always @(*) begin
+    s_write     = 1'b1;
+    s_write_tag = 1'b0;
+    s_tag_word  = s_tag_fixed;
+    s_corrected = 1'b1;
+    if (s_drain) begin
+      if (s_tag_bad) begin
+        s_write_tag = 1'b1;
+        s_tag_word  = 45'd0;
+        s_corrected = 1'b0;
+      end else if (s_hit & ~drain_full & s_hit_bad) begin
+        s_write_tag = 1'b1;
+        s_corrected = 1'b0;
+        if (s_hit0) begin
+          s_tag_word[21] = 1'b0;
+        end else begin
+          s_tag_word[43] = 1'b0;
+        end
+      end else if (~s_hit | s_error) begin
+        s_write = 1'b0;
+      end
+    end else if (~s_scrub) begin
+      s_write = 1'b0;
+    end else if (s_tag_bad) begin
+      s_write_tag = 1'b1;
+      s_tag_word  = 45'd0;
+      s_corrected = 1'b0;
+    end else if (s_tag_corrected) begin
+      s_write_tag = 1'b1;
+    end else if (s_valid0 & s_way0_bad) begin
+      s_write_tag    = 1'b1;
+      s_tag_word[21] = 1'b0;
+      s_corrected    = 1'b0;
+    end else if (s_valid1 & s_way1_bad) begin
+      s_write_tag    = 1'b1;
+      s_tag_word[43] = 1'b0;
+      s_corrected    = 1'b0;
+    end else if (~(s_valid0 & s_way0_corrected) & ~(s_valid1 & s_way1_corrected)) begin
+      s_write = 1'b0;
+    end
+  end
 
   // ==========================================================================
   // Cycle S: way select, merge and alignment
@@ -1487,18 +1586,14 @@ module gomera_lsu #(
   wire scrub_fixed;
   wire scrub_bad;
 
-  // A load does not count a corrected word that an older buffered store to
-  // the same word will rewrite, as that store counts it when it merges.
-  wire load_checked;
-  wire drain_checked;
-
-  assign load_checked   = c_program & (c_kind == K_LOAD) & ~c_fwd_split;
-  assign drain_checked  = c_valid & (c_kind == K_DRAIN);
-  assign load_corrected = load_checked & (tag_corrected | (hit_ok & hit_corrected & ~c_fwd_match) |
-                                          (c_fwd_match & fwd_corrected));
-  assign load_bad       = load_checked & (tag_bad | (hit & hit_bad));
-  assign drain_fixed    = drain_checked & (tag_corrected | (hit & ~drain_full & hit_corrected));
-  assign drain_bad      = drain_checked & (tag_bad | (hit & ~drain_full & hit_bad));
+  // Loads and drains count in S. A load does not count a corrected word that
+  // an older buffered store to the same word will rewrite, as that store
+  // counts it when it merges.
+  assign load_corrected = s_load & (s_tag_corrected | s_fwd_corrected |
+                                    (s_hit & ~s_hit_bad & s_hit_corrected & ~s_fwd_match));
+  assign load_bad       = s_load & (s_tag_bad | (s_hit & s_hit_bad));
+  assign drain_fixed    = s_drain & (s_tag_corrected | (s_hit & ~drain_full & s_hit_corrected));
+  assign drain_bad      = s_drain & (s_tag_bad | (s_hit & ~drain_full & s_hit_bad));
   assign scrub_fixed    = g_pending & pw_scrub & pw_corrected;
   assign scrub_bad      = g_pending & pw_scrub & ~pw_corrected;
 

@@ -536,6 +536,8 @@ module lsu_tb;
   integer scrub_writes = 0;
   integer queue_full = 0;
   integer forwarded = 0;
+  integer corrections = 0;
+  integer detections = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -545,6 +547,8 @@ module lsu_tb;
       scrub_writes = scrub_writes + (dut.g_pending & dut.pw_scrub);
       queue_full   = queue_full + (dut.q_count == 3'd4);
       forwarded    = forwarded + (dut.c_hit_return & dut.c_fwd_match);
+      corrections  = corrections + corrected;
+      detections   = detections + uncorrectable;
       check(dut.q_count <= 3'd4, "replay queue overflow");
     end
   end
@@ -770,6 +774,32 @@ module lsu_tb;
     settle();
   endtask
 
+  // A tag word with one flipped bit is corrected for the access, so its line
+  // is not filled again. A tag word with two flipped bits is refilled once.
+  // The scrubber is stopped so that it cannot repair either word first.
+  task automatic case_tag_upset();
+    int earlier_corrections;
+    int earlier_detections;
+    queued.push_back(make(R_LOAD, 32'h700, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h708, 2, 0));
+    settle();
+    scrub_interval = 16'd0;
+    earlier_corrections = corrections;
+    earlier_detections = detections;
+    upset(4, 32'h700 >> 3, 5, -1);
+    upset(4, 32'h708 >> 3, 5, 30);
+    queued.push_back(make(R_LOAD, 32'h704, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h70C, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h700, 1, 0));
+    queued.push_back(make(R_LOAD, 32'h708, 0, 0));
+    settle();
+    check(fills[32'h700] == 1, $sformatf("line with a corrected tag filled %0d times", fills[32'h700]));
+    check(fills[32'h708] == 2, $sformatf("line with a bad tag filled %0d times", fills[32'h708]));
+    check(corrections - earlier_corrections == 2, "tag corrections not counted once per load");
+    check(detections - earlier_detections == 1, "bad tag not counted once");
+    scrub_interval = 16'd3;
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -816,6 +846,7 @@ module lsu_tb;
       case_load_then_store(gap);
     end
     case_one_fill();
+    case_tag_upset();
 
     faults_on = 1'b1;
     upsets_on = 1'b1;
