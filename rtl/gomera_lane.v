@@ -289,7 +289,6 @@ module gomera_lane (
     .rst_n                   (rst_n),
     .advance                 (advance),
     .resync_flush            (resync_flush),
-    .redirect_memory         (redirect_memory),
     .irq                     (irq),
     .interrupt_enable        (interrupt_enable),
     .execute_valid           (execute_valid),

@@ -7,7 +7,6 @@ module gomera_lane_execute (
   input  wire        rst_n,
   input  wire        advance,
   input  wire        resync_flush,
-  input  wire        redirect_memory,
   input  wire        irq,
   input  wire        interrupt_enable,
   input  wire        execute_valid,
@@ -215,17 +214,23 @@ module gomera_lane_execute (
   // Redirect
   // ==========================================================================
 
+  // A trap or mret in the memory stage redirects whenever the pipeline
+  // advances, so the stall enters this decision once, at the end.
+  wire memory_redirect;
+
+  assign memory_redirect = memory_valid & (memory_trap | memory_mret);
+
   // FENCE.I restarts fetch at the next instruction, which fetch holds back
   // until the fence returns
-  assign redirect_execute = advance & ~redirect_memory & execute_valid & ~interrupt & ~execute_trap
+  assign redirect_execute = advance & ~memory_redirect & execute_valid & ~interrupt & ~execute_trap
                           & ((taken & ~target[1]) | execute_fence);
 
   assign redirect_execute_target = execute_fence ? sequential : target[31:2];
+  assign fence_issue             = redirect_execute & execute_fence;
 
   assign redirect_in_range = execute_fence ? sequential[31:20] == 12'd0 :
                              execute_jalr  ? cached :
                                              execute_auxiliary[31:20] == 12'd0;
-  assign fence_issue             = redirect_execute & execute_fence;
 
   // ==========================================================================
   // Data request
@@ -296,7 +301,7 @@ module gomera_lane_execute (
       memory_cause     <= 4'd0;
       memory_next_pc   <= 30'd0;
     end else begin
-      data_valid       <= ~resync_flush & ~redirect_memory & send;
+      data_valid       <= ~resync_flush & ~memory_redirect & send;
       data_write       <= execute_store;
       data_signed      <= execute_load & ~execute_unsigned;
       data_fence       <= execute_fence;
@@ -304,7 +309,7 @@ module gomera_lane_execute (
       data_wdata       <= execute_store ? store_data : 32'd0;
       data_strb        <= access ? strobes : 4'd0;
       data_size        <= execute_size;
-      memory_valid     <= ~resync_flush & ~redirect_memory & execute_valid;
+      memory_valid     <= ~resync_flush & ~memory_redirect & execute_valid;
       memory_rd        <= execute_rd;
       memory_rd_write  <= execute_rd_write & ~trap;
       memory_load      <= execute_load & ~trap;

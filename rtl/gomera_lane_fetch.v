@@ -218,7 +218,8 @@ module gomera_lane_fetch (
   // return, this one included, finds a queue slot. The count assumes that
   // the request now presented is accepted and that no path is killed, which
   // keeps the late stall and redirect out of it and costs nothing in steady
-  // flow. Stale fetches are counted too.
+  // flow. Stale fetches are counted too. The take of this cycle arrives
+  // late, so it selects between two compares instead of entering the sum.
   wire        consumed;
   wire [4:0]  occupancy;
   wire        room;
@@ -235,8 +236,8 @@ module gomera_lane_fetch (
   wire [31:0] flip;
 
   assign consumed            = take & (~queue_empty | live);
-  assign occupancy           = {1'b0, pending} + {4'd0, fetch_valid} + {1'b0, count} - {4'd0, consumed};
-  assign room                = occupancy < SLOTS;
+  assign occupancy           = {1'b0, pending} + {4'd0, fetch_valid} + {1'b0, count};
+  assign room                = consumed ? (occupancy != 5'd0) & (occupancy <= SLOTS) : occupancy < SLOTS;
   assign sequential          = fetch_addr + 32'd4;
   assign early_in_range      = early_target[31:20] == 12'd0;
   assign late_in_range       = restart_pending ? resume_pc[31:20] == 12'd0 : execute_in_range;

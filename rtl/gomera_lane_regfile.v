@@ -79,7 +79,8 @@ module gomera_lane_regfile (
 
   // The writeback port and the state port never write in the same cycle, so
   // they share the first port. A state pair writes an even and an odd
-  // register at once.
+  // register at once. The early writeback enable selects the shared data,
+  // so that the late state controls reach only the clock gates.
   wire [15:1] port_hit;
   wire [15:0] return_hit;
 
@@ -112,8 +113,8 @@ module gomera_lane_regfile (
   wire [31:0] write_odd;
   wire [31:0] write_return;
 
-  assign first_even = state_enable ? state_data[31:0]  : write_data;
-  assign first_odd  = state_enable ? state_data[63:32] : write_data;
+  assign first_even = write_enable ? write_data : state_data[31:0];
+  assign first_odd  = write_enable ? write_data : state_data[63:32];
 
   // The port choice uses only the early writeback and return controls. A
   // state write meets a flip only when a flip is requested during a copy.
