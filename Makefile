@@ -18,6 +18,11 @@ all: ci
 # Fragments
 # ============================================================================
 
+# CI places the chip on views of the placed lane, to keep it short
+ifeq ($(MAKECMDGOALS),ci)
+LANE_VIEW_STAGE ?= 3_place
+endif
+
 include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk

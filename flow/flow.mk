@@ -67,9 +67,13 @@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_rou
 LANE_CORNERS = slow fast typ
 LANE_VIEWS   = $(LANE_RESULTS)/gomera_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/gomera_lane_$(corner).lib)
 
-$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb
+# CI reads the views from the placed lane (LANE_VIEW_STAGE=3_place), so that
+# the chip can be synthesized and placed without routing the lane first.
+LANE_VIEW_STAGE ?= 6_final
+
+$(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
 	$(foreach corner,$(LANE_CORNERS),\
-	  $(LANE_ORFS) CORNERS=$(corner) do-generate_abstract && \
+	  $(LANE_ORFS) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) do-generate_abstract && \
 	  sed -i '1s/^library *( *gomera_lane *)/library (gomera_lane_$(corner))/' $(LANE_RESULTS)/gomera_lane_$(corner).lib &&) true
 
 lane-synth:     $(LANE_RESULTS)/1_synth.odb
