@@ -295,20 +295,19 @@ module gomera_lane_decode (
 
   wire [31:0] immediate_i;
   wire [31:0] immediate_s;
-  wire [31:0] immediate_b;
+  wire [20:0] immediate_b;
   wire [31:0] immediate_u;
-  wire [31:0] immediate_j;
+  wire [20:0] immediate_j;
 
   assign immediate_i = {{20{decode_instr[31]}}, decode_instr[31:20]};
   assign immediate_s = {{20{decode_instr[31]}}, decode_instr[31:25], decode_instr[11:7]};
-  assign immediate_b = {{19{decode_instr[31]}}, decode_instr[31], decode_instr[7], decode_instr[30:25], decode_instr[11:8], 1'b0};
+  assign immediate_b = {{8{decode_instr[31]}}, decode_instr[31], decode_instr[7], decode_instr[30:25], decode_instr[11:8], 1'b0};
   assign immediate_u = {decode_instr[31:12], 12'd0};
-  assign immediate_j = {{11{decode_instr[31]}}, decode_instr[31], decode_instr[19:12], decode_instr[20], decode_instr[30:21], 1'b0};
+  assign immediate_j = {decode_instr[31], decode_instr[19:12], decode_instr[20], decode_instr[30:21], 1'b0};
 
   // A trap carries its mtval through the ALU as operand a plus zero
   wire [31:0] operand_a;
   wire [31:0] operand_b;
-  wire [31:0] branch_target;
   wire [31:0] auxiliary;
 
   assign operand_a = trap                    ? trap_value :
@@ -324,8 +323,29 @@ module gomera_lane_decode (
                      (is_op_imm | is_load | is_jalr)  ? immediate_i :
                                                         32'd0;
 
-  assign branch_target = {decode_pc, 2'b00} + (is_jal ? immediate_j : immediate_b);
-  assign auxiliary     = is_store ? rs2_value : branch_target;
+  assign auxiliary = is_store ? rs2_value : branch_target;
+
+  // Branch and jump target. The offset is chosen by opcode bit 3 alone
+  // (set for jal, clear for branches), since only those two read it. Both
+  // offsets fit in 21 bits, so the PC bits above take -1, 0 or +1 by the
+  // carry out of the low sum, chosen at the end instead of rippling on.
+  wire [20:0] offset;
+  wire [21:0] target_low;
+  wire        target_up;
+  wire        target_down;
+  wire [10:0] target_high;
+  wire [31:0] branch_target;
+
+  assign offset      = decode_instr[3] ? immediate_j : immediate_b;
+  assign target_low  = {1'b0, decode_pc[20:2], 2'b00} + {1'b0, offset};
+  assign target_up   = target_low[21] & ~offset[20];
+  assign target_down = ~target_low[21] & offset[20];
+
+  assign target_high = target_up   ? decode_pc[31:21] + 11'd1 :
+                       target_down ? decode_pc[31:21] - 11'd1 :
+                                     decode_pc[31:21];
+
+  assign branch_target = {target_high, target_low[20:0]};
 
   // Bypass selects for execute, from the instructions ahead: execute moves
   // to memory and memory to writeback when this one issues.

@@ -149,8 +149,8 @@ module gomera_lane_fetch (
 
   assign queue_empty = count == 4'd0;
   assign head_entry  = queue[head*33 +: 33];
-  assign pop         = take & ~queue_empty & ~kill;
-  assign push        = live & ~(take & queue_empty) & ~kill;
+  assign pop         = take & ~queue_empty;
+  assign push        = live & ~(take & queue_empty);
   assign head_next   = (head == LAST) ? 3'd0 : head + 3'd1;
   assign tail_next   = (tail == LAST) ? 3'd0 : tail + 3'd1;
 
@@ -188,25 +188,40 @@ module gomera_lane_fetch (
 
   // A fetch fault reaches decode as its own entry once every instruction
   // before it has been delivered, so the trap stays precise.
+  //
+  // The execute redirect target is registered on its own and takes the
+  // place of the fill PC in the next cycle, which keeps the late redirect
+  // off the fill PC select. Nothing is supplied in the redirect cycle
+  // itself, because the kill empties the queue.
   reg         fault;
   reg  [31:2] fill_pc;
+  reg         redirected;
+  reg  [31:2] redirected_target;
+  wire [31:2] fill_base;
   wire        fault_ready;
 
+  assign fill_base    = redirected ? redirected_target : fill_pc;
   assign fault_ready  = fault & queue_empty & ~live & (pending == discard);
   assign supply_valid = ~queue_empty | live | fault_ready;
   assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];
   assign supply_fault = queue_empty ? (~live | arrived_error) : head_entry[32];
-  assign supply_pc    = fill_pc;
+  assign supply_pc    = fill_base;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_pc <= 30'd0;
-    end else if (redirect_execute) begin
-      fill_pc <= late_target;
-    end else if (early_steer) begin
-      fill_pc <= early_target;
-    end else if (take & ~resync_flush) begin
-      fill_pc <= fill_pc + 30'd1;
+      fill_pc           <= 30'd0;
+      redirected        <= 1'b0;
+      redirected_target <= 30'd0;
+    end else begin
+      redirected        <= redirect_execute;
+      redirected_target <= late_target;
+      if (early_steer) begin
+        fill_pc <= early_target;
+      end else if (take & ~resync_flush) begin
+        fill_pc <= fill_base + 30'd1;
+      end else begin
+        fill_pc <= fill_base;
+      end
     end
   end
 
