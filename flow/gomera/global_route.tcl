@@ -8,9 +8,9 @@
 
 # With the floorplan's 0.65 on Metal2 and 0.5 on Metal3, global routing kept
 # about 10,000 overflows in the voter channel and the I-cache rows after 50
-# rounds, mostly on the vertical layers. Signals cross the lanes on the top
-# metals only, so those keep more of their tracks.
-foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.15 TopMetal2 0.15} {
+# rounds, mostly on the vertical layers. Over the SRAM rows TopMetal1 is the
+# only vertical layer left, so the top metals keep nearly all their tracks.
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.05 TopMetal2 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
