@@ -10,7 +10,7 @@ identical RV32E lanes run the same program in lockstep. Every request that
 leaves a lane passes a bitwise two-of-three voter, so a single upset lane
 cannot reach memory, and a lane that disagrees is rebuilt from the voted state
 without software. Behind the voter sit one load-store unit (LSU) with a 4 KiB
-two-way write-through data cache and an 8-entry store buffer, a 2 KiB
+two-way write-through data cache and a 4-entry store buffer, a 2 KiB
 direct-mapped instruction cache, and a memory controller for a 16-bit
 SRAM/PROM bus with 6 check bits at one third of CLK. Every memory read is
 checked by a SEC-DED code, and a scrubber walks both caches in the background.
@@ -82,9 +82,13 @@ estimates until the first synthesis.
        clock divider and muxes, ``error_flag``
 
 The planned total is 33,000 cells, against about 32,000 in the requirements.
-The store buffer moves the size most. Its depth ``SB_DEPTH`` is 8 as planned
+The store buffer moves the size most. Its depth ``SB_DEPTH`` was planned at 8
 and may lie between 4 and 12, and it is set after the first synthesis to bring
-the total nearest 32,000. The instruction cache controller has no size of its
+the total nearest 32,000. The first synthesis gave about 14,900 cells per lane
+and about 9,300 in the LSU at depth 8, so the design lies far above 32,000 at
+any depth, and ``SB_DEPTH`` is 4, which saves about 1,200 cells. The lane is
+the cause: its register file, state port, 64-bit counters, fetch queue and
+pending-load queue take about twice the planned cells. The instruction cache controller has no size of its
 own in the requirements, and its 1,000 cells are an estimate of this document.
 
 After scan insertion, clock tree and repair, the standard cells of all levels

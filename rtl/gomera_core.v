@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gomera_core #(
-  parameter SB_DEPTH = 8
+  parameter SB_DEPTH = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
