@@ -34,7 +34,7 @@ their results stand in the testbench report and the run records.
        66 to 90 cycles, and longer at ``SB_DEPTH`` 12.
      - high
      - The resync never waits for the bus. Voted loads stay in the LSU and the
-       copy runs at two words per cycle, 21 cycles in all.
+       copy runs at two words per cycle, 21 or 22 cycles in all.
      - ``test=resync`` with a full buffer of word stores and of byte stores,
        each followed by an uncached and by a missing load, and a lane fault
        injected on that load

@@ -478,9 +478,11 @@ A lane whose request differs from the vote in any field is flagged.
 5.2 Sequence
 ------------
 
-The resync sequence is that of *Gomera-LSU unit interfaces*, section 2. The
-flag is registered at the end of V, and in the next cycle (the flush cycle)
-every lane discards each instruction in its memory, execute, decode and fetch
+The resync sequence is that of *Gomera-LSU unit interfaces*, section 2. A
+difference in the valid, write or fence bits is flagged at the end of V, and a
+difference in any other field one cycle later, from one compare bit per byte
+registered in V. In the cycle after the flag (the flush cycle) every lane
+discards each instruction in its memory, execute, decode and fetch
 stages and every fetch in flight. The instruction voted in V is then in
 writeback and completes, and its voted request goes on normally because the
 majority is correct.
@@ -528,7 +530,8 @@ Cycle      Step
 20         ``resync_done``, fetch restarts from the resume PC
 =========  ==================================================
 
-The sequence takes 21 cycles against the limit of 40, at every store-buffer
+The table counts from an early flag. A late flag adds one cycle, so the
+sequence takes 21 or 22 cycles against the limit of 40, at every store-buffer
 depth and bus load. From cycle 20 the three lanes hold the same state and fetch
 the same address, so lockstep is restored there. The first fetch is an ordinary
 one. On a hit its instruction reaches execute about 6 cycles later, and on a
