@@ -147,8 +147,8 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 GOMERA_SEAL = $(FLOW_BUILD)/gomera/sealring.gds
 
 $(GOMERA_SEAL): $(GOMERA_RESULTS)/6_final.odb
-	read -r units width height < <(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print units, $$7, $$8; exit}' $(GOMERA_RESULTS)/6_final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$((width / units)) -rd height=$$((height / units)) -rd output=$@
+	read -r width height < <(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(GOMERA_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height -rd output=$@
 
 $(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL)
 	$(GOMERA_ORFS) do-gds
