@@ -31,6 +31,7 @@ module gomera_lane_decode (
   input  wire        memory_fence,
   output reg         execute_valid,
   output reg  [31:2] execute_pc,
+  output reg         execute_next_in_range,
   output reg  [31:0] execute_operand_a,
   output reg  [31:0] execute_operand_b,
   output reg  [31:0] execute_auxiliary,
@@ -381,65 +382,72 @@ module gomera_lane_decode (
   // Execute register
   // ==========================================================================
 
+  // A fence restarts fetch at the next instruction, whose range check is
+  // made here. It leaves the cached range only if the PC carries into bit
+  // 20, and enters it again if the PC wraps to zero.
   wire rd_write;
+  wire next_in_range;
 
-  assign rd_write = ~trap & (is_lui | is_auipc | is_jal | is_jalr | is_op_imm | is_op | is_csr) & (rd != 5'd0);
+  assign rd_write      = ~trap & (is_lui | is_auipc | is_jal | is_jalr | is_op_imm | is_op | is_csr) & (rd != 5'd0);
+  assign next_in_range = ((decode_pc[31:20] == 12'd0) & ~(&decode_pc[19:2])) | (&decode_pc[31:2]);
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      execute_valid     <= 1'b0;
-      execute_pc        <= 30'd0;
-      execute_operand_a <= 32'd0;
-      execute_operand_b <= 32'd0;
-      execute_auxiliary <= 32'd0;
-      execute_forward   <= 6'd0;
-      execute_operation <= 4'd0;
-      execute_rd        <= 4'd0;
-      execute_rd_write  <= 1'b0;
-      execute_branch    <= 1'b0;
-      execute_condition <= 3'd0;
-      execute_jal       <= 1'b0;
-      execute_jalr      <= 1'b0;
-      execute_load      <= 1'b0;
-      execute_store     <= 1'b0;
-      execute_size      <= 2'd0;
-      execute_unsigned  <= 1'b0;
-      execute_fence     <= 1'b0;
-      execute_csr       <= 1'b0;
-      execute_csr_op    <= 2'd0;
-      execute_csr_index <= 4'd0;
-      execute_csr_write <= 1'b0;
-      execute_mret      <= 1'b0;
-      execute_trap      <= 1'b0;
-      execute_cause     <= 4'd0;
+      execute_valid         <= 1'b0;
+      execute_pc            <= 30'd0;
+      execute_next_in_range <= 1'b0;
+      execute_operand_a     <= 32'd0;
+      execute_operand_b     <= 32'd0;
+      execute_auxiliary     <= 32'd0;
+      execute_forward       <= 6'd0;
+      execute_operation     <= 4'd0;
+      execute_rd            <= 4'd0;
+      execute_rd_write      <= 1'b0;
+      execute_branch        <= 1'b0;
+      execute_condition     <= 3'd0;
+      execute_jal           <= 1'b0;
+      execute_jalr          <= 1'b0;
+      execute_load          <= 1'b0;
+      execute_store         <= 1'b0;
+      execute_size          <= 2'd0;
+      execute_unsigned      <= 1'b0;
+      execute_fence         <= 1'b0;
+      execute_csr           <= 1'b0;
+      execute_csr_op        <= 2'd0;
+      execute_csr_index     <= 4'd0;
+      execute_csr_write     <= 1'b0;
+      execute_mret          <= 1'b0;
+      execute_trap          <= 1'b0;
+      execute_cause         <= 4'd0;
     end else begin
-      execute_valid     <= ~kill & decode_valid & ~stall;
-      execute_pc        <= decode_pc;
-      execute_operand_a <= operand_a;
-      execute_operand_b <= operand_b;
-      execute_auxiliary <= auxiliary;
-      execute_forward   <= {store_from_writeback, store_from_memory,
-                            b_from_writeback, b_from_memory,
-                            a_from_writeback, a_from_memory};
-      execute_operation <= operation;
-      execute_rd        <= rd[3:0];
-      execute_rd_write  <= rd_write;
-      execute_branch    <= is_branch & ~trap;
-      execute_condition <= funct3;
-      execute_jal       <= is_jal & ~trap;
-      execute_jalr      <= is_jalr & ~trap;
-      execute_load      <= is_load & ~trap;
-      execute_store     <= is_store & ~trap;
-      execute_size      <= is_fence_i ? 2'd0 : funct3[1:0];
-      execute_unsigned  <= funct3[2];
-      execute_fence     <= is_fence_i & ~trap;
-      execute_csr       <= is_csr & ~trap;
-      execute_csr_op    <= funct3[1:0];
-      execute_csr_index <= csr_index;
-      execute_csr_write <= csr_writes;
-      execute_mret      <= is_mret & ~trap;
-      execute_trap      <= trap;
-      execute_cause     <= cause;
+      execute_valid         <= ~kill & decode_valid & ~stall;
+      execute_pc            <= decode_pc;
+      execute_next_in_range <= next_in_range;
+      execute_operand_a     <= operand_a;
+      execute_operand_b     <= operand_b;
+      execute_auxiliary     <= auxiliary;
+      execute_forward       <= {store_from_writeback, store_from_memory,
+                                b_from_writeback, b_from_memory,
+                                a_from_writeback, a_from_memory};
+      execute_operation     <= operation;
+      execute_rd            <= rd[3:0];
+      execute_rd_write      <= rd_write;
+      execute_branch        <= is_branch & ~trap;
+      execute_condition     <= funct3;
+      execute_jal           <= is_jal & ~trap;
+      execute_jalr          <= is_jalr & ~trap;
+      execute_load          <= is_load & ~trap;
+      execute_store         <= is_store & ~trap;
+      execute_size          <= is_fence_i ? 2'd0 : funct3[1:0];
+      execute_unsigned      <= funct3[2];
+      execute_fence         <= is_fence_i & ~trap;
+      execute_csr           <= is_csr & ~trap;
+      execute_csr_op        <= funct3[1:0];
+      execute_csr_index     <= csr_index;
+      execute_csr_write     <= csr_writes;
+      execute_mret          <= is_mret & ~trap;
+      execute_trap          <= trap;
+      execute_cause         <= cause;
     end
   end
 

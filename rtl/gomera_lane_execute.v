@@ -11,6 +11,7 @@ module gomera_lane_execute (
   input  wire        interrupt_enable,
   input  wire        execute_valid,
   input  wire [31:2] execute_pc,
+  input  wire        execute_next_in_range,
   input  wire [31:0] execute_operand_a,
   input  wire [31:0] execute_operand_b,
   input  wire [31:0] execute_auxiliary,
@@ -228,13 +229,7 @@ module gomera_lane_execute (
   assign redirect_execute_target = execute_fence ? sequential : target[31:2];
   assign fence_issue             = redirect_execute & execute_fence;
 
-  // The instruction after a fence leaves the cached range only if its PC
-  // carries into bit 20, and enters it again if the PC wraps to zero
-  wire fence_next_in_range;
-
-  assign fence_next_in_range = ((execute_pc[31:20] == 12'd0) & ~(&execute_pc[19:2])) | (&execute_pc[31:2]);
-
-  assign redirect_in_range = execute_fence ? fence_next_in_range :
+  assign redirect_in_range = execute_fence ? execute_next_in_range :
                              execute_jalr  ? cached :
                                              execute_auxiliary[31:20] == 12'd0;
 

@@ -189,18 +189,22 @@ module gomera_lane_fetch (
   // A fetch fault reaches decode as its own entry once every instruction
   // before it has been delivered, so the trap stays precise.
   //
-  // The execute redirect target is registered on its own and takes the
-  // place of the fill PC in the next cycle, which keeps the late redirect
-  // off the fill PC select. Nothing is supplied in the redirect cycle
-  // itself, because the kill empties the queue.
+  // The fill PC is kept as a base and a step flag, so that the late take
+  // only sets the flag and never reaches the increment. The execute
+  // redirect target is registered on its own and replaces the fill PC in
+  // the next cycle. Nothing is supplied in the redirect cycle itself,
+  // because the kill empties the queue.
   reg         fault;
   reg  [31:2] fill_pc;
+  reg         fill_step;
   reg         redirected;
   reg  [31:2] redirected_target;
   wire [31:2] fill_base;
   wire        fault_ready;
 
-  assign fill_base    = redirected ? redirected_target : fill_pc;
+  assign fill_base    = redirected ? redirected_target :
+                        fill_step  ? fill_pc + 30'd1   :
+                                     fill_pc;
   assign fault_ready  = fault & queue_empty & ~live & (pending == discard);
   assign supply_valid = ~queue_empty | live | fault_ready;
   assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];
@@ -210,18 +214,14 @@ module gomera_lane_fetch (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_pc           <= 30'd0;
+      fill_step         <= 1'b0;
       redirected        <= 1'b0;
       redirected_target <= 30'd0;
     end else begin
       redirected        <= redirect_execute;
       redirected_target <= late_target;
-      if (early_steer) begin
-        fill_pc <= early_target;
-      end else if (take & ~resync_flush) begin
-        fill_pc <= fill_base + 30'd1;
-      end else begin
-        fill_pc <= fill_base;
-      end
+      fill_pc           <= early_steer ? early_target : fill_base;
+      fill_step         <= ~early_steer & take & ~resync_flush;
     end
   end
 
