@@ -165,16 +165,24 @@ module gomera_lane_csr (
   // ==========================================================================
 
   // A counter half is loaded by a CSR write or by the state port, which
-  // never come in the same cycle. Each half increments on its own, with the
-  // carry into the high half taken from the low half's register, and the
-  // late commit and state controls only select at the end.
+  // never come in the same cycle. Each half increments on its own, and the
+  // late commit and state controls only select at the end. The carry into
+  // the high half comes from flags that register whether the low half is
+  // all ones, so that the two 32-bit increments never form one 64-bit
+  // chain. Each flag is worked out for every case from early values and
+  // selected with the half it describes.
   //
   // mcycle must go on as if no copy had run, so it owes the 3 cycles from
   // the state read to the write. They are added with the next count rather
   // than on the late written value. Nothing reads mcycle in that cycle.
   reg         cycle_owed;
+  reg         cycle_low_full;
+  reg         cycle_low_top;
+  reg         instret_low_full;
   wire [31:0] load_low;
   wire [31:0] load_high;
+  wire        load_low_full;
+  wire        load_low_top;
   wire        cycle_low;
   wire        cycle_high;
   wire        instret_low;
@@ -182,12 +190,16 @@ module gomera_lane_csr (
   wire [31:0] cycle_step;
   wire        cycle_carry;
   wire [63:0] cycle_counted;
-  wire        instret_carry;
+  wire        counted_low_full;
+  wire        counted_low_top;
   wire [63:0] instret_counted;
   wire        retire;
 
   assign load_low  = state_csr ? state_write_data[31:0]  : written;
   assign load_high = state_csr ? state_write_data[63:32] : written;
+
+  assign load_low_full = state_csr ? &state_write_data[31:0] : &written;
+  assign load_low_top  = state_csr ? &state_write_data[31:2] : &written[31:2];
 
   assign cycle_low    = (write_pair_12 & word_low)  | write_mcycle;
   assign cycle_high   = (write_pair_12 & word_high) | write_mcycleh;
@@ -195,29 +207,55 @@ module gomera_lane_csr (
   assign instret_high = (write_pair_13 & word_high) | write_minstreth;
 
   assign cycle_step    = cycle_owed ? 32'd4 : 32'd1;
-  assign cycle_carry   = cycle_owed ? (&mcycle[31:2]) : (&mcycle[31:0]);
+  assign cycle_carry   = cycle_owed ? cycle_low_top : cycle_low_full;
   assign cycle_counted = {mcycle[63:32] + {31'd0, cycle_carry}, mcycle[31:0] + cycle_step};
 
-  assign instret_carry   = &minstret[31:0];
-  assign instret_counted = {minstret[63:32] + {31'd0, instret_carry}, minstret[31:0] + 32'd1};
+  // Flags after a count of 1 or of 4
+  assign counted_low_full = cycle_owed ? mcycle[31:0] == 32'hFFFF_FFFB :
+                                         mcycle[31:0] == 32'hFFFF_FFFE;
+
+  assign counted_low_top = cycle_owed ? mcycle[31:2] == 30'h3FFF_FFFE :
+                                        (mcycle[31:2] == 30'h3FFF_FFFF) & (mcycle[1:0] != 2'b11)
+                                      | (mcycle[31:2] == 30'h3FFF_FFFE) & (mcycle[1:0] == 2'b11);
+
+  assign instret_counted = {minstret[63:32] + {31'd0, instret_low_full}, minstret[31:0] + 32'd1};
   assign retire          = commit & ~trap;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_owed <= 1'b0;
-      mcycle     <= 64'd0;
-      minstret   <= 64'd0;
+      cycle_owed       <= 1'b0;
+      cycle_low_full   <= 1'b0;
+      cycle_low_top    <= 1'b0;
+      instret_low_full <= 1'b0;
+      mcycle           <= 64'd0;
+      minstret         <= 64'd0;
     end else begin
       cycle_owed <= write_pair_12;
+
       if (cycle_low | cycle_high) begin
         mcycle <= {cycle_high ? load_high : mcycle[63:32], cycle_low ? load_low : mcycle[31:0]};
       end else begin
         mcycle <= cycle_counted;
       end
+
+      if (cycle_low) begin
+        cycle_low_full <= load_low_full;
+        cycle_low_top  <= load_low_top;
+      end else if (~cycle_high) begin
+        cycle_low_full <= counted_low_full;
+        cycle_low_top  <= counted_low_top;
+      end
+
       if (instret_low | instret_high) begin
         minstret <= {instret_high ? load_high : minstret[63:32], instret_low ? load_low : minstret[31:0]};
       end else if (retire) begin
         minstret <= instret_counted;
+      end
+
+      if (instret_low) begin
+        instret_low_full <= load_low_full;
+      end else if (~instret_high & retire) begin
+        instret_low_full <= minstret[31:0] == 32'hFFFF_FFFE;
       end
     end
   end
