@@ -78,7 +78,8 @@ module gomera_lsu #(
 
   localparam INDEX_WIDTH = (SB_DEPTH > 8) ? 4 : (SB_DEPTH > 4) ? 3 : 2;
   localparam POINTER     = INDEX_WIDTH + 1;
-  localparam OP_WIDTH    = 86 + POINTER;
+  localparam OP_WIDTH    = 85 + POINTER;
+  localparam LOAD_WIDTH  = 39 + POINTER;
 
   localparam integer       SB_LIMIT = SB_DEPTH;
   localparam [POINTER-1:0] SB_FULL  = SB_LIMIT[POINTER-1:0];
@@ -93,11 +94,18 @@ module gomera_lsu #(
   localparam F_SIZE   = 75;
   localparam F_WRITE  = 77;
   localparam F_SIGNED = 78;
-  localparam F_PARITY = 80;
-  localparam F_TAILED = 81;
-  localparam F_WAIT   = 82;
-  localparam F_TAIL   = 83;
-  localparam F_KIND   = 83 + POINTER;
+  localparam F_PARITY = 79;
+  localparam F_TAILED = 80;
+  localparam F_WAIT   = 81;
+  localparam F_TAIL   = 82;
+  localparam F_KIND   = 82 + POINTER;
+
+  // Field offsets in a load record (cycles R and C and the miss register)
+  localparam L_ADDR   = 0;
+  localparam L_STRB   = 32;
+  localparam L_SIZE   = 36;
+  localparam L_SIGNED = 38;
+  localparam L_TAIL   = 39;
 
   // Kinds in the pipeline
   localparam [2:0] K_LOAD  = 3'd0;
@@ -128,22 +136,29 @@ module gomera_lsu #(
     end
   endfunction
 
-  // Only load-like requests record a tail, and they carry no store data
-  function [OP_WIDTH-1:0] with_tail;
-    input [OP_WIDTH-1:0] op;
-    input [POINTER-1:0]  tail;
+  // A load taken back at a flush enters the queue with its tail and no store
+  // data
+  function [OP_WIDTH-1:0] requeued;
+    input [2:0]            kind;
+    input                  wait_tail;
+    input [LOAD_WIDTH-1:0] load;
     begin
-      with_tail = op;
-      with_tail[F_WDATA +: 39] = 39'd0;
-      with_tail[F_TAILED] = 1'b1;
-      with_tail[F_TAIL +: POINTER] = tail;
+      requeued = {OP_WIDTH{1'b0}};
+      requeued[F_ADDR +: 32]      = load[L_ADDR +: 32];
+      requeued[F_STRB +: 4]       = load[L_STRB +: 4];
+      requeued[F_SIZE +: 2]       = load[L_SIZE +: 2];
+      requeued[F_SIGNED]          = load[L_SIGNED];
+      requeued[F_TAILED]          = 1'b1;
+      requeued[F_WAIT]            = wait_tail;
+      requeued[F_TAIL +: POINTER] = load[L_TAIL +: POINTER];
+      requeued[F_KIND +: 3]       = kind;
     end
   endfunction
 
   wire [OP_WIDTH-1:0] arrival;
 
   assign arrival = {request_kind(request_fence, request_write, request_addr[31:12]),
-                    {POINTER{1'b0}}, 1'b0, 1'b0, request_parity, request_fence, request_signed,
+                    {POINTER{1'b0}}, 1'b0, 1'b0, request_parity, request_signed,
                     request_write, request_size, request_strb, request_check, request_wdata,
                     request_addr};
 
@@ -191,33 +206,33 @@ module gomera_lsu #(
   localparam [1:0] D_MERGE  = 2'd2;
   localparam [1:0] D_WRITE  = 2'd3;
 
-  reg  [3:0]          m_state;
-  reg  [OP_WIDTH-1:0] m_op;
-  reg  [2:0]          m_kind;
-  reg  [1:0]          i_state;
-  reg  [1:0]          d_state;
-  reg  [POINTER-1:0]  issue_pointer;
+  reg  [3:0]            m_state;
+  reg  [LOAD_WIDTH-1:0] m_op;
+  reg  [2:0]            m_kind;
+  reg  [1:0]            i_state;
+  reg  [1:0]            d_state;
+  reg  [POINTER-1:0]    issue_pointer;
 
-  reg                 r_valid;
-  reg  [2:0]          r_kind;
-  reg  [OP_WIDTH-1:0] r_op;
-  reg                 c_valid;
-  reg  [2:0]          c_kind;
-  reg  [OP_WIDTH-1:0] c_op;
+  reg                   r_valid;
+  reg  [2:0]            r_kind;
+  reg  [LOAD_WIDTH-1:0] r_op;
+  reg                   c_valid;
+  reg  [2:0]            c_kind;
+  reg  [LOAD_WIDTH-1:0] c_op;
 
-  reg                 maint_busy;
-  reg                 pw_valid;
-  reg                 pw_tag;
-  reg  [1:0]          pw_macro;
-  reg  [7:0]          pw_set;
-  reg  [51:0]         pw_data;
-  reg                 pw_scrub;
-  reg                 pw_corrected;
-  reg                 scrub_clash;
+  reg                   maint_busy;
+  reg                   pw_valid;
+  reg                   pw_tag;
+  reg  [1:0]            pw_macro;
+  reg  [7:0]            pw_set;
+  reg  [51:0]           pw_data;
+  reg                   pw_scrub;
+  reg                   pw_corrected;
+  reg                   scrub_clash;
 
-  wire                m_idle;
-  wire                r_program;
-  wire                c_program;
+  wire                  m_idle;
+  wire                  r_program;
+  wire                  c_program;
 
   assign m_idle    = m_state == M_IDLE;
   assign r_program = r_valid & ~r_kind[2];
@@ -253,7 +268,7 @@ module gomera_lsu #(
   wire [POINTER-1:0]  sb_count;
   wire                sb_full;
 
-  reg  [OP_WIDTH-1:0] a_op;
+  wire [OP_WIDTH-1:0] a_op;
   wire [POINTER-1:0]  a_tail;
   wire                a_parity;
 
@@ -275,7 +290,7 @@ module gomera_lsu #(
     .lookup        (sb_lookup),
     .lookup_addr   (a_op[F_ADDR+19:F_ADDR+2]),
     .lookup_tail   (a_tail),
-    .copy_need     (r_op[F_STRB +: 4]),
+    .copy_need     (r_op[L_STRB +: 4]),
     .copy_match    (sb_copy_match),
     .copy_split    (sb_copy_split),
     .copy_data     (sb_copy_data),
@@ -360,15 +375,7 @@ module gomera_lsu #(
   assign a_from_arrival = request_valid & ~q_nonempty & m_idle & ~init_busy & ~flush_r &
                           ~(request_write & sb_full);
 
-  always @(*) begin
-    if (a_from_queue) begin
-      a_op = q_head;
-      a_op[F_WAIT] = 1'b0;
-    end else begin
-      a_op = arrival;
-    end
-  end
-
+  assign a_op       = a_from_queue ? q_head : arrival;
   assign a_valid    = a_from_queue | a_from_arrival;
   assign a_kind     = a_op[F_KIND +: 3];
   assign a_loadlike = a_valid & (a_kind != K_STORE);
@@ -495,7 +502,7 @@ module gomera_lsu #(
   wire [6:0]  install_check1;
   wire [20:0] m_line_tag;
 
-  assign m_line_tag  = {1'b0, m_op[F_ADDR+30:F_ADDR+11]};
+  assign m_line_tag  = {1'b0, m_op[L_ADDR+30:L_ADDR+11]};
   assign victim      = ~m_tag_word[21] ? 1'b0 :
                        ~m_tag_word[43] ? 1'b1 :
                                          m_tag_word[44];
@@ -551,7 +558,7 @@ module gomera_lsu #(
     end else if (g_init) begin
       slot_set = init_set;
     end else if (g_install) begin
-      slot_set         = m_op[F_ADDR+10:F_ADDR+3];
+      slot_set         = m_op[L_ADDR+10:L_ADDR+3];
       slot_data_enable = victim ? 4'b1100 : 4'b0011;
       slot_data_write  = slot_data_enable;
     end else if (g_pending) begin
@@ -561,7 +568,7 @@ module gomera_lsu #(
         slot_data_write[pw_macro]  = 1'b1;
       end
     end else if (g_inval) begin
-      slot_set = m_op[F_ADDR+10:F_ADDR+3];
+      slot_set = m_op[L_ADDR+10:L_ADDR+3];
     end
   end
 
@@ -606,30 +613,28 @@ module gomera_lsu #(
   // Cycle R
   // ==========================================================================
 
-  reg                r_read;
-  reg [OP_WIDTH-1:0] maint_op;
+  reg                   r_read;
+  wire [LOAD_WIDTH-1:0] a_load;
+  wire [LOAD_WIDTH-1:0] maint_load;
 
-  always @(*) begin
-    maint_op = {OP_WIDTH{1'b0}};
-    maint_op[F_ADDR +: 32] = maint_addr;
-    maint_op[F_STRB +: 4]  = sb_head_strb;
-  end
+  assign a_load     = {a_tail, a_op[F_SIGNED], a_op[F_SIZE +: 2], a_op[F_STRB +: 4], a_op[F_ADDR +: 32]};
+  assign maint_load = {{POINTER{1'b0}}, 1'b0, 2'd0, sb_head_strb, maint_addr};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
       r_kind  <= K_LOAD;
-      r_op    <= {OP_WIDTH{1'b0}};
+      r_op    <= {LOAD_WIDTH{1'b0}};
       r_read  <= 1'b0;
     end else begin
       r_valid <= (a_to_r & ~flush) | g_maint;
       r_read  <= a_read | g_maint;
       if (g_maint) begin
         r_kind <= g_drain_read ? K_DRAIN : K_SCRUB;
-        r_op   <= maint_op;
+        r_op   <= maint_load;
       end else begin
         r_kind <= a_kind;
-        r_op   <= with_tail(a_op, a_tail);
+        r_op   <= a_load;
       end
     end
   end
@@ -674,7 +679,7 @@ module gomera_lsu #(
     if (!rst_n) begin
       c_valid     <= 1'b0;
       c_kind      <= K_LOAD;
-      c_op        <= {OP_WIDTH{1'b0}};
+      c_op        <= {LOAD_WIDTH{1'b0}};
       c_fwd_match <= 1'b0;
       c_fwd_split <= 1'b0;
       c_fwd_data  <= 32'd0;
@@ -719,8 +724,8 @@ module gomera_lsu #(
   wire        fwd_corrected;
   wire        fwd_bad;
 
-  assign way0_raw = c_op[F_ADDR+2] ? rd_word[1] : rd_word[0];
-  assign way1_raw = c_op[F_ADDR+2] ? rd_word[3] : rd_word[2];
+  assign way0_raw = c_op[L_ADDR+2] ? rd_word[1] : rd_word[0];
+  assign way1_raw = c_op[L_ADDR+2] ? rd_word[3] : rd_word[2];
 
   gomera_secded_decode #(
     .DATA_WIDTH  (45),
@@ -778,7 +783,7 @@ module gomera_lsu #(
   wire        c_miss;
   wire        c_uncached;
 
-  assign lookup_tag = {1'b0, c_op[F_ADDR+30:F_ADDR+11]};
+  assign lookup_tag = {1'b0, c_op[L_ADDR+30:L_ADDR+11]};
   assign valid0     = ~tag_bad & tag_fixed[21];
   assign valid1     = ~tag_bad & tag_fixed[43];
   assign hit0       = valid0 & (tag_fixed[20:0] == lookup_tag);
@@ -829,11 +834,10 @@ module gomera_lsu #(
   // compare out of the queue's input muxes. Program order: the request held
   // in C, then R, then A. A store in A has entered the buffer and is not
   // taken back.
-  reg                flush_r;
-  reg                held_retry;
-  reg                held_c;
-  reg                held_r;
-  reg [OP_WIDTH-1:0] m_held;
+  reg flush_r;
+  reg held_retry;
+  reg held_c;
+  reg held_r;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -850,20 +854,18 @@ module gomera_lsu #(
   end
 
   always @(*) begin
-    m_held = m_op;
-    m_held[F_WAIT] = 1'b1;
     q_front_count = 2'd0;
     q_front = {3*OP_WIDTH{1'b0}};
     if (held_retry) begin
-      q_front[0 +: OP_WIDTH] = m_held;
+      q_front[0 +: OP_WIDTH] = requeued(K_LOAD, 1'b1, m_op);
       q_front_count = 2'd1;
     end
     if (held_c) begin
-      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = c_op;
+      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = requeued(c_kind, 1'b0, c_op);
       q_front_count = q_front_count + 1'b1;
     end
     if (held_r) begin
-      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = r_op;
+      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = requeued(r_kind, 1'b0, r_op);
       q_front_count = q_front_count + 1'b1;
     end
   end
@@ -874,6 +876,8 @@ module gomera_lsu #(
 
   // The next entry may not start its bus write while a request older than it
   // is unresolved. That request recorded the entry's position as its tail.
+  // Every load record has a tail, and a queued request has one once it has
+  // passed A.
   function blocks;
     input                valid;
     input [OP_WIDTH-1:0] op;
@@ -883,17 +887,27 @@ module gomera_lsu #(
     end
   endfunction
 
+  function tail_blocks;
+    input               valid;
+    input [POINTER-1:0] tail;
+    input [POINTER-1:0] head;
+    begin
+      tail_blocks = valid & (tail == head);
+    end
+  endfunction
+
   reg drain_blocked;
 
   integer slot;
 
   always @(*) begin
-    drain_blocked = blocks(a_loadlike, with_tail(a_op, a_tail), issue_pointer);
-    drain_blocked = drain_blocked | blocks(r_program, r_op, issue_pointer);
-    drain_blocked = drain_blocked | blocks(c_program, c_op, issue_pointer);
-    drain_blocked = drain_blocked | blocks(~m_idle | held_retry, m_op, issue_pointer);
-    drain_blocked = drain_blocked | blocks(held_c, c_op, issue_pointer);
-    drain_blocked = drain_blocked | blocks(held_r, r_op, issue_pointer);
+    drain_blocked = tail_blocks(a_loadlike, a_tail, issue_pointer);
+    drain_blocked = drain_blocked | tail_blocks(r_program, r_op[L_TAIL +: POINTER], issue_pointer);
+    drain_blocked = drain_blocked | tail_blocks(c_program, c_op[L_TAIL +: POINTER], issue_pointer);
+    drain_blocked = drain_blocked |
+                    tail_blocks(~m_idle | held_retry, m_op[L_TAIL +: POINTER], issue_pointer);
+    drain_blocked = drain_blocked | tail_blocks(held_c, c_op[L_TAIL +: POINTER], issue_pointer);
+    drain_blocked = drain_blocked | tail_blocks(held_r, r_op[L_TAIL +: POINTER], issue_pointer);
     for (slot = 0; slot < 4; slot = slot + 1) begin
       drain_blocked = drain_blocked |
                       blocks(slot < q_count, q_slots[slot*OP_WIDTH +: OP_WIDTH], issue_pointer);
@@ -919,20 +933,20 @@ module gomera_lsu #(
 
   assign drain_on_port = i_state != I_IDLE;
   assign m_present     = (m_state == M_PORT) & ~drain_on_port;
-  assign head_reached  = sb_head_pointer == m_op[F_TAIL +: POINTER];
+  assign head_reached  = sb_head_pointer == m_op[L_TAIL +: POINTER];
   assign m_to_s        = (m_state == M_RETURN) & ~(c_valid & c_kind[2]);
   // A tag write of the pending-write register to the set of the miss is
   // copied into the tag word that the fill will install from.
   assign pw_tag_same_set = g_pending & pw_tag &
-                           (pw_set == (m_idle ? c_op[F_ADDR+10:F_ADDR+3] : m_op[F_ADDR+10:F_ADDR+3]));
+                           (pw_set == (m_idle ? c_op[L_ADDR+10:L_ADDR+3] : m_op[L_ADDR+10:L_ADDR+3]));
   assign own_error     = (m_kind == K_LOAD) ?
-                         (m_op[F_ADDR+2] ? |mem_response_error[3:2] : |mem_response_error[1:0]) :
+                         (m_op[L_ADDR+2] ? |mem_response_error[3:2] : |mem_response_error[1:0]) :
                          |mem_response_error[1:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_state           <= M_IDLE;
-      m_op              <= {OP_WIDTH{1'b0}};
+      m_op              <= {LOAD_WIDTH{1'b0}};
       m_kind            <= K_LOAD;
       m_tag_word        <= 45'd0;
       m_hit_way         <= 1'b0;
@@ -1015,7 +1029,7 @@ module gomera_lsu #(
         M_WAIT: begin
           if (mem_response_valid) begin
             m_line    <= mem_response_data;
-            m_word    <= (m_kind == K_LOAD & m_op[F_ADDR+2]) ? mem_response_data[63:32] :
+            m_word    <= (m_kind == K_LOAD & m_op[L_ADDR+2]) ? mem_response_data[63:32] :
                                                                mem_response_data[31:0];
             m_error   <= m_error | own_error;
             if ((m_kind == K_LOAD) & ~|mem_response_error) begin
@@ -1207,8 +1221,8 @@ module gomera_lsu #(
   wire [31:0] port_addr;
   wire [3:0]  port_strb;
 
-  assign port_addr = m_present ? m_op[F_ADDR +: 32] : {sb_issue_addr, 2'b00};
-  assign port_strb = m_present ? m_op[F_STRB +: 4]  : sb_issue_strb;
+  assign port_addr = m_present ? m_op[L_ADDR +: 32] : {sb_issue_addr, 2'b00};
+  assign port_strb = m_present ? m_op[L_STRB +: 4]  : sb_issue_strb;
 
   assign mem_request_valid  = m_present | (i_state == I_ISSUE);
   assign mem_request_kind   = m_present ? ((m_kind == K_LOAD) ? 2'd0 : 2'd1) : 2'd2;
@@ -1300,30 +1314,30 @@ module gomera_lsu #(
       s_way1_bad        <= way1_bad;
       s_fwd_match       <= c_fwd_match;
       s_fwd_corrected   <= c_fwd_match & fwd_corrected;
-      s_set             <= c_op[F_ADDR+10:F_ADDR+3];
-      s_macro           <= {c_way, c_op[F_ADDR+2]};
+      s_set             <= c_op[L_ADDR+10:L_ADDR+3];
+      s_macro           <= {c_way, c_op[L_ADDR+2]};
       if (m_to_s) begin
         s_word0    <= m_word;
         s_word1    <= m_word;
         s_select1  <= 1'b0;
         s_fwd_data <= m_fwd_data;
         s_fwd_mask <= (m_kind == K_LOAD) ? m_fwd_mask : 4'd0;
-        s_offset   <= m_op[F_ADDR +: 2];
-        s_size     <= m_op[F_SIZE +: 2];
-        s_signed   <= m_op[F_SIGNED];
+        s_offset   <= m_op[L_ADDR +: 2];
+        s_size     <= m_op[L_SIZE +: 2];
+        s_signed   <= m_op[L_SIGNED];
         s_error    <= m_error;
-        s_addr     <= m_op[F_ADDR +: 32];
+        s_addr     <= m_op[L_ADDR +: 32];
       end else begin
         s_word0    <= way0_data;
         s_word1    <= way1_data;
         s_select1  <= c_way;
         s_fwd_data <= fwd_data;
         s_fwd_mask <= (c_kind == K_SCRUB) ? 4'd0 : c_fwd_mask;
-        s_offset   <= c_op[F_ADDR +: 2];
-        s_size     <= c_op[F_SIZE +: 2];
-        s_signed   <= c_op[F_SIGNED];
+        s_offset   <= c_op[L_ADDR +: 2];
+        s_size     <= c_op[L_SIZE +: 2];
+        s_signed   <= c_op[L_SIGNED];
         s_error    <= c_fwd_match & fwd_bad;
-        s_addr     <= c_op[F_ADDR +: 32];
+        s_addr     <= c_op[L_ADDR +: 32];
       end
     end
   end
@@ -1533,7 +1547,7 @@ module gomera_lsu #(
       scrub_clash <= 1'b0;
     end else if (g_scrub_read) begin
       scrub_clash <= 1'b0;
-    end else if ((g_install | g_inval) & (m_op[F_ADDR+10:F_ADDR+3] == scrub_set)) begin
+    end else if ((g_install | g_inval) & (m_op[L_ADDR+10:L_ADDR+3] == scrub_set)) begin
       scrub_clash <= 1'b1;
     end
   end
@@ -1570,7 +1584,7 @@ module gomera_lsu #(
       end else if ((m_state == M_DRAIN) & head_reached & (m_kind == K_SLOAD)) begin
         status_request_valid <= 1'b1;
         status_request_write <= 1'b0;
-        status_request_addr  <= m_op[F_ADDR+11:F_ADDR+2];
+        status_request_addr  <= m_op[L_ADDR+11:L_ADDR+2];
       end
     end
   end
