@@ -325,8 +325,8 @@ module gomera_lsu #(
   wire [2:0]            q_next_count;
   wire [4*OP_WIDTH-1:0] q_slots;
   wire [OP_WIDTH-1:0]   q_head;
-  reg  [1:0]            q_front_count;
-  reg  [3*OP_WIDTH-1:0] q_front;
+  wire [1:0]            q_front_count;
+  wire [3*OP_WIDTH-1:0] q_front;
   wire                  q_pop;
   wire                  q_push;
 
@@ -853,22 +853,23 @@ module gomera_lsu #(
     end
   end
 
-  always @(*) begin
-    q_front_count = 2'd0;
-    q_front = {3*OP_WIDTH{1'b0}};
-    if (held_retry) begin
-      q_front[0 +: OP_WIDTH] = requeued(K_LOAD, 1'b1, m_op);
-      q_front_count = 2'd1;
-    end
-    if (held_c) begin
-      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = requeued(c_kind, 1'b0, c_op);
-      q_front_count = q_front_count + 1'b1;
-    end
-    if (held_r) begin
-      q_front[q_front_count*OP_WIDTH +: OP_WIDTH] = requeued(r_kind, 1'b0, r_op);
-      q_front_count = q_front_count + 1'b1;
-    end
-  end
+  wire [OP_WIDTH-1:0] front_retry;
+  wire [OP_WIDTH-1:0] front_c;
+  wire [OP_WIDTH-1:0] front_r;
+
+  assign front_retry = requeued(K_LOAD, 1'b1, m_op);
+  assign front_c     = requeued(c_kind, 1'b0, c_op);
+  assign front_r     = requeued(r_kind, 1'b0, r_op);
+
+  // Each held request takes the first free position, and the queue ignores
+  // positions past the count. Fixed muxes place them instead of a write at a
+  // variable offset, because the mutant check's netlist turns such a write
+  // into a part-select that starts below bit zero, which its simulator does
+  // not evaluate as written.
+  assign q_front_count = {1'b0, held_retry} + {1'b0, held_c} + {1'b0, held_r};
+  assign q_front       = {front_r,
+                          (held_retry & held_c) ? front_c : front_r,
+                          held_retry ? front_retry : held_c ? front_c : front_r};
 
   // ==========================================================================
   // Drain ordering
