@@ -60,8 +60,28 @@ counts are given once a run reaches global and detailed routing.
      - not run
      - not run
      - 527,559
+   * - L3
+     - lane
+     - cd33ac4
+     - routed, GDS written
+     - +0.330
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 272,071
+   * - C3
+     - chip
+     - cd33ac4
+     - global route; detailed route stopped
+     - -4.247
+     - -3,134
+     - -0.247 (slow), -0.375 (fast)
+     - 0
+     - 236 (router, unfinished)
+     - 484,585
 
 The records of the runs that decided something are ``first_placement.rst``
-and ``clock_tree.rst``. Run L2 and C2 were made from a working tree that also
+and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Runs L2 to C3 were made from a working tree that also
 held RTL changes not yet committed at the time (lane and LSU timing work), so
 their figures are indicative until they are repeated from a commit.
