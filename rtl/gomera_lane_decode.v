@@ -327,26 +327,48 @@ module gomera_lane_decode (
   assign auxiliary = is_store ? rs2_value : branch_target;
 
   // Branch and jump target. The offset is chosen by opcode bit 3 alone
-  // (set for jal, clear for branches), since only those two read it. Both
-  // offsets fit in 21 bits, so the PC bits above take -1, 0 or +1 by the
-  // carry out of the low sum, chosen at the end instead of rippling on.
+  // (set for jal, clear for branches), since only those two read it. The
+  // sum is cut at bits 11 and 21, and the carry into each upper part comes
+  // from its own carry tree. Both offsets fit in 21 bits, so the PC bits
+  // above take -1, 0 or +1.
   wire [20:0] offset;
-  wire [21:0] target_low;
+  wire [10:0] target_low;
+  wire        low_carry;
+  wire [9:0]  target_middle;
+  wire        middle_carry;
   wire        target_up;
   wire        target_down;
   wire [10:0] target_high;
   wire [31:0] branch_target;
 
-  assign offset      = decode_instr[3] ? immediate_j : immediate_b;
-  assign target_low  = {1'b0, decode_pc[20:2], 2'b00} + {1'b0, offset};
-  assign target_up   = target_low[21] & ~offset[20];
-  assign target_down = ~target_low[21] & offset[20];
+  assign offset = decode_instr[3] ? immediate_j : immediate_b;
+
+  gomera_lane_carry #(
+    .WIDTH (11)
+  ) u_low_carry (
+    .addend_a ({decode_pc[10:2], 2'b00}),
+    .addend_b (offset[10:0]),
+    .carry    (low_carry)
+  );
+
+  gomera_lane_carry #(
+    .WIDTH (21)
+  ) u_middle_carry (
+    .addend_a ({decode_pc[20:2], 2'b00}),
+    .addend_b (offset),
+    .carry    (middle_carry)
+  );
+
+  assign target_low    = {decode_pc[10:2], 2'b00} + offset[10:0];
+  assign target_middle = decode_pc[20:11] + offset[20:11] + {9'd0, low_carry};
+  assign target_up     = middle_carry & ~offset[20];
+  assign target_down   = ~middle_carry & offset[20];
 
   assign target_high = target_up   ? decode_pc[31:21] + 11'd1 :
                        target_down ? decode_pc[31:21] - 11'd1 :
                                      decode_pc[31:21];
 
-  assign branch_target = {target_high, target_low[20:0]};
+  assign branch_target = {target_high, target_middle, target_low};
 
   // Bypass selects for execute, from the instructions ahead: execute moves
   // to memory and memory to writeback when this one issues.

@@ -148,8 +148,16 @@ module gomera_lane_execute (
   wire        top_801;
   wire        top_fff;
 
-  assign base      = operand_a[31:12];
-  assign low_carry = operand_a[11:0] > ~operand_b[11:0];
+  assign base = operand_a[31:12];
+
+  gomera_lane_carry #(
+    .WIDTH (12)
+  ) u_low_carry (
+    .addend_a (operand_a[11:0]),
+    .addend_b (operand_b[11:0]),
+    .carry    (low_carry)
+  );
+
   assign step_up   = low_carry & ~operand_b[11];
   assign step_down = ~low_carry & operand_b[11];
 
