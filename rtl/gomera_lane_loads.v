@@ -49,7 +49,10 @@ module gomera_lane_loads (
   // ==========================================================================
 
   // Entry: fence flag and destination register, in acceptance order. A load
-  // to x0 keeps its slot, since its return still comes.
+  // to x0 keeps its slot, since its return still comes. The head entry is
+  // kept in its own register, loaded with the entry that will be at the
+  // head in the next cycle, so that the return index leaves a flop and not
+  // a read of the FIFO.
   reg  [5*DEPTH-1:0] entries;
   reg  [2:0]         head;
   reg  [2:0]         tail;
@@ -57,11 +60,10 @@ module gomera_lane_loads (
   reg  [15:1]        pending;
   reg  [15:1]        snapshot;
   reg                fence_sent;
-  wire [4:0]         head_entry;
+  reg  [4:0]         head_entry;
   wire               pop;
   wire               fence_done;
 
-  assign head_entry   = entries[head*5 +: 5];
   assign pop          = returned & (count != 4'd0);
   assign return_write = pop & ~head_entry[4] & (head_entry[3:0] != 4'd0);
   assign return_index = head_entry[3:0];
@@ -127,31 +129,40 @@ module gomera_lane_loads (
   // FIFO and scoreboard update
   // ==========================================================================
 
+  // The late state write only chooses between the slot at the tail and the
+  // one below it.
   wire [2:0]  insert;
   wire        insert_enable;
   wire [4:0]  insert_entry;
   wire [15:1] append_mask;
+  wire [2:0]  head_next;
+  wire [4:0]  head_entry_next;
 
-  assign insert        = tail - {2'd0, drop_tail};
+  assign insert        = drop_tail ? last : tail;
   assign insert_enable = push | append;
   assign insert_entry  = append ? {1'b0, missing_index} : {push_fence, push_index};
   assign append_mask   = append ? (15'd1 << (missing_index - 4'd1)) : 15'd0;
 
+  assign head_next       = head + {2'd0, pop};
+  assign head_entry_next = (insert_enable & (insert == head_next)) ? insert_entry : entries[head_next*5 +: 5];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entries  <= {5*DEPTH{1'b0}};
-      head     <= 3'd0;
-      tail     <= 3'd0;
-      count    <= 4'd0;
-      pending  <= 15'd0;
-      snapshot <= 15'd0;
+      entries    <= {5*DEPTH{1'b0}};
+      head_entry <= 5'd0;
+      head       <= 3'd0;
+      tail       <= 3'd0;
+      count      <= 4'd0;
+      pending    <= 15'd0;
+      snapshot   <= 15'd0;
     end else begin
       if (insert_enable) begin
         entries[insert*5 +: 5] <= insert_entry;
       end
-      head  <= head + {2'd0, pop};
-      tail  <= insert + {2'd0, insert_enable};
-      count <= count_after_pop - {3'd0, drop_tail} + {3'd0, insert_enable};
+      head_entry <= head_entry_next;
+      head       <= head_next;
+      tail       <= insert + {2'd0, insert_enable};
+      count      <= count_after_pop - {3'd0, drop_tail} + {3'd0, insert_enable};
       if (scoreboard_write) begin
         pending <= (pending_after_pop & scoreboard_written) | append_mask;
       end else begin
