@@ -550,6 +550,7 @@ module lsu_tb;
       corrections  = corrections + corrected;
       detections   = detections + uncorrectable;
       check(dut.q_count <= 3'd4, "replay queue overflow");
+      check(dut.q_front_count == 2'd0 || !dut.q_pop, "replay queue popped while taking back a flush");
     end
   end
 
