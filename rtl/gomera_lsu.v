@@ -398,7 +398,9 @@ module gomera_lsu #(
 
   // A program load owns the arrays in its A cycle. Other cycles go, in this
   // order, to the tag clear after reset, a fill install, a pending drain or
-  // scrub write, a way invalidation and a drain or scrub read.
+  // scrub write, a way invalidation and a drain or scrub read. Each of these
+  // is made ready without the load decision of A, which gates only the
+  // grant at the end, so the address decode of A stays short to the pins.
   wire       slot_free;
   wire       drain_in_update;
   wire       pw_abort;
@@ -409,7 +411,8 @@ module gomera_lsu #(
   wire       scrub_bank;
   wire       install_ready;
   wire       pending_ready;
-  wire       g_init;
+  wire       inval_ready;
+  wire       maint_ready;
   wire       g_install;
   wire       g_pending;
   wire       g_inval;
@@ -424,15 +427,18 @@ module gomera_lsu #(
   assign scrub_request      = scrub_due & ~maint_busy & m_idle & (d_state != D_UPDATE) & ~init_busy;
 
   assign install_ready = ~init_busy & (m_state == M_INSTALL) & ~drain_in_update;
-  assign pending_ready = pw_valid & ~pw_abort;
+  assign pending_ready = ~init_busy & ~install_ready & pw_valid & ~pw_abort;
+  assign inval_ready   = ~init_busy & ~install_ready & ~pending_ready & (m_state == M_INVAL) &
+                         ~drain_in_update;
+  assign maint_ready   = ~init_busy & ~install_ready & ~pending_ready & ~inval_ready &
+                         (drain_read_request | scrub_request);
 
-  assign g_init       = slot_free & init_busy;
+  // A maintenance read also needs R, so any request in A that goes on to R
+  // holds it back.
   assign g_install    = slot_free & install_ready;
-  assign g_pending    = slot_free & ~init_busy & ~install_ready & pending_ready;
-  assign g_inval      = slot_free & ~init_busy & ~g_install & ~g_pending & (m_state == M_INVAL) &
-                        ~drain_in_update;
-  assign g_maint      = slot_free & ~a_to_r & ~init_busy & ~g_install & ~g_pending & ~g_inval &
-                        (drain_read_request | scrub_request);
+  assign g_pending    = slot_free & pending_ready;
+  assign g_inval      = slot_free & inval_ready;
+  assign g_maint      = ~a_to_r & maint_ready;
   assign g_drain_read = g_maint & drain_read_request;
   assign g_scrub_read = g_maint & ~drain_read_request;
 
@@ -451,10 +457,12 @@ module gomera_lsu #(
   reg       mask_tag_armed;
   reg [6:0] mask_value;
   wire      data_write_any;
+  wire      tag_write_ready;
   wire      tag_write_any;
 
-  assign data_write_any = g_install | (g_pending & ~pw_tag);
-  assign tag_write_any  = g_init | g_install | (g_pending & pw_tag) | g_inval;
+  assign data_write_any  = g_install | (g_pending & ~pw_tag);
+  assign tag_write_ready = init_busy | install_ready | (pending_ready & pw_tag) | inval_ready;
+  assign tag_write_any   = slot_free & tag_write_ready;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,41 +544,43 @@ module gomera_lsu #(
     .check (install_check1)
   );
 
-  reg  [7:0]  slot_set;
-  reg  [3:0]  slot_data_enable;
-  reg  [3:0]  slot_data_write;
+  wire [7:0]  slot_set;
+  reg  [7:0]  other_set;
+  reg  [3:0]  other_enable;
+  reg  [3:0]  other_write;
   reg  [38:0] slot_word [0:3];
   reg  [51:0] slot_tag_word;
-  wire [1:0]  slot_bank_macros;
+  wire [1:0]  load_macros;
+  wire [1:0]  maint_macros;
 
-  assign slot_bank_macros = a_read ? (a_op[F_ADDR+2] ? 2'b10 : 2'b01) :
-                                     (maint_addr[2]  ? 2'b10 : 2'b01);
+  assign load_macros  = a_op[F_ADDR+2] ? 2'b10 : 2'b01;
+  assign maint_macros = maint_addr[2] ? 2'b10 : 2'b01;
 
   integer macro;
 
+  // Slot use when no load in A takes it
   always @(*) begin
-    slot_set         = a_op[F_ADDR+10:F_ADDR+3];
-    slot_data_enable = 4'b0000;
-    slot_data_write  = 4'b0000;
-    if (a_read | g_maint) begin
-      slot_set         = a_read ? a_op[F_ADDR+10:F_ADDR+3] : maint_addr[10:3];
-      slot_data_enable = {slot_bank_macros, slot_bank_macros};
-    end else if (g_init) begin
-      slot_set = init_set;
-    end else if (g_install) begin
-      slot_set         = m_op[L_ADDR+10:L_ADDR+3];
-      slot_data_enable = victim ? 4'b1100 : 4'b0011;
-      slot_data_write  = slot_data_enable;
-    end else if (g_pending) begin
-      slot_set = pw_set;
+    other_set    = m_op[L_ADDR+10:L_ADDR+3];
+    other_enable = 4'b0000;
+    other_write  = 4'b0000;
+    if (init_busy) begin
+      other_set = init_set;
+    end else if (install_ready) begin
+      other_enable = victim ? 4'b1100 : 4'b0011;
+      other_write  = other_enable;
+    end else if (pending_ready) begin
+      other_set = pw_set;
       if (~pw_tag) begin
-        slot_data_enable[pw_macro] = 1'b1;
-        slot_data_write[pw_macro]  = 1'b1;
+        other_enable[pw_macro] = 1'b1;
+        other_write[pw_macro]  = 1'b1;
       end
-    end else if (g_inval) begin
-      slot_set = m_op[L_ADDR+10:L_ADDR+3];
+    end else if (g_maint) begin
+      other_set    = maint_addr[10:3];
+      other_enable = {maint_macros, maint_macros};
     end
   end
+
+  assign slot_set = a_read ? a_op[F_ADDR+10:F_ADDR+3] : other_set;
 
   // Write data follows the writer in line for the slot, not the grant, as a
   // granted read writes nothing. This keeps the load decision of A off the
@@ -593,11 +603,11 @@ module gomera_lsu #(
     end
   end
 
-  assign data_enable = slot_data_enable;
-  assign data_write  = slot_data_write;
+  assign data_enable = a_read ? {load_macros, load_macros} : other_enable;
+  assign data_write  = other_write & {4{slot_free}};
   assign data_addr   = {slot_set, slot_set, slot_set, slot_set};
   assign data_wdata  = {slot_word[3], slot_word[2], slot_word[1], slot_word[0]};
-  assign tag_enable  = a_read | g_maint | tag_write_any;
+  assign tag_enable  = a_read | g_maint | tag_write_ready;
   assign tag_write   = tag_write_any;
   assign tag_addr    = slot_set;
   assign tag_wdata   = slot_tag_word;
