@@ -80,8 +80,18 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 236 (router, unfinished)
      - 484,585
+   * - L4
+     - lane
+     - 96b59cf
+     - detailed placement
+     - -0.040
+     - -0.070
+     - +0.087 (fast)
+     - not run
+     - not run
+     - 245,225
 
 The records of the runs that decided something are ``first_placement.rst``
-and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Runs L2 to C3 were made from a working tree that also
+and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed from a clean commit in a separate build. Runs L2 to C3 were made from a working tree that also
 held RTL changes not yet committed at the time (lane and LSU timing work), so
 their figures are indicative until they are repeated from a commit.
