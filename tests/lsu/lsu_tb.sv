@@ -667,6 +667,25 @@ module lsu_tb;
     check(retries > earlier, "split forwarding was not held");
   endtask
 
+  // A load held for split forwarding with three loads behind it fills the
+  // replay queue, which then drains from full in order.
+  task automatic case_full_queue();
+    int earlier;
+    queued.push_back(make(R_LOAD, 32'h110, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h118, 2, 0));
+    settle();
+    earlier = queue_full;
+    queued.push_back(make(R_STORE, 32'h110, 0, 32'h33));
+    queued.push_back(make(R_STORE, 32'h111, 0, 32'h44));
+    queued.push_back(make(R_LOAD, 32'h110, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h114, 2, 0));
+    queued.push_back(make(R_LOAD, 32'h118, 1, 0));
+    queued.push_back(make(R_LOAD, 32'h11C, 0, 0));
+    queued.push_back(make(R_LOAD, 32'h110, 0, 0));
+    settle();
+    check(queue_full > earlier, "the replay queue never filled");
+  endtask
+
   // A store that enters the buffer on the edge of an older miss must not be
   // seen by the replayed load between them.
   task automatic case_replay_younger(input int gap);
@@ -835,6 +854,7 @@ module lsu_tb;
     faults_on = 1'b0;
     upsets_on = 1'b0;
     case_split_forward();
+    case_full_queue();
     for (int gap = 0; gap < 4; gap++) begin
       case_replay_younger(gap);
     end
