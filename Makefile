@@ -8,9 +8,8 @@ BUILD        ?= build
 THREADS      ?= 8
 export TMPDIR ?= /tmp
 
-
 .PHONY: all ci lint model programs-check signoff-function signoff-early \
-        signoff signoff-lane signoff-gomera views clean
+        signoff signoff-lane signoff-gomera clean
 
 all: ci
 
@@ -75,7 +74,9 @@ signoff-lane: lane-final
 signoff-gomera: gomera-final
 	signoff run signoff/gomera.toml
 
+# The sign-off command on both levels, then the project's own checks
 signoff: signoff-lane signoff-gomera
+	$(MAKE) floorplan-check scan-shift xcheck utilization
 
 clean:
 	rm -rf $(BUILD)/*
