@@ -82,7 +82,7 @@ counts are given once a run reaches global and detailed routing.
      - 484,585
    * - L4
      - lane
-     - 96b59cf
+     - 9c241f2
      - detailed placement
      - -0.040
      - -0.070
@@ -92,6 +92,6 @@ counts are given once a run reaches global and detailed routing.
      - 245,225
 
 The records of the runs that decided something are ``first_placement.rst``
-and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed from a clean commit in a separate build. Runs L2 to C3 were made from a working tree that also
+and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Runs L2 to C3 were made from a working tree that also
 held RTL changes not yet committed at the time (lane and LSU timing work), so
 their figures are indicative until they are repeated from a commit.
