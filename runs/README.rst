@@ -90,8 +90,18 @@ counts are given once a run reaches global and detailed routing.
      - not run
      - not run
      - 245,225
+   * - C4
+     - chip
+     - 9c241f2
+     - detailed placement (placed lane views)
+     - -1.497 (bus ports); +0.17 (clk registers and SRAM pins)
+     - -34.6
+     - -0.540 (slow), -0.225 (fast)
+     - not run
+     - not run
+     - 394,607
 
 The records of the runs that decided something are ``first_placement.rst``
-and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Runs L2 to C3 were made from a working tree that also
+and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
 held RTL changes not yet committed at the time (lane and LSU timing work), so
 their figures are indicative until they are repeated from a commit.
