@@ -77,6 +77,7 @@ module gomera_lane_fetch (
   reg [31:0] arrived_instr;
   reg        arrived_error;
 
+  integer slot;  // loop index of the fixed-offset write below
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived       <= 1'b0;
@@ -164,7 +165,10 @@ module gomera_lane_fetch (
       // A return is written at the tail whether or not it stays, so the
       // late take and kill reach only the pointers
       if (live) begin
-        queue[tail*33 +: 33] <= {arrived_error, arrived_instr};
+        // Written at fixed offsets, one slot per compare, so that every
+        // tool reads the same write (no part-select at a variable offset)
+        for (slot = 0; slot < 6; slot = slot + 1)
+          if (tail == slot) queue[slot*33 +: 33] <= {arrived_error, arrived_instr};
       end
       if (kill) begin
         head  <= 3'd0;

@@ -32,6 +32,7 @@ module gomera_lane_loads (
   reg        returned;
   reg [31:0] returned_data;
 
+  integer slot;  // loop index of the fixed-offset write below
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returned      <= 1'b0;
@@ -157,7 +158,10 @@ module gomera_lane_loads (
       snapshot   <= 15'd0;
     end else begin
       if (insert_enable) begin
-        entries[insert*5 +: 5] <= insert_entry;
+        // Written at fixed offsets, one slot per compare, so that every
+        // tool reads the same write (no part-select at a variable offset)
+        for (slot = 0; slot < 8; slot = slot + 1)
+          if (insert == slot) entries[slot*5 +: 5] <= insert_entry;
       end
       head_entry <= head_entry_next;
       head       <= head_next;

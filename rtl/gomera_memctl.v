@@ -72,6 +72,7 @@ module gomera_memctl (
   assign lsu_accept        = lsu_request_valid & ~lsu_pending;
   assign fill_accept       = fill_valid & ~fill_pending;
 
+  integer slot;  // loop index of the fixed-offset write below
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lsu_kind   <= 2'd0;
@@ -418,7 +419,10 @@ module gomera_memctl (
       line_data  <= 64'd0;
       line_error <= 4'd0;
     end else if (result_valid) begin
-      line_data[16*capture_index +: 16] <= read_half;
+      // Written at fixed offsets, one half-word per compare, so that every
+      // tool reads the same write (no part-select at a variable offset)
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (capture_index == slot) line_data[slot*16 +: 16] <= read_half;
       line_error[capture_index]         <= read_bad;
     end
   end
