@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Scan shift, four-state and utilization checks
+# checks.mk  Scan, four-state, utilization and layout checks
 # ----------------------------------------------------------------------------
 
 CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
-.PHONY: scan-shift xcheck utilization
+.PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -18,6 +18,36 @@ xcheck:
 
 utilization:
 	openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/utilization.tcl
+
+# ============================================================================
+# Final layout
+# ============================================================================
+
+LAYOUT_GOMERA ?= $(CHECKS_ROOT)/build/flow/gomera/results/ihp-sg13g2/gomera/base
+LAYOUT_LANE   ?= $(CHECKS_ROOT)/build/flow/lane/results/ihp-sg13g2/gomera_lane/base
+PYTHON_EXE    ?= python3
+FLAT_STA       = python3 $(CHECKS_ROOT)/scripts/flat_sta/flat_sta.py --gomera $(LAYOUT_GOMERA) --lane $(LAYOUT_LANE) \
+                 --work $(CHECKS_BUILD)/flat_sta
+TM2_SPACING    = $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/tm2_spacing/tm2_spacing.py
+TM2_CASES      = $(CHECKS_BUILD)/tm2_spacing
+
+# Both levels flat, three sta sessions at once
+clock-tree:
+	$(FLAT_STA) clock-tree
+
+flat-timing:
+	$(FLAT_STA) flat-timing
+
+tm2-spacing:
+	$(TM2_SPACING) $(LAYOUT_GOMERA)/6_final.gds
+
+# The check must fail on the first two cases and pass on the rest
+tm2-spacing-cases:
+	mkdir -p $(TM2_CASES)
+	$(foreach case,bad mixed spaced short narrow,\
+	  $(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/tm2_spacing_case.py $(case) $(TM2_CASES)/$(case).gds &&) true
+	$(foreach case,bad mixed,! $(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
+	$(foreach case,spaced short narrow,$(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
 
 # ============================================================================
 # Pictures for the run records
