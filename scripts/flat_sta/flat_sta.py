@@ -113,7 +113,12 @@ class Design:
     def run(self, script, sessions):
         with ThreadPoolExecutor(max_workers=self.jobs) as pool:
             futures = [pool.submit(self.session, script, *session) for session in sessions]
-            return [read_log(*future.result()) for future in futures]
+            try:
+                return [read_log(*future.result()) for future in futures]
+            except (CheckError, subprocess.TimeoutExpired, OSError):
+                for future in futures:
+                    future.cancel()
+                raise
 
 
 # The final netlists leave out the antenna diodes, which are physical only,
