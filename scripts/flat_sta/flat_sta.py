@@ -165,6 +165,8 @@ def judge_tree(corner, results):
         if fields[0] != "sink":
             continue
         kind, pin, clocks, early, late = fields[1:]
+        if kind not in sinks:
+            raise CheckError(f"{corner}: sink {pin} of unknown kind {kind}")
         if clocks == "-":
             failures.append(f"{corner}: no clock reaches {pin}")
         elif clocks != "clk":
@@ -238,6 +240,12 @@ def figures(results, name):
             if "none" in fields[2:]:
                 raise CheckError(f"{name}: no {fields[1]} path inside a lane")
             found["internal " + fields[1]] = min(slack(text, name) for text in fields[2:])
+    needed = ["setup", "hold", "worst setup", "worst hold"]
+    if not name.startswith("views"):
+        needed += ["internal setup", "internal hold"]
+    for key in needed:
+        if key not in found:
+            raise CheckError(f"{name}: no {key} line")
     return found
 
 
