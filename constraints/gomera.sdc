@@ -80,6 +80,20 @@ if {$mode eq "flow"} {
   create_clock -name mem_clk -period [expr {3 * $clk_period}] -waveform [list 0.0 $clk_period]
 }
 
+# The ideal copy carries the forwarded clock's latency at the slow corner by
+# hand: 9.8 ns from the clk pin through the tree, the launch flop and the
+# mem_clk pad into the 10 pF load (run C3), or 7.0 ns beyond the register
+# tree's own insertion before the tree is built. Without it the flow sees
+# every bus input as a hold miss and strings delay cells of several
+# nanoseconds in front of the read data registers.
+if {$mode eq "flow"} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_latency -source 9.8 [get_clocks mem_clk]
+  } else {
+    set_clock_latency -source 7.0 [get_clocks mem_clk]
+  }
+}
+
 # ============================================================================
 # sck
 # ============================================================================
@@ -134,9 +148,11 @@ if {$mode ne "shift"} {
 
   # The bus output registers load only in the CLK cycle after mem_clk rises
   # (bus_launch), so their data has two CLK cycles to the next mem_clk edge.
-  # Hold stays on the mem_clk edge before that launch.
+  # Hold is checked against the mem_clk edge one CLK cycle before that launch.
+  # The testbench asserts that every bus output and the data drive change
+  # only at that launch edge.
   set_multicycle_path -setup 2 -start -from $bus_launch_registers -to [get_clocks mem_clk]
-  set_multicycle_path -hold  1 -start -from $bus_launch_registers -to [get_clocks mem_clk]
+  set_multicycle_path -hold  2 -start -from $bus_launch_registers -to [get_clocks mem_clk]
 
   # The read data registers load only in the CLK cycle that ends on the next
   # mem_clk edge (bus_capture), three CLK cycles after the edge that launched

@@ -125,7 +125,7 @@ $(GOMERA_GPL_ODB): $(GOMERA_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW
 $(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
 	$(GOMERA_ORFS) $(PLACE_STEPS)
 
-$(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS)
+$(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS) $(FLOW_DIR)/gomera/clock_balance.tcl
 	$(GOMERA_ORFS) do-cts
 
 # Repair at global route is left out here too, while the voter compare path

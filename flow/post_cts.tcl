@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
+# The chip moves its lane and SRAM clock pins on the built tree first
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 repair_timing_helper
 
 detailed_placement

@@ -66,6 +66,15 @@ export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Lane and SRAM clock pins are moved on the built tree, against the lane's
+# insertion delay from its slow view.
+export CLOCK_BALANCE_TCL = $(GOMERA_FLOW)/gomera/clock_balance.tcl
+export LANE_SLOW_LIB     = $(LANE_RESULTS)/gomera_lane_slow.lib
+
+# ============================================================================
 # Routing
 # ============================================================================
 

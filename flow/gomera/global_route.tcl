@@ -10,9 +10,48 @@
 # about 10,000 overflows in the voter channel and the I-cache rows after 50
 # rounds, mostly on the vertical layers. Over the SRAM rows TopMetal1 is the
 # only vertical layer left, so the top metals keep nearly all their tracks.
-foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.05 TopMetal2 0.05} {
+# TopMetal1 tracks lie 2.28 um apart while a wire and its space take 3.28 um,
+# so a third of them is reserved.
+foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.35 TopMetal2 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# ============================================================================
+# SRAM covers
+# ============================================================================
+
+# The SRAMs leave gaps in their Metal2 and Metal4 obstructions, and their
+# supplies run upright on Metal4 as pins. Global routing counted those gaps
+# as tracks and sent the I-cache's tag and line nets across the I-cache data
+# row on Metal4, where detailed routing kept about 150 shorts against VSS!
+# and on TopMetal1 above it. Global routing therefore gets no Metal2 to Metal4
+# capacity over each SRAM, apart from a 2 um strip along its pin edge, so
+# that nets crossing a row are sent over TopMetal1 and TopMetal2 from the
+# start. Detailed routing still sees the SRAMs' own obstructions only.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set covers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  # R0 brings the pins out on the south edge, MX on the north edge
+  if {[$inst getOrient] eq "MX"} {
+    set y1 [expr {$y1 - 2.0}]
+  } else {
+    set y0 [expr {$y0 + 2.0}]
+  }
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    incr covers
+  }
+}
+puts "global_route: $covers SRAM covers on Metal2 to Metal4"
 
 # ============================================================================
 # Lane-edge diodes
@@ -22,7 +61,6 @@ foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopM
 # the gates behind its inputs or the driver behind its outputs. A diode is
 # therefore placed beside every lane input pin and beside every top gate that
 # a lane output drives, before global routing.
-set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set count  0
 

@@ -27,7 +27,15 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# VDD and VSS straps alternate every 37.8 um. The TopMetal2 set is centred
+# in the core height, so that the outer straps keep more than 5 um from the
+# 10 um ring lines beyond the core edge (TM2.bR).
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set core_height [expr {([$core yMax] - [$core yMin]) / double([$block getDbUnitsPerMicron])}]
+set tm2_offset  [expr {($core_height - floor(($core_height - 5.0) / 37.8) * 37.8) / 2.0}]
+
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset $tm2_offset -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
