@@ -6,7 +6,7 @@
 
 BENCH_DIR      := $(BUILD)/tb
 BENCH_THREADS  := $(if $(filter-out 1 2 3,$(THREADS)),4,$(THREADS))
-BENCH_RUNS     := workload isa traps ordering resync edac_cache edac_bus spi resets
+BENCH_RUNS     := workload isa traps ordering resync lane_faults edac_cache edac_bus spi resets
 BENCH_PERIOD   := 7.5
 
 KIT_LIBS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# lane_faults.s  CPU-written flips of every register in every lane
+# ----------------------------------------------------------------------------
+
+# The CPU writes FAULT_INJECT itself and then stores the flipped register.
+# The status load after the write waits until the write has drained, and
+# the nops keep the store's operand read behind the flip.
+
+    .include "common.inc"
+
+# Every register holds a value that differs from every other one in at least
+# four bits, so that a flip written to the wrong register always disagrees.
+.macro SET_VALUE register
+    li      x\register, ((\register * 0x01010101) ^ 0x5A3C0000) & 0xFFFFFFFF
+.endm
+
+.macro FLIP lane, register, address, value
+    li      \address, STATUS_BASE
+    li      \value, ((((\register * 7) + (\lane * 11)) & 31) << 7) | (\register << 2) | \lane
+    sw      \value, REG_FAULT_INJECT(\address)
+    lw      \value, REG_ID(\address)
+    .rept 4
+    nop
+    .endr
+.endm
+
+# A request right behind a flagged one is accepted and not executed again,
+# and a second lane's late flag there is fatal. The nops keep the second
+# store out of that cycle, so it runs after the resync.
+.macro STORE_APART first, second, pointer
+    sw      \first, 0(\pointer)
+    .rept 4
+    nop
+    .endr
+    sw      \second, 4(\pointer)
+.endm
+
+# Three helpers that are neither the stored register nor its partner
+.macro FLIP_CASE case, lane, register, partner
+    .if (\register >= 12) || (\partner >= 13)
+    \case   \lane, \register, \partner, x5, x6, x7
+    .else
+    \case   \lane, \register, \partner, x13, x14, x15
+    .endif
+.endm
+
+# ============================================================================
+# One flip, stored twice
+# ============================================================================
+
+# The first store disagrees in one lane and the copy repairs it, so the
+# second store agrees. The count must be exactly 1 and the lane bit set.
+.macro FLIP_ONE lane, register, partner, address, value, pointer
+    SET_VALUE \register
+    FLIP    \lane, \register, \address, \value
+    la      \pointer, single + 16 * (15 * \lane + \register - 1)
+    STORE_APART x\register, x\register, \pointer
+    lw      \value, REG_RESYNC_COUNT(\address)
+    sw      \value, 8(\pointer)
+    sw      zero, REG_RESYNC_COUNT(\address)
+    lw      \value, REG_ERROR_STATUS(\address)
+    sw      \value, 12(\pointer)
+    li      \value, 0x700
+    sw      \value, REG_ERROR_STATUS(\address)
+.endm
+
+# ============================================================================
+# A latent flip and a flip in the next lane
+# ============================================================================
+
+# The partner register is flipped in one lane and left unused. The stored
+# register is then flipped in the next lane, so that its store disagrees in
+# that lane alone, and the copy repairs both. A flip that also reached the
+# stored register of the first lane makes two lanes disagree in one vote,
+# and lockstep is lost. The status counts are not saved here, because the latent flip is repaired
+# without a resync of its own.
+.macro FLIP_TWO lane, register, partner, address, value, pointer
+    SET_VALUE \register
+    SET_VALUE \partner
+    FLIP    \lane, \partner, \address, \value
+    FLIP    ((\lane+1)%3), \register, \address, \value
+    la      \pointer, double + 8 * (15 * \lane + \register - 1)
+    STORE_APART x\register, x\partner, \pointer
+.endm
+
+# ============================================================================
+# Program
+# ============================================================================
+
+    PROGRAM_START
+
+    .irp lane, 0, 1, 2
+    .irp register, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
+    FLIP_CASE FLIP_ONE, \lane, \register, 0
+    .endr
+    .endr
+
+    .irp lane, 0, 1, 2
+    .irp pair, "1, 2", "2, 3", "3, 4", "4, 5", "5, 6", "6, 7", "7, 8", "8, 9", "9, 10", "10, 11", "11, 12", "12, 13", "13, 14", "14, 15", "15, 1"
+    FLIP_CASE FLIP_TWO, \lane, \pair
+    .endr
+    .endr
+
+    li      gp, MARKER_BASE
+    li      a4, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(a4)
+    li      a0, 0x700
+    sw      a0, REG_ERROR_STATUS(a4)
+    la      s1, final
+    lw      a0, REG_RESYNC_COUNT(a4)
+    SAVE    a0
+    lw      a0, REG_ERROR_STATUS(a4)
+    SAVE    a0
+    FINISH
+
+    .section .signature, "aw"
+signature_begin:
+single:
+    .fill 45 * 4, 4, 0xA5A5A5A5
+double:
+    .fill 45 * 2, 4, 0xA5A5A5A5
+final:
+    .fill 2, 4, 0xA5A5A5A5
+signature_end:
