@@ -149,6 +149,34 @@ main:
     lw      a2, 0(a4)
     SAVE    a2
 
+# The same load with three independent hits right behind it. Those in A and
+# R and the one accepted in its C cycle join it in the replay queue, which
+# then holds four requests when it pops. Only the second pass has no fetch
+# miss between the loads, and the uncached load first empties the buffer.
+    li      a5, COLD + 0x780
+    li      ra, 2
+1:
+    lw      a0, 0(a5)
+    lw      a1, 8(a5)
+    lw      a3, 16(a5)
+    add     a0, a0, a1
+    add     a0, a0, a3
+    lw      t0, MARKER_END(gp)
+    li      a0, 0x33
+    li      a1, 0x44
+    sb      a0, 0(a4)
+    sb      a1, 1(a4)
+    lw      a2, 0(a4)
+    lw      a3, 0(a5)
+    lw      t1, 8(a5)
+    lw      t2, 16(a5)
+    SAVE    a2
+    SAVE    a3
+    SAVE    t1
+    SAVE    t2
+    addi    ra, ra, -1
+    bnez    ra, 1b
+
 # A half-word store merged with the cached word
     li      a0, 0xAABBCCDD
     sw      a0, 768(s0)
