@@ -49,6 +49,23 @@
     li      a1, 0xFFFEFFFC
     lw      a2, 0(a1)
 
+# Region checks where the offset carries into or borrows from bit 12: faults
+# above the 1 MiB window, below the uncached window and in the page under
+# the status page, and status loads reached through a carry and a borrow
+    li      a1, 0x000FFFFC
+    lw      a2, 4(a1)
+    li      a1, 0x80000000
+    lw      a2, -4(a1)
+    li      a1, 0xFFF00FFC
+    lw      a2, 4(a1)
+    sw      a2, 4(a1)
+    li      a1, 0xFFFFEFFC
+    lw      a2, 4(a1)
+    SAVE    a2
+    li      a2, 0x11111111
+    lw      a2, -4(zero)
+    SAVE    a2
+
 # Fetch outside the cached range: the uncached alias, and above 1 MiB
     li      a1, 0x80000100
     jalr    ra, 0(a1)
@@ -166,8 +183,8 @@ signature_begin:
 results:
     .fill 24, 4, 0xA5A5A5A5
 trap_log:
-    .fill 96, 4, 0xA5A5A5A5
+    .fill 112, 4, 0xA5A5A5A5
 signature_end:
 
 # The interrupted instruction lies anywhere in the wait loop
-#! mask trap_log+0x164 0x00000000
+#! mask trap_log+0x1A4 0x00000000
