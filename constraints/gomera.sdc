@@ -206,10 +206,11 @@ if {$mode ne "shift"} {
   set_false_path -hold -to [get_ports error_flag]
 }
 
-# The flow times the scan enable at the functional period.
+# The tester changes scan_en half a clk period after a rising edge. The flow
+# times it so at the functional period, the harder case, since every sign-off
+# mode holds it by case analysis.
 if {$mode eq "flow"} {
-  set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports scan_en]
-  set_input_delay -clock clk -min 0.0                        [get_ports scan_en]
+  set_input_delay -clock clk [expr {0.5 * $clk_period}] [get_ports scan_en]
 }
 
 # In shift the chains use mem_data[3:0] in and mem_data[7:4] out, and test

@@ -227,7 +227,8 @@ below.
 
 With ``test_mode`` high, ``mem_data[3:0]`` are the inputs of scan chains 0 to
 3 and ``mem_data[7:4]`` are their outputs, and ``mem_clk`` is held low. Chains
-shift on ``clk`` while ``scan_en`` is high. ``spi_cs_n`` must be held low
+shift on ``clk`` while ``scan_en`` is high. ``scan_en`` changes half a
+``clk`` period after a rising ``clk`` edge. ``spi_cs_n`` must be held low
 while the chains shift, because it clears the SPI bit counter and shift
 register, which are scan flops.
 

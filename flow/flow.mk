@@ -20,9 +20,9 @@ PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-final \
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route lane-eco lane-final \
         lane-abstract lane-timing \
-        gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-cts gomera-grt gomera-route \
+        gomera-synth gomera-floorplan gomera-gpl gomera-place gomera-cts gomera-grt gomera-route gomera-eco \
         gomera-final gomera-timing lane-report gomera-report floorplan-check
 
 # ============================================================================
@@ -57,7 +57,13 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_r
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_ORFS) $(ROUTE_STEPS)
 
-$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_route.odb
+# The ECO stage reroutes the nets on the router's last markers and repairs
+# the last setup and hold misses on the routed database, in place.
+$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
+	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_4_eco.done
 	$(LANE_ORFS) $(FINAL_STEPS)
 
 # The chip reads the routed lane through its abstract. Each timing view is
@@ -83,6 +89,7 @@ lane-place:     $(LANE_PLACED_ODB)
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
+lane-eco:       $(LANE_RESULTS)/5_4_eco.done
 lane-final:     $(LANE_RESULTS)/6_final.gds
 lane-abstract:  $(LANE_VIEWS)
 
@@ -136,7 +143,11 @@ $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/gl
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
-$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_route.odb
+$(GOMERA_RESULTS)/5_4_eco.done: $(GOMERA_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_4_eco.done
 	$(GOMERA_ORFS) do-finish
 
 # Seal ring and fill come from the kit's KLayout scripts. Metal and TopMetal
@@ -162,6 +173,7 @@ gomera-place:     $(GOMERA_PLACED_ODB)
 gomera-cts:       $(GOMERA_RESULTS)/4_cts.odb
 gomera-grt:       $(GOMERA_RESULTS)/5_1_grt.odb
 gomera-route:     $(GOMERA_RESULTS)/5_route.odb
+gomera-eco:       $(GOMERA_RESULTS)/5_4_eco.done
 gomera-final:     $(GOMERA_RESULTS)/6_final.gds
 
 gomera-timing: $(GOMERA_PLACED_ODB)

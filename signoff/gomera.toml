@@ -82,8 +82,8 @@ output_ns = [0.0, 16.0]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-stage  = "synthesis"
-reason = "scan flops are mapped at synthesis and the chains are stitched after global placement"
+stage  = "layout"
+reason = "scan flops are mapped at synthesis with their scan pins tied off, and the chains are stitched after global placement"
 
 # ============================================================================
 # Crossings

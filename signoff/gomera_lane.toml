@@ -90,5 +90,17 @@ driver = "sg13g2_buf_4"
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_out"]
-stage  = "synthesis"
-reason = "scan flops are mapped at synthesis and the chain is stitched after global placement"
+stage  = "layout"
+reason = "scan flops are mapped at synthesis with their scan pins tied off, and the chain is stitched after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Load bus errors are imprecise: the LSU returns zero data and the status
+# unit records the error and raises the interrupt, so the lane has no use for
+# the error flag that comes with each load return.
+[[allow]]
+what   = "unread_input"
+names  = ["load_return_error"]
+reason = "load bus errors are imprecise and handled outside the lane; the lane takes the zeroed return data"

@@ -24,10 +24,11 @@ foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopM
 # supplies run upright on Metal4 as pins. Global routing counted those gaps
 # as tracks and sent the I-cache's tag and line nets across the I-cache data
 # row on Metal4, where detailed routing kept about 150 shorts against VSS!
-# and on TopMetal1 above it. Global routing therefore gets no Metal2 to Metal4
-# capacity over each SRAM, apart from a 2 um strip along its pin edge, so
-# that nets crossing a row are sent over TopMetal1 and TopMetal2 from the
-# start. Detailed routing still sees the SRAMs' own obstructions only.
+# and on TopMetal1 above it. Global routing therefore keeps 5% of Metal2 to
+# Metal4 over each SRAM, apart from a 2 um strip along its pin edge, so that
+# nets crossing a row are sent over TopMetal1 and TopMetal2 from the start.
+# (An adjustment of 1.0 was ignored.) Detailed routing still sees the SRAMs'
+# own obstructions only.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set covers 0
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
     set y0 [expr {$y0 + 2.0}]
   }
   foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 0.95
     incr covers
   }
 }
