@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Incremental global routing stopped on the lane with GRT-0232 at the
+# stage's own reservations, so only a tenth of each layer is held back here.
+# The detailed router still finds the real tracks.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 dict for {name net} $marked {
@@ -59,9 +64,20 @@ dict for {name net} $marked {
   }
 }
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Repairs are judged on extracted wires with the kit's cut resistances
+# (20 ohm a cut on Via1 to Via4), which the flow's own estimates leave out.
+# On the routed lane those made the slow corner 0.5 to 0.8 ns worse on the
+# long nets that placement had buffered with the smallest buffers.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells move in legalization
 set locked {}

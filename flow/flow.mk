@@ -49,10 +49,8 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_DEPS)
 	$(LANE_ORFS) do-cts
 
-# Repair at global route is left out in the lane. With a setup miss of 2 ns
-# still in the RTL, its incremental reroute had not ended after 10 minutes.
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_route.tcl
-	$(LANE_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	$(LANE_ORFS) do-5_1_grt
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_ORFS) $(ROUTE_STEPS)

@@ -206,9 +206,17 @@ module gomera_lane_fetch (
   wire [31:2] fill_base;
   wire        fault_ready;
 
-  assign fill_base    = redirected ? redirected_target :
-                        fill_step  ? fill_pc + 30'd1   :
-                                     fill_pc;
+  wire [31:2] fill_stepped;
+
+  gomera_lane_increment #(
+    .WIDTH (30)
+  ) u_fill_increment (
+    .value  (fill_pc),
+    .step   (fill_step),
+    .result (fill_stepped)
+  );
+
+  assign fill_base    = redirected ? redirected_target : fill_stepped;
   assign fault_ready  = fault & queue_empty & ~live & (pending == discard);
   assign supply_valid = ~queue_empty | live | fault_ready;
   assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];

@@ -28,10 +28,16 @@ module gomera_tb_spi_host (
   logic [31:0] read_data;
   realtime     last_edge_time;
 
+  // The chip clears its SPI shift register while CS is high, which the RTL
+  // models only at the rising edge. From a random or all-ones start that
+  // register would keep its first value until a frame ends, so CS rises
+  // once just after the start, as it does at power-up.
   initial begin
     spi_sck  = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+    #5.0;
+    spi_cs_n = 1'b1;
   end
 
   task automatic fail(input string message);

@@ -80,6 +80,11 @@ export LANE_SLOW_LIB     = $(LANE_RESULTS)/gomera_lane_slow.lib
 
 export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/global_route.tcl
 
+# The router's last markers on the chip sat in the I-cache data row and fell
+# by about five an iteration after the tenth, so it stops at 30 and the ECO
+# stage reroutes what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # ============================================================================
 # Final
 # ============================================================================

@@ -46,6 +46,11 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_di
 # ============================================================================
 
 export PLACE_DENSITY                 = 0.62
+
+# Sign-off's extraction, with the kit's cut resistances, read the routed lane
+# 0.5 to 0.8 ns slower than the flow's estimates on long nets (run L5), so
+# repair keeps a margin.
+export SETUP_SLACK_MARGIN            = 0.25
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/lane/scan_stitch.tcl
 
 # ============================================================================
