@@ -96,12 +96,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every net on a new, moved or resized cell is routed again
+set changed 0
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -114,7 +116,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco.tcl: $touched nets on changed cells routed again"
+puts "eco.tcl: $changed cells changed, $touched of their nets routed again"
+if {$changed > 0 && $touched == 0} {
+  error "eco.tcl: $changed cells changed but none of their nets had wires to take out"
+}
 
 global_route -end_incremental
 

@@ -133,10 +133,8 @@ $(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
 $(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS) $(FLOW_DIR)/gomera/clock_balance.tcl
 	$(GOMERA_ORFS) do-cts
 
-# Repair at global route is left out here too, while the voter compare path
-# misses setup by 6 ns in the RTL.
 $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl
-	$(GOMERA_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	$(GOMERA_ORFS) do-5_1_grt
 
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)

@@ -63,6 +63,10 @@ export MAX_ROUTING_LAYER = TopMetal2
 
 export DONT_BUFFER_PORTS             = 1
 export PLACE_DENSITY                 = 0.60
+
+# Repair keeps a margin for the kit's cut resistances, which the flow's
+# estimates leave out (see the lane's settings).
+export SETUP_SLACK_MARGIN            = 0.15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 
 # ============================================================================
@@ -82,7 +86,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/global_route.tcl
 
 # The router's last markers on the chip sat in the I-cache data row and fell
 # by about five an iteration after the tenth, so it stops at 30 and the ECO
-# stage reroutes what is left.
+# stage reroutes what is left. With the SRAM covers it reached no marker in
+# 16 iterations (run C5).
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ============================================================================
