@@ -757,33 +757,34 @@ check bits sg13g2_IOPadInOut30mA.
 ------------
 
 The die is square. The core outline follows from 53% utilization, counting
-every standard cell of all levels and the SRAMs. The derivation is listed
-below.
+the synthesized standard cells of all levels (without the buffers that the
+flow removes after synthesis) and the SRAMs. The core side is rounded up to
+whole steps of 30.24 um (63 sites by 8 rows), and the margin around it holds
+the seal ring offset and bond pads (140 um), the pad cells (180 um) and 60 um
+for the core ring and pad routes, rounded up to whole rows. The derivation
+from the synthesis of the frozen RTL (run C6) is listed below.
 
 =================================================  ==============
 Item                                               Value
 =================================================  ==============
-Standard cells, all levels (estimate)              640,000 um2
+Top-level standard cells                           358,527 um2
+Lane standard cells, 3 x 219,308 um2               657,924 um2
 SRAM macros                                        567,768 um2
-Sum                                                1,207,768 um2
-Core area at 53%                                   2.28 mm2
-Core side                                          1,510 um
-Core side carried in this document                 1,520 um
-Core to pad cells, per side                        70 um
-Pad cell depth                                     180 um
-Bond pad                                           70 um
-Bond pad to die edge (seal ring)                   70 um
-Die side, 1,520 + 2 x (70 + 180 + 70 + 70)         2,300 um
+Sum                                                1,584,219 um2
+Core area at 53%                                   2,989,092 um2
+Core side, square root                             1,728.90 um
+Core side, rounded up to 58 x 30.24 um             1,753.92 um
+Margin per side, 101 rows of 3.78 um               381.78 um
+Die side, 1,753.92 + 2 x 381.78                    2,517.48 um
+Die area                                           6,337,706 um2
+Core area                                          3,076,235 um2
+Utilization of the rounded core                    51.5%
 =================================================  ==============
 
-The 1,520 um core corresponds to 656,000 um2 of cells. Each 10,000 um2 of
-cells adds about 6 um to the core side. The row of pads between the corner
-cells is 2,300 - 2 x 320 = 1,660 um long per side, and the 17 pads take
-17 x 80 = 1,360 um of it. The 70 um between core and pads holds the core ring
-and the pad connections.
-
-The outline is set at RTL freeze from the real synthesis. Until then every
-figure in this section is an estimate.
+The die is larger than the planned 2,300 um because the lane and the LSU
+synthesize to about twice their planned size. The row of pads between the
+corner cells is 2,517.48 - 2 x 320 = 1,877 um long per side, and the 17 pads
+take 17 x 80 = 1,360 um of it.
 
 9.3 Floorplan
 -------------
@@ -822,10 +823,11 @@ south, with the heights that must fit the core.
      - between rows that stand back to back, and at the core edges
      - about 100
 
-The stack is about 1,506 um in the 1,520 um core, so it is tight. The lane
-outline and the channel heights are set from the first synthesis, and if the
-stack does not fit the 53% outline, the floorplan is reworked and the
-utilization is kept.
+With the lane outline of 520.32 x 740.88 um from its synthesis, the fixed
+part of the stack (lanes, four SRAM rows, edge halos and the back-to-back
+gap) is 1,256 um, which leaves 498 um of the 1,753.92 um core for the three
+channels. The channels are widened in proportion to their minimum heights, so
+the stack fits the 53% outline.
 
 The macro orientations follow from the pins, which lie on the lower edge of
 the unrotated macro. Rows with pins down are placed R0, and rows with pins up

@@ -96,12 +96,6 @@ modes  = ["func", "mbist"]
 reason = "the chip reset pin is asynchronous and is synchronized per clock domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test mode takes the resets straight from the pin for control during scan"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_spi.request_toggle", "u_core.u_spi.acknowledge_toggle"]
 reason = "SPI request and acknowledge toggles between SCK and CLK"
