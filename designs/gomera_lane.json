@@ -46,6 +46,7 @@
       "+test=traps",
       "+test=ordering",
       "+test=resync",
+      "+test=lane_faults",
       "+test=edac_cache",
       "+test=edac_bus",
       "+test=spi",

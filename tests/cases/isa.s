@@ -326,6 +326,40 @@ here:
     SAVE    a4
 
 # ============================================================================
+# Counter halves and mtval written by the CPU
+# ============================================================================
+
+# mcycleh keeps the written value, also over a write to another CSR
+    li      a0, 0x00A5C300
+    csrw    mcycleh, a0
+    csrr    a1, mcycleh
+    SAVE    a1
+    csrw    mscratch, zero
+    csrr    a1, mcycleh
+    SAVE    a1
+
+# The high half is written first, so the low half wraps into it exactly once
+    li      a0, 0x00A5C300
+    csrw    mcycleh, a0
+    li      a1, -16
+    csrw    mcycle, a1
+    li      a2, 16
+1:
+    addi    a2, a2, -1
+    bnez    a2, 1b
+    csrr    a1, mcycleh
+    sub     a1, a1, a0
+    SAVE    a1
+
+    li      a0, 0x35010FF2
+    csrw    mtval, a0
+    csrr    a1, mtval
+    SAVE    a1
+    csrw    mtval, zero
+    csrr    a1, mtval
+    SAVE    a1
+
+# ============================================================================
 # FENCE and FENCE.I over patched code
 # ============================================================================
 
@@ -338,6 +372,13 @@ here:
     .word   0x0000100F
     jal     ra, patch_site
     SAVE    a0
+
+# FENCE.I ignores its rd field, so a5 keeps its value
+    li      a5, 0x600DF00D
+    .word   0x0000178F
+    SAVE    a5
+    mv      a1, a5
+    SAVE    a1
 
 # ============================================================================
 # Status registers from the CPU

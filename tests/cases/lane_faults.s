@@ -84,6 +84,78 @@
 .endm
 
 # ============================================================================
+# A branch on a flipped register
+# ============================================================================
+
+# x13 is flipped in lane 0 only, so lane 0 alone goes the other way at the
+# branch and runs into the other path before its fetch is flagged. Lane 0
+# has then retired other instructions than the voted lanes, and it must
+# resume from the voted resume PC.
+.macro BRANCH_APART taken
+    li      x13, 0
+    li      x12, 0
+    FLIP    0, 13, x14, x15
+    .if \taken
+    beqz    x13, 1f
+    .else
+    bnez    x13, 1f
+    .endif
+    .rept 6
+    addi    x12, x12, 1
+    .endr
+1:
+    la      x5, branches + 12 * branch_index
+    sw      x12, 0(x5)
+    li      x14, STATUS_BASE
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 4(x5)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    lw      x15, REG_ERROR_STATUS(x14)
+    sw      x15, 8(x5)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    .set branch_index, branch_index + 1
+.endm
+
+    .set branch_index, 0
+
+# ============================================================================
+# mcycle across a copy
+# ============================================================================
+
+# mcycle is set so that the copy reads it a given number of cycles before
+# the low half wraps, one cycle closer in each case. The lane owes the
+# cycles from the read to the write of the copy, and the high half must
+# still take exactly one carry. The copy reads mcycle 176 cycles after the
+# write, so the 32 cases place the read from 16 cycles before to 15 cycles
+# after the wrap. The loop lets the low half wrap in the model too, which
+# counts one cycle per instruction.
+    .equ CYCLE_HIGH, 0x00C0FFEE
+
+.macro CYCLE_COPY distance
+    SET_VALUE 13
+    li      x11, CYCLE_HIGH
+    csrw    mcycleh, x11
+    li      x12, 0xFFFFFF4B + 16 - \distance
+    csrw    mcycle, x12
+    FLIP    0, 13, x14, x15
+    la      x5, cycle_copies + 8 * \distance
+    sw      x13, 0(x5)
+    li      x12, 120
+1:
+    addi    x12, x12, -1
+    bnez    x12, 1b
+    csrr    x12, mcycleh
+    sub     x12, x12, x11
+    sw      x12, 0(x5)
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 4(x5)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+.endm
+
+# ============================================================================
 # Program
 # ============================================================================
 
@@ -99,6 +171,20 @@
     .irp pair, "1, 2", "2, 3", "3, 4", "4, 5", "5, 6", "6, 7", "7, 8", "8, 9", "9, 10", "10, 11", "11, 12", "12, 13", "13, 14", "14, 15", "15, 1"
     FLIP_CASE FLIP_TWO, \lane, \pair
     .endr
+    .endr
+
+    li      x14, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    .irp taken, 1, 0
+    BRANCH_APART \taken
+    .endr
+
+    .set distance, 0
+    .rept 32
+    CYCLE_COPY distance
+    .set distance, distance + 1
     .endr
 
     li      gp, MARKER_BASE
@@ -119,6 +205,10 @@ single:
     .fill 45 * 4, 4, 0xA5A5A5A5
 double:
     .fill 45 * 2, 4, 0xA5A5A5A5
+branches:
+    .fill 2 * 3, 4, 0xA5A5A5A5
+cycle_copies:
+    .fill 32 * 2, 4, 0xA5A5A5A5
 final:
     .fill 2, 4, 0xA5A5A5A5
 signature_end:

@@ -38,6 +38,7 @@
 # kind 5: a load that misses, and its result used at once
 # kind 6: a loop whose taken branch is in execute every other cycle
 # kind 7: a load that misses, a hit replayed behind it, and independent work
+# kind 10: 48 hitting loads, then a store of a4
 .macro SCENARIO kind, code
     li      a1, 0x01000000 + \code
     li      a4, UNCACHED
@@ -71,7 +72,7 @@
     addi    a2, a2, -1
     bnez    a2, 2b
     addi    a3, a2, 5
-    .else
+    .elseif \kind == 7
     lw      a2, 0(a5)
     lw      a3, 16(s0)
     addi    a1, a1, 1
@@ -81,6 +82,13 @@
     addi    a1, a1, 5
     addi    a1, a1, 6
     add     a3, a3, a2
+    .else
+    .rept 16
+    lw      a1, 0(s0)
+    lw      a2, 8(s0)
+    lw      a3, 16(s0)
+    .endr
+    sw      a4, 32(s0)
     .endif
     WINDOW_STOP_RECORD s0
 
@@ -194,6 +202,7 @@ scenarios:
     RUN     7, 11
     COPY_RACES 0x00, 12, 1
     COPY_RACES 0x10, 6, 0
+    RUN     10, 12
     DUMP_REGS registers
     FINISH
 
@@ -210,6 +219,9 @@ scenarios:
 #! sweep 0x507 6 inject 0x00000231 0 5 0x500
 #! sweep 0x601 8 inject 0x00000182 0 3 0x600
 #! sweep 0x701 10 inject 0x00000180 0 3 0x700
+
+# a4 (x14) of lane 0 flipped while the loads return into other registers
+#! sweep 0xA01 11 inject 0x000001B8 0 2 0xA00
 
 # Registers at the end: tp holds an mcycle value and t0 a difference of two
 #! mask registers+16 0x00000000
@@ -249,6 +261,8 @@ results:
     .fill 68 * RESULT_SIZE / 4, 4, 0xA5A5A5A5
 copy_races:
     .fill 38 * 16 / 4, 4, 0xA5A5A5A5
+load_train:
+    .fill 13 * RESULT_SIZE / 4, 4, 0xA5A5A5A5
 registers:
     .fill 16, 4, 0xA5A5A5A5
 signature_end:

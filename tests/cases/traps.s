@@ -30,6 +30,12 @@
     csrw    cycle, a0
     csrs    instreth, a0
 
+# x16 as the second source of an add, a store and a branch
+    la      a1, results
+    .word   0x01058533
+    .word   0x0105A023
+    .word   0x01058463
+
 # Misaligned and faulting data accesses leave their destination unchanged
     li      a1, 0x10002
     li      a2, 0x11111111
@@ -70,6 +76,13 @@
     li      a1, 0x80000100
     jalr    ra, 0(a1)
     li      a1, 0x00100000
+    jalr    ra, 0(a1)
+
+# Sequential fetch into the next 16 KiB block, and off the top of the cached
+# range, where the fault has the first address above it
+    jal     ra, block_edge
+    SAVE    a0
+    li      a1, 0x000FFFF8
     jalr    ra, 0(a1)
 
 # Jump to an address that is not a multiple of 4
@@ -139,6 +152,55 @@
     csrci   mstatus, 8
     SAVE    a5
 
+# ============================================================================
+# Carry out of the low 12 address bits
+# ============================================================================
+
+# Base bits [11:0] and the offset sum across every carry-tree node near the
+# top of the cached range, where the carry decides whether the load faults.
+# A positive offset starts from page 0x000FF and a negative one from page
+# 0x00100. A lane that decides otherwise forces a resync, so the count is
+# saved behind the cases.
+.macro LOW_CARRY low, offset
+    .if (\offset) & 0x800
+    li      a1, 0x00100000 + (\low)
+    lb      a2, (\offset) - 0x1000(a1)
+    .else
+    li      a1, 0x000FF000 + (\low)
+    lb      a2, \offset(a1)
+    .endif
+.endm
+
+    li      a4, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(a4)
+    li      a0, 0x700
+    sw      a0, REG_ERROR_STATUS(a4)
+
+# Every bit propagates and none generates
+    LOW_CARRY 0xFFF, 0x000
+    LOW_CARRY 0x7FF, 0x800
+
+# Generated at bit i and propagated to the top: a fault
+    .irp position, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+    LOW_CARRY (0xFFF << \position) & 0xFFF, 1 << \position
+    .endr
+    .irp position, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10
+    LOW_CARRY (0x7FF << \position) & 0x7FF, 0x800 | (1 << \position)
+    .endr
+
+# Generated at bit j - 1 and stopped at bit j: no fault
+    .irp position, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11
+    LOW_CARRY 0xFFF & ~(1 << \position), 1 << (\position - 1)
+    .endr
+    .irp position, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10
+    LOW_CARRY 0x7FF & ~(1 << \position), 0x800 | (1 << (\position - 1))
+    .endr
+
+    lw      a0, REG_RESYNC_COUNT(a4)
+    SAVE    a0
+    lw      a0, REG_ERROR_STATUS(a4)
+    SAVE    a0
+
     sub     a0, s0, zero
     la      a1, trap_log
     sub     a0, a0, a1
@@ -178,13 +240,28 @@ handler:
     li      a5, 1
     mret
 
+# ============================================================================
+# Code at block edges
+# ============================================================================
+
+    .section .block_edge, "ax"
+    nop
+    nop
+block_edge:
+    auipc   a0, 0
+    ret
+
+    .section .range_top, "ax"
+    nop
+    nop
+
     .section .signature, "aw"
 signature_begin:
 results:
-    .fill 24, 4, 0xA5A5A5A5
+    .fill 32, 4, 0xA5A5A5A5
 trap_log:
-    .fill 112, 4, 0xA5A5A5A5
+    .fill 240, 4, 0xA5A5A5A5
 signature_end:
 
 # The interrupted instruction lies anywhere in the wait loop
-#! mask trap_log+0x1A4 0x00000000
+#! mask trap_log+0x1E4 0x00000000
