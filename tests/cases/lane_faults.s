@@ -126,10 +126,10 @@
 # mcycle is set so that the copy reads it a given number of cycles before
 # the low half wraps, one cycle closer in each case. The lane owes the
 # cycles from the read to the write of the copy, and the high half must
-# still take exactly one carry. The copy reads mcycle 176 cycles after the
-# write, so the 32 cases place the read from 16 cycles before to 15 cycles
-# after the wrap. The loop lets the low half wrap in the model too, which
-# counts one cycle per instruction.
+# still take exactly one carry. The case that matters is a read of
+# 0xFFFF_FFFB, and the 32 cases find it for a read from 160 to 191 cycles
+# after the write (176 at present). The loop lets the low half wrap in the
+# model too, which counts one cycle per instruction.
     .equ CYCLE_HIGH, 0x00C0FFEE
 
 .macro CYCLE_COPY distance
