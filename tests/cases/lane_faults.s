@@ -119,6 +119,23 @@
 
     .set branch_index, 0
 
+# The same with a load whose base register is flipped out of the address
+# map in lane 0, which alone retires a load fault
+.macro FAULT_APART
+    la      x13, branches
+    li      x12, 0
+    FLIP    0, 13, x14, x15
+    lw      x12, 0(x13)
+    la      x5, faults
+    sw      x12, 0(x5)
+    li      x14, STATUS_BASE
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 4(x5)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+.endm
+
 # ============================================================================
 # mcycle across a copy
 # ============================================================================
@@ -180,6 +197,7 @@
     .irp taken, 1, 0
     BRANCH_APART \taken
     .endr
+    FAULT_APART
 
     .set distance, 0
     .rept 32
@@ -207,6 +225,8 @@ double:
     .fill 45 * 2, 4, 0xA5A5A5A5
 branches:
     .fill 2 * 3, 4, 0xA5A5A5A5
+faults:
+    .fill 2, 4, 0xA5A5A5A5
 cycle_copies:
     .fill 32 * 2, 4, 0xA5A5A5A5
 final:
