@@ -83,6 +83,16 @@
     STORE_APART x\register, x\partner, \pointer
 .endm
 
+# The resync count goes to 4(x5), and the count and lane bits are cleared
+.macro SAVE_COUNT
+    li      x14, STATUS_BASE
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 4(x5)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+.endm
+
 # ============================================================================
 # A branch on a flipped register
 # ============================================================================
@@ -128,12 +138,7 @@
     lw      x12, 0(x13)
     la      x5, faults
     sw      x12, 0(x5)
-    li      x14, STATUS_BASE
-    lw      x15, REG_RESYNC_COUNT(x14)
-    sw      x15, 4(x5)
-    sw      zero, REG_RESYNC_COUNT(x14)
-    li      x15, 0x700
-    sw      x15, REG_ERROR_STATUS(x14)
+    SAVE_COUNT
 .endm
 
 # ============================================================================
@@ -165,11 +170,7 @@
     csrr    x12, mcycleh
     sub     x12, x12, x11
     sw      x12, 0(x5)
-    lw      x15, REG_RESYNC_COUNT(x14)
-    sw      x15, 4(x5)
-    sw      zero, REG_RESYNC_COUNT(x14)
-    li      x15, 0x700
-    sw      x15, REG_ERROR_STATUS(x14)
+    SAVE_COUNT
 .endm
 
 # ============================================================================
