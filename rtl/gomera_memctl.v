@@ -419,11 +419,15 @@ module gomera_memctl (
       line_data  <= 64'd0;
       line_error <= 4'd0;
     end else if (result_valid) begin
-      // Written at fixed offsets, one half-word per compare, so that every
-      // tool reads the same write (no part-select at a variable offset)
-      for (slot = 0; slot < 4; slot = slot + 1)
-        if (capture_index == slot) line_data[slot*16 +: 16] <= read_half;
-      line_error[capture_index]         <= read_bad;
+      // Written at fixed offsets, one half-word per compare. Synthesis
+      // mapped the indexed error bit write wrongly here, and a part-select
+      // at a variable offset was read differently by the mutant step.
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (capture_index == slot) begin
+          line_data[slot*16 +: 16] <= read_half;
+          line_error[slot]         <= read_bad;
+        end
+      end
     end
   end
 

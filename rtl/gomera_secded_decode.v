@@ -17,12 +17,12 @@ module gomera_secded_decode #(
   // Hsiao columns
   // ==========================================================================
 
-  // Same column order as gomera_secded_encode
+  // Same column order as gomera_secded_encode, with shifts and whole-word
+  // writes only (see there)
   function [CHECK_WIDTH-1:0] column;
     input integer index;
     integer value;
     integer weight;
-    integer bit_index;
     integer count;
     begin
       column = {CHECK_WIDTH{1'b0}};
@@ -31,9 +31,7 @@ module gomera_secded_decode #(
         for (value = 0; value < (1 << CHECK_WIDTH); value = value + 1) begin
           if (popcount(value) == weight) begin
             if (count == index) begin
-              for (bit_index = 0; bit_index < CHECK_WIDTH; bit_index = bit_index + 1) begin
-                column[bit_index] = value[bit_index];
-              end
+              column = value[CHECK_WIDTH-1:0];
             end
             count = count + 1;
           end
@@ -48,7 +46,7 @@ module gomera_secded_decode #(
     begin
       popcount = 0;
       for (bit_index = 0; bit_index < CHECK_WIDTH; bit_index = bit_index + 1) begin
-        popcount = popcount + value[bit_index];
+        popcount = popcount + ((value >> bit_index) & 1);
       end
     end
   endfunction

@@ -15,7 +15,9 @@ module gomera_secded_encode #(
   // ==========================================================================
 
   // Data bits that feed check bit row. Column i is the i-th of the 3-bit-set
-  // values in increasing order, followed by the 5-bit-set values.
+  // values in increasing order, followed by the 5-bit-set values. The
+  // functions use shifts, not indexed bit writes, which Yosys's own Verilog
+  // reader evaluated wrongly in these constant functions.
   function [DATA_WIDTH-1:0] row_mask;
     input integer row;
     integer weight;
@@ -27,8 +29,8 @@ module gomera_secded_encode #(
       for (weight = 3; weight <= 5; weight = weight + 2) begin
         for (value = 0; value < (1 << CHECK_WIDTH); value = value + 1) begin
           if (popcount(value) == weight) begin
-            if (count < DATA_WIDTH) begin
-              row_mask[count] = |(value & (1 << row));
+            if (count < DATA_WIDTH && ((value >> row) & 1) == 1) begin
+              row_mask = row_mask | ({{(DATA_WIDTH-1){1'b0}}, 1'b1} << count);
             end
             count = count + 1;
           end
@@ -43,7 +45,7 @@ module gomera_secded_encode #(
     begin
       popcount = 0;
       for (bit_index = 0; bit_index < CHECK_WIDTH; bit_index = bit_index + 1) begin
-        popcount = popcount + value[bit_index];
+        popcount = popcount + ((value >> bit_index) & 1);
       end
     end
   endfunction
