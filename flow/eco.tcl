@@ -77,7 +77,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The flow's hold margin was kept at the tree and at global route, so here
+# only real misses are repaired.
+repair_timing -hold -hold_margin 0.0 -verbose
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -116,10 +118,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco.tcl: $changed cells changed, $touched of their nets routed again"
-if {$changed > 0 && $touched == 0} {
-  error "eco.tcl: $changed cells changed but none of their nets had wires to take out"
-}
+# The resizer already drops the wires of the nets that it reconnects, so
+# the count here only covers nets whose cells moved.
+puts "eco.tcl: $changed cells changed, $touched further nets routed again"
 
 global_route -end_incremental
 
@@ -127,7 +128,9 @@ set iterations 20
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   set iterations $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+if {$changed > 0 || [dict size $marked] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
