@@ -76,7 +76,7 @@ signoff-gomera: gomera-final
 
 # The sign-off command on both levels, then the project's own checks
 signoff: signoff-lane signoff-gomera
-	$(MAKE) floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing
+	$(MAKE) floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check
 
 clean:
 	rm -rf $(BUILD)/*

@@ -139,20 +139,22 @@ $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_route.odb
 	$(GOMERA_ORFS) do-finish
 
-# Seal ring and fill come from the kit's KLayout scripts. Metal and TopMetal
-# fill is added to the top cell of the streamed GDS. Activ and GatPoly fill is
-# left out, since on a die of this size that step runs for hours.
+# The seal ring comes from the kit's script and is merged with the GDS. The
+# fill of all layers is then drawn by the project's own script, flat in the
+# top cell, since the kit's Activ fill runs for hours on a die of this size.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GOMERA_SEAL = $(FLOW_BUILD)/gomera/sealring.gds
+PYTHON_EXE ?= python3
+FILL        = $(PYTHON_EXE) $(GOMERA_ROOT)/scripts/fill/fill.py
 
 $(GOMERA_SEAL): $(GOMERA_RESULTS)/6_final.odb
 	read -r width height < <(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(GOMERA_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height -rd output=$@
 
-$(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL)
+$(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL) $(GOMERA_ROOT)/scripts/fill/fill.py
 	$(GOMERA_ORFS) do-gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(GOMERA_RESULTS)/6_final_filled.gds $@
+	$(FILL) $@ -o $(GOMERA_RESULTS)/6_final_filled.gds
 	mv $(GOMERA_RESULTS)/6_final_filled.gds $@
 
 gomera-synth:     $(GOMERA_SYNTH_V)

@@ -5,7 +5,8 @@
 CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
-.PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing
+.PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
+        fill-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -48,6 +49,26 @@ tm2-spacing-cases:
 	  $(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/tm2_spacing_case.py $(case) $(TM2_CASES)/$(case).gds &&) true
 	$(foreach case,bad mixed,! $(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
 	$(foreach case,spaced short narrow,$(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
+
+# ============================================================================
+# Fill and density
+# ============================================================================
+
+DENSITY_CHECK = $(PYTHON_EXE) $(CHECKS_ROOT)/scripts/fill/density_check.py --threads 3
+FILL_CASES    = $(CHECKS_BUILD)/fill
+
+density-check:
+	$(DENSITY_CHECK) $(LAYOUT_GOMERA)/6_final.gds --work $(CHECKS_BUILD)/density
+
+# The density check must fail on the die without fill and pass once filled
+fill-cases:
+	mkdir -p $(FILL_CASES)
+	$(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/fill_case.py $(FILL_CASES)/bare.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=800 -rd height=800 \
+	  -rd input=$(FILL_CASES)/bare.gds -rd output=$(FILL_CASES)/unfilled.gds
+	! $(DENSITY_CHECK) $(FILL_CASES)/unfilled.gds --work $(FILL_CASES)/unfilled
+	$(FILL) $(FILL_CASES)/unfilled.gds -o $(FILL_CASES)/filled.gds
+	$(DENSITY_CHECK) $(FILL_CASES)/filled.gds --work $(FILL_CASES)/filled
 
 # ============================================================================
 # Pictures for the run records

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# fill.py  Activ, GatPoly and metal fill inside the seal ring
+# ----------------------------------------------------------------------------
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as db
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+ACTIV        = (1, 0)
+GATPOLY      = (5, 0)
+CONT         = (6, 0)
+NSD_BLOCK    = (7, 21)
+PSD          = (14, 0)
+TRANS        = (26, 0)
+SALBLOCK     = (28, 0)
+NWELL        = (31, 0)
+NBULAY       = (32, 0)
+EDGESEAL     = (39, 0)
+PWELL_BLOCK  = (46, 21)
+NO_METAL_FILL = (160, 0)
+
+DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL_BLOCK)
+
+METALS = {
+    "Metal1":    8,
+    "Metal2":    10,
+    "Metal3":    30,
+    "Metal4":    50,
+    "Metal5":    67,
+    "TopMetal1": 126,
+    "TopMetal2": 134,
+}
+
+DRAWN  = 0
+PIN    = 2
+FILLER = 22
+NOFILL = 23
+SLIT   = 24
+
+# ============================================================================
+# Rules and patterns
+# ============================================================================
+
+# Spacings in um. Each keep-out is drawn 10 nm wider than its rule, because a
+# sized 45-degree edge can round to just under the rule on the 1 nm grid.
+SLACK            = 0.01
+GRID             = 0.005
+SEAL_SPACE       = 4.9    # Seal.b
+DEVICE_SPACE     = 1.5    # AFil.i, the largest of AFil.c to AFil.i and GFil.d to GFil.f
+DEVICE_FILL_SPACE = 1.0   # AFil.b 0.42, GFil.c 0.8 to fill already drawn
+METAL_SPACE      = 0.42   # MFil.b, MFil.c
+METAL_TRANS      = 1.0    # MFil.d
+TOP_SPACE        = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
+TOP_TRANS        = 4.9    # TM1Fil.d, TM2Fil.d
+
+# Activ and GatPoly fill share one cell of 5.2 x 4.6 um. The GatPoly bar
+# crosses the Activ square and ends 0.45 um beyond it (GFil.j asks 0.18), as
+# in the kit's own fill. Activ takes 48% of the cell and GatPoly 25%.
+DEVICE_PITCH = (5.2, 4.6)
+DEVICE_SHAPES = (
+    ((ACTIV[0], FILLER),   (0.9, 0.6, 4.3, 4.0)),
+    ((GATPOLY[0], FILLER), (0.45, 1.6, 4.75, 3.0)),
+)
+
+# Squares (side, pitch) in um, the second pass filling what the first left.
+# Metal: 1.0 to 5.0 um wide (MFil.a1, MFil.a2). TopMetal: 5 to 10 um (TMxFil.a, a1).
+METAL_PASSES = ((3.0, 3.8), (1.0, 1.45))
+TOP_PASSES   = ((8.0, 11.2), (5.0, 8.2))
+
+
+class FillError(Exception):
+    pass
+
+
+# ============================================================================
+# Input
+# ============================================================================
+
+def load(path, top_name):
+    if not path.is_file():
+        raise FillError(f"{path} not found")
+    layout = db.Layout()
+    layout.read(str(path))
+    if top_name:
+        top = layout.cell(top_name)
+        if top is None:
+            raise FillError(f"{path} has no cell {top_name}")
+    else:
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            raise FillError(f"{path} has {len(tops)} top cells, name one with --top")
+        top = tops[0]
+    return layout, top
+
+
+def um(layout, value):
+    return round(value / layout.dbu)
+
+
+def flat(layout, cell, layer, recursive=True):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    if recursive:
+        return db.Region(cell.begin_shapes_rec(index))
+    return db.Region(cell.shapes(index))
+
+
+def has_layer(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    return index is not None and not cell.bbox(index).empty()
+
+
+# ============================================================================
+# Fill area and keep-outs
+# ============================================================================
+
+def seal_cells(layout, top):
+    seals = [instance for instance in top.each_inst() if has_layer(layout, instance.cell, EDGESEAL)]
+    if not seals and not has_layer(layout, top, EDGESEAL):
+        raise FillError(f"no seal ring (EdgeSeal {EDGESEAL[0]}/{EDGESEAL[1]}) in {top.name}")
+    return seals
+
+
+# The inside of the seal ring, held off the ring by Seal.b
+def fill_area(layout, top):
+    ring = flat(layout, top, EDGESEAL).merged()
+    inside = ring.holes()
+    if inside.is_empty():
+        raise FillError("the seal ring is not closed")
+    return inside.sized(-um(layout, SEAL_SPACE + SLACK))
+
+
+# Boxes of every placed cell but the seal ring. Device-layer fill stays out
+# of them, so their own Activ, wells and implants need not be read.
+def outlines(layout, top, seals):
+    boxes = db.Region()
+    seal_ids = {instance.cell_index for instance in seals}
+    for instance in top.each_inst():
+        if instance.cell_index in seal_ids:
+            continue
+        cell_box = instance.cell.bbox()
+        array = instance.cell_inst
+        for transform in array.each_cplx_trans():
+            boxes.insert(cell_box.transformed(transform))
+    return boxes.merged()
+
+
+def device_keepout(layout, top, seals, cell_boxes):
+    shapes = cell_boxes.dup()
+    for layer in DEVICE_LAYERS:
+        shapes += flat(layout, top, layer, recursive=False)
+        for instance in seals:
+            for transform in instance.cell_inst.each_cplx_trans():
+                shapes += flat(layout, instance.cell, layer).transformed(transform)
+    keepout = shapes.merged().sized(um(layout, DEVICE_SPACE + SLACK))
+
+    for layer in (ACTIV, GATPOLY):
+        keepout += flat(layout, top, (layer[0], FILLER)).sized(um(layout, DEVICE_FILL_SPACE + SLACK))
+        keepout += flat(layout, top, (layer[0], NOFILL))
+    return keepout.merged()
+
+
+def metal_keepout(layout, top, number, space, trans_space, trans):
+    metal = flat(layout, top, (number, DRAWN))
+    metal += flat(layout, top, (number, PIN))
+    metal += flat(layout, top, (number, FILLER))
+    metal += flat(layout, top, (number, SLIT))
+    keepout = metal.merged().sized(um(layout, space + SLACK))
+    keepout += trans.sized(um(layout, trans_space + SLACK))
+    keepout += flat(layout, top, (number, NOFILL))
+    keepout += flat(layout, top, NO_METAL_FILL)
+    return keepout.merged()
+
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+def pattern(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for layer, box in shapes:
+        cell.shapes(layout.layer(*layer)).insert(db.DBox(*box))
+    return cell
+
+
+def place(layout, holder, region, cell, footprint, pitch, origin, remaining=None, margin=0.0):
+    holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(layout, footprint[0]), um(layout, footprint[1])),
+                       db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), origin,
+                       remaining, db.Vector(um(layout, margin), um(layout, margin)))
+
+
+# Each fill polygon gets its own grid origin, which may lie off the 5 nm
+# manufacturing grid. Rounding a placement moves it by at most 2 nm, which
+# the 10 nm slack in every keep-out absorbs.
+def snap(layout, holder):
+    grid = um(layout, GRID)
+    moves = []
+    for instance in holder.each_inst():
+        shift = instance.trans.disp
+        snapped = db.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid)
+        if snapped != shift:
+            moves.append((instance, snapped))
+    for instance, snapped in moves:
+        instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
+
+
+def fill_squares(layout, holder, region, name, number, passes):
+    region = region.merged()
+    for index, (side, pitch) in enumerate(passes):
+        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), (0.0, 0.0, side, side))])
+        last = index == len(passes) - 1
+        remaining = None if last else db.Region()
+        place(layout, holder, region, cell, (side, side), (pitch, pitch), None, remaining, pitch - side)
+        if not last:
+            region = remaining
+
+
+def count_fill(layout, holder, layer):
+    index = layout.find_layer(*layer)
+    return 0 if index is None else holder.shapes(index).size()
+
+
+def fill(layout, top, prefix):
+    seals = seal_cells(layout, top)
+    area = fill_area(layout, top)
+    cell_boxes = outlines(layout, top, seals)
+    trans = flat(layout, top, TRANS)
+    holder = layout.create_cell(f"{prefix}_holder")
+    report = []
+
+    # Activ and GatPoly
+    start = time.time()
+    region = area - device_keepout(layout, top, seals, cell_boxes)
+    cell = pattern(layout, f"{prefix}_device", DEVICE_SHAPES)
+    place(layout, holder, region, cell, DEVICE_PITCH, DEVICE_PITCH, None)
+    report.append(("Activ and GatPoly", time.time() - start))
+
+    # Metal1 to TopMetal2
+    for name, number in METALS.items():
+        start = time.time()
+        top_metal = name.startswith("TopMetal")
+        space, trans_space, passes = (TOP_SPACE, TOP_TRANS, TOP_PASSES) if top_metal else \
+                                     (METAL_SPACE, METAL_TRANS, METAL_PASSES)
+        region = area - metal_keepout(layout, top, number, space, trans_space, trans)
+        fill_squares(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
+        report.append((name, time.time() - start))
+
+    # Fill shapes go flat into the top cell
+    snap(layout, holder)
+    holder.flatten(-1, True)
+    for layer in layout.layer_indexes():
+        top.shapes(layer).insert(holder.shapes(layer))
+    holder.delete()
+
+    counts = {name: count_fill(layout, top, (number, FILLER)) for name, number in METALS.items()}
+    counts["Activ"] = count_fill(layout, top, (ACTIV[0], FILLER))
+    counts["GatPoly"] = count_fill(layout, top, (GATPOLY[0], FILLER))
+    return report, counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Add Activ, GatPoly and metal fill to the top cell of a GDS.")
+    parser.add_argument("gds")
+    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--top", help="top cell, where the GDS holds more than one")
+    options = parser.parse_args()
+
+    start = time.time()
+    try:
+        layout, top = load(Path(options.gds), options.top)
+        prefix = f"{top.name}_fill"
+        if any(cell.name.startswith(prefix) for cell in layout.each_cell()):
+            raise FillError(f"{options.gds} already holds cells named {prefix}*")
+        report, counts = fill(layout, top, prefix)
+    except (FillError, RuntimeError) as error:
+        print(f"fill: FAIL  {error}")
+        return 1
+
+    for name, seconds in report:
+        print(f"fill: {name:<18} {seconds:6.1f} s")
+    for name, count in counts.items():
+        print(f"fill: {name:<18} {count:9d} shapes")
+
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(options.output, save)
+    print(f"fill: wrote {options.output} cell {top.name} in {time.time() - start:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
