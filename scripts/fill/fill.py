@@ -14,17 +14,19 @@ import klayout.db as db
 # Layers
 # ============================================================================
 
-ACTIV        = (1, 0)
-GATPOLY      = (5, 0)
-CONT         = (6, 0)
-NSD_BLOCK    = (7, 21)
-PSD          = (14, 0)
-TRANS        = (26, 0)
-SALBLOCK     = (28, 0)
-NWELL        = (31, 0)
-NBULAY       = (32, 0)
-EDGESEAL     = (39, 0)
-PWELL_BLOCK  = (46, 21)
+ACTIV         = (1, 0)
+GATPOLY       = (5, 0)
+CONT          = (6, 0)
+NSD_BLOCK     = (7, 21)
+PASSIV        = (9, 0)
+PSD           = (14, 0)
+TRANS         = (26, 0)
+SALBLOCK      = (28, 0)
+NWELL         = (31, 0)
+NBULAY        = (32, 0)
+EDGESEAL      = (39, 0)
+DFPAD         = (41, 0)
+PWELL_BLOCK   = (46, 21)
 NO_METAL_FILL = (160, 0)
 
 DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL_BLOCK)
@@ -51,15 +53,15 @@ SLIT   = 24
 
 # Spacings in um. Each keep-out is drawn 10 nm wider than its rule, because a
 # sized 45-degree edge can round to just under the rule on the 1 nm grid.
-SLACK            = 0.01
-GRID             = 0.005
-SEAL_SPACE       = 4.9    # Seal.b
-DEVICE_SPACE     = 1.5    # AFil.i, the largest of AFil.c to AFil.i and GFil.d to GFil.f
-DEVICE_FILL_SPACE = 1.0   # AFil.b 0.42, GFil.c 0.8 to fill already drawn
-METAL_SPACE      = 0.42   # MFil.b, MFil.c
-METAL_TRANS      = 1.0    # MFil.d
-TOP_SPACE        = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
-TOP_TRANS        = 4.9    # TM1Fil.d, TM2Fil.d
+SLACK        = 0.01
+GRID         = 0.005
+SEAL_SPACE   = 4.9    # Seal.b
+DEVICE_SPACE = 1.5    # AFil.i, the largest of AFil.c to AFil.i and GFil.d to GFil.f
+DEVICE_FILL  = 1.0    # AFil.b 0.42 and GFil.c 0.8, to fill drawn before
+METAL_SPACE  = 0.42   # MFil.b, MFil.c
+METAL_TRANS  = 1.0    # MFil.d
+TOP_SPACE    = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
+TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
 
 # Activ and GatPoly fill share one cell of 5.2 x 4.6 um. The GatPoly bar
 # crosses the Activ square and ends 0.45 um beyond it (GFil.j asks 0.18), as
@@ -70,10 +72,25 @@ DEVICE_SHAPES = (
     ((GATPOLY[0], FILLER), (0.45, 1.6, 4.75, 3.0)),
 )
 
-# Squares (side, pitch) in um, the second pass filling what the first left.
-# Metal: 1.0 to 5.0 um wide (MFil.a1, MFil.a2). TopMetal: 5 to 10 um (TMxFil.a, a1).
-METAL_PASSES = ((3.0, 3.8), (1.0, 1.45))
-TOP_PASSES   = ((8.0, 11.2), (5.0, 8.2))
+# Fill passes (width, height, space) in um, each filling what the ones before
+# left. Metal fill is 1 to 5 um wide (MFil.a1, MFil.a2), TopMetal fill 5 to
+# 10 um (TMxFil.a, TMxFil.a1). The bars of the second pass run along the
+# routing direction of their layer, so they fit the channels between wires.
+SQUARES    = (3.0, 3.0, 0.8)
+SMALL      = (1.0, 1.0, 0.45)
+HORIZONTAL = (SQUARES, (4.6, 1.0, 0.45), SMALL)
+VERTICAL   = (SQUARES, (1.0, 4.6, 0.45), SMALL)
+TOP        = ((8.0, 8.0, 3.2), (5.0, 5.0, 3.2))
+
+PASSES = {
+    "Metal1":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
+    "Metal2":    (METAL_SPACE, METAL_TRANS, VERTICAL),
+    "Metal3":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
+    "Metal4":    (METAL_SPACE, METAL_TRANS, VERTICAL),
+    "Metal5":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
+    "TopMetal1": (TOP_SPACE, TOP_TRANS, TOP),
+    "TopMetal2": (TOP_SPACE, TOP_TRANS, TOP),
+}
 
 
 class FillError(Exception):
@@ -164,12 +181,14 @@ def device_keepout(layout, top, seals, cell_boxes):
     keepout = shapes.merged().sized(um(layout, DEVICE_SPACE + SLACK))
 
     for layer in (ACTIV, GATPOLY):
-        keepout += flat(layout, top, (layer[0], FILLER)).sized(um(layout, DEVICE_FILL_SPACE + SLACK))
+        keepout += flat(layout, top, (layer[0], FILLER)).sized(um(layout, DEVICE_FILL + SLACK))
         keepout += flat(layout, top, (layer[0], NOFILL))
     return keepout.merged()
 
 
-def metal_keepout(layout, top, number, space, trans_space, trans):
+# Pad openings are kept free of fill on every metal, so that no floating
+# metal lies under a bond.
+def metal_keepout(layout, top, number, space, trans_space, trans, pads):
     metal = flat(layout, top, (number, DRAWN))
     metal += flat(layout, top, (number, PIN))
     metal += flat(layout, top, (number, FILLER))
@@ -178,6 +197,7 @@ def metal_keepout(layout, top, number, space, trans_space, trans):
     keepout += trans.sized(um(layout, trans_space + SLACK))
     keepout += flat(layout, top, (number, NOFILL))
     keepout += flat(layout, top, NO_METAL_FILL)
+    keepout += pads.sized(um(layout, space + SLACK))
     return keepout.merged()
 
 
@@ -192,9 +212,9 @@ def pattern(layout, name, shapes):
     return cell
 
 
-def place(layout, holder, region, cell, footprint, pitch, origin, remaining=None, margin=0.0):
+def place(layout, holder, region, cell, footprint, pitch, remaining=None, margin=0.0):
     holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(layout, footprint[0]), um(layout, footprint[1])),
-                       db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), origin,
+                       db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), None,
                        remaining, db.Vector(um(layout, margin), um(layout, margin)))
 
 
@@ -213,20 +233,20 @@ def snap(layout, holder):
         instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
 
 
-def fill_squares(layout, holder, region, name, number, passes):
+def fill_metal(layout, holder, region, name, number, passes):
     region = region.merged()
-    for index, (side, pitch) in enumerate(passes):
-        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), (0.0, 0.0, side, side))])
+    for index, (width, height, space) in enumerate(passes):
+        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), (0.0, 0.0, width, height))])
         last = index == len(passes) - 1
         remaining = None if last else db.Region()
-        place(layout, holder, region, cell, (side, side), (pitch, pitch), None, remaining, pitch - side)
+        place(layout, holder, region, cell, (width, height), (width + space, height + space), remaining, space)
         if not last:
             region = remaining
 
 
-def count_fill(layout, holder, layer):
+def count_fill(layout, cell, layer):
     index = layout.find_layer(*layer)
-    return 0 if index is None else holder.shapes(index).size()
+    return 0 if index is None else cell.shapes(index).size()
 
 
 def fill(layout, top, prefix):
@@ -234,6 +254,7 @@ def fill(layout, top, prefix):
     area = fill_area(layout, top)
     cell_boxes = outlines(layout, top, seals)
     trans = flat(layout, top, TRANS)
+    pads = (flat(layout, top, PASSIV) + flat(layout, top, DFPAD)) & area
     holder = layout.create_cell(f"{prefix}_holder")
     report = []
 
@@ -241,17 +262,15 @@ def fill(layout, top, prefix):
     start = time.time()
     region = area - device_keepout(layout, top, seals, cell_boxes)
     cell = pattern(layout, f"{prefix}_device", DEVICE_SHAPES)
-    place(layout, holder, region, cell, DEVICE_PITCH, DEVICE_PITCH, None)
+    place(layout, holder, region, cell, DEVICE_PITCH, DEVICE_PITCH)
     report.append(("Activ and GatPoly", time.time() - start))
 
     # Metal1 to TopMetal2
     for name, number in METALS.items():
         start = time.time()
-        top_metal = name.startswith("TopMetal")
-        space, trans_space, passes = (TOP_SPACE, TOP_TRANS, TOP_PASSES) if top_metal else \
-                                     (METAL_SPACE, METAL_TRANS, METAL_PASSES)
-        region = area - metal_keepout(layout, top, number, space, trans_space, trans)
-        fill_squares(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
+        space, trans_space, passes = PASSES[name]
+        region = area - metal_keepout(layout, top, number, space, trans_space, trans, pads)
+        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
         report.append((name, time.time() - start))
 
     # Fill shapes go flat into the top cell
