@@ -82,14 +82,19 @@ HORIZONTAL = (SQUARES, (4.6, 1.0, 0.45), SMALL)
 VERTICAL   = (SQUARES, (1.0, 4.6, 0.45), SMALL)
 TOP        = ((8.0, 8.0, 3.2), (5.0, 5.0, 3.2))
 
+# Rule space to other shapes, to TRANS, and the least space between fill
+# shapes (MFil.b 0.42, TMxFil.b 3.0)
+LOWER = (METAL_SPACE, METAL_TRANS, 0.45)
+UPPER = (TOP_SPACE, TOP_TRANS, 3.2)
+
 PASSES = {
-    "Metal1":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
-    "Metal2":    (METAL_SPACE, METAL_TRANS, VERTICAL),
-    "Metal3":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
-    "Metal4":    (METAL_SPACE, METAL_TRANS, VERTICAL),
-    "Metal5":    (METAL_SPACE, METAL_TRANS, HORIZONTAL),
-    "TopMetal1": (TOP_SPACE, TOP_TRANS, TOP),
-    "TopMetal2": (TOP_SPACE, TOP_TRANS, TOP),
+    "Metal1":    (LOWER, HORIZONTAL),
+    "Metal2":    (LOWER, VERTICAL),
+    "Metal3":    (LOWER, HORIZONTAL),
+    "Metal4":    (LOWER, VERTICAL),
+    "Metal5":    (LOWER, HORIZONTAL),
+    "TopMetal1": (UPPER, TOP),
+    "TopMetal2": (UPPER, TOP),
 }
 
 
@@ -187,17 +192,18 @@ def device_keepout(layout, top, seals, cell_boxes):
 
 
 # Pad openings are kept free of fill on every metal, so that no floating
-# metal lies under a bond.
-def metal_keepout(layout, top, number, space, trans_space, trans, pads):
+# metal lies under a bond. The keep-outs are narrowed by the margin that each
+# fill footprint carries around its shape.
+def metal_keepout(layout, top, number, rules, margin, trans, pads):
+    space, trans_space, _ = rules
     metal = flat(layout, top, (number, DRAWN))
     metal += flat(layout, top, (number, PIN))
     metal += flat(layout, top, (number, FILLER))
     metal += flat(layout, top, (number, SLIT))
-    keepout = metal.merged().sized(um(layout, space + SLACK))
-    keepout += trans.sized(um(layout, trans_space + SLACK))
+    keepout = (metal.merged() + pads).sized(um(layout, space + SLACK - margin))
+    keepout += trans.sized(um(layout, trans_space + SLACK - margin))
     keepout += flat(layout, top, (number, NOFILL))
     keepout += flat(layout, top, NO_METAL_FILL)
-    keepout += pads.sized(um(layout, space + SLACK))
     return keepout.merged()
 
 
@@ -212,10 +218,10 @@ def pattern(layout, name, shapes):
     return cell
 
 
-def place(layout, holder, region, cell, footprint, pitch, remaining=None, margin=0.0):
+def place(layout, holder, region, cell, footprint, pitch, remaining=None):
     holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(layout, footprint[0]), um(layout, footprint[1])),
                        db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), None,
-                       remaining, db.Vector(um(layout, margin), um(layout, margin)))
+                       remaining, db.Vector(0, 0))
 
 
 # Each fill polygon gets its own grid origin, which may lie off the 5 nm
@@ -233,13 +239,18 @@ def snap(layout, holder):
         instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
 
 
-def fill_metal(layout, holder, region, name, number, passes):
-    region = region.merged()
-    for index, (width, height, space) in enumerate(passes):
-        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), (0.0, 0.0, width, height))])
+# Each shape sits in a footprint of half the least fill space around it.
+# Footprints never overlap, so fill in polygons that touch at a corner, or
+# from different passes, keeps the full space.
+def fill_metal(layout, holder, region, name, number, space, passes):
+    margin = space / 2
+    for index, (width, height, pitch_space) in enumerate(passes):
+        shape = (margin, margin, margin + width, margin + height)
+        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), shape)])
         last = index == len(passes) - 1
         remaining = None if last else db.Region()
-        place(layout, holder, region, cell, (width, height), (width + space, height + space), remaining, space)
+        place(layout, holder, region, cell, (width + space, height + space),
+              (width + pitch_space, height + pitch_space), remaining)
         if not last:
             region = remaining
 
@@ -268,9 +279,10 @@ def fill(layout, top, prefix):
     # Metal1 to TopMetal2
     for name, number in METALS.items():
         start = time.time()
-        space, trans_space, passes = PASSES[name]
-        region = area - metal_keepout(layout, top, number, space, trans_space, trans, pads)
-        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
+        rules, passes = PASSES[name]
+        space = rules[2]
+        region = (area - metal_keepout(layout, top, number, rules, space / 2, trans, pads)).merged()
+        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, space, passes)
         report.append((name, time.time() - start))
 
     # Fill shapes go flat into the top cell
