@@ -239,18 +239,20 @@ def snap(layout, holder):
         instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
 
 
-# Each shape sits in a footprint of half the least fill space around it.
-# Footprints never overlap, so fill in polygons that touch at a corner, or
-# from different passes, keeps the full space.
-def fill_metal(layout, holder, region, name, number, space, passes):
-    margin = space / 2
-    for index, (width, height, pitch_space) in enumerate(passes):
+# Each shape sits centred in a footprint as large as its pitch, so it keeps
+# half its pass's space to the footprint edge. Footprints never overlap, so
+# fill in polygons that touch at a corner, or from different passes, keeps
+# the least space. Footprints that tile without a gap also leave no slivers
+# for the next pass, which made it eight times slower.
+def fill_metal(layout, holder, region, name, number, passes):
+    for index, (width, height, space) in enumerate(passes):
+        margin = space / 2
         shape = (margin, margin, margin + width, margin + height)
         cell = pattern(layout, f"{name}_{index}", [((number, FILLER), shape)])
         last = index == len(passes) - 1
         remaining = None if last else db.Region()
-        place(layout, holder, region, cell, (width + space, height + space),
-              (width + pitch_space, height + pitch_space), remaining)
+        pitch = (width + space, height + space)
+        place(layout, holder, region, cell, pitch, pitch, remaining)
         if not last:
             region = remaining
 
@@ -280,9 +282,8 @@ def fill(layout, top, prefix):
     for name, number in METALS.items():
         start = time.time()
         rules, passes = PASSES[name]
-        space = rules[2]
-        region = (area - metal_keepout(layout, top, number, rules, space / 2, trans, pads)).merged()
-        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, space, passes)
+        region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, pads)).merged()
+        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
         report.append((name, time.time() - start))
 
     # Fill shapes go flat into the top cell
