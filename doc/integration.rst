@@ -3,7 +3,7 @@ Gomera-LSU integration notes
 =============================
 
 Gomera-LSU is delivered as a complete chip in IHP SG13G2, with its pad ring,
-seal ring and metal fill, for a 68-pin package. It runs from one 133 MHz
+seal ring and fill, for a 68-pin package. It runs from one 133 MHz
 clock, talks to a 16-bit SRAM or PROM with 6 check bits per half-word, and
 is controlled and tested by a host over SPI. The package and board pinout are
 those of the previous part. What the chip does at its pins and in its
@@ -25,7 +25,7 @@ database is signed off is stated in the README.
      - Content
      - Corners and modes
    * - GDS
-     - whole die with pad ring, bond pads, seal ring and metal fill
+     - whole die with pad ring, bond pads, seal ring and fill
      - none
    * - LEF
      - die abstract with outline, pads and routing obstructions

@@ -140,8 +140,9 @@ $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_route.odb
 	$(GOMERA_ORFS) do-finish
 
 # The seal ring comes from the kit's script and is merged with the GDS. The
-# fill of all layers is then drawn by the project's own script, flat in the
-# top cell, since the kit's Activ fill runs for hours on a die of this size.
+# fill of all layers is then drawn flat in the top cell by the project's own
+# script, because the kit's Activ fill had not ended after 27 minutes on a
+# die of this size.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GOMERA_SEAL = $(FLOW_BUILD)/gomera/sealring.gds
