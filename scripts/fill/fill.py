@@ -63,24 +63,34 @@ METAL_TRANS  = 1.0    # MFil.d
 TOP_SPACE    = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
 TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
 
-# Activ and GatPoly fill share one cell of 5.2 x 4.6 um. The GatPoly bar
-# crosses the Activ square and ends 0.45 um beyond it (GFil.j asks 0.18), as
-# in the kit's own fill. Activ takes 48% of the cell and GatPoly 25%.
-DEVICE_PITCH = (5.2, 4.6)
+# Activ and GatPoly fill share one cell of 5.2 x 5.2 um. The GatPoly square
+# covers the Activ square and overhangs it by 0.28 um on every side (GFil.j
+# asks 0.18). Activ takes 53% of the cell and GatPoly 70%, because on the
+# chip the fill can go only around the cells, where it must lift GatPoly
+# from 9% to over 15%.
+DEVICE_PITCH = (5.2, 5.2)
 DEVICE_SHAPES = (
-    ((ACTIV[0], FILLER),   (0.9, 0.6, 4.3, 4.0)),
-    ((GATPOLY[0], FILLER), (0.45, 1.6, 4.75, 3.0)),
+    ((ACTIV[0], FILLER),   (0.7, 0.7, 4.5, 4.5)),
+    ((GATPOLY[0], FILLER), (0.42, 0.42, 4.78, 4.78)),
 )
 
 # Fill passes (width, height, space) in um, each filling what the ones before
 # left. Metal fill is 1 to 5 um wide (MFil.a1, MFil.a2), TopMetal fill 5 to
 # 10 um (TMxFil.a, TMxFil.a1). The bars of the second pass run along the
 # routing direction of their layer, so they fit the channels between wires.
-SQUARES    = (3.0, 3.0, 0.8)
+# The first squares differ by layer. On the chip Metal2 fell just under its
+# window minimum and Metal4 and Metal5 came near their 60% global maximum.
 SMALL      = (1.0, 1.0, 0.45)
-HORIZONTAL = (SQUARES, (4.6, 1.0, 0.45), SMALL)
-VERTICAL   = (SQUARES, (1.0, 4.6, 0.45), SMALL)
+HORIZONTAL = ((3.0, 3.0, 0.8), (4.6, 1.0, 0.45), SMALL)
+DENSE      = ((3.5, 3.5, 0.6), (1.0, 4.6, 0.45), SMALL)
+SPARSE_V   = ((3.0, 3.0, 1.0), (1.0, 4.6, 0.45), SMALL)
+SPARSE_H   = ((3.0, 3.0, 1.0), (4.6, 1.0, 0.45), SMALL)
 TOP        = ((8.0, 8.0, 3.2), (5.0, 5.0, 3.2))
+
+# The last pass is repeated on what it left, because the pieces left by one
+# round take their own grid origin in the next and so fit narrow channels.
+# Repeating the larger shapes as well took more area than it gave.
+ROUNDS = 3
 
 # Rule space to other shapes, to TRANS, and the least space between fill
 # shapes (MFil.b 0.42, TMxFil.b 3.0)
@@ -89,10 +99,10 @@ UPPER = (TOP_SPACE, TOP_TRANS, 3.2)
 
 PASSES = {
     "Metal1":    (LOWER, HORIZONTAL),
-    "Metal2":    (LOWER, VERTICAL),
+    "Metal2":    (LOWER, DENSE),
     "Metal3":    (LOWER, HORIZONTAL),
-    "Metal4":    (LOWER, VERTICAL),
-    "Metal5":    (LOWER, HORIZONTAL),
+    "Metal4":    (LOWER, SPARSE_V),
+    "Metal5":    (LOWER, SPARSE_H),
     "TopMetal1": (UPPER, TOP),
     "TopMetal2": (UPPER, TOP),
 }
@@ -249,12 +259,15 @@ def fill_metal(layout, holder, region, name, number, passes):
         margin = space / 2
         shape = (margin, margin, margin + width, margin + height)
         cell = pattern(layout, f"{name}_{index}", [((number, FILLER), shape)])
-        last = index == len(passes) - 1
-        remaining = None if last else db.Region()
         pitch = (width + space, height + space)
-        place(layout, holder, region, cell, pitch, pitch, remaining)
-        if not last:
+        rounds = ROUNDS if index == len(passes) - 1 else 1
+        for _ in range(rounds):
+            placed = holder.child_instances()
+            remaining = db.Region()
+            place(layout, holder, region, cell, pitch, pitch, remaining)
             region = remaining
+            if holder.child_instances() == placed:
+                break
 
 
 def count_fill(layout, cell, layer):
@@ -292,6 +305,8 @@ def fill(layout, top, prefix):
     for layer in layout.layer_indexes():
         top.shapes(layer).insert(holder.shapes(layer))
     holder.delete()
+    for cell in [cell for cell in layout.each_cell() if cell.name.startswith(prefix)]:
+        cell.delete()
 
     counts = {name: count_fill(layout, top, (number, FILLER)) for name, number in METALS.items()}
     counts["Activ"] = count_fill(layout, top, (ACTIV[0], FILLER))
