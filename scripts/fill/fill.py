@@ -1,0 +1,348 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# fill.py  Activ, GatPoly and metal fill inside the seal ring
+# ----------------------------------------------------------------------------
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as db
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+ACTIV         = (1, 0)
+GATPOLY       = (5, 0)
+CONT          = (6, 0)
+NSD_BLOCK     = (7, 21)
+PASSIV        = (9, 0)
+PSD           = (14, 0)
+TRANS         = (26, 0)
+SALBLOCK      = (28, 0)
+NWELL         = (31, 0)
+NBULAY        = (32, 0)
+EDGESEAL      = (39, 0)
+DFPAD         = (41, 0)
+PWELL_BLOCK   = (46, 21)
+NO_METAL_FILL = (160, 0)
+
+DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL_BLOCK)
+
+METALS = {
+    "Metal1":    8,
+    "Metal2":    10,
+    "Metal3":    30,
+    "Metal4":    50,
+    "Metal5":    67,
+    "TopMetal1": 126,
+    "TopMetal2": 134,
+}
+
+DRAWN  = 0
+PIN    = 2
+FILLER = 22
+NOFILL = 23
+SLIT   = 24
+
+# ============================================================================
+# Rules and patterns
+# ============================================================================
+
+# Spacings in um. Each keep-out is drawn 10 nm wider than its rule, because a
+# sized 45-degree edge can round to just under the rule on the 1 nm grid.
+SLACK        = 0.01
+GRID         = 0.005
+SEAL_SPACE   = 4.9    # Seal.b
+DEVICE_SPACE = 1.5    # AFil.i, the largest of AFil.c to AFil.i and GFil.d to GFil.f
+DEVICE_FILL  = 1.0    # AFil.b 0.42 and GFil.c 0.8, to fill drawn before
+METAL_SPACE  = 0.42   # MFil.b, MFil.c
+METAL_TRANS  = 1.0    # MFil.d
+TOP_SPACE    = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
+TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
+
+# Activ and GatPoly fill share one cell of 5.2 x 5.2 um. The GatPoly square
+# covers the Activ square and overhangs it by 0.28 um on every side (GFil.j
+# asks 0.18). Activ takes 53% of the cell and GatPoly 70%, because on the
+# chip the fill can go only around the cells, where it must lift GatPoly
+# from 9% to over 15%.
+DEVICE_PITCH = (5.2, 5.2)
+DEVICE_SHAPES = (
+    ((ACTIV[0], FILLER),   (0.7, 0.7, 4.5, 4.5)),
+    ((GATPOLY[0], FILLER), (0.42, 0.42, 4.78, 4.78)),
+)
+
+# Fill passes (width, height, space) in um, each filling what the ones before
+# left. Metal fill is 1 to 5 um wide (MFil.a1, MFil.a2), TopMetal fill 5 to
+# 10 um (TMxFil.a, TMxFil.a1). The bars of the second pass run along the
+# routing direction of their layer, so they fit the channels between wires.
+# The first squares differ by layer. On the chip Metal2 fell just under its
+# window minimum and Metal4 and Metal5 came near their 60% global maximum.
+SMALL      = (1.0, 1.0, 0.45)
+HORIZONTAL = ((3.0, 3.0, 0.8), (4.6, 1.0, 0.45), SMALL)
+DENSE      = ((3.5, 3.5, 0.6), (1.0, 4.6, 0.45), SMALL)
+SPARSE_V   = ((3.0, 3.0, 1.0), (1.0, 4.6, 0.45), SMALL)
+SPARSE_H   = ((3.0, 3.0, 1.0), (4.6, 1.0, 0.45), SMALL)
+TOP        = ((8.0, 8.0, 3.2), (5.0, 5.0, 3.2))
+
+# The last pass is repeated on what it left, because the pieces left by one
+# round take their own grid origin in the next and so fit narrow channels.
+# Repeating the larger shapes as well took more area than it gave.
+ROUNDS = 3
+
+# Rule space to other shapes, to TRANS, and the least space between fill
+# shapes (MFil.b 0.42, TMxFil.b 3.0)
+LOWER = (METAL_SPACE, METAL_TRANS, 0.45)
+UPPER = (TOP_SPACE, TOP_TRANS, 3.2)
+
+PASSES = {
+    "Metal1":    (LOWER, HORIZONTAL),
+    "Metal2":    (LOWER, DENSE),
+    "Metal3":    (LOWER, HORIZONTAL),
+    "Metal4":    (LOWER, SPARSE_V),
+    "Metal5":    (LOWER, SPARSE_H),
+    "TopMetal1": (UPPER, TOP),
+    "TopMetal2": (UPPER, TOP),
+}
+
+
+class FillError(Exception):
+    pass
+
+
+# ============================================================================
+# Input
+# ============================================================================
+
+def load(path, top_name):
+    if not path.is_file():
+        raise FillError(f"{path} not found")
+    layout = db.Layout()
+    layout.read(str(path))
+    if top_name:
+        top = layout.cell(top_name)
+        if top is None:
+            raise FillError(f"{path} has no cell {top_name}")
+    else:
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            raise FillError(f"{path} has {len(tops)} top cells, name one with --top")
+        top = tops[0]
+    return layout, top
+
+
+def um(layout, value):
+    return round(value / layout.dbu)
+
+
+def flat(layout, cell, layer, recursive=True):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    if recursive:
+        return db.Region(cell.begin_shapes_rec(index))
+    return db.Region(cell.shapes(index))
+
+
+def has_layer(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    return index is not None and not cell.bbox(index).empty()
+
+
+# ============================================================================
+# Fill area and keep-outs
+# ============================================================================
+
+def seal_cells(layout, top):
+    seals = [instance for instance in top.each_inst() if has_layer(layout, instance.cell, EDGESEAL)]
+    if not seals and not has_layer(layout, top, EDGESEAL):
+        raise FillError(f"no seal ring (EdgeSeal {EDGESEAL[0]}/{EDGESEAL[1]}) in {top.name}")
+    return seals
+
+
+# The inside of the seal ring, held off the ring by Seal.b
+def fill_area(layout, top):
+    ring = flat(layout, top, EDGESEAL).merged()
+    inside = ring.holes()
+    if inside.is_empty():
+        raise FillError("the seal ring is not closed")
+    return inside.sized(-um(layout, SEAL_SPACE + SLACK))
+
+
+# Boxes of every placed cell but the seal ring. Device-layer fill stays out
+# of them, so their own Activ, wells and implants need not be read.
+def outlines(layout, top, seals):
+    boxes = db.Region()
+    seal_ids = {instance.cell_index for instance in seals}
+    for instance in top.each_inst():
+        if instance.cell_index in seal_ids:
+            continue
+        cell_box = instance.cell.bbox()
+        array = instance.cell_inst
+        for transform in array.each_cplx_trans():
+            boxes.insert(cell_box.transformed(transform))
+    return boxes.merged()
+
+
+def device_keepout(layout, top, seals, cell_boxes):
+    shapes = cell_boxes.dup()
+    for layer in DEVICE_LAYERS:
+        shapes += flat(layout, top, layer, recursive=False)
+        for instance in seals:
+            for transform in instance.cell_inst.each_cplx_trans():
+                shapes += flat(layout, instance.cell, layer).transformed(transform)
+    keepout = shapes.merged().sized(um(layout, DEVICE_SPACE + SLACK))
+
+    for layer in (ACTIV, GATPOLY):
+        keepout += flat(layout, top, (layer[0], FILLER)).sized(um(layout, DEVICE_FILL + SLACK))
+        keepout += flat(layout, top, (layer[0], NOFILL))
+    return keepout.merged()
+
+
+# Pad openings are kept free of fill on every metal, so that no floating
+# metal lies under a bond. The keep-outs are narrowed by the margin that each
+# fill footprint carries around its shape.
+def metal_keepout(layout, top, number, rules, margin, trans, pads):
+    space, trans_space, _ = rules
+    metal = flat(layout, top, (number, DRAWN))
+    metal += flat(layout, top, (number, PIN))
+    metal += flat(layout, top, (number, FILLER))
+    metal += flat(layout, top, (number, SLIT))
+    keepout = (metal.merged() + pads).sized(um(layout, space + SLACK - margin))
+    keepout += trans.sized(um(layout, trans_space + SLACK - margin))
+    keepout += flat(layout, top, (number, NOFILL))
+    keepout += flat(layout, top, NO_METAL_FILL)
+    return keepout.merged()
+
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+def pattern(layout, name, shapes):
+    cell = layout.create_cell(name)
+    for layer, box in shapes:
+        cell.shapes(layout.layer(*layer)).insert(db.DBox(*box))
+    return cell
+
+
+def place(layout, holder, region, cell, footprint, pitch, remaining=None):
+    holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(layout, footprint[0]), um(layout, footprint[1])),
+                       db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), None,
+                       remaining, db.Vector(0, 0))
+
+
+# Each fill polygon gets its own grid origin, which may lie off the 5 nm
+# manufacturing grid. Rounding a placement moves it by at most 2 nm, which
+# the 10 nm slack in every keep-out absorbs.
+def snap(layout, holder):
+    grid = um(layout, GRID)
+    moves = []
+    for instance in holder.each_inst():
+        shift = instance.trans.disp
+        snapped = db.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid)
+        if snapped != shift:
+            moves.append((instance, snapped))
+    for instance, snapped in moves:
+        instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
+
+
+# Each shape sits centred in a footprint as large as its pitch, so it keeps
+# half its pass's space to the footprint edge. Footprints never overlap, so
+# fill in polygons that touch at a corner, or from different passes, keeps
+# the least space. Footprints that tile without a gap also leave no slivers
+# for the next pass, which made it eight times slower.
+def fill_metal(layout, holder, region, name, number, passes):
+    for index, (width, height, space) in enumerate(passes):
+        margin = space / 2
+        shape = (margin, margin, margin + width, margin + height)
+        cell = pattern(layout, f"{name}_{index}", [((number, FILLER), shape)])
+        pitch = (width + space, height + space)
+        rounds = ROUNDS if index == len(passes) - 1 else 1
+        for _ in range(rounds):
+            placed = holder.child_instances()
+            remaining = db.Region()
+            place(layout, holder, region, cell, pitch, pitch, remaining)
+            region = remaining
+            if holder.child_instances() == placed:
+                break
+
+
+def count_fill(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    return 0 if index is None else cell.shapes(index).size()
+
+
+def fill(layout, top, prefix):
+    seals = seal_cells(layout, top)
+    area = fill_area(layout, top)
+    cell_boxes = outlines(layout, top, seals)
+    trans = flat(layout, top, TRANS)
+    pads = (flat(layout, top, PASSIV) + flat(layout, top, DFPAD)) & area
+    holder = layout.create_cell(f"{prefix}_holder")
+    report = []
+
+    # Activ and GatPoly
+    start = time.time()
+    region = area - device_keepout(layout, top, seals, cell_boxes)
+    cell = pattern(layout, f"{prefix}_device", DEVICE_SHAPES)
+    place(layout, holder, region, cell, DEVICE_PITCH, DEVICE_PITCH)
+    report.append(("Activ and GatPoly", time.time() - start))
+
+    # Metal1 to TopMetal2
+    for name, number in METALS.items():
+        start = time.time()
+        rules, passes = PASSES[name]
+        region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, pads)).merged()
+        fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
+        report.append((name, time.time() - start))
+
+    # Fill shapes go flat into the top cell
+    snap(layout, holder)
+    holder.flatten(-1, True)
+    for layer in layout.layer_indexes():
+        top.shapes(layer).insert(holder.shapes(layer))
+    holder.delete()
+    for cell in [cell for cell in layout.each_cell() if cell.name.startswith(prefix)]:
+        cell.delete()
+
+    counts = {name: count_fill(layout, top, (number, FILLER)) for name, number in METALS.items()}
+    counts["Activ"] = count_fill(layout, top, (ACTIV[0], FILLER))
+    counts["GatPoly"] = count_fill(layout, top, (GATPOLY[0], FILLER))
+    return report, counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Add Activ, GatPoly and metal fill to the top cell of a GDS.")
+    parser.add_argument("gds")
+    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--top", help="top cell, where the GDS holds more than one")
+    options = parser.parse_args()
+
+    start = time.time()
+    try:
+        layout, top = load(Path(options.gds), options.top)
+        prefix = f"{top.name}_fill"
+        if any(cell.name.startswith(prefix) for cell in layout.each_cell()):
+            raise FillError(f"{options.gds} already holds cells named {prefix}*")
+        report, counts = fill(layout, top, prefix)
+    except (FillError, RuntimeError) as error:
+        print(f"fill: FAIL  {error}")
+        return 1
+
+    for name, seconds in report:
+        print(f"fill: {name:<18} {seconds:6.1f} s")
+    for name, count in counts.items():
+        print(f"fill: {name:<18} {count:9d} shapes")
+
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(options.output, save)
+    print(f"fill: wrote {options.output} cell {top.name} in {time.time() - start:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
