@@ -19,7 +19,7 @@ export ADDITIONAL_LEFS      += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lef/$(sram)
 export ADDITIONAL_SLOW_LIBS += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) $(LANE_RESULTS)/gomera_lane_slow.lib
 export ADDITIONAL_FAST_LIBS += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) $(LANE_RESULTS)/gomera_lane_fast.lib
 export ADDITIONAL_TYP_LIBS  += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib) $(LANE_RESULTS)/gomera_lane_typ.lib
-export ADDITIONAL_GDS       += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+export ADDITIONAL_GDS       += $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(LANE_RESULTS)/6_final.gds
 
 export LANE_SYNTH_ODB = $(LANE_RESULTS)/1_synth.odb
 
