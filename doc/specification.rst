@@ -767,18 +767,18 @@ from the synthesis of the frozen RTL (run C6) is listed below.
 =================================================  ==============
 Item                                               Value
 =================================================  ==============
-Top-level standard cells                           358,527 um2
+Top-level standard cells                           389,764 um2
 Lane standard cells, 3 x 219,308 um2               657,924 um2
 SRAM macros                                        567,768 um2
-Sum                                                1,584,219 um2
-Core area at 53%                                   2,989,092 um2
-Core side, square root                             1,728.90 um
+Sum                                                1,615,456 um2
+Core area at 53%                                   3,048,030 um2
+Core side, square root                             1,745.86 um
 Core side, rounded up to 58 x 30.24 um             1,753.92 um
 Margin per side, 101 rows of 3.78 um               381.78 um
 Die side, 1,753.92 + 2 x 381.78                    2,517.48 um
 Die area                                           6,337,706 um2
 Core area                                          3,076,235 um2
-Utilization of the rounded core                    51.5%
+Utilization of the rounded core                    52.5%
 =================================================  ==============
 
 The die is larger than the planned 2,300 um because the lane and the LSU
@@ -870,6 +870,14 @@ one, and exceed the clock-to-output of the flops that drive them by about
 0.6 ns with ideal clocks. Their clock pins are therefore aimed at the early
 end of the skew window, and hold delay cells are budgeted in the pin channels.
 
+The tree builder balances macro clock pins coarsely, so both kinds are set on
+the built tree before timing repair. Each lane clock pin is fed from a new
+buffer on an earlier level of the tree, with small buffers after it, so that
+the lane's flops (its pin arrival plus the mean of its own minimum and
+maximum insertion from its slow view) land on the mean arrival of the top
+registers. Each SRAM clock pin gets delay cells until it arrives 0.3 ns before
+that mean.
+
 11. Power grid
 ==============
 
@@ -953,3 +961,13 @@ the second. The difference must exceed its own count by exactly the two
 instructions outside the window, and the run fails otherwise. A counter that
 stopped during stalls would show a figure near 997.5 where the true one is
 about 950.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit df273b5. That commit made the SEC-DED column
+functions read the same in every tool, after the gate-level runs of the chip
+had failed on it, and the lane's last change (the fill PC increment in
+carry-select blocks, aeb6bde) came from the lane's first sign-off run. After
+the freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message.
