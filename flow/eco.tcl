@@ -76,6 +76,7 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 report_worst_slack -max
 report_worst_slack -min
 
+repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # The flow's hold margin was kept at the tree and at global route, so here
 # only real misses are repaired.
