@@ -38,22 +38,6 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports rst_n]
 }
 
-# check_setup finds clocks without the case analysis, so the SCK mux behind the
-# spi_sck pad also has its unselected input disabled: clk in func and mbist,
-# SCK in shift.
-set sck_mux {}
-foreach cell [get_fanout -from [get_ports spi_sck] -flat -only_cells -levels 2] {
-  if {[string match sg13g2_mux2* [get_property $cell ref_name]]} {
-    lappend sck_mux $cell
-  }
-}
-if {$mode in {func mbist flow}} {
-  set_disable_timing -from A1 -to X $sck_mux
-}
-if {$mode eq "shift"} {
-  set_disable_timing -from A0 -to X $sck_mux
-}
-
 # ============================================================================
 # clk
 # ============================================================================
