@@ -73,6 +73,18 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The extraction lands on no timing corner by itself, which left the slow
+# corner without wires (+0.83 ns on the lane of run L6, where sign-off read
+# -1.57 ns), so it is read back into each corner.
+set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+report_worst_slack -max
+report_worst_slack -min
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,0 +1,75 @@
+===================================
+Chip sign-off, first pass (C5, C6)
+===================================
+
+Run C5 built the chip from the RTL of commit f2c95b6 on the views of the
+routed lane of run L5, taken from the lane's global-route stage so that the
+chip could start before the lane's final stage. With the SRAM covers and a
+third of TopMetal1 held back in global routing, detailed routing reached no
+marker after 16 iterations, where the runs before it had stopped at 236
+shorts in the I-cache data row. The ECO stage of that run inserted 86 hold
+buffers but ended its reroute at 64 markers, so the routed database from
+before the ECO went on to the final stage. The seal ring, the lane's GDS and
+the project's own fill were merged into the GDS, and the whole sign-off
+command ran on it, all three modes and all corners.
+
+The checks that passed are lock, design, size, structure, equiv, placement,
+antenna, routing (no router marker), grid, bench, parasitics, corners,
+coverage, constrained, sdc, LVS, rtl and mutants. The misses are listed
+below with their cause and what was done.
+
+.. list-table:: Misses of run C5
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and action
+   * - gatesim, power, ir
+     - every gate-level run set ``error_flag`` after the first fill
+     - Yosys's Verilog reader evaluated the SEC-DED column functions
+       wrongly, so three of the four bus half-words of a fill decoded as
+       uncorrectable. The functions now use shifts (df273b5). With the
+       memory controller, the LSU and the MBIST synthesized by that reader
+       and simulated in the chip bench, all ten runs pass.
+   * - slack
+     - setup -3.34 ns (slow), SRAM address from the voter; hold -0.14 ns
+       (fast), 23 endpoints
+     - The platform's estimates take 2 ohm a cut on Via1 to Via4, the LEF
+       and sign-off 20 ohm. Repair at global route now uses the LEF's values
+       and keeps a 0.15 ns margin, and the ECO stage repairs on extracted
+       wires.
+   * - electrical
+     - 270 pins over the slew limit at the slow corner; the bus pads' pins
+       at 10.39 pF against 10 pF
+     - Slew as above. The pad pin carries the 10 pF board load plus its own
+       pin and wire, which no layout change can remove.
+   * - clocks
+     - clock-pin slew 339 ps at the typical corner on 3 of 3,611 pins
+     - Three leaf nets in the LSU, left to the next run.
+   * - crossings
+     - a reset crossing listed for mode shift matched nothing
+     - Sign-off does not search mode shift; the entry was removed.
+   * - exceptions
+     - two arc disables on the SCK mux matched no path
+     - The case analysis on ``test_mode`` covers them; removed.
+   * - macros
+     - the lane's LEF differs from the one the layout was made with
+     - The chip was built on the lane's views from its global-route stage.
+       The flow's own order (lane final stage, then its views, then the
+       chip) avoids it.
+
+The figures of the run are given in the table below.
+
+.. list-table:: Run C5
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Router markers, LVS
+     - 0, 26 of 26 items
+   * - Mutants caught
+     - 28 of 30, and 19 of 20 in control logic
+   * - Setup WNS, slow
+     - -3.34 ns
+   * - Hold WNS, fast
+     - -0.14 ns
