@@ -66,25 +66,25 @@ dict for {name net} $marked {
 
 # Repairs are judged on extracted wires with the kit's cut resistances
 # (20 ohm a cut on Via1 to Via4), which the flow's own estimates leave out.
-# On the routed lane those made the slow corner 0.5 to 0.8 ns worse on the
-# long nets that placement had buffered with the smallest buffers.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# The extraction lands on no timing corner by itself, which left the slow
-# corner without wires (+0.83 ns on the lane of run L6, where sign-off read
-# -1.57 ns), so it is read back into each corner.
+# extract_parasitics drops the router's patches from the database it runs
+# on (7,420 Metal2 minimum-area markers on the lane of run L6), so it runs
+# in a session of its own on the routed database, and its SPEF is read here
+# into every timing corner.
 set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef_file
+set extract_script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+set script [open $extract_script w]
+puts $script "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $script {foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}}
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+puts $script "write_spef $spef_file"
+close $script
+exec [info nameofexecutable] -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef_file
 }
-report_worst_slack -max
-report_worst_slack -min
-
 report_worst_slack -max
 report_worst_slack -min
 
