@@ -100,8 +100,53 @@ counts are given once a run reaches global and detailed routing.
      - not run
      - not run
      - 394,607
+   * - L5
+     - lane
+     - c4b96aa
+     - final, whole sign-off
+     - -1.440
+     - -195.6
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 276,805
+   * - C5
+     - chip
+     - f2c95b6
+     - final, whole sign-off (lane views of L5)
+     - -3.340
+     - not recorded
+     - -0.138 (fast)
+     - 0
+     - 0 (router), 2 density
+     - 458,878
+   * - L6
+     - lane
+     - df273b5
+     - final, whole sign-off
+     - -1.569
+     - -56.9
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 274,718
+   * - C6
+     - chip
+     - ffbee2c (RTL df273b5)
+     - final, whole sign-off (lane views of L6)
+     - -2.637
+     - see record
+     - -0.103 (fast)
+     - 0
+     - {C6_DRC}
+     - {C6_AREA}
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
 held RTL changes not yet committed at the time (lane and LSU timing work), so
 their figures are indicative until they are repeated from a commit.
+Runs L5 to C6 are the first pass to GDS and through the whole sign-off
+command, recorded in ``lane_signoff.rst`` and ``chip_signoff.rst``. From
+L5 on, slack is sign-off's, with its extraction and clocks propagated. The
+sign-off figures of the kept runs stand in ``signoff.csv``, written by the
+command's ``--record``.

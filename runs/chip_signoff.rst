@@ -73,3 +73,70 @@ The figures of the run are given in the table below.
      - -3.34 ns
    * - Hold WNS, fast
      - -0.14 ns
+
+Run C6 was built from the frozen RTL (df273b5) with the flow of ffbee2c: the
+lane's views from run L6, repair at global route with the technology LEF's
+via resistance and a 0.15 ns margin, and the SDC's fixes. Detailed routing
+again reached no marker (16 iterations). The ECO stage was not run, since
+its reroute had failed on the lane (DRT-1010), so the routed database went
+to the final stage, the GDS with the seal ring, the lane's GDS and the own
+fill. The whole sign-off command then ran on it in all three modes.
+
+.. image:: gomera_final.png
+   :width: 300
+
+The misses that remain in run C6 are listed below. Everything else that had
+failed in run C5 passes, except the lane's LEF (the same cause as in C5).
+
+.. list-table:: Misses of run C6
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -2.637 ns at the slow corner, 187 of 8,619 endpoints; hold
+       -0.103 ns at the fast corner (14 scan hops in the LSU) and -0.018 ns
+       at the typical corner (2 I-cache SRAM address pins)
+     - The I-cache return and SRAM address nets carry slews up to 4.9 ns in
+       sign-off's extraction. The ECO stage, which repairs on extracted wires
+       and hold, was not run on this database.
+   * - electrical
+     - 170 pins over the slew limit at the slow corner; the bus pad pins at
+       10.39 pF against 10 pF
+     - The same long nets; the pad pins carry the board load itself.
+   * - clocks
+     - clock-pin slew 374 ps at the typical corner on 6 of 3,631 pins
+     - Leaf nets of the voter's compare flops.
+   * - gatesim
+     - 4 of 20 items pass. From seed 2 the synthesized netlist resyncs once
+       right after reset (ERROR_STATUS bit 8, RESYNC_COUNT 1); the final
+       netlist hangs from seed 1 and shows the same resync from seed 3
+     - The RTL passes from the same seeds, so a register that the reset
+       does not reach differs between the levels' random starts. Not found
+       yet.
+   * - macros
+     - the lane's LEF differs from the one the layout was made with
+     - The chip was built on the lane's views from its global-route stage.
+
+The project's own checks ran on the final results of both levels, as listed
+below.
+
+.. list-table:: Own checks on runs L6 and C6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-tree``
+     - FAIL: insertion at most 2.984 ns (limit 3.5), skew 0.905 ns slow and
+       0.621 ns fast (limit 0.6); the SRAM pins arrive 0.06 to 0.37 ns before
+       the register mean at the slow corner, and the latest sink is an LSU
+       tag flop
+   * - ``make tm2-spacing``
+     - PASS: no TM2.bR violation among 285 TopMetal2 polygons
+   * - ``make flat-timing``
+     - FAIL: flat setup -1.860 ns (func and mbist, slow) and hold -0.123 ns
+       (fast), within 0.025 ns of each level's own reading in the flow's
+       extraction
+   * - ``make utilization``
+     - PASS: 52.51% by synthesized cells (61.43% placed)

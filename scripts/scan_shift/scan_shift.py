@@ -127,12 +127,19 @@ def simulate(level, netlists, lengths, models, work, seed):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain.")
-    parser.add_argument("levels", nargs="*", default=["lane", "gomera"], choices=sorted(LEVELS))
+    # Newer Python checks a list default against the choices as one value,
+    # so the default is filled in after parsing.
+    parser.add_argument("levels", nargs="*", help="lane, gomera or both (the default)")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-scan-net", action="store_true",
                         help="cut one scan net in a scratch copy of each netlist")
     options = parser.parse_args()
+    if not options.levels:
+        options.levels = ["lane", "gomera"]
+    for level in options.levels:
+        if level not in LEVELS:
+            parser.error(f"unknown level {level}, choose from {', '.join(sorted(LEVELS))}")
 
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
