@@ -13,11 +13,7 @@ module gomera_tb;
   real period_ns = 7.5;
 
   logic clk      = 1'b0;
-  // rst_n starts high and falls at the first chip reset. The chip's resets
-  // are asynchronous, which the RTL models at the falling edge only, so a
-  // pin held low from time zero left registers on gated clocks at their
-  // random start.
-  logic rst_n    = 1'b1;
+  logic rst_n    = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en  = 1'b0;
 
