@@ -138,8 +138,8 @@ counts are given once a run reaches global and detailed routing.
      - see record
      - -0.103 (fast)
      - 0
-     - {C6_DRC}
-     - {C6_AREA}
+     - 0 (router); deck not finished
+     - 497,940 (top)
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also

@@ -140,3 +140,8 @@ below.
        extraction
    * - ``make utilization``
      - PASS: 52.51% by synthesized cells (61.43% placed)
+   * - ``make scan-shift``
+     - PASS: chains of 2,211, 2,211, 2,211 and 2,209 flops on the final
+       netlists
+   * - ``make xcheck``
+     - PASS: no unknown control output after reset
