@@ -78,3 +78,42 @@ The figures of the run are given in the table below.
      - -1.440 ns, +1.258 ns
    * - Hold WNS, slow, fast
      - +0.158 ns, +0.031 ns
+
+Run L6 repeated the lane on the frozen RTL (df273b5), with a 0.25 ns setup
+margin in repair, repair at global route and the final stage taken from the
+routed database. Sign-off then passed 26 checks, gate-level simulation and
+mutants (27 of 30) included, and failed only on setup at the slow corner.
+
+.. image:: gomera_lane_final.png
+   :width: 250
+
+The worst path starts at the fill PC step flag and runs through the PC
+increment, which is still mapped as one chain of NOR and inverter stages,
+and then through nine ``rebuffer`` cells that repair strung on it::
+
+    u_fetch.fill_step$_DFF_PN0_/CLK     1.599 ns
+    30 NOR2/INV stages                  6.948 ns
+    rebuffer9027 ... rebuffer8919       8.764 ns   (9 x sg13g2_buf_1)
+    u_decode.decode_pc[24] D            ...        slack -1.569 ns
+
+The worst endpoints by group are listed below (slow corner, sign-off's
+extraction).
+
+.. list-table:: Worst setup slack of run L6 by group
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ns)
+   * - fill PC and decode PC, from the step flag
+     - 16
+     - -1.569
+   * - fetch address, data address and next PC, from ``execute_pc``
+     - 49
+     - -0.843
+   * - register file, from the fault-injection select
+     - 134
+     - -0.799
+   * - CSR counter carries, from the CSR index
+     - 3
+     - -0.632
