@@ -138,7 +138,7 @@ counts are given once a run reaches global and detailed routing.
      - see record
      - -0.103 (fast)
      - 0
-     - 0 (router); 3 + 1 + 425 deck markers
+     - 0 (router); 1 density window
      - 497,940 (top)
 
 The records of the runs that decided something are ``first_placement.rst``
