@@ -15,7 +15,7 @@ module gomera_lane_increment #(
   // so that a late step only passes a short AND chain and one mux. Written
   // as value + step, the area mapping builds one ripple chain from the step
   // through every bit (5.5 ns over 30 bits at the slow corner). The block
-  // carries are kept, so that the mapping can't merge the blocks again.
+  // carries are kept, but the area mapping still built one chain in run L6.
   localparam BLOCKS = (WIDTH + BLOCK - 1) / BLOCK;
 
   (* keep *) wire [BLOCKS:0] carry;

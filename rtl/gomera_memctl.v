@@ -419,9 +419,9 @@ module gomera_memctl (
       line_data  <= 64'd0;
       line_error <= 4'd0;
     end else if (result_valid) begin
-      // Written at fixed offsets, one half-word per compare. Synthesis
-      // mapped the indexed error bit write wrongly here, and a part-select
-      // at a variable offset was read differently by the mutant step.
+      // Written at fixed offsets, one half-word per compare, since a
+      // part-select at a variable offset was read differently by the
+      // mutant step.
       for (slot = 0; slot < 4; slot = slot + 1) begin
         if (capture_index == slot) begin
           line_data[slot*16 +: 16] <= read_half;

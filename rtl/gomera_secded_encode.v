@@ -16,8 +16,8 @@ module gomera_secded_encode #(
 
   // Data bits that feed check bit row. Column i is the i-th of the 3-bit-set
   // values in increasing order, followed by the 5-bit-set values. The
-  // functions use shifts, not indexed bit writes, which Yosys's own Verilog
-  // reader evaluated wrongly in these constant functions.
+  // functions use shifts and whole-word writes, not indexed bit selects:
+  // with those, Yosys's own Verilog reader built different codes.
   function [DATA_WIDTH-1:0] row_mask;
     input integer row;
     integer weight;
