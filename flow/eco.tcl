@@ -131,8 +131,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The resizer already drops the wires of the nets that it reconnects, so
-# the count here only covers nets whose cells moved.
+# On the lane the nets of 29 changed cells had no wire left here, so the
+# count covers only nets whose wires were still in place.
 puts "eco.tcl: $changed cells changed, $touched further nets routed again"
 
 global_route -end_incremental
