@@ -135,7 +135,7 @@ counts are given once a run reaches global and detailed routing.
      - ffbee2c (RTL df273b5)
      - final, whole sign-off (lane views of L6)
      - -2.637
-     - see record
+     - -90.85
      - -0.103 (fast)
      - 0
      - 0 (router); 1 density window
