@@ -199,19 +199,22 @@ module gomera_lane_fetch (
   // the next cycle. Nothing is supplied in the redirect cycle itself,
   // because the kill empties the queue.
   reg         fault;
-  reg  [31:2] fill_pc;
   reg         fill_step;
   reg         redirected;
   reg  [31:2] redirected_target;
   wire [31:2] fill_base;
-  wire        fault_ready;
-
+  wire [31:2] fill_next;
   wire [31:2] fill_stepped;
+  wire        fault_ready;
 
   gomera_lane_increment #(
     .WIDTH (30)
   ) u_fill_increment (
-    .value  (fill_pc),
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (fill_next),
+    .value  (),
     .step   (fill_step),
     .result (fill_stepped)
   );
@@ -222,17 +225,16 @@ module gomera_lane_fetch (
   assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];
   assign supply_fault = queue_empty ? (~live | arrived_error) : head_entry[32];
   assign supply_pc    = fill_base;
+  assign fill_next    = early_steer ? early_target : fill_base;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_pc           <= 30'd0;
       fill_step         <= 1'b0;
       redirected        <= 1'b0;
       redirected_target <= 30'd0;
     end else begin
       redirected        <= redirect_execute;
       redirected_target <= late_target;
-      fill_pc           <= early_steer ? early_target : fill_base;
       fill_step         <= ~early_steer & take & ~resync_flush;
     end
   end

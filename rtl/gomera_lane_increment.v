@@ -1,24 +1,31 @@
 // ----------------------------------------------------------------------------
-// gomera_lane_increment.v  Conditional increment in carry-select blocks
+// gomera_lane_increment.v  PC register with a registered-carry increment
 // ----------------------------------------------------------------------------
 
 module gomera_lane_increment #(
   parameter WIDTH = 30,
   parameter BLOCK = 6
 ) (
-  input  wire [WIDTH-1:0] value,
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             enable,
+  input  wire [WIDTH-1:0] load,
+  output reg  [WIDTH-1:0] value,
   input  wire             step,
   output wire [WIDTH-1:0] result
 );
 
-  // Each block is incremented on its own and chosen by the carry into it,
-  // so that a late step only passes a short AND chain and one mux. Written
-  // as value + step, the area mapping builds one ripple chain from the step
-  // through every bit (5.5 ns over 30 bits at the slow corner). The block
-  // carries are kept, but the area mapping still built one chain in run L6.
+  // The carry into each block is formed from registered all-ones flags of
+  // the blocks below, loaded with the value. The mapping cannot turn those
+  // flags back into one chain through every bit, so the step passes at most
+  // one AND per block and a single block increment. A carry formed from the
+  // value bits alone was mapped as a 30-stage ripple from the step.
   localparam BLOCKS = (WIDTH + BLOCK - 1) / BLOCK;
 
-  (* keep *) wire [BLOCKS:0] carry;
+  // The top block carries out nowhere, so it has no flag
+  reg  [BLOCKS-2:0] full;
+  wire [BLOCKS-2:0] load_full;
+  wire [BLOCKS-1:0] carry;
 
   assign carry[0] = step;
 
@@ -29,14 +36,30 @@ module gomera_lane_increment #(
       localparam HIGH = (LOW + BLOCK > WIDTH) ? WIDTH - 1 : LOW + BLOCK - 1;
 
       wire [HIGH-LOW:0] part;
-      wire [HIGH-LOW:0] part_plus;
 
-      assign part      = value[HIGH:LOW];
-      assign part_plus = part + 1'b1;
+      assign part = value[HIGH:LOW];
 
-      assign result[HIGH:LOW] = carry[index] ? part_plus : part;
-      assign carry[index+1]   = carry[index] & (&part);
+      assign result[HIGH:LOW] = carry[index] ? part + 1'b1 : part;
+
+      if (index < BLOCKS - 1) begin : g_carry
+        assign carry[index+1]   = carry[index] & full[index];
+        assign load_full[index] = &load[HIGH:LOW];
+      end
     end
   endgenerate
+
+  // ==========================================================================
+  // Value and block flags
+  // ==========================================================================
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value <= {WIDTH{1'b0}};
+      full  <= {(BLOCKS-1){1'b0}};
+    end else if (enable) begin
+      value <= load;
+      full  <= load_full;
+    end
+  end
 
 endmodule
