@@ -61,12 +61,13 @@ module gomera_lane_decode (
   // Decode register
   // ==========================================================================
 
-  reg        decode_valid;
-  reg [31:0] decode_instr;
-  reg        decode_fault;
-  reg [31:2] decode_pc;
-  wire       stall;
-  wire       free;
+  reg         decode_valid;
+  reg  [31:0] decode_instr;
+  reg         decode_fault;
+  wire [31:2] decode_pc;
+  wire [31:2] decode_next_pc;
+  wire        stall;
+  wire        free;
 
   assign free = ~decode_valid | ~stall;
   // The fetch unit drops a take in a cycle that kills its path
@@ -77,16 +78,29 @@ module gomera_lane_decode (
       decode_valid <= 1'b0;
       decode_instr <= 32'd0;
       decode_fault <= 1'b0;
-      decode_pc    <= 30'd0;
     end else begin
       decode_valid <= ~kill & (free ? supply_valid : decode_valid);
       if (free) begin
         decode_instr <= supply_instr;
         decode_fault <= supply_fault;
-        decode_pc    <= supply_pc;
       end
     end
   end
+
+  // The sequential PC is formed here and registered for execute, which
+  // has no time left for an increment ahead of its redirect and link
+  // selects.
+  gomera_lane_increment #(
+    .WIDTH (30)
+  ) u_pc_increment (
+    .clk    (pipe_clk),
+    .rst_n  (rst_n),
+    .enable (free),
+    .load   (supply_pc),
+    .value  (decode_pc),
+    .step   (1'b1),
+    .result (decode_next_pc)
+  );
 
   // ==========================================================================
   // Fields
@@ -404,8 +418,8 @@ module gomera_lane_decode (
   // Execute register
   // ==========================================================================
 
-  // A fence restarts fetch at the next instruction, whose range check is
-  // made here. It leaves the cached range only if the PC carries into bit
+  // The execute PC register takes the address of the next instruction.
+  // A fence restarts fetch there, and its range check is made here. It leaves the cached range only if the PC carries into bit
   // 20, and enters it again if the PC wraps to zero.
   wire rd_write;
   wire next_in_range;
@@ -443,7 +457,7 @@ module gomera_lane_decode (
       execute_cause         <= 4'd0;
     end else begin
       execute_valid         <= ~kill & decode_valid & ~stall;
-      execute_pc            <= decode_pc;
+      execute_pc            <= decode_next_pc;
       execute_next_in_range <= next_in_range;
       execute_operand_a     <= operand_a;
       execute_operand_b     <= operand_b;

@@ -112,6 +112,8 @@ module gomera_lane_execute (
     .less             (less)
   );
 
+  // The execute PC register holds the address of the next instruction,
+  // which decode forms from its own PC
   wire        condition_met;
   wire        taken;
   wire [31:0] target;
@@ -122,7 +124,7 @@ module gomera_lane_execute (
 
   assign taken      = execute_jal | execute_jalr | (execute_branch & condition_met);
   assign target     = execute_jalr ? {sum[31:1], 1'b0} : execute_auxiliary;
-  assign sequential = execute_pc + 30'd1;
+  assign sequential = execute_pc;
   assign link       = {sequential, 2'b00};
 
   // ==========================================================================
