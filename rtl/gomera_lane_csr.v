@@ -181,8 +181,12 @@ module gomera_lane_csr (
   reg         instret_low_full;
   wire [31:0] load_low;
   wire [31:0] load_high;
-  wire        load_low_full;
-  wire        load_low_top;
+  reg         cycle_written_full;
+  reg         cycle_written_top;
+  reg         instret_written_full;
+  wire        cycle_load_full;
+  wire        cycle_load_top;
+  wire        instret_load_full;
   wire        cycle_low;
   wire        cycle_high;
   wire        instret_low;
@@ -198,8 +202,32 @@ module gomera_lane_csr (
   assign load_low  = state_csr ? state_write_data[31:0]  : written;
   assign load_high = state_csr ? state_write_data[63:32] : written;
 
-  assign load_low_full = state_csr ? &state_write_data[31:0] : &written;
-  assign load_low_top  = state_csr ? &state_write_data[31:2] : &written[31:2];
+  // The flags of a CSR write are formed from the counter half itself and
+  // not from the written value, which would put the read select by CSR
+  // index ahead of a 32-input AND.
+  always @* begin
+    case (csr_op)
+      2'b01: begin
+        cycle_written_full   = &value;
+        cycle_written_top    = &value[31:2];
+        instret_written_full = &value;
+      end
+      2'b10: begin
+        cycle_written_full   = &(mcycle[31:0] | value);
+        cycle_written_top    = &(mcycle[31:2] | value[31:2]);
+        instret_written_full = &(minstret[31:0] | value);
+      end
+      default: begin
+        cycle_written_full   = &(mcycle[31:0] & ~value);
+        cycle_written_top    = &(mcycle[31:2] & ~value[31:2]);
+        instret_written_full = &(minstret[31:0] & ~value);
+      end
+    endcase
+  end
+
+  assign cycle_load_full   = state_csr ? &state_write_data[31:0] : cycle_written_full;
+  assign cycle_load_top    = state_csr ? &state_write_data[31:2] : cycle_written_top;
+  assign instret_load_full = state_csr ? &state_write_data[31:0] : instret_written_full;
 
   assign cycle_low    = (write_pair_12 & word_low)  | write_mcycle;
   assign cycle_high   = (write_pair_12 & word_high) | write_mcycleh;
@@ -239,8 +267,8 @@ module gomera_lane_csr (
       end
 
       if (cycle_low) begin
-        cycle_low_full <= load_low_full;
-        cycle_low_top  <= load_low_top;
+        cycle_low_full <= cycle_load_full;
+        cycle_low_top  <= cycle_load_top;
       end else if (~cycle_high) begin
         cycle_low_full <= counted_low_full;
         cycle_low_top  <= counted_low_top;
@@ -253,7 +281,7 @@ module gomera_lane_csr (
       end
 
       if (instret_low) begin
-        instret_low_full <= load_low_full;
+        instret_low_full <= instret_load_full;
       end else if (~instret_high & retire) begin
         instret_low_full <= minstret[31:0] == 32'hFFFF_FFFE;
       end
