@@ -41,39 +41,6 @@ module gomera_lane_regfile (
   assign pair_data   = registers[pair_index*64 +: 64];
 
   // ==========================================================================
-  // Fault flip
-  // ==========================================================================
-
-  // A flip request is registered first, since it arrives late in the
-  // cycle. It then takes a write port that is idle or already writes the
-  // target register. While both ports write other registers it waits, and
-  // lands in the first cycle with a free port.
-  reg        inject_active;
-  reg  [3:0] inject_register;
-  reg  [4:0] inject_position;
-  wire       flip_applied;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_active   <= 1'b0;
-      inject_register <= 4'd0;
-      inject_position <= 5'd0;
-    end else begin
-      inject_active <= inject_enable | (inject_active & ~flip_applied);
-      if (inject_enable) begin
-        inject_register <= inject_index;
-        inject_position <= inject_bit;
-      end
-    end
-  end
-
-  // The flip reads its register through its own port, selected by the
-  // registered request, so that no port input reaches the write data
-  wire [31:0] inject_word;
-
-  assign inject_word = registers[inject_register*32 +: 32];
-
-  // ==========================================================================
   // Write ports
   // ==========================================================================
 
@@ -105,39 +72,52 @@ module gomera_lane_regfile (
 
   wire [31:0] first_even;
   wire [31:0] first_odd;
-  wire        flip_return_port;
-  wire        flip_first_port;
-  wire [31:0] flip_base;
-  wire [31:0] flip_value;
-  wire [31:0] write_even;
-  wire [31:0] write_odd;
-  wire [31:0] write_return;
 
   assign first_even = write_enable ? write_data : state_data[31:0];
   assign first_odd  = write_enable ? write_data : state_data[63:32];
 
-  // The port choice uses only the early writeback and return controls. A
-  // state write meets a flip only when a flip is requested during a copy.
-  // On the same register the flip then wins, and the next vote finds it.
-  wire writeback_target;
-  wire writeback_parity;
+  // ==========================================================================
+  // Fault flip
+  // ==========================================================================
+
+  // A flip request is registered first, since it arrives late in the
+  // cycle. It is written through the return port in the next cycle in
+  // which no load returns, on the value the register takes in that cycle.
+  // Its target is held one-hot, so that only the return enable and one
+  // flop reach the selects of each register. A state write to the target
+  // in that cycle loses to the flip, and the next vote finds the register.
+  reg  [15:1] flip_target;
+  reg  [3:0]  inject_register;
+  reg  [4:0]  inject_position;
+  wire [15:0] request_target;
+  wire        writeback_target;
+  wire [31:0] flip_base;
+  wire [31:0] flip_value;
+  wire [31:0] write_return;
+
+  assign request_target = 16'd1 << inject_index;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flip_target     <= 15'd0;
+      inject_register <= 4'd0;
+      inject_position <= 5'd0;
+    end else begin
+      if (inject_enable) begin
+        flip_target     <= request_target[15:1];
+        inject_register <= inject_index;
+        inject_position <= inject_bit;
+      end else if (~return_enable) begin
+        flip_target <= 15'd0;
+      end
+    end
+  end
 
   assign writeback_target = write_enable & (write_index == inject_register);
-  assign writeback_parity = write_enable & (write_index[0] == inject_register[0]);
 
-  assign flip_return_port = inject_active & (return_hit[inject_register] | ~return_enable);
-  assign flip_first_port  = inject_active & ~flip_return_port & (writeback_target | ~writeback_parity);
-  assign flip_applied     = flip_return_port | flip_first_port;
-
-  // The flip lands on the value the register takes at the end of the cycle
-  assign flip_base  = return_hit[inject_register] ? return_data :
-                      writeback_target            ? write_data :
-                                                    inject_word;
-  assign flip_value = flip_base ^ (32'd1 << inject_position);
-
-  assign write_even   = (flip_first_port & ~inject_register[0]) ? flip_value : first_even;
-  assign write_odd    = (flip_first_port & inject_register[0])  ? flip_value : first_odd;
-  assign write_return = flip_return_port ? flip_value : return_data;
+  assign flip_base    = writeback_target ? write_data : registers[inject_register*32 +: 32];
+  assign flip_value   = flip_base ^ (32'd1 << inject_position);
+  assign write_return = return_enable ? return_data : flip_value;
 
   // ==========================================================================
   // Registers
@@ -152,11 +132,11 @@ module gomera_lane_regfile (
       wire [31:0] next;
       reg  [31:0] value;
 
-      assign flipped = flip_applied & (inject_register == NUMBER);
+      assign flipped = flip_target[index] & ~return_enable;
 
-      assign next = (return_hit[index] | (flipped & flip_return_port)) ? write_return :
-                    NUMBER[0]                                          ? write_odd    :
-                                                                         write_even;
+      assign next = (return_hit[index] | flipped) ? write_return :
+                    NUMBER[0]                     ? first_odd    :
+                                                    first_even;
 
       gomera_clock_gate u_gate (
         .clk         (clk),
