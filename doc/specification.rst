@@ -971,3 +971,31 @@ had failed on it, and the lane's last change (the fill PC increment in
 carry-select blocks, aeb6bde) came from the lane's first sign-off run. After
 the freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
+
+The changes made after the freeze are listed below. Each answers a path
+group of the lane's setup miss in run L6 (slow corner, sign-off's
+extraction). None changes a cycle count of the pipeline or of the resync
+sequence.
+
+=======  ==========================================  ===============================
+Commit   Change                                      Reason (run L6 path group)
+=======  ==========================================  ===============================
+f546f3c  The fill PC register holds an all-ones      fill PC and decode PC from the
+         flag for each 6-bit block, and the carry    step flag, 16 endpoints,
+         into a block comes from those flags.        -1.569 ns
+d9148e2  Decode forms the sequential PC with the     fetch address, data address
+         same registered-carry increment, and the    and next PC from
+         execute PC register holds the address of    ``execute_pc``, 49 endpoints,
+         the next instruction.                       -0.843 ns
+f0107f2  The all-ones flags of a CSR write to a      CSR counter carries from the
+         counter are formed from the counter half    CSR index, 3 endpoints,
+         and the operand, not from the read select.  -0.632 ns
+09e15c3  A register flip is written through the      register file from the
+         return port in the first cycle after its    fault-injection select, 134
+         request in which no load returns, with a    endpoints, -0.799 ns
+         one-hot registered target.
+=======  ==========================================  ===============================
+
+A register flip may now wait behind load returns, where it could formerly
+also take the writeback port. It still lands on the value that the register
+takes in its cycle.
