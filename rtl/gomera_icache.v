@@ -206,8 +206,9 @@ module gomera_icache (
     end
   end
 
-  // Read registers at the macro pins, clocked only after a read. The macro
-  // output settles 5.5 ns into R, so nothing sits between pin and flop.
+  // Read registers at the macro pins, clocked only after a read and during
+  // reset. The macro output settles 5.5 ns into R, so nothing sits between
+  // pin and flop.
   wire read_clk;
   reg  r_read;
 
@@ -222,7 +223,7 @@ module gomera_icache (
   gomera_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (r_read),
-    .test_enable (scan_en),
+    .test_enable (scan_en | ~rst_n),
     .gated_clk   (read_clk)
   );
 

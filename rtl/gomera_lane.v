@@ -54,13 +54,18 @@ module gomera_lane (
   // still clocks it, because resync_hold (and so lane_stall) rises together
   // with resync_flush, and the flush must empty the stages while writeback
   // completes.
+  //
+  // Reset opens the gate through its test enable, so that the stages are
+  // clocked while rst_n is low, with lane_stall high too. In simulation a
+  // clear that is asserted from power-up acts only on a clock edge. The
+  // functional enable keeps its timing.
   wire pipe_clk;
   wire advance;
 
   gomera_clock_gate u_pipe_gate (
     .clk         (clk),
     .enable      (~lane_stall | resync_flush),
-    .test_enable (scan_en),
+    .test_enable (scan_en | ~rst_n),
     .gated_clk   (pipe_clk)
   );
 

@@ -650,7 +650,7 @@ module gomera_lsu #(
   end
 
   // The read registers sit right at the macro outputs, with no logic before
-  // them, and are clocked only after a read.
+  // them, and are clocked only after a read and during reset.
   wire        read_clk;
   reg  [51:0] rd_tag;
   reg  [38:0] rd_word [0:3];
@@ -658,7 +658,7 @@ module gomera_lsu #(
   gomera_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (r_read),
-    .test_enable (scan_en),
+    .test_enable (scan_en | ~rst_n),
     .gated_clk   (read_clk)
   );
 

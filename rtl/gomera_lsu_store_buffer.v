@@ -127,10 +127,11 @@ module gomera_lsu_store_buffer #(
 
       assign write_entry = alloc & (alloc_index == entry);
 
+      // Reset clocks every entry, so that the clear needs no edge of rst_n
       gomera_clock_gate u_gate (
         .clk         (clk),
         .enable      (write_entry),
-        .test_enable (scan_en),
+        .test_enable (scan_en | ~rst_n),
         .gated_clk   (entry_clk)
       );
 
