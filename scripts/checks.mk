@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases
+        fill-cases reset-reach reset-reach-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -19,6 +19,33 @@ xcheck:
 
 utilization:
 	openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/utilization.tcl
+
+# ============================================================================
+# Reset reach
+# ============================================================================
+
+REACH          = python3 $(CHECKS_ROOT)/scripts/reset_reach/reset_reach.py
+REACH_BUILD    = $(CHECKS_BUILD)/reset_reach
+REACH_NETLIST ?= 1_2_yosys
+REACH_CASES    = $(CHECKS_ROOT)/tests/cases/reset_reach_case.v
+
+REACH_LANE = $(REACH) $(LAYOUT_LANE)/$(REACH_NETLIST).v --top gomera_lane --hold scan_en=0 \
+             --report $(REACH_BUILD)/gomera_lane.txt --list $(REACH_BUILD)/gomera_lane.json
+
+# The SPI shift register and edge counter are cleared by spi_cs_n instead
+REACH_CHIP = $(REACH) $(LAYOUT_GOMERA)/$(REACH_NETLIST).v --top gomera --hold scan_en=0 --hold test_mode=0 \
+             --leave 'u_core.u_spi.shift*' --leave 'u_core.u_spi.edge_count*' \
+             --report $(REACH_BUILD)/gomera.txt --list $(REACH_BUILD)/gomera.json
+
+reset-reach:
+	mkdir -p $(REACH_BUILD)
+	status=0; $(REACH_LANE) || status=1; $(REACH_CHIP) || status=1; exit $$status
+
+# The check must fail on the first two cases and pass on the last
+reset-reach-cases:
+	! $(REACH) $(REACH_CASES) --top reach_closed --hold scan_en=0
+	! $(REACH) $(REACH_CASES) --top reach_no_reset --hold scan_en=0
+	$(REACH) $(REACH_CASES) --top reach_open --hold scan_en=0
 
 # ============================================================================
 # Final layout
