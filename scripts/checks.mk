@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases reset-reach reset-reach-cases
+        fill-cases reset-reach reset-reach-cases reset-reach-lists xcheck-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -14,8 +14,19 @@ scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py --work $(CHECKS_BUILD)/scan_shift
 
 # RTL chip from reset through the idle program
-xcheck:
-	python3 $(CHECKS_ROOT)/scripts/xcheck/xcheck.py --work $(CHECKS_BUILD)/xcheck
+XCHECK = python3 $(CHECKS_ROOT)/scripts/xcheck/xcheck.py --lane-registers $(REACH_BUILD)/gomera_lane.json \
+         --chip-registers $(REACH_BUILD)/gomera.json
+
+xcheck: reset-reach-lists
+	$(XCHECK) --work $(CHECKS_BUILD)/xcheck
+
+# The check must fail on an unknown value with each planted fault
+XCHECK_CASES = memctl_no_reset pipe_gate_closed
+
+xcheck-cases: reset-reach-lists
+	$(foreach fault,$(XCHECK_CASES),\
+	  ! $(XCHECK) --work $(CHECKS_BUILD)/xcheck_$(fault) --patch $(CHECKS_ROOT)/tests/cases/xcheck_$(fault).patch \
+	    > $(CHECKS_BUILD)/xcheck_$(fault).log && grep -m 3 "XCHECK FAIL at" $(CHECKS_BUILD)/xcheck_$(fault).log &&) true
 
 utilization:
 	openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/utilization.tcl
@@ -40,6 +51,13 @@ REACH_CHIP = $(REACH) $(LAYOUT_GOMERA)/$(REACH_NETLIST).v --top gomera --hold sc
 reset-reach:
 	mkdir -p $(REACH_BUILD)
 	status=0; $(REACH_LANE) || status=1; $(REACH_CHIP) || status=1; exit $$status
+
+# The lists are written whatever the verdict, which make reset-reach gives
+reset-reach-lists:
+	mkdir -p $(REACH_BUILD)
+	rm -f $(REACH_BUILD)/gomera_lane.json $(REACH_BUILD)/gomera.json
+	$(REACH_LANE) > $(REACH_BUILD)/gomera_lane.log || true
+	$(REACH_CHIP) > $(REACH_BUILD)/gomera.log || true
 
 # The check must fail on the first two cases and pass on the last
 reset-reach-cases:

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -93,9 +94,41 @@ def hoist(log_text):
     return bool(first)
 
 
+# The gated registers come from the reset reach lists, by register and not
+# by bit, since synthesis may drop constant bits of a register.
+def gated_registers(path, prefixes):
+    if not Path(path).is_file():
+        raise CheckError(f"register list {path} not found (make reset-reach writes it)")
+    registers = []
+    for gate in json.loads(Path(path).read_text()):
+        for register in gate["registers"]:
+            base = re.sub(r"\[\d+\]$", "", register)
+            for prefix in prefixes:
+                name = f"{prefix}.{base}"
+                if name not in registers:
+                    registers.append(name)
+    if not registers:
+        raise CheckError(f"register list {path} names no register")
+    return registers
+
+
+def write_gated(registers, path):
+    lines = ["// xcheck_gated.vh  Written by xcheck.py from the reset reach lists", "",
+             "task scramble_gated;", "  begin"]
+    lines += [f"    {name} = 'x;" for name in registers]
+    lines += ["  end", "endtask", "", "task check_gated;", "  begin"]
+    for name in registers:
+        lines += [f"    if (^{name} === 1'bx) begin",
+                  f"      $display(\"XCHECK FAIL at %0.2f ns: {name[4:]} unknown as reset ends\", $realtime);",
+                  "      gated_unknown = gated_unknown + 1;",
+                  "    end"]
+    lines += ["  end", "endtask", ""]
+    Path(path).write_text("\n".join(lines))
+
+
 def compile_chip(sources, models, binary, log):
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", str(binary),
-               str(HERE / "xcheck_tb.v"), *map(str, sources), *map(str, models)]
+               "-I", str(binary.parent), str(HERE / "xcheck_tb.v"), *map(str, sources), *map(str, models)]
     for attempt in range(20):
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
         log.write_text(result.stdout + result.stderr)
@@ -112,6 +145,8 @@ def main():
     parser.add_argument("--program", default=str(ROOT / "tests" / "cases" / "idle.hex"))
     parser.add_argument("--cycles", type=int, default=5000)
     parser.add_argument("--patch", help="patch applied to a scratch copy of rtl/")
+    parser.add_argument("--lane-registers", required=True, help="reset reach list of the lane netlist")
+    parser.add_argument("--chip-registers", required=True, help="reset reach list of the chip netlist")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "xcheck"))
     options = parser.parse_args()
 
@@ -122,6 +157,11 @@ def main():
         if not Path(options.program).is_file():
             raise CheckError(f"program {options.program} not found")
         models = kit_models()
+        lanes = [f"dut.u_core.u_lane{index}" for index in range(3)]
+        registers = gated_registers(options.lane_registers, lanes)
+        registers += gated_registers(options.chip_registers, ["dut"])
+        write_gated(registers, work / "xcheck_gated.vh")
+        print(f"xcheck: {len(registers)} gated registers from the reset reach lists")
         sources = copy_rtl(work, options.patch)
         binary = work / "xcheck.vvp"
         compile_chip(sources, models, binary, work / "compile.log")

@@ -140,9 +140,12 @@ module xcheck_tb;
   // Run
   // ==========================================================================
 
-  integer cycles = 5000;
-  integer hold   = 10;
+  integer cycles        = 5000;
+  integer hold          = 10;
+  integer gated_unknown = 0;
   reg [1023:0] program_path;
+
+  `include "xcheck_gated.vh"
 
   initial begin
     if (!$value$plusargs("program=%s", program_path)) begin
@@ -167,7 +170,13 @@ module xcheck_tb;
     // Outputs are watched once reset has had four cycles
     repeat (4) @(posedge clk);
     armed = 1'b1;
+
+    // Registers behind clock gates are then made unknown while rst_n stays
+    // low. With no new edge on rst_n, only a clock edge through the gate can
+    // clear them, as in a gate-level run that starts in reset.
+    scramble_gated;
     repeat (hold) @(posedge clk);
+    check_gated;
     #1 rst_n = 1'b1;
 
     repeat (cycles) @(posedge clk);
@@ -175,6 +184,8 @@ module xcheck_tb;
              cycles, reads, writes, error_flag);
     if (reads == 0)
       $display("XCHECK FAIL: the program made no bus read");
+    else if (gated_unknown != 0)
+      $display("XCHECK FAIL: %0d gated registers unknown as reset ended", gated_unknown);
     else
       $display("XCHECK PASS");
     $finish;
