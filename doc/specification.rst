@@ -664,6 +664,60 @@ registers are refused while the CLK domain is in reset.
 What each reset clears, and its minimum length, are given in *Gomera-LSU
 interface specification*, section 6.
 
+7.3.1 Registers and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop of both levels has an asynchronous clear. A flop behind a clock
+gate must also be clocked while its reset is asserted, so every gate is
+opened by the reset through its test enable. The clear then also acts in a
+simulation that starts with the reset already asserted, where it gives no
+edge. ``make reset-reach`` checks this rule on the netlists.
+
+The storage of the chip and what the chip reset does to it are listed below.
+The core reset acts in the same way on the lanes, caches, LSU and memory
+controller.
+
+.. list-table:: Storage under the chip reset
+   :header-rows: 1
+
+   * - Storage
+     - Chip reset
+     - Clock during reset
+   * - Lane pipeline stages (decode to writeback, ``data_valid``)
+     - cleared
+     - stall gate, opened by reset
+   * - Lane register file, x1 to x15
+     - cleared to zero
+     - one gate for each register, opened by reset
+   * - Lane fetch, load tracking, CSRs and state read register
+     - cleared
+     - ``clk``
+   * - I-cache and LSU read registers at the macro outputs
+     - cleared
+     - read gate, opened by reset
+   * - Store buffer entries
+     - cleared
+     - entry gate, opened by reset
+   * - Voter, LSU control, store buffer valid bits, memory controller,
+       status registers, MBIST
+     - cleared
+     - ``clk``
+   * - SPI held command and data, request and acknowledge toggles
+     - cleared
+     - ``sck`` and ``clk``
+   * - SPI shift register and edge counter
+     - left, cleared by ``spi_cs_n`` high
+     - ``sck``
+   * - I-cache and D-cache tags (SRAM)
+     - left, cleared by the tag sweep of 256 cycles after reset
+     - none
+   * - I-cache and D-cache data (SRAM)
+     - left
+     - none
+   * - External SRAM and PROM
+     - left
+     - none
+
 7.4 Crossings and clock gates
 -----------------------------
 
@@ -673,8 +727,8 @@ in the sign-off configuration. ``rst_n`` enters through the reset
 synchronizers only.
 
 Every clock gate is one wrapper around sg13g2_slgcp_1, forced on by
-``scan_en``. Gates sit inside each lane for stalls, on each store-buffer entry
-and on the cache read registers.
+``scan_en`` and by its reset. Gates sit inside each lane for stalls, on each
+store-buffer entry and on the cache read registers.
 
 8. Test
 =======
@@ -971,3 +1025,5 @@ had failed on it, and the lane's last change (the fill PC increment in
 carry-select blocks, aeb6bde) came from the lane's first sign-off run. After
 the freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message.
+
+* 054efcb: every clock gate opens during reset, because the gate-level runs of run C6 left the lanes' gated registers unknown after reset.
