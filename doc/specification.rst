@@ -664,6 +664,60 @@ registers are refused while the CLK domain is in reset.
 What each reset clears, and its minimum length, are given in *Gomera-LSU
 interface specification*, section 6.
 
+7.3.1 Registers and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop of both levels has an asynchronous clear. A flop behind a clock
+gate must also be clocked while its reset is asserted, so every gate is
+opened by the reset through its test enable. The clear then also acts in a
+simulation that starts with the reset already asserted, where it gives no
+edge. ``make reset-reach`` checks this rule on the netlists.
+
+The storage of the chip and what the chip reset does to it are listed below.
+The core reset acts in the same way on the lanes, caches, LSU and memory
+controller.
+
+.. list-table:: Storage under the chip reset
+   :header-rows: 1
+
+   * - Storage
+     - Chip reset
+     - Clock during reset
+   * - Lane pipeline stages (decode to writeback, ``data_valid``)
+     - cleared
+     - stall gate, opened by reset
+   * - Lane register file, x1 to x15
+     - cleared to zero
+     - one gate for each register, opened by reset
+   * - Lane fetch, load tracking, CSRs and state read register
+     - cleared
+     - ``clk``
+   * - I-cache and LSU read registers at the macro outputs
+     - cleared
+     - read gate, opened by reset
+   * - Store buffer entries
+     - cleared
+     - entry gate, opened by reset
+   * - Voter, LSU control, store buffer valid bits, memory controller,
+       status registers, MBIST
+     - cleared
+     - ``clk``
+   * - SPI held command and data, request and acknowledge toggles
+     - cleared
+     - ``sck`` and ``clk``
+   * - SPI shift register and edge counter
+     - left, cleared by ``spi_cs_n`` high
+     - ``sck``
+   * - I-cache and D-cache tags (SRAM)
+     - left, cleared by the tag sweep of 256 cycles after reset
+     - none
+   * - I-cache and D-cache data (SRAM)
+     - left
+     - none
+   * - External SRAM and PROM
+     - left
+     - none
+
 7.4 Crossings and clock gates
 -----------------------------
 
@@ -673,8 +727,8 @@ in the sign-off configuration. ``rst_n`` enters through the reset
 synchronizers only.
 
 Every clock gate is one wrapper around sg13g2_slgcp_1, forced on by
-``scan_en``. Gates sit inside each lane for stalls, on each store-buffer entry
-and on the cache read registers.
+``scan_en`` and by its reset. Gates sit inside each lane for stalls, on each
+store-buffer entry and on the cache read registers.
 
 8. Test
 =======
@@ -974,7 +1028,8 @@ failing test, named in its commit message.
 
 The changes made after the freeze are listed below. Each answers a path
 group of the lane's setup miss in run L6 (slow corner, sign-off's
-extraction). None changes a cycle count of the pipeline or of the resync
+extraction), except the last, which answers the gate-level runs of run C6.
+None changes a cycle count of the pipeline or of the resync
 sequence.
 
 =======  ==========================================  ===============================
@@ -994,6 +1049,9 @@ f0107f2  The all-ones flags of a CSR write to a      CSR counter carries from th
          return port in the first cycle after its    fault-injection select, 134
          request in which no load returns, with a    endpoints, -0.799 ns
          one-hot registered target.
+054efcb  Every clock gate opens during reset, the    gate-level runs of run C6, in
+         register file's too (its test enable is     which the gated registers
+         ORed with the inverted reset).              stayed unknown after reset
 =======  ==========================================  ===============================
 
 A register flip may now wait behind load returns, where it could formerly

@@ -141,7 +141,7 @@ module gomera_lane_regfile (
       gomera_clock_gate u_gate (
         .clk         (clk),
         .enable      (port_hit[index] | return_hit[index] | flipped),
-        .test_enable (scan_en),
+        .test_enable (scan_en | ~rst_n),
         .gated_clk   (gated_clk)
       );
 
