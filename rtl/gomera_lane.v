@@ -87,7 +87,7 @@ module gomera_lane (
   wire [31:0] read_b_data;
 
   wire        execute_valid;
-  wire [31:2] execute_pc;
+  wire [31:2] execute_next_pc;
   wire        execute_next_in_range;
   wire [31:0] execute_operand_a;
   wire [31:0] execute_operand_b;
@@ -260,7 +260,7 @@ module gomera_lane (
     .memory_load           (memory_load),
     .memory_fence          (memory_fence),
     .execute_valid         (execute_valid),
-    .execute_pc            (execute_pc),
+    .execute_next_pc       (execute_next_pc),
     .execute_next_in_range (execute_next_in_range),
     .execute_operand_a     (execute_operand_a),
     .execute_operand_b     (execute_operand_b),
@@ -299,7 +299,7 @@ module gomera_lane (
     .irq                     (irq),
     .interrupt_enable        (interrupt_enable),
     .execute_valid           (execute_valid),
-    .execute_pc              (execute_pc),
+    .execute_next_pc         (execute_next_pc),
     .execute_next_in_range    (execute_next_in_range),
     .execute_operand_a       (execute_operand_a),
     .execute_operand_b       (execute_operand_b),

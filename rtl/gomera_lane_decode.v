@@ -30,7 +30,7 @@ module gomera_lane_decode (
   input  wire        memory_load,
   input  wire        memory_fence,
   output reg         execute_valid,
-  output reg  [31:2] execute_pc,
+  output reg  [31:2] execute_next_pc,
   output reg         execute_next_in_range,
   output reg  [31:0] execute_operand_a,
   output reg  [31:0] execute_operand_b,
@@ -430,7 +430,7 @@ module gomera_lane_decode (
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       execute_valid         <= 1'b0;
-      execute_pc            <= 30'd0;
+      execute_next_pc       <= 30'd0;
       execute_next_in_range <= 1'b0;
       execute_operand_a     <= 32'd0;
       execute_operand_b     <= 32'd0;
@@ -457,7 +457,7 @@ module gomera_lane_decode (
       execute_cause         <= 4'd0;
     end else begin
       execute_valid         <= ~kill & decode_valid & ~stall;
-      execute_pc            <= decode_next_pc;
+      execute_next_pc       <= decode_next_pc;
       execute_next_in_range <= next_in_range;
       execute_operand_a     <= operand_a;
       execute_operand_b     <= operand_b;

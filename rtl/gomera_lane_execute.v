@@ -10,7 +10,7 @@ module gomera_lane_execute (
   input  wire        irq,
   input  wire        interrupt_enable,
   input  wire        execute_valid,
-  input  wire [31:2] execute_pc,
+  input  wire [31:2] execute_next_pc,
   input  wire        execute_next_in_range,
   input  wire [31:0] execute_operand_a,
   input  wire [31:0] execute_operand_b,
@@ -124,7 +124,7 @@ module gomera_lane_execute (
 
   assign taken      = execute_jal | execute_jalr | (execute_branch & condition_met);
   assign target     = execute_jalr ? {sum[31:1], 1'b0} : execute_auxiliary;
-  assign sequential = execute_pc;
+  assign sequential = execute_next_pc;
   assign link       = {sequential, 2'b00};
 
   // ==========================================================================
