@@ -15,10 +15,14 @@ export GOMERA_FLOW
 # Corners
 # ============================================================================
 
-# The flow repairs at the slow corner for setup and hold and at the fast corner
-# for hold. Synthesis maps against the slow Liberty.
-export CORNERS        = slow fast
+# The flow repairs at every corner that sign-off reads, setup at the slow one
+# and hold at all three. Synthesis maps against the slow Liberty.
+export CORNERS        = slow typ fast
 export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Wire RC of every stage, fitted to sign-off's extraction of the level
+# (flow/parasitics.tcl, GOMERA_RC_FIT and GOMERA_RC_TRIM in each config)
+export LAYER_PARASITICS_FILE = $(GOMERA_FLOW)/parasitics.tcl
 
 # ============================================================================
 # Synthesis
@@ -47,8 +51,11 @@ export FASTROUTE_TCL = $(GOMERA_FLOW)/fastroute.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Global-route hold slack read within 10 ps of sign-off's at the fast corner
+# (run C6), and its setup within 0.1 ns on average over the worst 20
+# endpoints, so both margins cover that gap with some room.
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export SETUP_SLACK_MARGIN     = 0.1
 export SKIP_REPORT_METRICS    = 1
 
 # ============================================================================
@@ -63,6 +70,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(GOMERA_FLOW)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(GOMERA_FLOW)/post_grt.tcl
 export GOMERA_SDC             = $(SDC_FILE)
 
 # ============================================================================

@@ -31,6 +31,8 @@ export LANE_SYNTH_ODB = $(LANE_RESULTS)/1_synth.odb
 # sees its RTL. Equal registers of the three lanes can then not be merged.
 export VERILOG_FILES          = $(filter-out %/gomera_lane.v,$(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v)))
 export SDC_FILE               = $(GOMERA_ROOT)/constraints/gomera.sdc
+export GOMERA_RC_FIT          = $(GOMERA_FLOW)/gomera/rc_fit.tcl
+export GOMERA_RC_TRIM         = 1.0
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # Input pads would otherwise serve ABC as buffers.
@@ -64,9 +66,6 @@ export MAX_ROUTING_LAYER = TopMetal2
 export DONT_BUFFER_PORTS             = 1
 export PLACE_DENSITY                 = 0.60
 
-# Repair keeps a margin for the kit's cut resistances, which the flow's
-# estimates leave out (see the lane's settings).
-export SETUP_SLACK_MARGIN            = 0.15
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 
 # ============================================================================

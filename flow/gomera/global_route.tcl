@@ -17,18 +17,6 @@ foreach {layer adjustment} {Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopM
 }
 
 # ============================================================================
-# Via resistance
-# ============================================================================
-
-# The platform's estimates take 2 ohm a cut on Via1 to Via4, a tenth of the
-# technology LEF's figure, which sign-off's extraction uses. Run C5 met setup
-# after its tree and missed it by 3.3 ns once extracted, on long SRAM address
-# nets with slews of 1.7 ns, so repair at global route sees the LEF's values.
-foreach {via resistance} {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3} {
-  set_layer_rc -via $via -resistance $resistance
-}
-
-# ============================================================================
 # SRAM covers
 # ============================================================================
 

@@ -12,6 +12,8 @@ export DESIGN_NICKNAME = gomera_lane
 # ============================================================================
 
 export SDC_FILE               = $(GOMERA_ROOT)/constraints/gomera_lane.sdc
+export GOMERA_RC_FIT          = $(GOMERA_FLOW)/lane/rc_fit.tcl
+export GOMERA_RC_TRIM         = 0.92
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # ============================================================================
@@ -47,10 +49,6 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_di
 
 export PLACE_DENSITY                 = 0.62
 
-# Sign-off's extraction, with the kit's cut resistances, read the routed lane
-# 0.5 to 0.8 ns slower than the flow's estimates on long nets (run L5), so
-# repair keeps a margin.
-export SETUP_SLACK_MARGIN            = 0.25
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/lane/scan_stitch.tcl
 
 # ============================================================================
