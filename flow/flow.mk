@@ -12,7 +12,8 @@ FLOW_THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
 
 FLOW_RTL    := $(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v))
-COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl)
+COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl parasitics.tcl \
+                 repair_rounds.tcl post_grt.tcl lane/rc_fit.tcl gomera/rc_fit.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_STEPS := do-finish do-gds

@@ -16,11 +16,9 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
-repair_timing_helper
+source $::env(GOMERA_FLOW)/repair_rounds.tcl
+::gomera_repair_rounds -placement 0 3
 
-detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

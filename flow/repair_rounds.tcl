@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# repair_rounds.tcl  Timing repair checked after legalization
+# ----------------------------------------------------------------------------
+
+# Repair judges its own moves before legalization. Placing the new buffers
+# legally can move them far in a full region (run L6: the fill path read
+# -0.21 ns to repair and -1.27 ns after it), so each round estimates the
+# wires again after legalization and prints both figures.
+
+proc ::gomera_worst {side} {
+  set worst 1e9
+  foreach name [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] $side]]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Series chains of three or more rebuffer cells, each driving only the next
+proc ::gomera_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [string match rebuffer* [$driver getName]]} {
+          dict set previous [$inst getName] [$driver getName]
+        }
+      }
+    }
+  }
+  set members {}
+  dict for {name driver} $previous {
+    set chain [list $name]
+    while {[dict exists $previous [lindex $chain end]]} {
+      lappend chain [dict get $previous [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend members {*}$chain
+    }
+  }
+  return [lsort -unique $members]
+}
+
+proc ::gomera_repair_round {estimate routed tag} {
+  repair_timing_helper
+  set view [::gomera_worst max]
+  if {$routed} {
+    global_route -start_incremental
+  }
+  detailed_placement
+  if {$routed} {
+    global_route -end_incremental
+  }
+  estimate_parasitics $estimate
+  puts [format "repair_rounds: %-12s repair's view %.3f ns, legalized %.3f ns, hold %.3f ns" \
+    $tag $view [::gomera_worst max] [::gomera_worst min]]
+}
+
+# Removes the chains and repairs again, while a round gains 50 ps or more
+proc ::gomera_repair_rounds {estimate routed rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set chains [::gomera_rebuffer_chains]
+    if {[llength $chains] > 0} {
+      puts "repair_rounds: removing [llength $chains] buffers in rebuffer chains"
+      if {$routed} {
+        global_route -start_incremental
+      }
+      remove_buffers {*}$chains
+      if {$routed} {
+        global_route -end_incremental
+      }
+      estimate_parasitics $estimate
+    }
+    set before [::gomera_worst max]
+    ::gomera_repair_round $estimate $routed "round $round"
+    set after [::gomera_worst max]
+    if {$after >= 0.0 || $after < $before + 0.05} {
+      break
+    }
+  }
+}
