@@ -887,10 +887,13 @@ The macro orientations follow from the pins, which lie on the lower edge of
 the unrotated macro. Rows with pins down are placed R0, and rows with pins up
 are mirrored about the x axis (MX). No macro is turned by 90 degrees.
 
-The lane row is 3 x 470 + 2 x 25 = 1,460 um wide. The data rows are
-2 x 596.48 = 1,193 um wide and the tag row 416.64 + 784.48 = 1,201 um, so about
-320 um of width beside the macro rows holds the memory controller and the
-routes to the east and west bus pads. Both ways of a data cache bank meet in
+The lane row is 3 x 520.32 + 2 x 25 = 1,611 um wide. The two macros of each
+SRAM row stand 90 um apart, so that nets from the I-cache and the LSU can
+cross the rows towards the lanes on Metal2 and Metal4, since global routing
+finds no vertical layer over an SRAM. The data rows are then
+2 x 596.48 + 90 = 1,283 um wide and the tag row 416.64 + 784.48 + 90 =
+1,291 um, so about 450 um of width beside the macro rows holds the memory
+controller and the routes to the east and west bus pads. Both ways of a data cache bank meet in
 the LSU channel. The D-cache tag pins face the I-cache channel, so the tag
 read registers, the tag correction and the compare sit there, and only the
 way hits cross the way 0 row to the LSU channel in cycle C.

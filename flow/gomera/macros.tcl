@@ -40,9 +40,16 @@ proc macro_height {inst} {
 # facing down, the I-cache channel, the tag row facing up, the way 0 row
 # facing down, the LSU channel and the way 1 row facing up on the south edge.
 # Channel heights are minimums and share whatever height is left.
+#
+# Nets that cross a row, from the I-cache and the LSU to the lanes, find no
+# vertical layer over an SRAM in global routing. With 10 um between the two
+# macros of a row, run C6 routed them round the west end of the row (an
+# I-cache return net of 190 um took 1,350 um and read 4.9 ns of slew), so
+# the macros of each row stand 90 um apart, which leaves about 250 vertical
+# tracks on Metal2 and Metal4 through every row.
 set edge_halo    10.0
 set back_to_back 20.0
-set row_gap      10.0
+set row_gap      90.0
 set lane_gap     25.0
 set channels     {voter 130.0 icache 120.0 lsu 150.0}
 
