@@ -25,6 +25,7 @@ endif
 include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # ============================================================================
 # RTL checks
