@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# handoff.mk  Hand-off views and their check
+# handoff.mk  Hand-off views and per-mode reports
 # ----------------------------------------------------------------------------
 
 HANDOFF_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR     := $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK    := $(HANDOFF_ROOT)/build/checks/handoff
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/scripts/handoff
+REPORTS_DIR     := $(HANDOFF_ROOT)/build/reports
 
 # The final databases are read where the flow left them (LAYOUT_GOMERA and
 # LAYOUT_LANE, as for the layout checks), and no flow stage is rerun.
@@ -35,7 +36,7 @@ HANDOFF_INPUTS = $(addprefix $(LAYOUT_GOMERA)/,6_final.odb 6_final.gds) \
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: handoff handoff-inputs handoff-gomera-views handoff-lane-views handoff-sdc handoff-copies \
-        handoff-check handoff-check-cases
+        handoff-check handoff-check-cases reports
 
 # ============================================================================
 # Views
@@ -112,3 +113,12 @@ handoff-check-cases:
 	  > $(HANDOFF_CASES)/gomera_lane_func.sdc
 	$(foreach case,gomera_lane.gds gomera_lane.lef gomera_lane_typ.lib gomera_lane_typ.spef gomera_lane.v gomera_lane_func.sdc,\
 	  ! $(HANDOFF_CHECK) --work $(HANDOFF_CASES)/logs $(HANDOFF_CASES)/$(case) &&) true
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+reports: handoff
+	$(PYTHON_EXE) $(HANDOFF_ROOT)/scripts/reports/reports.py --handoff $(HANDOFF_DIR) \
+	  --gomera $(LAYOUT_GOMERA) --lane $(LAYOUT_LANE) \
+	  --signoff-gomera $(SIGNOFF_GOMERA) --signoff-lane $(SIGNOFF_LANE) --out $(REPORTS_DIR) --jobs 3
