@@ -86,14 +86,15 @@ def main():
 
     text += ["", "2. Bus and SPI ports", "====================", "",
              paragraph("The table below gives the worst port slack of the chip on the lane's views in mode "
-                       "func, against the clock named.")]
+                       "func, against the clock named at the port.")]
     rows = []
     for port in ports:
         if port["level"] == "chip" and port["mode"] == "func":
-            rows.append([port["key"], port["corner"], f"``{port['port']}``", f"{port['slack']:.3f}", port["clock"]])
+            rows.append([port["key"], port["corner"], f"``{port['port']}``", f"``{port['other']}``",
+                         f"{port['slack']:.3f}", port["clock"]])
     rows.sort(key=lambda row: (row[0], ["slow", "typ", "fast"].index(row[1])))
-    text.append(table("Port slack, mode func", ["Group, direction, check", "Corner", "Worst port", "Slack (ns)",
-                                                 "Clock"], rows))
+    text.append(table("Port slack, mode func", ["Group, direction, check", "Corner", "Worst port",
+                                                 "Other end of the path", "Slack (ns)", "Clock"], rows))
 
     text += ["", "3. Clock tree", "=============", "",
              paragraph("Insertion and skew of ``clk`` over every register and SRAM clock pin of the flat "

@@ -96,6 +96,7 @@ def parse_session(name, results):
             port = start if way == "in" else end
             clock = start_clock if way == "in" else end_clock
             found["ports"].append({"group": group, "way": way, "check": check, "port": port,
+                                   "other": end if way == "in" else start,
                                    "slack": float(slack), "clock": clock})
     for check in ("setup", "hold"):
         if check not in found["slack"]:
