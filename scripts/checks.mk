@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases
+        fill-cases size-table
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -85,3 +85,15 @@ picture:
 	openroad -no_init -no_splash -exit $(CHECKS_BUILD)/picture/write_def.tcl > $(CHECKS_BUILD)/picture/write_def.log
 	klayout -zz -r $(CHECKS_ROOT)/scripts/placement_image.py -rd def=$(CHECKS_BUILD)/picture/picture.def \
 	  -rd png=$(PNG) -rd lefs=$(PICTURE_LEFS)$(if $(LEF),$(comma)$(abspath $(LEF))) -rd size=600
+
+# ============================================================================
+# Size by unit
+# ============================================================================
+
+# SIZE_RTL must lie in a clean git checkout, since the table names its commit
+SIZE_RTL     ?= $(CHECKS_ROOT)/rtl
+SIZE_THREADS ?= 2
+
+size-table:
+	python3 $(CHECKS_ROOT)/scripts/size/size_by_unit.py --rtl $(SIZE_RTL) --threads $(SIZE_THREADS) \
+	  --work $(CHECKS_ROOT)/build/size
