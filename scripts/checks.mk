@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases size-table
+        fill-cases size-table pinout pinout-case
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -97,3 +97,30 @@ SIZE_THREADS ?= 2
 size-table:
 	python3 $(CHECKS_ROOT)/scripts/size/size_by_unit.py --rtl $(SIZE_RTL) --threads $(SIZE_THREADS) \
 	  --work $(CHECKS_ROOT)/build/size
+
+# ============================================================================
+# Pinout
+# ============================================================================
+
+PINOUT_ODB ?= $(LAYOUT_GOMERA)/6_final.odb
+PINOUT_RUN ?= the checkout's own build
+PINOUT     = PINOUT_ODB=$(PINOUT_ODB) PINOUT_RUN="$(PINOUT_RUN)" openroad -no_init -no_splash -exit \
+             $(CHECKS_ROOT)/scripts/pinout/pinout.tcl
+
+pinout:
+	$(PINOUT)
+
+# The check must fail on RTL whose pads mem_addr[1] and mem_addr[2] are swapped
+PINOUT_CASE = $(CHECKS_BUILD)/pinout
+
+pinout-case:
+	mkdir -p $(PINOUT_CASE)/rtl
+	cp $(CHECKS_ROOT)/rtl/gomera_pad_*.v $(PINOUT_CASE)/rtl
+	sed -e '/\.pad /s/(mem_addr\[1\])/(SWAP)/' -e '/\.pad /s/(mem_addr\[2\])/(mem_addr[1])/' \
+	  -e '/\.pad /s/(SWAP)/(mem_addr[2])/' $(CHECKS_ROOT)/rtl/gomera.v > $(PINOUT_CASE)/rtl/gomera.v
+	! diff -q $(CHECKS_ROOT)/rtl/gomera.v $(PINOUT_CASE)/rtl/gomera.v > /dev/null
+	rm -f $(PINOUT_CASE)/pinout.rst
+	! PINOUT_RTL=$(PINOUT_CASE)/rtl PINOUT_OUT=$(PINOUT_CASE)/pinout.rst $(PINOUT) > $(PINOUT_CASE)/pinout.log
+	cat $(PINOUT_CASE)/pinout.log
+	grep -q "pinout: mismatch  east" $(PINOUT_CASE)/pinout.log
+	test ! -e $(PINOUT_CASE)/pinout.rst
