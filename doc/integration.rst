@@ -3,19 +3,21 @@ Gomera-LSU integration notes
 =============================
 
 Gomera-LSU is delivered as a complete chip in IHP SG13G2, with its pad ring,
-seal ring and fill, for a 68-pin package. It runs from one 133 MHz
-clock, talks to a 16-bit SRAM or PROM with 6 check bits per half-word, and
-is controlled and tested by a host over SPI. The package and board pinout are
+seal ring and fill, for a 68-pin package. It runs from one 133 MHz clock,
+talks to a 16-bit SRAM or PROM with 6 check bits per half-word, and is
+controlled and tested by a host over SPI. The package and board pinout are
 those of the previous part. What the chip does at its pins and in its
 registers is given in *Gomera-LSU interface specification*, and how it is
-built in *Gomera-LSU design specification*.
+built in *Gomera-LSU design specification*. Every time below is at the
+chip's pins.
+
+**The chip is not signed off.** Section 9 lists what is still open.
 
 1. Hand-off views
 =================
 
 The views handed off with the chip are listed below. The Makefile of the
-project builds every one of them from the final routed database. Whether that
-database is signed off is stated in the README.
+project builds every one of them from the final routed database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -47,12 +49,12 @@ database is signed off is stated in the README.
        rail
      - every mode and corner
 
-2. Pads and pinout
-==================
+2. Pads
+=======
 
-The signal pins, their direction and function are those of *Gomera-LSU
-interface specification*, section 1. The order of the pads on each side is
-given in *Gomera-LSU design specification*, section 9.1. The pad cells are
+Every pad is listed by side and position, with its cell, direction, use in
+scan shift, supply domain and board budget, in *Gomera-LSU pinout*. That list
+is read from the final layout and checked against the RTL. The pad cells are
 listed below.
 
 =================  ======================  =================================
@@ -66,10 +68,11 @@ outputs            sg13g2_IOPadOut30mA     bus control, address, ``mem_clk``,
 ``mem_check``                              cycles only
 =================  ======================  =================================
 
-Every output is timed into a board load of 10 pF.
+Every output is timed into a board load of 10 pF, and every input with 1 ns
+edges from the board.
 
-3. Supplies
-===========
+3. Supplies and power
+=====================
 
 The supplies are listed below. Each voltage range is the one between the slow
 and fast timing corners.
@@ -83,7 +86,19 @@ iovss
 =========  =======  ==============  ====================================
 
 The chip is timed from -40 C to 125 C. All supply pads are on the north and
-west sides.
+west sides, so the south-east corner is the farthest point of the core grid.
+The measured drop and power are listed below.
+
+=====================================  ==========  =======  =====
+Figure                                 Measured    Limit    Run
+=====================================  ==========  =======  =====
+Static IR drop, chip top               0.98%       2%       C6
+Static IR drop, inside a lane          0.082%      1%       L6
+Power, testbench workload, typical     181.8 mW    none     C6
+=====================================  ==========  =======  =====
+
+The two drops add, so a lane cell sees at most about 1.1% of vdd against the
+3% of the specification.
 
 4. Clocks
 =========
@@ -92,19 +107,32 @@ The board drives ``clk`` at 133 MHz (7.5 ns) at most. Sign-off reserves
 225 ps of setup uncertainty and 50 ps of hold uncertainty on every clock, and
 the jitter of the board clock must stay within that reserve. ``spi_sck`` runs
 at 10 MHz at most and needs no relation to ``clk``. ``mem_clk`` is an output,
-``clk`` divided by 3. In scan test ``clk`` runs at 25 MHz at most and
+``clk`` divided by 3. In scan shift ``clk`` runs at 25 MHz at most and
 ``spi_sck`` is not used.
 
-5. Reset
-========
+5. Reset and start-up
+=====================
 
-``rst_n`` is asynchronous and active low. It must stay low for at least 40 ns
-with no SCK edge while it is low, and SCK need not run. While it is low the
-bus outputs are idle and ``mem_clk`` is low. After the release the chip clears
-its cache tags in 256 cycles and fetches its first instruction from byte
-address 0x0000_0000, so the boot memory must answer at half-word address 0.
-The first bus cycle comes about 260 CLK cycles after the release.
+``rst_n`` is asynchronous and active low. Its assertion takes effect at once,
+and its release is synchronized by two ``clk`` flops, so ``clk`` must run for
+the release to take effect. The start-up sequence is listed below.
 
+=====  ============================================  ===========================
+Step   Event                                         Length
+=====  ============================================  ===========================
+1      vdd and iovdd within range, ``rst_n`` low     until the supplies settle
+2      ``rst_n`` held low                            40 ns at least, with no
+                                                     ``spi_sck`` edge
+3      ``rst_n`` released, chip reset ends           2 ``clk`` rising edges
+4      cache tags cleared                            256 ``clk`` cycles
+5      first fetch reaches the bus at address 0      about 260 ``clk`` cycles
+                                                     after step 3
+=====  ============================================  ===========================
+
+While ``rst_n`` is low the bus outputs are idle and ``mem_clk`` is low, so the
+boot memory sees no cycle. It must answer at half-word address 0 after the
+release. ``spi_sck`` need not run during the reset. The SCK-domain reset ends
+at the second SCK edge of the first frame, so that frame is served normally.
 A host can tell that the SPI port is ready by reading ``ID`` (0x474D_4C53).
 During the chip reset, SPI reads return zero. The core reset and the frame
 reset, with their minimum lengths, are given in *Gomera-LSU interface
@@ -114,9 +142,8 @@ specification*, section 6.
 =========================
 
 The bus cycles are defined in *Gomera-LSU interface specification*, section 3.
-The timing that a memory and the board must meet is summarized below, with
-every time measured at the chip's pins and against the rising edge of
-``mem_clk``.
+The timing that a memory and the board must meet is listed below against the
+rising edge of ``mem_clk`` at its pin.
 
 =================================================  =========================
 Parameter                                          Value
@@ -124,51 +151,96 @@ Parameter                                          Value
 ``mem_clk`` period, high time                      22.5 ns, 7.5 ns
 Chip outputs change after a rising edge            7.5 ns (one CLK cycle)
 Chip outputs valid before the next rising edge     10 ns at least
+Chip outputs held after that edge                  0 ns at least
 Read data valid after the edge sampling the read   12 ns at most
-Read data held after the next rising edge          1 ns at least
+Read data held after the next rising edge          0 ns at least
 Idle cycles between a read and a following write   1 bus cycle
 Load per output                                    10 pF
 =================================================  =========================
 
 The 10 ns before the edge must hold the memory's setup time and the board's
 flight time, and the 12 ns must hold its access time and the flight time both
-ways. Sign-off holds the chip outputs to change no earlier than the edge at
-which the memory samples them. By design they change one CLK cycle later,
-which is the hold time the memory sees, less the skew between the pads.
+ways. The chip outputs are timed to change no earlier than the edge at which
+the memory samples them, and by design they change one CLK cycle later. That
+cycle, less the skew between the pads, is the hold time the memory sees.
 
 7. SPI port
 ===========
 
 The port is an SPI slave in mode 0 with 48-bit frames, as defined in
 *Gomera-LSU interface specification*, section 4. The timing at the pins is
-listed below, against the edges of ``spi_sck``.
+listed below against the edges of ``spi_sck``.
 
 =====================================================  ================
 Parameter                                              Value
 =====================================================  ================
 ``spi_sck`` period                                     100 ns at least
-``spi_mosi`` valid after the falling edge              40 ns at most
+``spi_mosi``, ``spi_cs_n`` change after falling edge   0 ns at least
+``spi_mosi``, ``spi_cs_n`` valid after falling edge    40 ns at most
 ``spi_miso`` valid before the host's sampling edge     45 ns at least
 ``spi_cs_n`` low before the first rising edge          50 ns at least
 ``spi_cs_n`` high between frames                       100 ns at least
 =====================================================  ================
 
-8. Test modes
-=============
+8. Test
+=======
 
 8.1 Scan
 --------
 
 Scan test uses four chains with their inputs on ``mem_data[3:0]`` and their
-outputs on ``mem_data[7:4]``. The tester holds ``test_mode`` high, which holds
-``mem_clk`` low, and shifts on ``clk`` with ``scan_en`` high. The chains are
-listed in *Gomera-LSU design specification*, section 8.1. On a board,
-``test_mode`` and ``scan_en`` are tied low.
+outputs on ``mem_data[7:4]``. The chains are listed in *Gomera-LSU design
+specification*, section 8.1. Their lengths in the final netlists of runs L6
+and C6 are 2,211, 2,211, 2,211 and 2,209 flops, so one load takes 2,211
+shift cycles (88.4 us at 40 ns). The pin states during shift are listed
+below.
 
-8.2 Memory BIST
+=================  ==========================================================
+Pin                State in shift
+=================  ==========================================================
+``test_mode``      high, which holds ``mem_clk`` low and bypasses the reset
+                   synchronizers
+``scan_en``        high
+``rst_n``          high, since it reaches the flops directly in test mode
+``spi_cs_n``       low, since it clears SPI flops that lie on the chains
+``clk``            shift clock, 40 ns period at least
+``mem_data[3:0]``  scan in, chains 0 to 3
+``mem_data[7:4]``  scan out, chains 0 to 3
+=================  ==========================================================
+
+On a board, ``test_mode`` and ``scan_en`` are tied low.
+
+8.2 Tester timing in scan shift
+-------------------------------
+
+The tester drives and strobes away from the ``clk`` edges, so that no input
+or output of the chains has a hold case. The tester cycle is listed below,
+with times from the start of each cycle. The shift-mode constraints of the
+chip are set from these figures.
+
+=====================================================  ==================
+Event                                                  Time in the cycle
+=====================================================  ==================
+Tester cycle, equal to the shift period                40 ns at least
+Inputs driven (``mem_data[3:0]``, ``scan_en``)         0 ns
+``clk`` rises                                          20 ns
+``clk`` falls                                          40 ns (end of cycle)
+Outputs strobed (``mem_data[7:4]``)                    10 ns
+=====================================================  ==================
+
+An input is therefore driven half a period after one rising edge and
+captured at the next, 20 ns later. A chain output launched by the rising
+edge of one cycle is strobed at 10 ns of the next cycle, 30 ns after its
+launch and 10 ns before the next rising edge. ``test_mode``, ``rst_n`` and
+``spi_cs_n`` stay constant through the shift. The capture cycle between two
+loads (``scan_en`` low with ``test_mode`` high) is not a mode of the sign-off,
+so its timing is not signed off.
+
+8.3 Memory BIST
 ---------------
 
-The memory BIST runs over SPI on a mounted part, with the steps listed below.
+The memory BIST runs over SPI on a mounted part or on a tester, with ``clk``
+at its functional rate and the steps listed below.
 
 =====  ==========================================================
 Step   Action
@@ -180,10 +252,12 @@ Step   Action
 5      write ``CONTROL`` with ``CORE_HOLD`` clear to restart the core
 =====  ==========================================================
 
-A run takes under 6,000 CLK cycles and destroys the cache contents. The fail
-bit order is that of *Gomera-LSU interface specification*, section 4.3.
+A run takes under 6,000 CLK cycles (45 us at 7.5 ns) and destroys the cache
+contents. One SPI frame takes 4.8 us at 10 MHz. The fail bit order is that of
+*Gomera-LSU interface specification*, section 4.3. MBIST mode is timed at the
+functional clock period with ``test_mode`` and ``scan_en`` low.
 
-8.3 In-orbit self-test
+8.4 In-orbit self-test
 ----------------------
 
 The ``FAULT_INJECT`` and ``CHECK_MASK`` registers let the host upset one lane
@@ -192,3 +266,51 @@ without software, and the counters ``RESYNC_COUNT``, ``CORRECTED`` and
 ``UNCORRECTABLE`` record the events. ``error_flag`` stays low for these, and
 rises only for errors that were not corrected (*Gomera-LSU interface
 specification*, section 5).
+
+9. Not signed off
+=================
+
+Both levels have been taken to GDS and through the whole sign-off in all
+three modes (lane run L6, chip run C6), and neither passes. The open items
+that affect a user of the part are listed below. The full list, with every
+figure, is kept in ``signoff/pending``.
+
+.. list-table:: Open sign-off items
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Figure
+     - Effect
+   * - Setup at the slow corner
+     - lane -1.569 ns (run L6), chip -2.637 ns (run C6)
+     - The 133 MHz rate is not met at 1.08 V and 125 C.
+   * - Hold
+     - chip -0.103 ns at the fast corner on 14 scan hops in the LSU, and
+       -0.018 ns at the typical corner on 2 I-cache SRAM address pins (run C6)
+     - Scan shift at the fast corner and the I-cache address path at the
+       typical corner are not proven.
+   * - Slew and capacitance
+     - 170 pins over the slew limit at the slow corner, the bus pad pins at
+       10.39 pF against 10 pF (run C6)
+     - The pad pins carry the board load itself, and the slow nets are those
+       of the setup miss.
+   * - Clock-pin slew
+     - 374 ps at the typical corner on 6 of 3,631 pins (run C6)
+     - Leaf nets of the voter's compare flops.
+   * - Gate-level simulation
+     - 4 of 20 items pass, because the synthesized and final netlists resync
+       or hang from some random starts (run C6)
+     - A register that the reset does not reach is suspected and has not
+       been found.
+   * - Lane abstract
+     - the chip was built on the lane's views from its global-route stage
+     - The hand-off views must be rebuilt on the final lane.
+   * - Metal2 density
+     - one 800 um window over the lanes under 25% (run C6)
+     - A layout density rule of the kit. It does not change the function
+       but must be met for manufacture.
+
+The flat clock skew is 0.905 ns against 0.6 ns at the slow corner, measured
+by the project's own check (run C6), and is part of the setup and hold misses
+above.
