@@ -13,3 +13,4 @@ IHP SG13G2 at 133 MHz, with a voted load-store unit and EDAC caches.
    units
    design_review
    integration
+   pinout
