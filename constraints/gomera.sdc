@@ -23,9 +23,11 @@ set spi_inputs  [get_ports {spi_mosi spi_cs_n}]
 # Mode
 # ============================================================================
 
-# test_mode and scan_en are low in the application. Scan shift holds both high
-# and rst_n inactive, and test_mode selects clk in place of SCK on the SPI
-# flops and holds mem_clk low.
+# test_mode and scan_en are low in the application. Scan shift holds test_mode
+# high and rst_n inactive, and test_mode selects clk in place of SCK on the SPI
+# flops and holds mem_clk low. scan_en is left free in shift and timed from
+# its pad as the tester drives it, so that its own settling into every scan
+# flop is checked.
 if {$mode in {func mbist flow}} {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -34,7 +36,6 @@ if {$mode in {func mbist}} {
 }
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports rst_n]
 }
 
@@ -64,18 +65,14 @@ if {$mode eq "flow"} {
   create_clock -name mem_clk -period [expr {3 * $clk_period}] -waveform [list 0.0 $clk_period]
 }
 
-# The ideal copy carries the forwarded clock's latency at the slow corner by
-# hand: 9.8 ns from the clk pin through the tree, the launch flop and the
-# mem_clk pad into the 10 pF load (run C3), or 7.0 ns beyond the register
-# tree's own insertion before the tree is built. Without it the flow sees
-# every bus input as a hold miss and strings delay cells of several
-# nanoseconds in front of the read data registers.
-if {$mode eq "flow"} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_clock_latency -source 9.8 [get_clocks mem_clk]
-  } else {
-    set_clock_latency -source 7.0 [get_clocks mem_clk]
-  }
+# The ideal copy carries the forwarded clock's latency: from the clk pin
+# through the tree, the launch flop and the mem_clk pad into the 10 pF load.
+# On a built tree it is measured at the end of this file. Before the tree
+# it is 7.0 ns beyond the register tree's own insertion (run C3). Without it
+# the flow sees every bus input as a hold miss and strings delay cells of
+# several nanoseconds in front of the read data registers.
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -source 7.0 [get_clocks mem_clk]
 }
 
 # ============================================================================
@@ -191,20 +188,27 @@ if {$mode ne "shift"} {
 }
 
 # The tester changes scan_en half a clk period after a rising edge. The flow
-# times it so at the functional period, the harder case, since every sign-off
-# mode holds it by case analysis.
+# times it so at the functional period, the harder case, and shift mode at
+# the tester's own timing below.
 if {$mode eq "flow"} {
   set_input_delay -clock clk [expr {0.5 * $clk_period}] [get_ports scan_en]
 }
 
 # In shift the chains use mem_data[3:0] in and mem_data[7:4] out, and test
 # mode keeps the mem_data[3:0] drivers off. spi_sck is an input there too,
-# though the SCK mux leaves it unused. The delays only mark the ports as
-# constrained.
+# though the SCK mux leaves it unused. The tester drives every input, scan_en
+# among them, half a period after a clk rising edge and strobes every output
+# a quarter period before one, each within 2 ns (integration notes, section
+# 8.2), so each port has a minimum and a maximum delay and keeps its hold
+# check.
 if {$mode eq "shift"} {
+  set tester_skew 2.0
+  set drive       [expr {0.5 * $clk_period}]
+  set strobe      [expr {0.25 * $clk_period}]
+
   set shift_inputs {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk rst_n test_mode scan_en}} {
+    if {[get_full_name $port] ni {clk rst_n test_mode}} {
       lappend shift_inputs $port
     }
   }
@@ -214,18 +218,29 @@ if {$mode eq "shift"} {
       lappend shift_outputs $port
     }
   }
-  set_input_delay  -clock clk 0.0 $shift_inputs
-  set_output_delay -clock clk 0.0 $shift_outputs
+  set_input_delay  -clock clk -max [expr {$drive + $tester_skew}]  $shift_inputs
+  set_input_delay  -clock clk -min [expr {$drive - $tester_skew}]  $shift_inputs
+  set_output_delay -clock clk -max [expr {$strobe + $tester_skew}] $shift_outputs
+  set_output_delay -clock clk -min [expr {$strobe - $tester_skew}] $shift_outputs
 
   # No path reaches the mem_data[3:0] drivers, so no bound covers them and
   # they carry the same 40% budget as a plain output delay.
   set_output_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports {mem_data[0] mem_data[1] mem_data[2] mem_data[3]}]
   set_output_delay -clock clk -min 0.0                        [get_ports {mem_data[0] mem_data[1] mem_data[2] mem_data[3]}]
+}
 
-  # The tester drives and strobes every pin away from the clk edges, so each
-  # side of the chip is bounded to 40% of the period with no hold check.
-  set_max_delay [expr {0.4 * $clk_period}] -from $shift_inputs
-  set_max_delay [expr {0.4 * $clk_period}] -to $shift_outputs
-  set_false_path -hold -from $shift_inputs
-  set_false_path -hold -to $shift_outputs
+# ============================================================================
+# Forwarded clock latency in the flow
+# ============================================================================
+
+# The arrival of the divider's edge at the mem_clk pad, with clk propagated
+# and the board load set, is the ideal copy's latency (10.66 ns at the slow
+# corner on the extracted database of run C6).
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+  set forwarded [find_timing_paths -to [get_ports mem_clk] -unconstrained -path_delay max]
+  if {[llength $forwarded] != 1} {
+    error "gomera.sdc: no path from the clk tree to the mem_clk pad"
+  }
+  set_clock_latency -source [sta::time_sta_ui [[lindex $forwarded 0] data_arrival_time]] [get_clocks mem_clk]
 }

@@ -5,11 +5,13 @@
 # Port budgets count from the mean register clock arrival, which the SDC can
 # only measure once the tree exists, so it is read again here. The flow has
 # unset SDC_FILE by this stage.
+# The chip's SDC measures the forwarded clock's latency on the tree, so the
+# wires are estimated first.
+estimate_parasitics -placement
+
 set ::clock_tree_built 1
 source $::env(GOMERA_SDC)
 set_propagated_clock [all_clocks]
-
-estimate_parasitics -placement
 
 # The chip moves its lane and SRAM clock pins on the built tree first
 if {[info exists ::env(CLOCK_BALANCE_TCL)]} {

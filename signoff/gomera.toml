@@ -76,6 +76,15 @@ name      = ["mem_data[0]", "mem_data[1]", "mem_data[2]", "mem_data[3]"]
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
+# In shift the tester drives every input half a period after a clk rising
+# edge and strobes every output a quarter period before one, each within
+# 2 ns (integration notes, section 8.2).
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [18.0, 22.0]
+output_ns = [8.0, 12.0]
+
 # ============================================================================
 # Scan
 # ============================================================================
