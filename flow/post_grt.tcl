@@ -12,3 +12,6 @@ puts [format "repair_rounds: %-12s legalized %.3f ns, hold %.3f ns" "stage repai
 
 report_worst_slack -max
 report_worst_slack -min
+
+# The stage wrote its guides before this hook
+write_guides $::env(RESULTS_DIR)/route.guide

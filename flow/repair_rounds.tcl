@@ -68,20 +68,60 @@ proc ::gomera_repair_round {estimate routed tag} {
     $tag $view [::gomera_worst max] [::gomera_worst min]]
 }
 
-# Removes the chains and repairs again, while a round gains 50 ps or more
+# Takes one buffer out, its loads moved to its input net. remove_buffers
+# crashed in the global router's net callback (OpenROAD 26Q2) on a routed
+# database, so the cell is removed in the database directly.
+proc ::gomera_unbuffer {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $output eq "" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# Removes the chains and repairs again, while a round gains 50 ps or more.
+# On global-route wires the changed nets are routed again incrementally.
 proc ::gomera_repair_rounds {estimate routed rounds} {
+  set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     set chains [::gomera_rebuffer_chains]
     if {[llength $chains] > 0} {
-      puts "repair_rounds: removing [llength $chains] buffers in rebuffer chains"
       if {$routed} {
         global_route -start_incremental
       }
-      remove_buffers {*}$chains
+      set removed 0
+      foreach name $chains {
+        incr removed [::gomera_unbuffer [$block findInst $name]]
+      }
+      puts "repair_rounds: removed $removed of [llength $chains] buffers in rebuffer chains"
       if {$routed} {
         global_route -end_incremental
       }
       estimate_parasitics $estimate
+      puts [format "repair_rounds: %-12s legalized %.3f ns, hold %.3f ns" "unbuffered" [::gomera_worst max] [::gomera_worst min]]
     }
     set before [::gomera_worst max]
     ::gomera_repair_round $estimate $routed "round $round"
