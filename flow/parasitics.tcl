@@ -59,7 +59,14 @@ foreach scene [sta::scenes] {
     set_layer_rc -corner $scene -via $via -resistance $resistance
   }
 
+  # Placement's Steiner trees run shorter than the global routes, and with
+  # the fitted RC of routed wire its slack read 0.6 ns better than global
+  # route's on the same lane database (run L6). Scaling both by 1.25 brought
+  # the mean over the worst 20 endpoints to +0.07 ns, and the chip's WNS to
+  # within 15 ps.
   lassign $fitted_wire wire_resistance wire_capacitance
+  set wire_resistance  [expr {$wire_resistance * 1.25}]
+  set wire_capacitance [expr {$wire_capacitance * 1.25}]
   set_wire_rc -corner $scene -signal -resistance $wire_resistance -capacitance [expr {$wire_capacitance * $scale}]
   set_wire_rc -corner $scene -clock  -resistance $wire_resistance -capacitance [expr {$wire_capacitance * $scale}]
 }
