@@ -102,27 +102,12 @@ proc ::gomera_unbuffer {inst} {
   return 1
 }
 
-# Removes the chains and repairs again, while a round gains 50 ps or more.
-# On global-route wires the changed nets are routed again incrementally.
+# Repairs again while a round gains 50 ps or more, then takes the rebuffer
+# chains out. Repair after such a removal stopped on EST-0104 (inconsistent
+# parasitics state), so the removal comes last. On global-route wires the
+# changed nets are routed again incrementally.
 proc ::gomera_repair_rounds {estimate routed rounds} {
-  set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set chains [::gomera_rebuffer_chains]
-    if {[llength $chains] > 0} {
-      if {$routed} {
-        global_route -start_incremental
-      }
-      set removed 0
-      foreach name $chains {
-        incr removed [::gomera_unbuffer [$block findInst $name]]
-      }
-      puts "repair_rounds: removed $removed of [llength $chains] buffers in rebuffer chains"
-      if {$routed} {
-        global_route -end_incremental
-      }
-      estimate_parasitics $estimate
-      puts [format "repair_rounds: %-12s legalized %.3f ns, hold %.3f ns" "unbuffered" [::gomera_worst max] [::gomera_worst min]]
-    }
     set before [::gomera_worst max]
     ::gomera_repair_round $estimate $routed "round $round"
     set after [::gomera_worst max]
@@ -130,4 +115,23 @@ proc ::gomera_repair_rounds {estimate routed rounds} {
       break
     }
   }
+
+  set block [ord::get_db_block]
+  set chains [::gomera_rebuffer_chains]
+  if {[llength $chains] == 0} {
+    return
+  }
+  if {$routed} {
+    global_route -start_incremental
+  }
+  set removed 0
+  foreach name $chains {
+    incr removed [::gomera_unbuffer [$block findInst $name]]
+  }
+  if {$routed} {
+    global_route -end_incremental
+  }
+  estimate_parasitics $estimate
+  puts [format "repair_rounds: %-12s %d of %d chain buffers removed, %.3f ns, hold %.3f ns" \
+    "unbuffered" $removed [llength $chains] [::gomera_worst max] [::gomera_worst min]]
 }
