@@ -66,6 +66,14 @@ export MAX_ROUTING_LAYER = TopMetal2
 export DONT_BUFFER_PORTS             = 1
 export PLACE_DENSITY                 = 0.60
 
+# Run C6's worst paths ran through single-strength gates into 0.2 to 0.4 pF
+# of channel wire with slews of 1.7 to 4.3 ns, inside the Liberty limit of
+# 2.5 ns at the slow corner. repair_design holds every net to half the
+# limit, and to 80% of the capacitance limit, so that such nets are buffered
+# before timing repair.
+export SLEW_MARGIN                   = 50
+export CAP_MARGIN                    = 20
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 
 # ============================================================================
