@@ -56,6 +56,7 @@ proc ::gomera_rebuffer_chains {} {
 proc ::gomera_repair_round {estimate routed tag} {
   repair_timing_helper
   set view [::gomera_worst max]
+  set ::gomera_view $view
   if {$routed} {
     global_route -start_incremental
   }
@@ -102,8 +103,8 @@ proc ::gomera_unbuffer {inst} {
   return 1
 }
 
-# Repairs again while a round gains 50 ps or more, then takes the rebuffer
-# chains out. Repair after such a removal stopped on EST-0104 (inconsistent
+# Repairs again until legalization changes repair's figure by 0.1 ns or less,
+# or a round gains nothing, then takes the rebuffer chains out. Repair after such a removal stopped on EST-0104 (inconsistent
 # parasitics state), so the removal comes last. On global-route wires the
 # changed nets are routed again incrementally.
 proc ::gomera_repair_rounds {estimate routed rounds} {
@@ -111,7 +112,7 @@ proc ::gomera_repair_rounds {estimate routed rounds} {
     set before [::gomera_worst max]
     ::gomera_repair_round $estimate $routed "round $round"
     set after [::gomera_worst max]
-    if {$after >= 0.0 || $after < $before + 0.05} {
+    if {$after >= 0.0 || $after < $before + 0.05 || $::gomera_view - $after <= 0.1} {
       break
     }
   }
