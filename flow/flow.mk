@@ -15,7 +15,6 @@ FLOW_RTL    := $(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v))
 COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-FINAL_STEPS := do-finish do-gds
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
@@ -61,8 +60,19 @@ $(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
 	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
-$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_4_eco.done
-	$(LANE_ORFS) $(FINAL_STEPS)
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_4_eco.done
+	$(LANE_ORFS) do-finish
+
+# The lane is filled in its own GDS, so that its density can be checked
+# alone. Only Metal1 to Metal5 are filled, and the pins are kept clear,
+# because the chip routes to the pins and over the lane on the top metals and
+# fills those itself.
+LANE_FILL_METALS = Metal1,Metal2,Metal3,Metal4,Metal5
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb $(GOMERA_ROOT)/scripts/fill/fill.py
+	$(LANE_ORFS) do-gds
+	$(FILL) $@ -o $(LANE_RESULTS)/6_final_filled.gds --block --metals $(LANE_FILL_METALS)
+	mv $(LANE_RESULTS)/6_final_filled.gds $@
 
 # The chip reads the routed lane through its abstract. Each timing view is
 # written in a session with only its own corner loaded, since with several
@@ -160,7 +170,7 @@ $(GOMERA_SEAL): $(GOMERA_RESULTS)/6_final.odb
 	read -r width height < <(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print $$7 / units, $$8 / units; exit}' $(GOMERA_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height -rd output=$@
 
-$(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL) $(GOMERA_ROOT)/scripts/fill/fill.py
+$(GOMERA_RESULTS)/6_final.gds: $(GOMERA_SEAL) $(GOMERA_ROOT)/scripts/fill/fill.py $(LANE_RESULTS)/6_final.gds
 	$(GOMERA_ORFS) do-gds
 	$(FILL) $@ -o $(GOMERA_RESULTS)/6_final_filled.gds
 	mv $(GOMERA_RESULTS)/6_final_filled.gds $@

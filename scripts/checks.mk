@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases
+        lane-density-check fill-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -59,6 +59,11 @@ FILL_CASES    = $(CHECKS_BUILD)/fill
 
 density-check:
 	$(DENSITY_CHECK) $(LAYOUT_GOMERA)/6_final.gds --work $(CHECKS_BUILD)/density
+
+# The lane's own fill, held to the window limits over the lane
+lane-density-check:
+	$(DENSITY_CHECK) $(LAYOUT_LANE)/6_final.gds --work $(CHECKS_BUILD)/lane_density \
+	  --block Activ,Metal1,Metal2,Metal3,Metal4,Metal5
 
 # The density check must fail on the die without fill and pass once filled
 fill-cases:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# density_check.py  The kit's density deck on a final GDS
+# density_check.py  The kit's density deck on a chip or block GDS
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -21,6 +21,20 @@ LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", 
 DENSITY_LINE = re.compile(r"(\w+)\s+Density %\s*=\s*([\d.]+)%\s*(.*)$")
 AREA_LINE    = re.compile(r"Using (prBoundary|EdgeSeal\.boundary|layout extent).*?([\d.]+) um\^2")
 FINISHED     = "KLayout DRC run for density table completed"
+
+# A block is judged against the 800 um window limits over its own area,
+# because it can take up most of a chip window. The deck's global limits
+# hold for the whole chip only, so their markers are listed and not counted.
+WINDOW = {
+    "Activ":  (25.0, 65.0),    # AFil.g2, AFil.g3
+    "Metal1": (25.0, 75.0),    # MFil.h, MFil.k
+    "Metal2": (25.0, 75.0),
+    "Metal3": (25.0, 75.0),
+    "Metal4": (25.0, 75.0),
+    "Metal5": (25.0, 75.0),
+}
+GLOBAL_RULES = {"AFil.g", "AFil.g1", "GFil.g", "TM1.c", "TM1.d", "TM2.c", "TM2.d", "LBE.i"} | \
+               {f"M{n}.{rule}" for n in range(1, 6) for rule in ("j", "k")}
 
 
 class CheckError(Exception):
@@ -99,7 +113,13 @@ def main():
     parser.add_argument("--work", default=str(WORK))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--block", metavar="LAYERS",
+                        help="judge a block: comma-separated layers held to the window limits over its area")
     options = parser.parse_args()
+    judged = [layer for layer in options.block.split(",") if layer] if options.block else []
+    unknown = [layer for layer in judged if layer not in WINDOW]
+    if options.block is not None and (unknown or not judged):
+        parser.error(f"--block takes layers from {', '.join(WINDOW)}")
 
     start = time.time()
     gds = Path(options.gds).resolve()
@@ -113,16 +133,31 @@ def main():
         print(f"density: FAIL  {error}")
         return 1
 
-    print(f"density: {gds}, chip area {area / 1e6:.3f} mm2 from {source}")
+    print(f"density: {gds}, {'block' if judged else 'chip'} area {area / 1e6:.3f} mm2 from {source}")
+    misses = []
     for layer in LAYERS:
         value, limits = found[layer]
+        if layer in judged:
+            low, high = WINDOW[layer]
+            limits = f"[block: window {low:.0f}% to {high:.0f}%]"
+            if not low <= value <= high:
+                misses.append(layer)
+                limits += "  MISS"
         print(f"density: {layer:<10} {value:6.2f}%  {limits}")
+    counted = {}
     for category, count in sorted(counts.items()):
+        if judged and category in GLOBAL_RULES:
+            print(f"density: {category:<10} {count} markers, a chip-wide rule, not counted on a block")
+            continue
+        counted[category] = count
         print(f"density: {category:<10} {count} markers")
-    total = sum(counts.values())
-    verdict = "FAIL" if total else "PASS"
-    print(f"density: {verdict}  {total} markers in {len(counts)} rules, {time.time() - start:.0f} s")
-    return 1 if total else 0
+    total = sum(counted.values())
+    verdict = "FAIL" if total or misses else "PASS"
+    summary = f"{total} markers in {len(counted)} rules"
+    if judged:
+        summary += f", {len(misses)} layers outside the window limits"
+    print(f"density: {verdict}  {summary}, {time.time() - start:.0f} s")
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

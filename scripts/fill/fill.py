@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# fill.py  Activ, GatPoly and metal fill inside the seal ring
+# fill.py  Activ, GatPoly and metal fill of a die or block
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -28,6 +28,7 @@ EDGESEAL      = (39, 0)
 DFPAD         = (41, 0)
 PWELL_BLOCK   = (46, 21)
 NO_METAL_FILL = (160, 0)
+PR_BOUNDARY   = (189, 4)
 
 DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD_BLOCK, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL_BLOCK)
 
@@ -62,6 +63,14 @@ METAL_SPACE  = 0.42   # MFil.b, MFil.c
 METAL_TRANS  = 1.0    # MFil.d
 TOP_SPACE    = 3.0    # TM1Fil.b, TM1Fil.c, TM2Fil.b, TM2Fil.c
 TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
+
+# A block is filled inside its outline, where the parent's own shapes can
+# come up to the edge. The frame holds the largest device fill space, so the
+# parent needs no keep-out of its own. Fill also keeps clear of the block's
+# pins on every metal, because the parent's wire and via landings on a pin
+# are not in the block.
+BLOCK_EDGE   = DEVICE_SPACE
+PIN_SPACE    = 2.0
 
 # Activ and GatPoly fill share one cell of 5.2 x 5.2 um. The GatPoly square
 # covers the Activ square and overhangs it by 0.28 um on every side (GFil.j
@@ -171,6 +180,22 @@ def fill_area(layout, top):
     return inside.sized(-um(layout, SEAL_SPACE + SLACK))
 
 
+# The outline of a block (prBoundary, else its bounding box), held off the
+# edge by the frame
+def block_area(layout, top):
+    outline = flat(layout, top, PR_BOUNDARY, recursive=False)
+    if outline.is_empty():
+        outline = db.Region(top.bbox())
+    return outline.merged().sized(-um(layout, BLOCK_EDGE + SLACK))
+
+
+def pin_keepout(layout, top):
+    pins = db.Region()
+    for number in METALS.values():
+        pins += flat(layout, top, (number, PIN), recursive=False)
+    return pins.merged().sized(um(layout, PIN_SPACE + SLACK))
+
+
 # Boxes of every placed cell but the seal ring. Device-layer fill stays out
 # of them, so their own Activ, wells and implants need not be read.
 def outlines(layout, top, seals):
@@ -228,10 +253,15 @@ def pattern(layout, name, shapes):
     return cell
 
 
+# fill_region returns the polygons that took no shape apart from the rest of
+# what it left, so both are passed on to the next pass.
 def place(layout, holder, region, cell, footprint, pitch, remaining=None):
+    unfilled = None if remaining is None else db.Region()
     holder.fill_region(region, cell.cell_index(), db.Box(0, 0, um(layout, footprint[0]), um(layout, footprint[1])),
                        db.Vector(um(layout, pitch[0]), 0), db.Vector(0, um(layout, pitch[1])), None,
-                       remaining, db.Vector(0, 0))
+                       remaining, db.Vector(0, 0), unfilled)
+    if remaining is not None:
+        remaining.insert(unfilled)
 
 
 # Each fill polygon gets its own grid origin, which may lie off the 5 nm
@@ -275,12 +305,17 @@ def count_fill(layout, cell, layer):
     return 0 if index is None else cell.shapes(index).size()
 
 
-def fill(layout, top, prefix):
-    seals = seal_cells(layout, top)
-    area = fill_area(layout, top)
+def fill(layout, top, prefix, block, metals):
+    if block:
+        seals = []
+        area = block_area(layout, top)
+        pads = pin_keepout(layout, top)
+    else:
+        seals = seal_cells(layout, top)
+        area = fill_area(layout, top)
+        pads = (flat(layout, top, PASSIV) + flat(layout, top, DFPAD)) & area
     cell_boxes = outlines(layout, top, seals)
     trans = flat(layout, top, TRANS)
-    pads = (flat(layout, top, PASSIV) + flat(layout, top, DFPAD)) & area
     holder = layout.create_cell(f"{prefix}_holder")
     report = []
 
@@ -292,7 +327,8 @@ def fill(layout, top, prefix):
     report.append(("Activ and GatPoly", time.time() - start))
 
     # Metal1 to TopMetal2
-    for name, number in METALS.items():
+    for name in metals:
+        number = METALS[name]
         start = time.time()
         rules, passes = PASSES[name]
         region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, pads)).merged()
@@ -308,7 +344,7 @@ def fill(layout, top, prefix):
     for cell in [cell for cell in layout.each_cell() if cell.name.startswith(prefix)]:
         cell.delete()
 
-    counts = {name: count_fill(layout, top, (number, FILLER)) for name, number in METALS.items()}
+    counts = {name: count_fill(layout, top, (METALS[name], FILLER)) for name in metals}
     counts["Activ"] = count_fill(layout, top, (ACTIV[0], FILLER))
     counts["GatPoly"] = count_fill(layout, top, (GATPOLY[0], FILLER))
     return report, counts
@@ -319,7 +355,15 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--top", help="top cell, where the GDS holds more than one")
+    parser.add_argument("--block", action="store_true",
+                        help="fill a block inside its outline, without a seal ring, and keep clear of its pins")
+    parser.add_argument("--metals", default=",".join(METALS),
+                        help="comma-separated metal layers to fill (default all)")
     options = parser.parse_args()
+    metals = [name for name in options.metals.split(",") if name]
+    unknown = [name for name in metals if name not in METALS]
+    if unknown or not metals:
+        parser.error(f"unknown metal layer {', '.join(unknown) or '(none)'}; choose from {', '.join(METALS)}")
 
     start = time.time()
     try:
@@ -327,7 +371,7 @@ def main():
         prefix = f"{top.name}_fill"
         if any(cell.name.startswith(prefix) for cell in layout.each_cell()):
             raise FillError(f"{options.gds} already holds cells named {prefix}*")
-        report, counts = fill(layout, top, prefix)
+        report, counts = fill(layout, top, prefix, options.block, metals)
     except (FillError, RuntimeError) as error:
         print(f"fill: FAIL  {error}")
         return 1
