@@ -66,9 +66,10 @@ TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
 
 # A block is filled inside its outline, where the parent's own shapes can
 # come up to the edge. The frame holds the largest device fill space, so the
-# parent needs no keep-out of its own. Fill also keeps clear of the block's
-# pins on every metal, because the parent's wire and via landings on a pin
-# are not in the block.
+# parent needs no keep-out of its own. Fill also keeps clear of each pin on
+# the pin's own layer, because the parent's wire end on it is not in the
+# block. The keep-out must not reach other layers, since a block's supply
+# pins can run over its whole height.
 BLOCK_EDGE   = DEVICE_SPACE
 PIN_SPACE    = 2.0
 
@@ -189,10 +190,8 @@ def block_area(layout, top):
     return outline.merged().sized(-um(layout, BLOCK_EDGE + SLACK))
 
 
-def pin_keepout(layout, top):
-    pins = db.Region()
-    for number in METALS.values():
-        pins += flat(layout, top, (number, PIN), recursive=False)
+def pin_keepout(layout, top, number):
+    pins = flat(layout, top, (number, PIN), recursive=False)
     return pins.merged().sized(um(layout, PIN_SPACE + SLACK))
 
 
@@ -309,7 +308,7 @@ def fill(layout, top, prefix, block, metals):
     if block:
         seals = []
         area = block_area(layout, top)
-        pads = pin_keepout(layout, top)
+        pads = None
     else:
         seals = seal_cells(layout, top)
         area = fill_area(layout, top)
@@ -331,7 +330,8 @@ def fill(layout, top, prefix, block, metals):
         number = METALS[name]
         start = time.time()
         rules, passes = PASSES[name]
-        region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, pads)).merged()
+        blocked = pin_keepout(layout, top, number) if block else pads
+        region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, blocked)).merged()
         fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
         report.append((name, time.time() - start))
 
