@@ -16,11 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # The ring runs on TopMetal2 along the north and south sides and on TopMetal1
-# along the east and west sides. With TopMetal2 on all four sides the straps
-# of the outer net could not cross the inner ring, and pdngen then leaves the
-# lanes unjoined (PDN-0233). The ring lines are 10 um wide, so TM2.bR asks
-# 5 um between them. The straps stay at 5 um, below the width where that rule
-# starts.
+# along the east and west sides, because pdngen cannot join a ring wholly on
+# TopMetal2. It drops every TopMetal2 strap extended to a TopMetal2 ring,
+# which leaves the lanes nothing to join (PDN-0232, PDN-0233). Without that
+# extension the lanes are joined, but no pad is, since the inner net's pad
+# straps would cross the outer ring on its own layer. The ring lines are
+# 10 um wide, so TM2.bR asks 5 um between them. The straps stay at 5 um,
+# below the width where that rule starts.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 -core_offsets 5.0 -connect_to_pads

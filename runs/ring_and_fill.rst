@@ -1,0 +1,200 @@
+=====================================
+Core ring and lane fill (after C6)
+=====================================
+
+Run C6 left two layout items open. The kit's density deck found the Metal2
+window at 1200 to 2000 um in x and y at 24.74%, under the 25% window minimum
+(M2Fil.h). That window is three quarters lane. The core ring also runs on
+TopMetal1 along the east and west sides, where the specification asks for
+TopMetal2. The fill is now fixed and the lane is filled at its own level.
+The ring is unchanged, because pdngen cannot join a ring wholly on
+TopMetal2.
+
+1. Lane fill
+============
+
+1.1 Cause
+---------
+
+``fill.py`` places metal fill in passes, each into what the one before left.
+KLayout's ``fill_region`` returns the polygons in which it placed no shape
+apart from the rest of what it leaves, and only the rest was passed on.
+Every channel too narrow for the first 3.5 um squares was therefore dropped
+before the bars and the 1 um squares could reach it. Inside routed logic that
+is most of the free metal. The chip's fill reads the lane's shapes flat, so it
+did reach into the lane, but it raised Metal2 inside the middle lane of run C6
+only from 18.21% to 21.37%. The same script run on the lane alone reached
+19.26%, so filling at the lane level by itself would not have helped.
+
+1.2 Fix
+-------
+
+The unfilled polygons now go on to the next pass with the rest. ``fill.py``
+also takes ``--block``, which fills a cell without a seal ring inside its
+prBoundary held 1.5 um off the edge, with 2 um clear of each pin on the
+pin's own layer, and ``--metals``, which names the layers. ``make
+lane-final`` fills Metal1 to Metal5 of the lane's GDS after ``do-gds``, and
+the chip's GDS rule now waits for the lane's. TopMetal1 and TopMetal2 over the lane stay the chip's.
+``density_check.py --block`` holds the lane's filled layers to the window
+limits over the lane (``make lane-density-check``). A strip pass along the
+routing direction was also tried after the squares, and added 0.01% of
+Metal2, so it was left out.
+
+The first version of ``--block`` (commit 90f9dac) kept fill 2 um clear of
+every pin on every metal. The lane's supply pins are TopMetal1 straps over
+its whole height, so that took about a third of the lane from Metal1 to
+Metal5 fill. It showed when the chip's fill, run after the lane's, still added
+3.14% Metal2 inside a lane. The keep-out now covers the pin's own layer only
+(commit 1b364a3).
+
+The test case was the merged GDS of run C6 (``6_1_merged.gds``, before its
+fill) with the lane of run L6 filled by commit 1b364a3 copied into its lane
+cell, then filled at the chip by the same commit. The chip's lane cell and
+the lane's own GDS hold the same shapes. The figures before and after are
+listed below.
+
+.. list-table:: Fill before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run C6
+     - Commit 1b364a3
+   * - Metal2 window at 1200 to 2000 um (M2Fil.h, 25% minimum)
+     - 24.74%
+     - 27.60%
+   * - Density deck markers on the chip
+     - 1
+     - 0
+   * - Lane alone, Metal1 / Metal2 / Metal3 / Metal4 / Metal5 (run C6:
+       the earlier script on the lane)
+     - 32.74 / 19.26 / 22.17 / 26.50 / 25.82%
+     - 43.05 / 24.44 / 28.84 / 32.11 / 41.44%
+   * - Chip, Metal1 / Metal2 / Metal3 / Metal4 / Metal5
+     - 45.81 / 48.01 / 52.99 / 55.99 / 57.72%
+     - 50.16 / 48.91 / 53.64 / 56.21 / 57.99%
+   * - Chip, Activ / GatPoly / TopMetal1 / TopMetal2
+     - 36.66 / 18.54 / 50.31 / 49.30%
+     - 36.66 / 18.54 / 50.31 / 49.30%
+
+The lane's figures before fill are 32.74, 18.21, 20.57, 23.42 and 6.77% on
+Metal1 to Metal5. The window figure of run C6 is the deck's own. The new
+window figure was measured on Metal2 drawn and fill (10/0 and 10/22) over the
+window, which gives the deck's 24.742% on run C6. The lane fills in 38 s and
+the chip in 9.8 min, one thread each. Metal5 now lies 2% under its 60%
+maximum. The density deck ended as follows::
+
+   density: Metal2      48.91%  [Min = 35.00%,  Max = 60.00%]
+   density: Metal5      57.99%  [Min = 35.00%,  Max = 60.00%]
+   density: PASS  0 markers in 0 rules, 658 s
+
+1.3 Checks on the filled lane
+-----------------------------
+
+Sign-off's drc and lvs were run on the filled lane GDS. A check of the lane's
+fill shapes by KLayout's width and space functions found no fill narrower
+than 1 um or wider than 5 um, none closer than 0.42 um to other fill or to
+drawn and pin metal, none within 1.5 um of the outline and none off the 5 nm
+grid. Two fills of the same GDS gave the same file. The results are listed
+below.
+
+.. list-table:: Checks on the lane of run L6 filled by commit 1b364a3
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff`` drc (gomera_lane)
+     - PASS, 3 of 3 items, 689 s
+   * - ``signoff`` lvs (gomera_lane)
+     - PASS, 9 of 9 items, 230 s
+   * - ``make lane-density-check``
+     - FAIL on Metal2, 24.44% against the 25% window minimum
+   * - ``density_check.py --block`` on the block of ``fill_case.py``
+     - FAIL unfilled (Metal1 to Metal5 at 0 to 4.35%), PASS filled (52.01%
+       to 61.12%)
+
+``make lane-density-check`` stays a miss::
+
+   density: Metal2      24.44%  [block: window 25% to 75%]  MISS
+   density: FAIL  0 markers in 0 rules, 1 layers outside the window limits, 53 s
+
+Few gaps between the lane's Metal2 wires are 1.84 um wide (a 1 um shape and
+its two spaces), and a second fill of the filled lane adds only 0.16%, so
+the lane alone does not reach 25% by fill. The chip's windows pass because the
+chip area in each of them is denser. On this floorplan a window holds at most
+three quarters lane. Two lanes side by side would allow nine tenths, which
+at these densities could fall under 25%.
+
+2. Core ring
+============
+
+The chip's floorplan stage was run at commit f5f6622 on the views of run L6
+(``make gomera-floorplan FLOW_THREADS=3``, floorplan in 12 s). Variants of
+``flow/gomera/pdn.tcl`` were then built by pdngen on its
+``2_3_floorplan_tapcell.odb`` and read with ``check_power_grid`` on VDD and
+VSS. The vias of each net inside each lane outline were also counted. The
+results are listed below.
+
+.. list-table:: Ring variants on the floorplan of commit f5f6622
+   :header-rows: 1
+
+   * - Ring and TopMetal2 straps
+     - Vias in each lane (VDD / VSS)
+     - Pad connections
+     - ``check_power_grid``
+   * - Committed: TopMetal2 north and south, TopMetal1 east and west,
+       straps extended to the ring
+     - 130 / 117
+     - drawn
+     - VDD and VSS connected
+   * - TopMetal2 on all sides, straps extended to the ring
+     - none, every TopMetal2 strap dropped
+     - none
+     - not reached, pdngen stops (PDN-0233)
+   * - TopMetal2 on all sides, straps not extended
+     - 130 / 117
+     - none
+     - both nets fail (PSM-0069)
+   * - As above, VSS straps extended, ``-connect_to_pad_layers TopMetal1``
+     - 130 / 0
+     - none
+     - both nets fail (PSM-0069)
+   * - TopMetal2 ring of VSS alone, VSS straps extended
+     - 130 / 0
+     - none asked
+     - both nets fail (PSM-0069)
+
+The second row reproduces the miss of the earlier attempt::
+
+   [WARNING PDN-0232] The grid "lane - u_core.u_lane0" (Instance) does not contain any shapes or vias.
+   [ERROR PDN-0233] Failed to generate full power grid.
+
+The lanes are not the cause. pdngen drops every TopMetal2 strap that is
+extended to a TopMetal2 ring, even with one net and one ring, and the lane
+grid then finds nothing to join. Without the extension the lanes are joined
+exactly as on the committed grid. However, no pad is then joined on either
+net, because the inner net's pad straps would have to cross the outer ring on
+its own layer, and pdngen draws pad straps only on the ring's layers. A ring
+wholly on TopMetal2 therefore needs short TopMetal1 crossings, with TopVia2
+at both ends, under the outer line wherever an inner-net strap or pad strap
+passes it. pdngen does not draw them, so they would have to be drawn after
+pdngen in a post-PDN hook, which ``flow/gomera/config.mk`` does not name yet.
+Only the comment in ``flow/gomera/pdn.tcl`` was corrected.
+
+The picture below shows the committed ring on the floorplan of commit
+f5f6622 (``make picture``).
+
+.. image:: gomera_ring.png
+   :width: 300
+
+3. Not run
+==========
+
+* The chip was not taken on to global routing, and sign-off's grid and ir
+  were not run, because the ring is unchanged.
+* ``make tm2-spacing`` was not run again. TopMetal2 of the chip is unchanged
+  and the lane's fill holds no TopMetal.
+* Sign-off's drc and lvs were not run on the refilled chip GDS. A drc run
+  on the case of commit 90f9dac was stopped to make room for the case of
+  commit 1b364a3. The lane's lvs passes with its fill shapes on datatype 22.
+* No chip was built through the flow with the new lane rule. The lane's
+  ``do-gds`` and fill were only checked with ``make -n``.
