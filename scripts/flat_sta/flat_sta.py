@@ -48,6 +48,8 @@ SLACK_MARGIN = 0.05
 
 UNCONSTRAINED = 1e20
 
+FINAL = "6_final"
+
 
 class CheckError(Exception):
     pass
@@ -79,16 +81,44 @@ def liberty(corner, lane_view=None):
 
 
 class Design:
-    def __init__(self, gomera, lane, work, jobs):
+    def __init__(self, gomera, lane, work, jobs, stage=FINAL):
         self.gomera = Path(gomera).absolute()
         self.lane = Path(lane).absolute()
         self.work = Path(work).absolute()
         self.jobs = jobs
         self.work.mkdir(parents=True, exist_ok=True)
-        for path in [self.gomera / "6_final.v", self.gomera / "6_final.spef",
-                     self.lane / "6_final.v", self.lane / "6_final.spef"]:
+        self.netlist = self.gomera / f"{FINAL}.v"
+        self.spef = self.gomera / f"{FINAL}.spef"
+        if stage != FINAL:
+            self.netlist, self.spef = self.write_stage(stage)
+        for path in [self.netlist, self.spef, self.lane / f"{FINAL}.v", self.lane / f"{FINAL}.spef"]:
             if not path.is_file():
                 raise CheckError(f"{path} not found")
+
+    # An earlier chip stage is read from its database, with the parasitics
+    # that the flow estimates from placement. The lane stays at its final
+    # stage.
+    def write_stage(self, stage):
+        database = self.gomera / f"{stage}.odb"
+        if not database.is_file():
+            raise CheckError(f"{database} not found")
+        netlist = self.work / f"{stage}.v"
+        spef = self.work / f"{stage}.spef"
+        for path in (netlist, spef):
+            path.unlink(missing_ok=True)
+        rc = environment_path("FLOW_HOME") / "platforms" / "ihp-sg13g2" / "setRC.tcl"
+        environment = dict(os.environ,
+                           FLAT_ODB=str(database), FLAT_RC=str(rc),
+                           FLAT_LIBERTY=" ".join(map(str, liberty("slow", self.lane))),
+                           FLAT_NETLIST=str(netlist), FLAT_SPEF=str(spef))
+        log = self.work / f"write_{stage}.log"
+        with open(log, "w") as handle:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                                     str(HERE / "write_stage.tcl")],
+                                    stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=1800, cwd=self.work)
+        read_log(f"write_{stage}", log, result.returncode)
+        return netlist, spef
 
     def session(self, script, view, mode, corner):
         name = f"{script}_{view}_{mode}_{corner}"
@@ -98,10 +128,10 @@ class Design:
                            FLAT_VIEW=view, FLAT_MODE=mode,
                            FLAT_LIBERTY=" ".join(map(str, files)),
                            FLAT_SDC=str(ROOT / "constraints" / sdc),
-                           FLAT_GOMERA_NETLIST=str(self.gomera / "6_final.v"),
-                           FLAT_GOMERA_SPEF=str(self.gomera / "6_final.spef"),
-                           FLAT_LANE_NETLIST=str(self.lane / "6_final.v"),
-                           FLAT_LANE_SPEF=str(self.lane / "6_final.spef"))
+                           FLAT_GOMERA_NETLIST=str(self.netlist),
+                           FLAT_GOMERA_SPEF=str(self.spef),
+                           FLAT_LANE_NETLIST=str(self.lane / f"{FINAL}.v"),
+                           FLAT_LANE_SPEF=str(self.lane / f"{FINAL}.spef"))
         log = self.work / f"{name}.log"
         with open(log, "w") as handle:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
@@ -303,11 +333,14 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_sta"))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=3, help="sta sessions at once, one thread each")
+    parser.add_argument("--stage", default=FINAL,
+                        help="chip stage to read; before 6_final, its database with placement parasitics")
     options = parser.parse_args()
 
     start = time.time()
     try:
-        design = Design(options.gomera, options.lane, Path(options.work) / options.check, options.jobs)
+        design = Design(options.gomera, options.lane, Path(options.work) / options.check, options.jobs,
+                        options.stage)
         check = clock_tree if options.check == "clock-tree" else flat_timing
         failures = check(design, options.corners)
     except (CheckError, subprocess.TimeoutExpired, OSError) as error:
