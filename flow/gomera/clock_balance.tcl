@@ -1,211 +1,500 @@
 # ----------------------------------------------------------------------------
-# clock_balance.tcl  Lane and SRAM clock arrivals on the top tree
+# clock_balance.tcl  Region, gate, lane and SRAM arrivals
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the lanes' clock pins and the SRAMs' clock pins
-# coarsely. On the routed lane's views the lanes' flops came out about 0.6 ns
-# after the top flops' mean and the SRAM pins 0.7 to 0.85 ns before it, so the
-# spread over all registers was 1.7 ns against 0.6. Here each lane pin is moved
-# to a tap on an earlier level of the tree, so that its flops land on the top
-# mean, and delay cells are set in front of each SRAM clock pin, so that it
-# lands at the early end of the window for the SRAMs' slow-corner hold.
+set ::balance_lead      0.30
+set ::balance_tolerance 0.03
+set ::balance_step_cell sg13g2_buf_8
+set ::balance_stage     0.20
+set ::balance_added     0
 
-set sram_lead   0.30
-set lane_margin 0.05
-set tap_cell    sg13g2_buf_16
-set delay_cell  sg13g2_dlygate4sd1_1
-set step_cell   sg13g2_buf_8
+if {![info exists ::clock_region_roots] || ![info exists ::clock_parked]} {
+  error "clock_balance: the trunk and regions of clock_tree.tcl are not in this session"
+}
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc pin_arrival {name} {
-  set arrival [get_property [get_pins $name] arrival_max_rise]
+proc pin_arrival {pin} {
+  set arrival [get_property [get_pins [get_name_of $pin]] arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    error "clock_balance: no clock arrival at $name"
+    error "clock_balance: no clock arrival at [get_name_of $pin]"
   }
   return $arrival
 }
 
-proc top_register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock_balance: no top register on clk"
-  }
-  return [expr {$total / $count}]
+proc get_name_of {pin} {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
-# Delay cells go in front of a clock pin one at a time until it reaches its
-# goal. A cell that overshoots by more than half its own delay is taken out.
-# SRAM pins take delay gates, lane pins plain buffers in finer steps.
-proc delay_to_goal {name goal prefix cell_name} {
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Dummy loads from the tree builder are buffers with an open output
+proc is_buffer {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  return [expr {$output ne "NULL" && [llength [$output getITerms]] > 1}]
+}
+
+proc distance {box x y} {
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {(abs($cx - $x) + abs($cy - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ============================================================================
+# Delay ahead of a pin
+# ============================================================================
+
+proc insert_ahead {pin cell} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell_name]
-  set iterm  [$block findITerm $name]
-  set arrival [pin_arrival $name]
-  set added 0
-  while {$added < 8 && $arrival < $goal} {
-    set net    [$iterm getNet]
-    set cell   [odb::dbInst_create $block $master "${prefix}_delay_$added"]
-    set output [odb::dbNet_create $block "${prefix}_delay_net_$added"]
-    $output setSigType CLOCK
-    set box [$iterm getBBox]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    estimate_parasitics -placement
-    set next [pin_arrival $name]
-    if {$next - $goal > ($next - $arrival) / 2.0} {
-      $iterm disconnect
-      $iterm connect $net
-      [$cell findITerm A] disconnect
-      [$cell findITerm X] disconnect
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $output
-      estimate_parasitics -placement
+  set master [[ord::get_db] findMaster $cell]
+  set name   clock_balance_$::balance_added
+  incr ::balance_added
+  set inst   [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set box [$pin getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$pin getNet]
+  [$inst findITerm X] connect $output
+  $pin disconnect
+  $pin connect $output
+  return $inst
+}
+
+proc remove_ahead {pin} {
+  set output [$pin getNet]
+  set inst   [[net_driver $output] getInst]
+  set input  [[$inst findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Buffers go in front of each pin in rounds until its measured figure is
+# within the tolerance of its goal, with one estimate per round for all pins.
+# The delay of one buffer is learnt from the last round of each pin.
+proc delay_to_goals {items} {
+  set state {}
+  foreach item $items {
+    lappend state [list 0 0.10 ""]
+  }
+  estimate_parasitics -placement
+  for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    set next {}
+    foreach item $items status $state {
+      lassign $item pin goal measure
+      lassign $status added unit last
+      set value [{*}$measure]
+      if {$last ne "" && [lindex $last 1] != $added} {
+        set unit [expr {abs(($value - [lindex $last 0]) / ($added - [lindex $last 1]))}]
+        set unit [expr {min(max($unit, 0.05), 0.30)}]
+      }
+      set last [list $value $added]
+      set gap [expr {$goal - $value}]
+      if {$gap > $::balance_tolerance} {
+        set count [expr {max(1, int($gap / $unit + 0.5))}]
+        for {set index 0} {$index < $count} {incr index} {
+          insert_ahead $pin $::balance_step_cell
+        }
+        incr added $count
+        set changed 1
+      } elseif {-$gap > $unit / 2.0 && $added > 0} {
+        set count [expr {min($added, max(1, int(-$gap / $unit + 0.5)))}]
+        for {set index 0} {$index < $count} {incr index} {
+          remove_ahead $pin
+        }
+        incr added -$count
+        set changed 1
+      }
+      lappend next [list $added $unit $last]
+    }
+    set state $next
+    if {!$changed} {
       break
     }
-    set arrival $next
-    incr added
+    estimate_parasitics -placement
   }
-  return [list $arrival $added]
+  set results {}
+  foreach item $items status $state {
+    lassign $item pin goal measure
+    lappend results [list [{*}$measure] [lindex $status 0]]
+  }
+  return $results
 }
 
 # ============================================================================
-# Lane insertion from its slow view
+# Leaf sinks
 # ============================================================================
 
-set lane_insertion {}
+# The tree builder can leave a lone register on a net that also feeds leaf
+# buffers, and such nets run far. Each is moved to the nearest leaf net
+# with room under the fanout limit of 8.
+set leaves {}
+set lone {}
+foreach pins [dict values $::clock_regions] {
+  foreach pin $pins {
+    set net [$pin getNet]
+    set feeds_buffers 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+        set feeds_buffers 1
+      }
+    }
+    if {$feeds_buffers} {
+      lappend lone $pin
+    } elseif {[lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+}
+set moved 0
+foreach pin $lone {
+  set box [[$pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set nearest inf
+  foreach net $leaves {
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set gap [distance [[$driver getInst] getBBox] $x $y]
+    if {$gap < $nearest} {
+      set nearest $gap
+      set best $net
+    }
+  }
+  if {$best ne "" && $nearest < 150.0} {
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  } else {
+    puts "clock_balance: no leaf net near [get_name_of $pin]"
+  }
+}
+estimate_parasitics -placement
+puts "clock_balance: [llength $lone] registers on branch nets, $moved moved to leaf nets"
+puts [format "clock_balance: trunk end at %.3f ns" [pin_arrival [net_driver $::clock_trunk]]]
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Candidate sources are the nets of the trunk, the region chains and the
+# region trees above their leaves, reached from the pad through buffers
+# only. A pin is fed by a chain from the nearest of them that is early
+# enough, and then delayed to its goal.
+proc tap_sources {} {
+  set pad [[ord::get_db_block] findInst u_pad_clk.u_cell]
+  set nets [list [[$pad findITerm p2c] getNet]]
+  set sources {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set branch 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+        set branch 1
+        lappend nets [[[$load getInst] findITerm X] getNet]
+      }
+    }
+    set driver [net_driver $net]
+    if {$branch && $driver ne "" && [is_buffer [$driver getInst]]} {
+      lappend sources [list $net $driver [pin_arrival $driver]]
+    }
+  }
+  return $sources
+}
+
+proc tap {pin goal} {
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+  set best ""
+  set nearest inf
+  set earliest ""
+  set earliest_time inf
+  set end_x [expr {$x / double($dbu)}]
+  set end_y [expr {$y / double($dbu)}]
+  foreach source $::balance_sources {
+    lassign $source net driver arrival
+    set start [[$driver getInst] getBBox]
+    set start_x [expr {([$start xMin] + [$start xMax]) / 2.0 / $dbu}]
+    set start_y [expr {([$start yMin] + [$start yMax]) / 2.0 / $dbu}]
+    set path [manhattan_path $start_x $start_y $end_x $end_y]
+    set gap [path_length $path]
+    set stages [expr {1 + int($gap / $::clock_step)}]
+    set estimate [expr {$arrival + $stages * $::balance_stage}]
+    if {$estimate <= $goal && $gap < $nearest} {
+      set nearest $gap
+      set best [list $net $path]
+    }
+    if {$estimate < $earliest_time} {
+      set earliest_time $estimate
+      set earliest [list $net $path]
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  lassign $best net path
+  set name clock_tap_[string map {. _ / _ \[ _ \] _ \\ {}} [get_name_of $pin]]
+  set output [build_chain $name $net $path]
+  $pin disconnect
+  $pin connect $output
+  return [$net getName]
+}
+
+# The SCK mux input under case analysis has no arrival to measure, so it is
+# only tapped.
+proc has_arrival {pin} {
+  set arrival [get_property [get_pins [get_name_of $pin]] arrival_max_rise]
+  return [expr {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"}]
+}
+
+proc balance_pins {goals {tapped 0}} {
+  set items {}
+  foreach {pin goal} $goals {
+    set source [expr {$tapped ? "its tap" : [tap $pin $goal]}]
+    if {![has_arrival $pin]} {
+      puts [format "clock_balance: %-45s goal %.3f ns, from %s, not timed in this mode" [get_name_of $pin] $goal $source]
+      continue
+    }
+    lappend items [list $pin $goal [list pin_arrival $pin] $source]
+  }
+  estimate_parasitics -placement
+  set before [lmap item $items {pin_arrival [lindex $item 0]}]
+  foreach item $items start $before result [delay_to_goals $items] {
+    lassign $item pin goal measure source
+    puts [format "clock_balance: %-45s %.3f -> %.3f ns (goal %.3f), from %s, %d buffers" \
+      [get_name_of $pin] $start [lindex $result 0] $goal $source [lindex $result 1]]
+  }
+}
+
+# ============================================================================
+# Lane taps
+# ============================================================================
+
 set view [open $::env(LANE_SLOW_LIB)]
 set text [read $view]
 close $view
+set lane_insertion {}
 foreach kind {min_clock_tree_path max_clock_tree_path} {
   if {![regexp "timing_type : $kind;\[^v\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
     error "clock_balance: no $kind in $::env(LANE_SLOW_LIB)"
   }
   lappend lane_insertion $value
 }
-set lane_mid [expr {([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2.0}]
 
-set top_mean [top_register_mean]
-puts [format "clock_balance: top register mean %.3f ns, lane insertion %.3f to %.3f ns" \
-  $top_mean {*}$lane_insertion]
+# Most of the lane's flops sit near the late end of its tree, and flat timing
+# of the built tree put their mean at 0.8 of the view's range. The flow's
+# arrivals carry the SDC's late derate of 1.05, which the view's figures
+# leave out.
+lassign $lane_insertion lane_min lane_max
+set lane_latency [expr {1.05 * ($lane_min + 0.8 * ($lane_max - $lane_min))}]
+puts [format "clock_balance: lane insertion %.3f to %.3f ns, taken as %.3f ns" $lane_min $lane_max $lane_latency]
 
-# ============================================================================
-# Lane taps
-# ============================================================================
-
-# Walk up the buffers in front of each lane pin and feed the pin from a new
-# tap buffer on the first net that is early enough.
-set tap_master [[ord::get_db] findMaster $tap_cell]
-foreach lane [get_cells -filter "ref_name==gomera_lane" u_core.*] {
-  set lane_name [get_full_name $lane]
-  set goal [expr {$top_mean - $lane_mid}]
-  set before [pin_arrival $lane_name/clk]
-  if {$before <= $goal + $lane_margin} {
-    puts [format "clock_balance: %s clk at %.3f ns, goal %.3f, kept" $lane_name $before $goal]
-    continue
+# The lanes are tapped first, at the earliest source within reach, since
+# their own latency sets the lowest target that they can meet.
+set parked_pins [$::clock_parked getITerms]
+set ::balance_sources [tap_sources]
+set lane_pins {}
+foreach pin $parked_pins {
+  if {[[[$pin getInst] getMaster] getName] eq "gomera_lane"} {
+    tap $pin -inf
+    lappend lane_pins $pin
   }
+}
+estimate_parasitics -placement
+set lane_floor -inf
+foreach pin $lane_pins {
+  set lane_floor [expr {max($lane_floor, [pin_arrival $pin] + $lane_latency)}]
+}
 
-  set iterm  [$block findITerm $lane_name/clk]
-  set origin [$iterm getNet]
-  set candidates {}
-  set net $origin
-  while {1} {
-    set driver {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal] || [[$term getMTerm] getIoType] eq "OUTPUT"} {
-        set driver $term
+# ============================================================================
+# Regions
+# ============================================================================
+
+# The region trees differ in depth. Each root is delayed until its registers
+# reach the mean of the latest region, or the lanes' floor if that is later.
+set target $lane_floor
+dict for {region pins} $::clock_regions {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+set items {}
+set before {}
+dict for {region pins} $::clock_regions {
+  lappend items [list [[dict get $::clock_region_roots $region] findITerm A] $target [list mean_arrival $pins]]
+  lappend before [mean_arrival $pins]
+}
+puts [format "clock_balance: target %.3f ns, lane floor %.3f ns" $target $lane_floor]
+foreach region [dict keys $::clock_regions] item $items start $before result [delay_to_goals $items] {
+  puts [format "clock_balance: region %-11s mean %.3f -> %.3f ns (goal %.3f), %d buffers" \
+    $region $start [lindex $result 0] $target [lindex $result 1]]
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# A gate is aimed so that its own registers land on the target. The SCK mux
+# passes clk only in scan shift, so its tree is measured on sck.
+proc gated_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $load
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-    lappend candidates $net
   }
-
-  set tap [odb::dbInst_create $block $tap_master "${lane_name}_clock_tap"]
-  set tap_net [odb::dbNet_create $block "${lane_name}_clock_tap_net"]
-  $tap_net setSigType CLOCK
-  set box [$iterm getBBox]
-  $tap setLocation [$box xMin] [expr {[$box yMin] - 10 * $dbu}]
-  $tap setPlacementStatus PLACED
-  [$tap findITerm X] connect $tap_net
-  $iterm disconnect
-  $iterm connect $tap_net
-
-  set chosen ""
-  foreach net $candidates {
-    set input [$tap findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    estimate_parasitics -placement
-    set after [pin_arrival $lane_name/clk]
-    set chosen [$net getName]
-    if {$after <= $goal + $lane_margin} {
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "clock_balance: no earlier tap for $lane_name"
-  }
-  # Buffers left without a load behind the old pin are taken out
-  set net $origin
-  while {[llength [$net getITerms]] == 1} {
-    set driver [lindex [$net getITerms] 0]
-    set cell [$driver getInst]
-    set input [$cell findITerm A]
-    set upstream [$input getNet]
-    $driver disconnect
-    $input disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-
-  lassign [delay_to_goal $lane_name/clk $goal [string map {. _} $lane_name]_clock $step_cell] after added
-  puts [format "clock_balance: %s clk %.3f -> %.3f ns (goal %.3f), tap on %s, %d delay cells" \
-    $lane_name $before $after $goal $chosen $added]
+  return $registers
 }
 
+set ::balance_sources [tap_sources]
+
+# Gates are measured on the trunk end before they are tapped
+foreach pin $parked_pins {
+  if {[[[$pin getInst] getMaster] getType] ne "BLOCK"} {
+    $pin disconnect
+    $pin connect $::clock_trunk
+  }
+}
+estimate_parasitics -placement
+
+set goals {}
+foreach pin $parked_pins {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set output ""
+  set clocked ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  set registers [gated_registers $output]
+  set clock [get_name [lindex [get_property [get_pins [get_name_of [lindex $registers 0]]] clocks] 0]]
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set clocks [get_property [get_pins [get_name_of $term]] clocks]
+      if {[lsearch -exact [lmap item $clocks {get_name $item}] $clock] >= 0} {
+        set clocked $term
+      }
+    }
+  }
+  if {$clocked eq ""} {
+    error "clock_balance: no input of [$inst getName] carries $clock"
+  }
+  set latency [expr {[mean_arrival $registers] - [pin_arrival $clocked]}]
+  lappend goals $pin [expr {$target - $latency}]
+}
+balance_pins $goals
+
 # ============================================================================
-# SRAM clock pins
+# Leaf clusters
 # ============================================================================
 
-set top_mean [top_register_mean]
-set goal [expr {$top_mean - $sram_lead}]
-set total 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*" u_core.*] -filter "name==A_CLK || name==A_BIST_CLK"] {
-  set name [get_full_name $pin]
-  set before [pin_arrival $name]
-  lassign [delay_to_goal $name $goal [string map {. _ / _} $name] $delay_cell] after added
-  incr total $added
-  puts [format "clock_balance: %s %.3f -> %.3f ns (goal %.3f)" $name $before $after $goal]
+# Leaves of every tree on clk that come early are delayed towards the 85th
+# percentile of the leaf means. This narrows the register spread from below
+# and raises the mean by a few tens of picoseconds.
+set registers [concat {*}[dict values $::clock_regions]]
+foreach pin $parked_pins {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      foreach register [gated_registers [$term getNet]] {
+        set clocks [get_property [get_pins [get_name_of $register]] clocks]
+        if {"clk" in [lmap clock $clocks {get_name $clock}]} {
+          lappend registers $register
+        }
+      }
+    }
+  }
 }
-puts "clock_balance: $total delay cells at the SRAM clock pins"
+set leaves [dict create]
+foreach pin $registers {
+  dict lappend leaves [[net_driver [$pin getNet]] getInst] $pin
+}
+set means [lsort -real [lmap pins [dict values $leaves] {mean_arrival $pins}]]
+set goal [lindex $means [expr {int(0.85 * [llength $means])}]]
+set items {}
+dict for {driver pins} $leaves {
+  if {[mean_arrival $pins] < $goal - 2 * $::balance_tolerance} {
+    lappend items [list [$driver findITerm A] $goal [list mean_arrival $pins]]
+  }
+}
+set before [mean_arrival $registers]
+set added 0
+foreach result [delay_to_goals $items] {
+  incr added [lindex $result 1]
+}
+set target [mean_arrival $registers]
+puts [format "clock_balance: %d of %d leaves delayed towards %.3f ns, %d buffers, register mean %.3f -> %.3f ns" \
+  [llength $items] [dict size $leaves] $goal $added $before $target]
+
+# ============================================================================
+# Lanes and SRAMs
+# ============================================================================
+
+# Each lane pin is delayed until its flops land on the register mean. The
+# SRAMs' hold times at the slow corner need their clock early, so their pins
+# are aimed at the early end of the window.
+set goals {}
+foreach pin $lane_pins {
+  lappend goals $pin [expr {$target - $lane_latency}]
+}
+balance_pins $goals 1
+
+set goals {}
+foreach pin $parked_pins {
+  if {[string match RM_IHPSG13_* [[[$pin getInst] getMaster] getName]]} {
+    lappend goals $pin [expr {$target - $::balance_lead}]
+  }
+}
+balance_pins $goals
+
+set left [llength [$::clock_parked getITerms]]
+foreach pin [$::clock_trunk getITerms] {
+  if {![$pin isOutputSignal] && ![is_buffer [$pin getInst]]} {
+    incr left
+  }
+}
+if {$left} {
+  error "clock_balance: $left pins left on the trunk end or unconnected"
+}
+odb::dbNet_destroy $::clock_parked
+puts "clock_balance: $::balance_added delay buffers"
 
 detailed_placement
 estimate_parasitics -placement

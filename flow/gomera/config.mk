@@ -73,8 +73,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/gomera/scan_stitch.tcl
 # Clock tree
 # ============================================================================
 
-# Lane and SRAM clock pins are moved on the built tree, against the lane's
-# insertion delay from its slow view.
+# The trunk and the register regions are laid out before the tree builder,
+# which then gets its own arguments from that script. Gates, lanes and SRAM
+# clock pins are hung on the built tree against the lane's insertion delay
+# from its slow view.
+export PRE_CTS_TCL       = $(GOMERA_FLOW)/gomera/clock_tree.tcl
 export CLOCK_BALANCE_TCL = $(GOMERA_FLOW)/gomera/clock_balance.tcl
 export LANE_SLOW_LIB     = $(LANE_RESULTS)/gomera_lane_slow.lib
 
