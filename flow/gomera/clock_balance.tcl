@@ -494,7 +494,13 @@ if {$left} {
   error "clock_balance: $left pins left on the trunk end or unconnected"
 }
 odb::dbNet_destroy $::clock_parked
-puts "clock_balance: $::balance_added delay buffers"
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    incr kept
+  }
+}
+puts "clock_balance: $kept delay buffers"
 
 detailed_placement
 estimate_parasitics -placement
