@@ -140,3 +140,21 @@ foreach k {0 1 2 3} {
   set total [expr {$k < 3 ? $top + $lane_flops : $top}]
   puts "scan_stitch: chain $k holds $total flops ($top on the top)"
 }
+
+# The lanes fill the core below the north pads, so a buffer on a north pad's
+# core net lands outside any row, and legalization stops (DPL-0036 on a
+# capacitance buffer of spi_cs_n). The single-load nets of the north control
+# pads stay as they are, once the chains have taken spi_miso. scan_en and
+# test_mode keep their buffer trees.
+foreach name {rst_n spi_cs_n spi_mosi spi_miso error_flag} {
+  set pad [$block findInst u_pad_$name.u_cell]
+  if {$pad eq "NULL"} {
+    error "scan_stitch.tcl: no pad u_pad_$name.u_cell"
+  }
+  foreach iterm [$pad getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+      $net setDoNotTouch 1
+    }
+  }
+}
