@@ -2,41 +2,203 @@
 # eco.tcl  Last repairs on the routed database
 # ----------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set ::clock_tree_built 1
-source $::env(GOMERA_SDC)
-set_propagated_clock [all_clocks]
+set started [clock seconds]
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+proc elapsed {} {
+  return [format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]]
+}
+
+proc is_signal {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { $iterm getName }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $pins
+}
+
+# Sign-off extracts once and scales the capacitance of each corner by the
+# C_UNIT line of its SPEF: 1.12 at slow (max RC), 0.88 at fast (min RC).
+# The stage extracts in a session of its own, because extract_parasitics
+# rewrites the wires of the database it runs on: it drops the router's
+# patches and left non-orthogonal segments that stopped the reroute with
+# DRT-1010 on the lane of run L6.
+proc extract {odb stem} {
+  set ::env(ECO_EXTRACT_ODB)  $odb
+  set ::env(ECO_EXTRACT_SPEF) $stem.spef
+  exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(GOMERA_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
+
+  set scales {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::env(CORNERS) {
+    set nominal [open $stem.spef]
+    set scaled  [open ${stem}_$corner.spef w]
+    set found 0
+    while {[gets $nominal line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        puts $scaled "*C_UNIT [dict get $scales $corner] PF"
+        set found 1
+        break
+      }
+      puts $scaled $line
+    }
+    if {!$found} {
+      error "eco.tcl: no '*C_UNIT 1 PF' line in $stem.spef"
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+  }
+}
+
+proc read_parasitics {stem} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# Worst and total slack and failing endpoints of each corner, as sign-off
+# counts them, and the slew, capacitance and fanout violations
+proc report_eco {label} {
+  foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+      set failing {}
+      foreach path [sta::find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [expr {[$path slack] * 1e9}]
+        set pin [get_full_name [$path pin]]
+        if {$slack < 0.0 && (![dict exists $failing $pin] || $slack < [dict get $failing $pin])} {
+          dict set failing $pin $slack
+        }
+      }
+      set total [tcl::mathop::+ 0.0 {*}[dict values $failing]]
+      puts [format "eco.tcl: %-6s %-4s %-5s WNS %7.3f ns  TNS %9.3f ns  failing %5d" \
+        $label $corner $check $worst $total [dict size $failing]]
+    }
+  }
+  # sta::max_fanout_violation_count crashed here, so the report is counted
+  set counts {}
+  foreach kind {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -no_line_splits
+    lappend counts $kind [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  }
+  puts "eco.tcl: $label violations $counts"
+}
+
+# Signal nets named on the markers of a router report
+proc router_markers {report_name} {
+  if {![file exists $report_name]} {
+    error "eco.tcl: no router report $report_name"
+  }
+  set block [ord::get_db_block]
+  set count 0
+  set nets {}
+  set report [open $report_name]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+      if {[is_signal $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $report
+  return [list $count $nets]
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each round takes out the wires of the nets on the markers left by the last
+# one. A marker on a net that was not touched can be cleared only this way.
+proc route_until_clean {report_name} {
+  set iterations 20
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
+    lassign [router_markers $report_name] count nets
+    puts "eco.tcl: detailed route round $round, $count markers on [dict size $nets] signal nets ([elapsed])"
+    if {$count == 0} {
+      return
+    }
+    destroy_wires $nets
+  }
+  error "eco.tcl: $count router markers left after three rounds, see $report_name"
+}
+
+# ============================================================================
+# Timing as sign-off reads it
+# ============================================================================
+
+# The resizer estimates the nets that it changes from placement. Every other
+# net keeps its extracted wire.
+estimate_parasitics -placement
+
+set stem_before $::env(RESULTS_DIR)/5_4_eco_before
+extract $::env(RESULTS_DIR)/5_route.odb $stem_before
+read_parasitics $stem_before
+
+# Repair runs in func, sign-off's main mode. It holds every setup and hold
+# miss of runs L6 and C6: mbist reads the same paths, and shift misses hold
+# only on paths that func also misses. The flow's own mode leaves the lane's
+# clk undriven and gives the chip an ideal mem_clk, so it reads other slack.
+set ::SIGNOFF_MODE    func
+set ::clock_tree_built 1
+source $::env(GOMERA_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+# The port budgets are measured on the extracted tree, and the SDC's loads
+# reach the reduced nets only once the SPEF is read again.
+read_parasitics $stem_before
+report_eco before
 
 # ============================================================================
 # Nets with router markers
 # ============================================================================
 
-# The router's last report names the nets on each marker. Their wires are
-# taken out and routed again from fresh guides.
-set marked {}
-set report_name $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $report_name]} {
-  error "eco.tcl: no router report $report_name"
-}
-set report [open $report_name]
-while {[gets $report line] >= 0} {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  foreach source [regexp -all -inline {net:\S+} $line] {
-    set name [string map {\\ {}} [string range $source 4 end]]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set marked $name $net
-    }
-  }
-}
-close $report
-puts "eco.tcl: [dict size $marked] nets with router markers"
+lassign [router_markers $::env(REPORTS_DIR)/5_route_drc.rpt] marker_count marked
+puts "eco.tcl: $marker_count router markers on [dict size $marked] signal nets"
 
 # ============================================================================
 # Repair
@@ -44,10 +206,16 @@ puts "eco.tcl: [dict size $marked] nets with router markers"
 
 remove_fillers
 
-# Cell positions and masters before the edits
-set before {}
+# Cells and net connections before the edits
+set cells_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[is_signal $net]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
 # Incremental global routing stopped on the lane with GRT-0232 at the
@@ -55,38 +223,33 @@ foreach inst [$block getInsts] {
 # The detailed router still finds the real tracks.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
-dict for {name net} $marked {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# The chip's SRAM covers are set again as in its global-route hook. Without
+# them rerouted nets crossed the I-cache data row on Metal4 and ended on
+# shorts against the SRAM supplies (run C5).
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y1 [expr {$y1 - 2.0}]
+  } else {
+    set y0 [expr {$y0 + 2.0}]
+  }
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 0.95
   }
 }
 
-# Repairs are judged on extracted wires with the kit's cut resistances
-# (20 ohm a cut on Via1 to Via4), which the flow's own estimates leave out.
-# extract_parasitics drops the router's patches from the database it runs
-# on (7,420 Metal2 minimum-area markers on the lane of run L6), so it runs
-# in a session of its own on the routed database, and its SPEF is read here
-# into every timing corner.
-set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
-set extract_script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
-set script [open $extract_script w]
-puts $script "read_db $::env(RESULTS_DIR)/5_route.odb"
-puts $script {foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}}
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
-puts $script "write_spef $spef_file"
-close $script
-exec [info nameofexecutable] -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_file
-}
-report_worst_slack -max
-report_worst_slack -min
+global_route -start_incremental
+
+destroy_wires $marked
 
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
@@ -98,7 +261,7 @@ repair_timing -hold -hold_margin 0.0 -verbose
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 3] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -110,48 +273,90 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, moved or resized cell is routed again
-set changed 0
-set touched 0
+# ============================================================================
+# Reroute
+# ============================================================================
+
+# Every net whose pins changed, or whose cells were added, moved or resized,
+# is routed again. Pin swaps and removed buffers change a net without
+# changing any of its cells, and such a net keeps its old wire to the old pin
+# unless it is taken out here.
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set removed_cells 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  if {![is_signal $net]} {
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      dict set changed_nets $name $net
+      break
     }
   }
 }
-# On the lane the nets of 29 changed cells had no wire left here, so the
-# count covers only nets whose wires were still in place.
-puts "eco.tcl: $changed cells changed, $touched further nets routed again"
+set destroyed [destroy_wires $changed_nets]
+puts "eco.tcl: [dict size $changed_cells] cells added, moved or resized, $removed_cells removed,\
+  [dict size $changed_nets] nets changed, $destroyed wires taken out ([elapsed])"
 
 global_route -end_incremental
 
-set iterations 20
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  set iterations $::env(DETAILED_ROUTE_END_ITERATION)
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
+  route_until_clean $drc_report
+} else {
+  close [open $drc_report w]
 }
-if {$changed > 0 || [dict size $marked] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Rerouted nets can break the antenna rule again, so diodes are added and
+# the design routed once more until check_antennas is clean.
+for {set round 1} {[check_antennas] > 0} {incr round} {
+  if {$round > 3} {
+    error "eco.tcl: antenna violations left after three repairs"
+  }
+  repair_antennas
+  route_until_clean $drc_report
 }
+
+# ============================================================================
+# Fill and result
+# ============================================================================
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-report_worst_slack -max
-report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_before_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+set stem_after $::env(RESULTS_DIR)/5_4_eco_after
+extract $::env(RESULTS_DIR)/5_4_eco.odb $stem_after
+read_parasitics $stem_after
+report_eco after
+
+# The result takes the place of the final stage's fill step, whose copy of
+# the routed database it would otherwise overwrite. Its SDC stays the flow's
+# own, as the route stage wrote it, because the lane's timing views are
+# written from it.
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco.tcl: done ([elapsed])"

@@ -15,7 +15,8 @@ FLOW_RTL    := $(sort $(wildcard $(GOMERA_ROOT)/rtl/*.v))
 COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl fastroute.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-FINAL_STEPS := do-finish do-gds
+ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl
+FINAL_STEPS := do-6_final.sdc do-6_report
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
@@ -55,14 +56,14 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_r
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_ORFS) $(ROUTE_STEPS)
 
-# The ECO stage reroutes the nets on the router's last markers and repairs
-# the last setup and hold misses on the routed database, in place.
-$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
+# The ECO stage repairs the routed database on its extracted wires, routes
+# again what changed and writes the final stage's 6_1_fill.odb, so the final
+# stage only reports and streams it.
+$(LANE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/5_route.odb $(ECO_DEPS)
 	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
 
-$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/5_4_eco.done
-	$(LANE_ORFS) $(FINAL_STEPS)
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) $(FINAL_STEPS) do-gds
 
 # The chip reads the routed lane through its abstract. Each timing view is
 # written in a session with only its own corner loaded, since with several
@@ -87,7 +88,7 @@ lane-place:     $(LANE_PLACED_ODB)
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
-lane-eco:       $(LANE_RESULTS)/5_4_eco.done
+lane-eco:       $(LANE_RESULTS)/6_1_fill.odb
 lane-final:     $(LANE_RESULTS)/6_final.gds
 lane-abstract:  $(LANE_VIEWS)
 
@@ -139,12 +140,11 @@ $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/gl
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
-$(GOMERA_RESULTS)/5_4_eco.done: $(GOMERA_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
+$(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS)
 	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
 
-$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_4_eco.done
-	$(GOMERA_ORFS) do-finish
+$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
+	$(GOMERA_ORFS) $(FINAL_STEPS)
 
 # The seal ring comes from the kit's script and is merged with the GDS. The
 # fill of all layers is then drawn flat in the top cell by the project's own
@@ -172,7 +172,7 @@ gomera-place:     $(GOMERA_PLACED_ODB)
 gomera-cts:       $(GOMERA_RESULTS)/4_cts.odb
 gomera-grt:       $(GOMERA_RESULTS)/5_1_grt.odb
 gomera-route:     $(GOMERA_RESULTS)/5_route.odb
-gomera-eco:       $(GOMERA_RESULTS)/5_4_eco.done
+gomera-eco:       $(GOMERA_RESULTS)/6_1_fill.odb
 gomera-final:     $(GOMERA_RESULTS)/6_final.gds
 
 gomera-timing: $(GOMERA_PLACED_ODB)
