@@ -16,6 +16,7 @@ COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl f
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl
+ECO_CORNERS := slow fast typ
 FINAL_STEPS := do-6_final.sdc do-6_report
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -58,9 +59,10 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 
 # The ECO stage repairs the routed database on its extracted wires, routes
 # again what changed and writes the final stage's 6_1_fill.odb, so the final
-# stage only reports and streams it.
+# stage only reports and streams it. It reads all three sign-off corners,
+# because the chip of run C6 missed hold at the typical one.
 $(LANE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/5_route.odb $(ECO_DEPS)
-	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)"
 
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds &: $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_ORFS) $(FINAL_STEPS) do-gds
@@ -141,7 +143,7 @@ $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
 $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS)
-	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)"
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
 	$(GOMERA_ORFS) $(FINAL_STEPS)
