@@ -303,9 +303,15 @@ puts "eco.tcl: [dict size $changed_cells] cells added, moved or resized, $remove
 # Global routing runs once the edits are done. Started incrementally ahead
 # of them, it lent the resizer its routes, and repair stopped on the chip
 # with GRT-0703. At the stage's earlier reservations it stopped on the lane
-# with GRT-0232, so only a tenth of each layer is held back here. The
-# detailed router still finds the real tracks.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+# with GRT-0232, so unless the level gives its own, only a tenth of each
+# layer is held back. The detailed router still finds the real tracks.
+if {[info exists ::env(ECO_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The chip's SRAM covers are set again as in its global-route hook, so that

@@ -142,8 +142,14 @@ $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/gl
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
+# The chip's reroute keeps the layer reservations of its own global route.
+# At a tenth on every layer, detailed routing still held 563 markers after
+# 11 iterations, shorts on Metal4, Metal5 and TopMetal1.
+GOMERA_ECO_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.35 TopMetal2 0.05
+
 $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS)
-	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)"
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
+	  ECO_LAYER_ADJUSTMENTS="$(GOMERA_ECO_ADJUSTMENTS)"
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
 	$(GOMERA_ORFS) $(FINAL_STEPS)
