@@ -16,6 +16,9 @@ COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl f
                  repair_rounds.tcl post_grt.tcl lane/rc_fit.tcl gomera/rc_fit.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl
+ECO_CORNERS := slow fast typ
+FINAL_STEPS := do-6_final.sdc do-6_report
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 CHECK       := $(GOMERA_ROOT)/scripts/check_floorplan.tcl
@@ -55,14 +58,15 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(FLOW_DIR)/lane/global_r
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_ORFS) $(ROUTE_STEPS)
 
-# The ECO stage reroutes the nets on the router's last markers and repairs
-# the last setup and hold misses on the routed database, in place.
-$(LANE_RESULTS)/5_4_eco.done: $(LANE_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
-	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
+# The ECO stage repairs the routed database on its extracted wires, routes
+# again what changed and writes the final stage's 6_1_fill.odb, so the final
+# stage only reports and streams it. It reads all three sign-off corners,
+# because the chip of run C6 missed hold at the typical one.
+$(LANE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/5_route.odb $(ECO_DEPS)
+	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)"
 
-$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_4_eco.done
-	$(LANE_ORFS) do-finish
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) $(FINAL_STEPS)
 
 # The lane is filled in its own GDS, so that its density can be checked
 # alone. Only Metal1 to Metal5 are filled, and the pins are kept clear,
@@ -98,7 +102,7 @@ lane-place:     $(LANE_PLACED_ODB)
 lane-cts:       $(LANE_RESULTS)/4_cts.odb
 lane-grt:       $(LANE_RESULTS)/5_1_grt.odb
 lane-route:     $(LANE_RESULTS)/5_route.odb
-lane-eco:       $(LANE_RESULTS)/5_4_eco.done
+lane-eco:       $(LANE_RESULTS)/6_1_fill.odb
 lane-final:     $(LANE_RESULTS)/6_final.gds
 lane-abstract:  $(LANE_VIEWS)
 
@@ -150,12 +154,17 @@ $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/gl
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
-$(GOMERA_RESULTS)/5_4_eco.done: $(GOMERA_RESULTS)/5_route.odb $(FLOW_DIR)/eco.tcl
-	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
+# The chip's reroute keeps the layer reservations of its own global route.
+# At a tenth on every layer, detailed routing still held 563 markers after
+# 11 iterations, shorts on Metal4, Metal5 and TopMetal1.
+GOMERA_ECO_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.35 TopMetal2 0.05
 
-$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_4_eco.done
-	$(GOMERA_ORFS) do-finish
+$(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS)
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
+	  ECO_LAYER_ADJUSTMENTS="$(GOMERA_ECO_ADJUSTMENTS)"
+
+$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
+	$(GOMERA_ORFS) $(FINAL_STEPS)
 
 # The seal ring comes from the kit's script and is merged with the GDS. The
 # fill of all layers is then drawn flat in the top cell by the project's own
@@ -183,7 +192,7 @@ gomera-place:     $(GOMERA_PLACED_ODB)
 gomera-cts:       $(GOMERA_RESULTS)/4_cts.odb
 gomera-grt:       $(GOMERA_RESULTS)/5_1_grt.odb
 gomera-route:     $(GOMERA_RESULTS)/5_route.odb
-gomera-eco:       $(GOMERA_RESULTS)/5_4_eco.done
+gomera-eco:       $(GOMERA_RESULTS)/6_1_fill.odb
 gomera-final:     $(GOMERA_RESULTS)/6_final.gds
 
 gomera-timing: $(GOMERA_PLACED_ODB)
