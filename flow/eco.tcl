@@ -236,11 +236,16 @@ destroy_wires $marked
 # routed lane of run L6, rebuffering strung over 30 buffers on the PC
 # increment, which read -0.14 ns on estimated wires and -5.13 ns once they
 # were legalized and routed.
+#
+# repair_design counts antenna diodes as fanout loads, which sign-off leaves
+# aside, and one of its sg13g2_buf_1 drove 244 fF on a lane output (run E1),
+# so the smallest buffer is left out here.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
-# The flow's hold margin was kept at the tree and at global route, so here
-# only real misses are repaired.
-repair_timing -hold -hold_margin 0.0 -verbose
+# A small margin covers the gap between this extraction and sign-off's,
+# since with none two fast-corner endpoints stayed at -0.038 ns (run E2).
+repair_timing -hold -hold_margin 0.02 -verbose
 
 # Only new and resized cells move in legalization
 set locked {}
