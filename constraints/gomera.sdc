@@ -244,3 +244,14 @@ if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} 
   }
   set_clock_latency -source [sta::time_sta_ui [[lindex $forwarded 0] data_arrival_time]] [get_clocks mem_clk]
 }
+
+# The flow loads all three corners in one session, where the ideal copy's
+# latency can take only one value, the slow corner's. At the fast corner every
+# bus input then reads as a hold miss of several nanoseconds (-0.74 ns after
+# repair on a trial of the chip), and repair would string delay cells in
+# front of the read data registers. The bus's hold is therefore judged by
+# sign-off alone, one corner a session, and left out of the flow's repair.
+if {$mode eq "flow"} {
+  set_false_path -hold -from [get_clocks mem_clk]
+  set_false_path -hold -to   [get_clocks mem_clk]
+}
