@@ -90,10 +90,27 @@ LANE_VIEWS   = $(LANE_RESULTS)/gomera_lane.lef $(foreach corner,$(LANE_CORNERS),
 # the chip can be synthesized and placed without routing the lane first.
 LANE_VIEW_STAGE ?= 6_final
 
+# The final views are timed on sign-off's extraction of the routed lane,
+# scaled to each corner as sign-off scales it (flow/views.tcl).
+VIEW_SCALE = slow 1.12 typ 1 fast 0.88
+
+ifeq ($(LANE_VIEW_STAGE),6_final)
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/eco_extract.tcl
+	ECO_EXTRACT_ODB=$(LANE_RESULTS)/6_final.odb ECO_EXTRACT_SPEF=$(LANE_RESULTS)/views.spef \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco_extract.tcl > $(LANE_RESULTS)/views_extract.log
+	set -- $(VIEW_SCALE); while [ $$# -gt 0 ]; do \
+	  sed "/^\*C_UNIT/s/.*/*C_UNIT $$2 PF/" $(LANE_RESULTS)/views.spef > $(LANE_RESULTS)/views_$$1.spef; \
+	  $(LANE_ORFS) CORNERS=$$1 VIEW_SPEF=$(LANE_RESULTS)/views_$$1.spef run RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$1 || exit 1; \
+	  sed -i "1s/^library *( *gomera_lane *)/library (gomera_lane_$$1)/" $(LANE_RESULTS)/gomera_lane_$$1.lib; \
+	  shift 2; \
+	done
+else
 $(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb
 	$(foreach corner,$(LANE_CORNERS),\
 	  $(LANE_ORFS) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) do-generate_abstract && \
 	  sed -i '1s/^library *( *gomera_lane *)/library (gomera_lane_$(corner))/' $(LANE_RESULTS)/gomera_lane_$(corner).lib &&) true
+endif
 
 lane-synth:     $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
