@@ -141,6 +141,12 @@ if {$mode ne "shift"} {
   # mem_data[3:0] are among these endpoints and are not sampled outside shift.
   set_multicycle_path -setup 3 -end -from [get_clocks mem_clk] -to $bus_capture_registers
   set_multicycle_path -hold  2 -end -from [get_clocks mem_clk] -to $bus_capture_registers
+
+  # mem_data[2:0] also enter the lanes' chains at scan_in, whose only load in
+  # the lane netlist is one input buffer into the SCD pin of the first chain
+  # flop, and scan_en keeps SCD deselected outside shift. The lanes' timing
+  # views cannot see that, so the bus is cut from those pins here.
+  set_false_path -from [get_clocks mem_clk] -to [get_pins {u_core.u_lane0/scan_in u_core.u_lane1/scan_in u_core.u_lane2/scan_in}]
 }
 
 # ============================================================================

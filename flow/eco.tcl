@@ -243,6 +243,44 @@ destroy_wires $marked
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+# repair_design left single-strength drivers on 0.15 to 0.2 pF of wire over
+# the slew limit on the lane of run L8 (13 pins), so each net still over it
+# gets an sg13g2_buf_4 at its driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+set slew_buffers 0
+foreach name [dict keys $slew_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  incr slew_buffers
+}
+puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
+
 # A small margin covers the gap between this extraction and sign-off's,
 # since with none two fast-corner endpoints stayed at -0.038 ns (run E2).
 repair_timing -hold -hold_margin 0.02 -verbose
