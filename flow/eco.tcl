@@ -275,7 +275,9 @@ foreach name [dict keys $slew_nets] {
   }
   lassign [$driver getLocation] x y
   set micron [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+  # Without explicit names insert_buffer crashed in the name uniquifier
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name eco_slew_$slew_buffers \
+    -net_name eco_slew_net_$slew_buffers \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
   incr slew_buffers
 }
