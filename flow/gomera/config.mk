@@ -55,6 +55,7 @@ export FOOTPRINT_TCL           = $(GOMERA_FLOW)/gomera/pads.tcl
 export MACRO_PLACEMENT_TCL     = $(GOMERA_FLOW)/gomera/macros.tcl
 export TAPCELL_TCL             = $(GOMERA_FLOW)/gomera/rows.tcl
 export PDN_TCL                 = $(GOMERA_FLOW)/gomera/pdn.tcl
+export POST_PDN_TCL            = $(GOMERA_FLOW)/gomera/pdn_ring.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2

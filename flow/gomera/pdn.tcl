@@ -15,17 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring and straps
 # ============================================================================
 
-# The ring runs on TopMetal2 along the north and south sides and on TopMetal1
-# along the east and west sides, because pdngen cannot join a ring wholly on
-# TopMetal2. It drops every TopMetal2 strap extended to a TopMetal2 ring,
-# which leaves the lanes nothing to join (PDN-0232, PDN-0233). Without that
-# extension the lanes are joined, but no pad is, since the inner net's pad
-# straps would cross the outer ring on its own layer. The ring lines are
-# 10 um wide, so TM2.bR asks 5 um between them. The straps stay at 5 um,
-# below the width where that rule starts.
+# The ring lies wholly on TopMetal2. pdngen drops every TopMetal2 strap that
+# is extended into a ring on the same layer, and cannot take the outer net
+# across the inner ring line, so the TopMetal2 straps stop at their last via
+# here. Their ends, the TopMetal1 jumpers under the inner line and the pad
+# straps are drawn after pdngen by pdn_ring.tcl. The 15 um core offset leaves
+# room on the east side for the jumper vias between the last TopMetal1 strap
+# and the inner line. The ring lines are 10 um wide, so TM2.bR asks 5 um
+# between them. The straps stay at 5 um, below the width where that rule
+# starts.
 define_pdn_grid -name core -voltage_domains CORE
 
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 -core_offsets 5.0 -connect_to_pads
+add_pdn_ring -grid core -layers TopMetal2 -widths 10.0 -spacings 5.0 -core_offsets 15.0
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
@@ -37,7 +38,7 @@ set core        [$block getCoreArea]
 set core_height [expr {([$core yMax] - [$core yMin]) / double([$block getDbUnitsPerMicron])}]
 set tm2_offset  [expr {($core_height - floor(($core_height - 5.0) / 37.8) * 37.8) / 2.0}]
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset $tm2_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset $tm2_offset
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
