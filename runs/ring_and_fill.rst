@@ -7,8 +7,8 @@ window at 1200 to 2000 um in x and y at 24.74%, under the 25% window minimum
 (M2Fil.h). That window is three quarters lane. The core ring also runs on
 TopMetal1 along the east and west sides, where the specification asks for
 TopMetal2. The fill is now fixed and the lane is filled at its own level.
-The ring is unchanged, because pdngen cannot join a ring wholly on
-TopMetal2.
+pdngen cannot join a ring wholly on TopMetal2 (section 2), so the joins it
+cannot draw are now drawn by a hook after it (section 4).
 
 1. Lane fill
 ============
@@ -180,12 +180,6 @@ passes it. pdngen does not draw them, so they would have to be drawn after
 pdngen in a post-PDN hook, which ``flow/gomera/config.mk`` does not name yet.
 Only the comment in ``flow/gomera/pdn.tcl`` was corrected.
 
-The picture below shows the committed ring on the floorplan of commit
-f5f6622 (``make picture``).
-
-.. image:: gomera_ring.png
-   :width: 300
-
 3. Not run
 ==========
 
@@ -198,3 +192,158 @@ f5f6622 (``make picture``).
   commit 1b364a3. The lane's lvs passes with its fill shapes on datatype 22.
 * No chip was built through the flow with the new lane rule. The lane's
   ``do-gds`` and fill were only checked with ``make -n``.
+
+4. Core ring wholly on TopMetal2
+================================
+
+4.1 Design
+----------
+
+Both ring lines now lie on TopMetal2 on all four sides, 10 um wide and 5 um
+apart, with VDD outside and VSS inside. pdngen draws the ring, the straps
+and the lane and SRAM joins as before, but the TopMetal2 straps are no longer
+extended, so pdngen ends them at their last via and keeps them. The hook
+``flow/gomera/pdn_ring.tcl`` (``POST_PDN_TCL``) then adds what pdngen cannot
+draw, as special wires of each net on the 5 nm grid. Its shapes are listed
+below.
+
+.. list-table:: Shapes drawn by the hook
+   :header-rows: 1
+
+   * - Item
+     - Shapes
+     - Count
+   * - VSS strap ends
+     - TopMetal2 from each strap end into the inner line
+     - 24 straps, both ends
+   * - VDD strap ends
+     - TopMetal2 stub to 2 um short of the inner line, TopMetal1 jumper
+       under the inner line, TopVia2 of 2 by 5 cuts at both ends
+     - 46 jumpers
+   * - VDD pad straps
+     - TopMetal2, 20 um wide, from the rail of the pad to the outer line,
+       TopVia2 of 9 by 10 cuts on the rail
+     - 68 pads
+   * - VSS pad straps
+     - TopMetal1, 20 um wide, from the rail of the pad to the inner line,
+       TopVia2 of 5 by 10 cuts under the line
+     - 68 pads
+
+Every pad except the corners and fillers is joined, on all four sides. The
+three Vdd pads carry their own TopMetal2 and TopVia2 over the rail, so their
+VDD strap is placed inside that TopMetal2 and joined by overlap, with no new
+cuts. A VSS pad strap is placed where it keeps 1.64 um (TM1.b) from every
+TopMetal1 strap and jumper that it runs beside.
+
+The core offset of the ring grows from 5 um to 15 um because of the east
+side. There the last VSS TopMetal1 strap ends 0.98 um beyond the core edge,
+and a jumper must keep 1.64 um from it. Five cuts take 8.74 um, with 0.5 um of
+enclosure on each side, and the stub must stop 2.0 um (TM2.b) short of the
+inner line. The offset must therefore be at least 0.98 + 1.64 + 9.74 + 2.0 =
+14.36 um. The outer line now ends 40 um beyond the core, 21.5 um inside the
+pads.
+
+4.2 Results
+-----------
+
+The chip's floorplan stage was run at commit f7324a4 on the views of run L6
+(``make gomera-floorplan FLOW_THREADS=3``). The hook reported::
+
+   pdn_ring.tcl: 46 VDD jumpers under the VSS ring line, 68 pads joined on both nets
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+For the kit's DRC the floorplan database was written to DEF without its
+standard cells and streamed with the pad, SRAM and lane GDS by the flow's
+``def2stream.py``. The kit's main deck was run on that GDS with the
+``topmetal1``, ``topvia2``, ``topmetal2`` and ``offgrid`` tables. The drop was
+taken on the placed database of the same commit with ``analyze_power_grid``
+at the typical corner and STA's default activity, with the bond pads as the
+sources. For the earlier grid, the supply wires of that database were removed
+and pdngen was run again with the ``pdn.tcl`` of commit 935742c. The figures
+before and after are listed below.
+
+.. list-table:: Grid of commit 935742c against commit f7324a4
+   :header-rows: 1
+
+   * - Figure
+     - Commit 935742c
+     - Commit f7324a4
+   * - Ring sides
+     - TopMetal2 north and south, TopMetal1 east and west
+     - TopMetal2 on all sides
+   * - Pad straps
+     - west and east only, 31 VDD and 66 VSS
+     - all 68 pads, one of each net
+   * - ``check_power_grid`` VDD / VSS
+     - PASS / PASS
+     - PASS / PASS
+   * - Vias in each lane, VDD / VSS
+     - 130 / 117
+     - 130 / 117
+   * - Vias in each SRAM (256x48, 256x64, 256x32), VDD
+     - 376, 478, 251
+     - 376, 478, 251
+   * - Worst drop on the placed database, VDD / VSS
+     - 12.96 / 10.22%
+     - 6.55 / 5.20%
+   * - Kit DRC, TM1, TV2 and TM2 rules
+     - 0
+     - 0
+   * - Kit DRC, ``offgrid``
+     - 6708 (``metal1_pin_Offgrid``)
+     - 6708 (``metal1_pin_Offgrid``)
+   * - ``make tm2-spacing``
+     - PASS
+     - PASS
+
+The VSS vias of every SRAM are also unchanged. The off-grid markers are the
+same on both GDS and lie on Metal1 pin shapes, of which the grid draws none.
+The drop is not comparable with sign-off's ir (0.98% in run C6). Of the
+516 mW that STA gives at this setting, 447 mW are the pads' own power, which
+sign-off leaves out. Setting the pads to zero power with
+``set_pdnsim_inst_power`` lowered the reported total to 63 mW but left both
+drops unchanged, which was not explained. The worst nodes are the vdd pins
+of the south pads, the farthest from the supply pads on the north and west
+sides. The comparison holds only on the same database and setting.
+
+4.3 Failures on the way
+-----------------------
+
+The first version of the hook took the VDD rail of a pad from the first
+TopMetal1 port of its vdd pin. On the Vdd pad that port lies at the bond pad
+edge, so the strap ran 140 um across the pad. ``make tm2-spacing`` found
+three violations on that GDS, one in each Vdd pad::
+
+   tm2-spacing: TM2.bR at (212.250, 1457.415) um: space 2.830 um over 138.500 um
+   tm2-spacing: FAIL  TM2.bR violations: 3 (space under 5.0 um beside a line over 5.0 um for over 50.0 um) in 1 s
+
+The kit's TM2.bR rule passed on the same GDS. The rail is now the port
+nearest the core. The flow sources the hook inside a proc, so the first flow
+run stopped on a variable that the hook's procs read as global. The names
+that they share are now declared global.
+
+As a check of the DRC set-up, the hook was run once with a TopMetal2 space of
+1.0 um and a TopVia2 enclosure of 0.3 um. The deck then reported TM2.b, TV2.c
+and TV2.d.
+
+4.4 Not run
+-----------
+
+* Global routing was not reached. Clock tree synthesis on the placed
+  database of commit f7324a4 stopped after 11.9 min in the repair loop of
+  ``flow/post_cts.tcl`` with ``[CRITICAL ODB-0445] No undo_updateField
+  support for type dbTechNonDefaultRule``. It was not checked whether main
+  stops there too.
+* Sign-off's grid was not run. ``--early`` takes no ``--only``, and
+  ``signoff/gomera.toml`` names the final database.
+* Sign-off's ir and drc, the density deck and LVS were not run on a routed
+  chip with the new grid. The new shapes add TopMetal1 and TopMetal2 outside
+  the core.
+* The kit's deck was run on the grid, pads and macros only, without the
+  standard cells and routing.
+
+The picture below shows the floorplan of commit f7324a4 (``make picture``).
+
+.. image:: gomera_ring.png
+   :width: 300
