@@ -333,8 +333,9 @@ and TV2.d.
 * Global routing was not reached. Clock tree synthesis on the placed
   database of commit f7324a4 stopped after 11.9 min in the repair loop of
   ``flow/post_cts.tcl`` with ``[CRITICAL ODB-0445] No undo_updateField
-  support for type dbTechNonDefaultRule``. It was not checked whether main
-  stops there too.
+  support for type dbTechNonDefaultRule``. The same placement with the grid
+  of commit 935742c stops there too, after 10.1 min, so the stop does not
+  come from the ring.
 * Sign-off's grid was not run. ``--early`` takes no ``--only``, and
   ``signoff/gomera.toml`` names the final database.
 * Sign-off's ir and drc, the density deck and LVS were not run on a routed
