@@ -144,7 +144,7 @@ GOMERA_SYNTH_V    = $(GOMERA_RESULTS)/1_2_yosys.v
 GOMERA_GPL_ODB    = $(GOMERA_RESULTS)/3_3_place_gp.odb
 GOMERA_PLACED_ODB = $(GOMERA_RESULTS)/3_place.odb
 
-GOMERA_FLOORPLAN_DEPS = $(addprefix $(FLOW_DIR)/gomera/,die.tcl pinout.tcl pads.tcl macros.tcl rows.tcl pdn.tcl)
+GOMERA_FLOORPLAN_DEPS = $(addprefix $(FLOW_DIR)/gomera/,die.tcl pinout.tcl pads.tcl macros.tcl rows.tcl pdn.tcl pdn_ring.tcl)
 
 $(GOMERA_RESULTS)/1_synth.odb: $(FLOW_RTL) $(GOMERA_ROOT)/constraints/gomera.sdc $(COMMON_DEPS) \
                                $(FLOW_DIR)/gomera/config.mk $(FLOW_DIR)/gomera/keep_pads.tcl $(LANE_VIEWS)
