@@ -342,7 +342,9 @@ move_pins $others $::clock_parked
 
 # Only the region and gated nets are listed, so the trunk and the chains are
 # kept as placed. The tree builder splits the list at spaces and takes each
-# name as it stands in the database, escapes included.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+# name as it stands in the database, escapes included. Repair after the tree
+# stopped on ODB-0445 (no undo for a non-default rule) in a floorplan trial,
+# so the tree's nets keep the default rule.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join [concat $clock_nets $gated] " "]]
