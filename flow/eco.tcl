@@ -382,7 +382,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route
+# A few added buffers in a full region left global routing with overflow on
+# the lane of run L8; the detailed router routes only the changed nets and
+# sees the real tracks.
+global_route -allow_congestion
 
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
