@@ -1,0 +1,93 @@
+==========================
+Lane closure, run L8
+==========================
+
+Run L8 took the lane from the RTL of the path-group fixes (run L7) and the
+reset-reach fix through the whole flow, with the flow's timing set up as
+sign-off's (``runs/correlation.rst``), and through the whole sign-off
+command. It was made in a clean checkout: synthesis to global route at
+commit 2bd0e6f, global route again at 84e1f0d after the repair-round stop
+was corrected, detailed routing at that database, and the ECO stage and
+final stage at 4d30b25. Eight threads, one run at a time on the lane.
+
+1. Result
+=========
+
+Sign-off passed 25 checks, LVS, DRC, antennas, IR drop (0.085%), electrical
+limits, clocks, gate-level simulation of both netlists, equivalence,
+coverage and mutants among them. Setup at the slow corner is the one miss,
+on 8 of 3,550 endpoints, and ``record`` fails until the run is recorded.
+
+.. list-table:: Lane sign-off, runs L6 and L8
+   :header-rows: 1
+
+   * - Figure
+     - L6
+     - L8
+   * - Setup WNS, slow (ns)
+     - -1.569
+     - -0.403
+   * - Failing endpoints, slow
+     - 253
+     - 8
+   * - Setup TNS, slow (ns)
+     - -56.9
+     - -1.378
+   * - Hold WNS, fast (ns)
+     - +0.034
+     - +0.053
+   * - Cell area (um2)
+     - 274,718
+     - 288,510
+   * - Synthesized cells
+     - 16,473
+     - 16,706
+   * - Power, workload (mW)
+     - 14.7
+     - 15.4
+   * - IR drop (%)
+     - 0.082
+     - 0.085
+   * - Clock latency, skew (ns)
+     - not recorded
+     - 1.650, 0.312
+
+2. Stages
+=========
+
+Each stage's own figure is given below at the slow corner, with the flow's
+estimate up to global route and the ECO stage's extraction after it.
+
+::
+
+    repair_rounds: round 1      repair's view 0.033 ns, legalized -1.530 ns     (tree)
+    repair_rounds: unbuffered   93 of 93 chain buffers removed, -0.043 ns
+    repair_rounds: stage repair legalized -1.433 ns                             (global route)
+    repair_rounds: round 1      repair's view -0.036 ns, legalized -0.107 ns
+    repair_rounds: unbuffered   22 of 22 chain buffers removed, -0.148 ns
+    eco.tcl: before slow setup WNS  -0.508 ns  TNS  -3.275 ns  failing 22      (routed)
+    eco.tcl: 4 buffers on nets over the slew limit
+    eco.tcl: after  slow setup WNS  -0.400 ns  TNS  -1.353 ns  failing  8
+    eco.tcl: after violations max_slew 0 max_capacitance 0 max_fanout 0
+
+Legalization after repair cost 1.5 ns at the tree, all of it in rebuffer
+chains, and removing the chains took it back. The router left no marker
+after the ECO stage's reroute.
+
+3. What is left
+===============
+
+The three worst paths start at lane inputs or at the CSR index register:
+``state_write_data`` into the load queue's pending flags (-0.403 ns),
+``state_read_index`` into the state read register (-0.380 ns), and the CSR
+index into ``mtvec`` (-0.345 ns). The inputs carry the port budget of 3.0 ns
+from the clock mean that the chip's channel wire needs. Three attempts have
+been made on the lane's setup (RTL path groups in run L7, the flow's timing
+set up as sign-off's in run L8, and the ECO stage's sizing on extracted
+wires), and the miss stays in ``signoff/pending`` with these figures.
+
+A second ECO pass on the ECO's own result stopped on EST-0104 (inconsistent
+parasitics state) in repair_design, so one pass is run. The first try at
+buffering the slew nets crashed in insert_buffer's name uniquifier and the
+second ended global routing with overflow; the third, with names given and
+congestion allowed, routed clean.
