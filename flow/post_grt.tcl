@@ -15,3 +15,31 @@ report_worst_slack -min
 
 # The stage wrote its guides before this hook
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The chip keeps buffers off the north control pads' nets (dont_touch) until
+# repair is over, and the stage's own antenna repair, which comes before this
+# hook, stopped on them (ODB-0373). The chip therefore repairs antennas here,
+# once the nets are released.
+if {[info exists ::env(GOMERA_RELEASE_NETS)]} {
+  set block [ord::get_db_block]
+  foreach name $::env(GOMERA_RELEASE_NETS) {
+    set pad [$block findInst u_pad_$name.u_cell]
+    foreach iterm [$pad getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+  set iterations 5
+  if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_GRT)]} {
+    set iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  }
+  repair_antennas -iterations $iterations
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
