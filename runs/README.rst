@@ -140,6 +140,46 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0 (router); 1 density window
      - 497,940 (top)
+   * - L7
+     - lane
+     - ae0fd3c
+     - detailed placement
+     - -0.175
+     - -1.422
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - E1
+     - lane (L6 routed)
+     - 76ad172 to c28ade5
+     - ECO stage on L6
+     - -0.915
+     - -31.81
+     - +0.041 (fast)
+     - not run
+     - 0
+     - not recorded
+   * - E2
+     - chip (C6 routed)
+     - 76ad172 to c28ade5
+     - ECO stage on C6
+     - -1.081
+     - -7.83
+     - -0.038 (fast)
+     - not run
+     - 0
+     - not recorded
+   * - L8
+     - lane
+     - 2bd0e6f, 84e1f0d, 4d30b25
+     - final, whole sign-off
+     - -0.403
+     - -1.378
+     - +0.053 (fast)
+     - 0
+     - 0
+     - 288,510
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -150,3 +190,9 @@ command, recorded in ``lane_signoff.rst`` and ``chip_signoff.rst``. From
 L5 on, slack is sign-off's, with its extraction and clocks propagated. The
 sign-off figures of the kept runs stand in ``signoff.csv``, written by the
 command's ``--record``.
+
+Run L7 is the lane placed from the RTL path-group fixes
+(``lane_rtl_timing.rst``). Runs E1 and E2 are the ECO stage on the routed
+databases of L6 and C6 (``eco_stage.rst``). Run L8 is the lane built with the
+flow's timing set up as sign-off's (``correlation.rst``), in a clean
+checkout, with the stages and commits given in ``lane_closure.rst``.
