@@ -77,7 +77,8 @@ signoff-gomera: gomera-final
 
 # The sign-off command on both levels, then the project's own checks
 signoff: signoff-lane signoff-gomera
-	$(MAKE) floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check
+	$(MAKE) floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check \
+	  lane-density-check reset-reach
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,7 +5,7 @@
 CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
-.PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
+.PHONY: correlation scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
         lane-density-check fill-cases reset-reach reset-reach-cases reset-reach-lists xcheck-cases size-table pinout \
         pinout-case
 
@@ -81,6 +81,11 @@ TM2_CASES      = $(CHECKS_BUILD)/tm2_spacing
 # Both levels flat, three sta sessions at once
 clock-tree:
 	$(FLAT_STA) clock-tree
+
+# The flow's global-route estimate against sign-off's extraction, both levels
+correlation:
+	python3 $(CHECKS_ROOT)/scripts/correlation/correlate.py lane --work build/correlation
+	python3 $(CHECKS_ROOT)/scripts/correlation/correlate.py chip --work build/correlation
 
 flat-timing:
 	$(FLAT_STA) flat-timing
