@@ -264,16 +264,19 @@ foreach name [dict keys $slew_nets] {
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
     continue
   }
+  # At the driver's pin, and never on a pad, whose pin lies outside the rows
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      set driver $iterm
     }
   }
-  if {$driver eq ""} {
+  if {$driver eq "" || [[[$driver getInst] getMaster] isPad]} {
     continue
   }
-  lassign [$driver getLocation] x y
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set micron [$block getDbUnitsPerMicron]
   # Without explicit names insert_buffer crashed in the name uniquifier
   insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name eco_slew_$slew_buffers \
