@@ -6,7 +6,7 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases
+        fill-cases sram-pins sram-pins-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -49,6 +49,22 @@ tm2-spacing-cases:
 	  $(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/tm2_spacing_case.py $(case) $(TM2_CASES)/$(case).gds &&) true
 	$(foreach case,bad mixed,! $(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
 	$(foreach case,spaced short narrow,$(TM2_SPACING) $(TM2_CASES)/$(case).gds &&) true
+
+# ============================================================================
+# SRAM functional pins
+# ============================================================================
+
+SRAM_PINS       = python3 $(CHECKS_ROOT)/scripts/sram_pins/sram_pins.py
+SRAM_PINS_CASES = $(CHECKS_ROOT)/tests/cases/sram_pins_cases.v
+
+sram-pins:
+	$(SRAM_PINS) $(LAYOUT_GOMERA)/6_final.v --liberty $(LAYOUT_LANE)/gomera_lane_typ.lib
+
+# The check must pass on the clean case and fail on both planted muxes
+sram-pins-cases:
+	$(SRAM_PINS) $(SRAM_PINS_CASES) --top sram_pins_clean
+	! $(SRAM_PINS) $(SRAM_PINS_CASES) --top sram_pins_address_mux
+	! $(SRAM_PINS) $(SRAM_PINS_CASES) --top sram_pins_read_mux
 
 # ============================================================================
 # Fill and density
