@@ -6,12 +6,18 @@ CHECKS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
-        fill-cases sram-pins sram-pins-cases
+        fill-cases sram-pins sram-pins-cases scan-shift-timed
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
 scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py --work $(CHECKS_BUILD)/scan_shift
+
+# The chip's four chains on SDF of both final databases, hold at the fast
+# corner and the output strobe at the slow one
+scan-shift-timed:
+	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py gomera --timed fast --timed slow \
+	  --work $(CHECKS_BUILD)/scan_shift_timed
 
 # RTL chip from reset through the idle program
 xcheck:

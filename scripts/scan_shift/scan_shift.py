@@ -23,6 +23,14 @@ LEVELS = {
 
 SCAN_FLOP = re.compile(r"^\s*sg13g2_sdf\w+\s", re.MULTILINE)
 
+# Liberty views of each timed corner. The fast corner takes the early end of
+# every delay and the slow corner the late end.
+CORNERS = {
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C", "slow_1p08V_125C", "slow", max),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C", "fast_1p32V_m55C", "fast", min),
+}
+SDC = {"lane": ROOT / "constraints" / "gomera_lane.sdc", "gomera": ROOT / "constraints" / "gomera.sdc"}
+
 
 class CheckError(Exception):
     pass
@@ -36,7 +44,7 @@ def run(command, log, timeout, env=None):
         raise CheckError(f"{command[0]} failed, see {log}")
 
 
-def kit_models(work):
+def kit_models(work, delayed_outputs=True):
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise CheckError("PDK_ROOT is not set")
@@ -50,6 +58,8 @@ def kit_models(work):
     for path in files:
         if not path.is_file():
             raise CheckError(f"kit model {path} not found")
+    if not delayed_outputs:
+        return files
 
     # The kit's models have zero delay, so Icarus lets a flop behind more clock
     # buffers capture its neighbour's new value. A copy with 1 ns on every Q
@@ -60,16 +70,16 @@ def kit_models(work):
     return [delayed] + files[1:]
 
 
-def latest_database(level):
-    for stage in STAGES:
+def latest_database(level, stages=STAGES):
+    for stage in stages:
         database = LEVELS[level] / f"{stage}.odb"
         if database.is_file():
             return stage, database
     raise CheckError(f"{level}: no placed database in {LEVELS[level]}")
 
 
-def write_netlist(level, work):
-    stage, database = latest_database(level)
+def write_netlist(level, work, stages=STAGES):
+    stage, database = latest_database(level, stages)
     netlist = work / f"{level}_{stage}.v"
     env = dict(os.environ, SCAN_ODB=str(database), SCAN_NETLIST=str(netlist))
     run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "write_netlist.tcl")],
@@ -78,6 +88,117 @@ def write_netlist(level, work):
         raise CheckError(f"{level}: openroad wrote no netlist")
     print(f"{level}: stage {stage} ({database})")
     return netlist
+
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+def write_sdf(level, corner, spef, work):
+    pdk = Path(os.environ.get("PDK_ROOT", ""))
+    flow = Path(os.environ.get("FLOW_HOME", ""))
+    cells, pads, sram, lane_view, _pick = CORNERS[corner]
+    libraries = [flow / "platforms" / "ihp-sg13g2" / "lib" / f"{cells}.lib",
+                 pdk / "ihp-sg13g2" / "libs.ref" / "sg13g2_io" / "lib" / f"{pads}.lib"]
+    libraries += [pdk / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib" /
+                  f"RM_IHPSG13_1P_256x{width}_c2_bm_bist_{sram}.lib" for width in (32, 48, 64)]
+    if level == "gomera":
+        libraries.append(LEVELS["lane"] / f"gomera_lane_{lane_view}.lib")
+    _stage, database = latest_database(level, ["6_final"])
+    for path in libraries + [spef, SDC[level]]:
+        if not path.is_file():
+            raise CheckError(f"{path} not found")
+    sdf = work / f"{level}_{corner}_openroad.sdf"
+    env = dict(os.environ, SDF_LIBERTY=" ".join(map(str, libraries)), SDF_ODB=str(database),
+               SDF_SDC=str(SDC[level]), SDF_SPEF=str(spef), SDF_OUT=str(sdf))
+    log = work / f"{level}_{corner}_sdf.log"
+    run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "write_sdf.tcl")], log, 1800, env)
+    unannotated = re.search(r"Found (\d+) unannotated drivers", log.read_text())
+    if not sdf.is_file() or not unannotated:
+        raise CheckError(f"{level}: openroad wrote no SDF or no annotation report, see {log}")
+    print(f"{level}: {corner} SDF from {database.name} and {spef}, "
+          f"{unannotated.group(1)} drivers without parasitics")
+    return sdf
+
+
+# Icarus splits SDF paths at every dot, escaped or not, so escaped names are
+# rewritten to plain ones in the netlist and the SDF alike.
+def plain_name(name):
+    return re.sub(r"[^A-Za-z0-9_]", lambda match: f"_{ord(match.group()):02x}", name)
+
+
+def plain_netlist(netlist):
+    text = netlist.read_text()
+    escaped = set(re.findall(r"\\(\S+)", text))
+    names = set(re.findall(r"[A-Za-z_][\w$]*", re.sub(r"\\\S+", " ", text)))
+    renamed = {plain_name(name) for name in escaped}
+    if len(renamed) != len(escaped) or renamed & names:
+        raise CheckError(f"{netlist}: plain names collide")
+    plain = netlist.with_name(netlist.stem + "_plain.v")
+    plain.write_text(re.sub(r"\\(\S+)", lambda match: plain_name(match.group(1)), text))
+    return plain
+
+
+SDF_ESCAPED = re.compile(r"(?:[A-Za-z0-9_$]|\\.)*\\.(?:[A-Za-z0-9_$]|\\.)*")
+SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
+
+
+# Rewrites an SDF for Icarus: plain names, one value of each triple (early
+# or late), and no COND, which Icarus cannot parse. The conditional arcs of
+# a pin pair are merged into one with the extreme value. Interconnect that
+# starts or ends at a port of the level cannot be annotated and is dropped.
+# Icarus ignores timing checks, so they are dropped too, with the operating
+# conditions of the header.
+def plain_sdf(sdf, corner, plain):
+    pick = CORNERS[corner][4]
+    dropped = 0
+    largest = 0.0
+    lines = []
+    arcs = {}
+    conditional = False
+    check_depth = 0
+
+    def value(match):
+        numbers = [float(text) for text in match.groups() if text]
+        return f"({pick(numbers):.4f})" if numbers else "()"
+
+    for line in SDF_ESCAPED.sub(lambda match: plain_name(re.sub(r"\\(.)", r"\1", match.group(0))),
+                                sdf.read_text()).splitlines():
+        stripped = line.strip()
+        if check_depth or stripped.startswith("(TIMINGCHECK"):
+            check_depth += line.count("(") - line.count(")")
+            continue
+        if re.match(r"\((VOLTAGE|PROCESS|TEMPERATURE)\b", stripped):
+            continue
+        if stripped.startswith("(INTERCONNECT"):
+            source, sink = stripped.split()[1:3]
+            if "/" not in source or "/" not in sink:
+                dropped += 1
+                largest = max([largest] + [float(text) for text in re.findall(r"-?\d+\.\d+", stripped)])
+                continue
+        if stripped.startswith("(COND"):
+            conditional = True
+            continue
+        if stripped.startswith("(IOPATH"):
+            if conditional:
+                stripped = stripped[:-1]
+                conditional = False
+            head, values = re.match(r"(\(IOPATH\s+(?:\([^)]*\)|\S+)\s+\S+)\s+(.*)\)$", stripped).groups()
+            groups = re.findall(r"\(([^()]*)\)", values)
+            merged = arcs.setdefault(head, [None] * len(groups))
+            for index, group in enumerate(groups):
+                numbers = [float(text) for text in group.split(":") if text]
+                if numbers and index < len(merged):
+                    merged[index] = pick(numbers + ([merged[index]] if merged[index] is not None else []))
+            continue
+        if arcs and stripped == ")":
+            for head, merged in arcs.items():
+                values = " ".join("()" if number is None else f"({number:.4f})" for number in merged)
+                lines.append(f"    {head} {values})")
+            arcs = {}
+        lines.append(SDF_TRIPLE.sub(value, line))
+    plain.write_text("\n".join(lines) + "\n")
+    return dropped, largest
 
 
 # Cuts the scan input of the flop in the middle of the netlist, as a bad input
@@ -107,13 +228,17 @@ def chip_lengths(lane_flops, top_flops):
     return [lane_flops + share] * 3 + [top_flops - 3 * share]
 
 
-def simulate(level, netlists, lengths, models, work, seed):
-    binary = work / f"{level}.vvp"
+def simulate(level, netlists, lengths, models, work, seed, corner=None, sdfs=None):
+    name = f"{level}_{corner}" if corner else level
+    binary = work / f"{name}.vvp"
     defines = ["-DCHIP"] if level == "gomera" else []
+    if corner:
+        defines += ["-gspecify", "-ginterconnect", "-DTIMED"]
+        defines += [f'-D{key.upper()}_SDF="{path}"' for key, path in sdfs.items()]
     run(["iverilog", "-g2012", "-DFUNCTIONAL", *defines, "-s", "scan_shift_tb", "-o", str(binary),
          str(HERE / "scan_shift_tb.v"), *map(str, netlists), *map(str, models)],
-        work / f"{level}_compile.log", 1200)
-    log = work / f"{level}_sim.log"
+        work / f"{name}_compile.log", 1200)
+    log = work / f"{name}_sim.log"
     arguments = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
     with open(log, "w") as handle:
         subprocess.run(["vvp", "-n", str(binary), f"+seed={seed}", *arguments],
@@ -121,7 +246,12 @@ def simulate(level, netlists, lengths, models, work, seed):
     text = log.read_text()
     lines = [line for line in text.splitlines() if line.startswith("SCAN")]
     for line in lines or text.splitlines()[-5:]:
-        print(f"{level}: {line}")
+        print(f"{name}: {line}")
+    annotation = [line for line in text.splitlines()
+                  if "SDF ERROR" in line or "SDF WARNING" in line or line.startswith("Error:")]
+    if annotation:
+        print(f"{name}: {len(annotation)} SDF messages, the first: {annotation[0]}")
+        return False
     return "SCAN PASS" in text.splitlines()
 
 
@@ -134,6 +264,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-scan-net", action="store_true",
                         help="cut one scan net in a scratch copy of each netlist")
+    parser.add_argument("--timed", action="append", default=[], choices=sorted(CORNERS),
+                        help="shift with an SDF of the final databases at this corner, in place of zero delay")
+    parser.add_argument("--gomera-spef", default=str(LEVELS["gomera"] / "6_final.spef"))
+    parser.add_argument("--lane-spef", default=str(LEVELS["lane"] / "6_final.spef"))
     options = parser.parse_args()
     if not options.levels:
         options.levels = ["lane", "gomera"]
@@ -145,9 +279,11 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     start = time.time()
     failed = False
+    stages = ["6_final"] if options.timed else STAGES
+    spefs = {"gomera": Path(options.gomera_spef), "lane": Path(options.lane_spef)}
     try:
-        models = kit_models(work)
-        lane = write_netlist("lane", work)
+        models = kit_models(work, delayed_outputs=not options.timed)
+        lane = write_netlist("lane", work, stages)
         lane_flops = count_flops(lane)
         if lane_flops == 0:
             raise CheckError(f"{lane}: no scan flops")
@@ -157,7 +293,7 @@ def main():
                 lengths = [lane_flops]
                 print(f"lane: {lane_flops} scan flops")
             else:
-                chip = write_netlist("gomera", work)
+                chip = write_netlist("gomera", work, stages)
                 top_flops = count_flops(chip)
                 lengths = chip_lengths(lane_flops, top_flops)
                 netlists = [chip, lane]
@@ -165,10 +301,26 @@ def main():
                       f"chains {' '.join(map(str, lengths))}")
             if options.cut_scan_net:
                 netlists[0] = cut_scan_net(netlists[0])
-            level_start = time.time()
-            passed = simulate(level, netlists, lengths, models, work, options.seed)
-            print(f"{level}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
-            failed |= not passed
+            if not options.timed:
+                level_start = time.time()
+                passed = simulate(level, netlists, lengths, models, work, options.seed)
+                print(f"{level}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
+                failed |= not passed
+                continue
+
+            plain = [plain_netlist(netlist) for netlist in netlists]
+            for corner in options.timed:
+                level_start = time.time()
+                sdfs = {}
+                for part in ["lane"] + (["gomera"] if level == "gomera" else []):
+                    sdf = write_sdf(part, corner, spefs[part], work)
+                    sdfs[part] = work / f"{part}_{corner}.sdf"
+                    dropped, largest = plain_sdf(sdf, corner, sdfs[part])
+                    print(f"{part}: {corner} SDF, {dropped} port interconnects dropped, "
+                          f"the largest {largest:.4f} ns")
+                passed = simulate(level, plain, lengths, models, work, options.seed, corner, sdfs)
+                print(f"{level}_{corner}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
+                failed |= not passed
     except (CheckError, subprocess.TimeoutExpired, OSError) as error:
         print(f"scan_shift: FAIL: {error}")
         return 1

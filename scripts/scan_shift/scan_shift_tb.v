@@ -15,6 +15,11 @@ module scan_shift_tb;
   localparam PERIOD  = 40.0;
   localparam MAXIMUM = 8192;
 
+  // With timing, the tester strobes the outputs at the 40% output bound of
+  // the shift constraints and drives the inputs half a period after the
+  // rising edge.
+  localparam STROBE  = 0.4 * PERIOD;
+
   reg               clk = 1'b0;
   reg  [CHAINS-1:0] scan_in = {CHAINS{1'b0}};
   wire [CHAINS-1:0] scan_out;
@@ -64,6 +69,36 @@ module scan_shift_tb;
   );
 `endif
 
+  // The timed netlists carry plain names, u_core.u_lane0 as u_core_2eu_lane0
+`ifdef TIMED
+  initial begin
+`ifdef CHIP
+    $sdf_annotate(`GOMERA_SDF, dut);
+    $sdf_annotate(`LANE_SDF, dut.u_core_2eu_lane0);
+    $sdf_annotate(`LANE_SDF, dut.u_core_2eu_lane1);
+    $sdf_annotate(`LANE_SDF, dut.u_core_2eu_lane2);
+`else
+    $sdf_annotate(`LANE_SDF, dut);
+`endif
+  end
+`endif
+
+  // Output delay after each rising clk edge, to show that the SDF holds
+  realtime last_rise  = 0.0;
+  realtime delay_min  = 1.0e9;
+  realtime delay_max  = 0.0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(scan_out)
+    if (last_rise > 0.0) begin
+      if ($realtime - last_rise < delay_min)
+        delay_min = $realtime - last_rise;
+      if ($realtime - last_rise > delay_max)
+        delay_max = $realtime - last_rise;
+    end
+
   // ==========================================================================
   // Expected lengths
   // ==========================================================================
@@ -96,8 +131,8 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
 
-  // Inputs change and outputs are sampled on the falling edge, half a period
-  // away from every flop's capture.
+  // At zero delay, inputs change and outputs are sampled on the falling edge,
+  // half a period away from every flop's capture.
   reg     [CHAINS-1:0] pattern [0:2 * MAXIMUM];
   integer              seed = 1;
   integer              cycle;
@@ -129,8 +164,15 @@ module scan_shift_tb;
 
     for (cycle = 0; cycle < 2 * limit; cycle = cycle + 1) begin
       scan_in = pattern[cycle];
+`ifdef TIMED
+      @(posedge clk);
+      #(STROBE);
+      sample = scan_out;
+      @(negedge clk);
+`else
       @(negedge clk);
       sample = scan_out;
+`endif
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         if (sample[chain] !== 1'b0 && sample[chain] !== 1'b1) begin
           if (errors < 10)
@@ -160,6 +202,14 @@ module scan_shift_tb;
           errors = errors + 1;
       end
     end
+
+    $display("SCAN output delay after clk %0.3f to %0.3f ns", delay_min, delay_max);
+`ifdef TIMED
+    if (delay_min <= 0.0 || delay_max > STROBE) begin
+      $display("SCAN FAIL: output delay outside 0 to %0.1f ns", STROBE);
+      errors = errors + 1;
+    end
+`endif
 
     if (errors == 0)
       $display("SCAN PASS");
