@@ -240,9 +240,15 @@ def simulate(level, netlists, lengths, models, work, seed, corner=None, sdfs=Non
         work / f"{name}_compile.log", 1200)
     log = work / f"{name}_sim.log"
     arguments = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
+
+    # A timed chip run takes about 20 times as long as one at zero delay, so
+    # it compares 512 pattern bits instead of a whole chain length and is
+    # given four hours.
+    if corner:
+        arguments.append("+compare=512")
     with open(log, "w") as handle:
         subprocess.run(["vvp", "-n", str(binary), f"+seed={seed}", *arguments],
-                       stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+                       stdout=handle, stderr=subprocess.STDOUT, timeout=14400 if corner else 3600)
     text = log.read_text()
     lines = [line for line in text.splitlines() if line.startswith("SCAN")]
     for line in lines or text.splitlines()[-5:]:

@@ -106,6 +106,8 @@ module scan_shift_tb;
   integer expected [0:CHAINS-1];
   integer measured [0:CHAINS-1];
   integer limit;
+  integer shifts;
+  integer compare = 0;
   integer chain;
   integer value;
 
@@ -121,6 +123,10 @@ module scan_shift_tb;
         limit = expected[chain];
     end
     limit = limit + 64;
+
+    // +compare=N shortens the pattern to N bits past the longest chain
+    void'($value$plusargs("compare=%d", compare));
+    shifts = compare > 0 ? limit + compare : 2 * limit;
     if (limit > MAXIMUM) begin
       $display("SCAN FAIL: chains longer than %0d flops", MAXIMUM);
       $finish;
@@ -157,12 +163,12 @@ module scan_shift_tb;
 
     // A one marks the head of the pattern, random bits follow it
     pattern[0] = {CHAINS{1'b1}};
-    for (cycle = 1; cycle < 2 * limit; cycle = cycle + 1)
+    for (cycle = 1; cycle < shifts; cycle = cycle + 1)
       pattern[cycle] = $random(seed);
     for (chain = 0; chain < CHAINS; chain = chain + 1)
       measured[chain] = -1;
 
-    for (cycle = 0; cycle < 2 * limit; cycle = cycle + 1) begin
+    for (cycle = 0; cycle < shifts; cycle = cycle + 1) begin
       scan_in = pattern[cycle];
 `ifdef TIMED
       @(posedge clk);
@@ -193,11 +199,11 @@ module scan_shift_tb;
     // Lengths
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (measured[chain] < 0) begin
-        $display("SCAN FAIL: chain %0d marker not seen within %0d shifts", chain, 2 * limit);
+        $display("SCAN FAIL: chain %0d marker not seen within %0d shifts", chain, shifts);
         errors = errors + 1;
       end else begin
         $display("SCAN chain %0d length %0d expected %0d, %0d pattern bits compared",
-                 chain, measured[chain], expected[chain], 2 * limit - measured[chain]);
+                 chain, measured[chain], expected[chain], shifts - measured[chain]);
         if (measured[chain] != expected[chain])
           errors = errors + 1;
       end
