@@ -149,6 +149,14 @@ SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 # starts or ends at a port of the level cannot be annotated and is dropped.
 # Icarus ignores timing checks, so they are dropped too, with the operating
 # conditions of the header.
+#
+# The SRAM and lane entries of the chip's SDF are dropped with the wires to
+# their pins. Their models have no specify block, and Icarus stops reading
+# the whole SDF at the first SRAM entry (bit-selected IOPATH pins). Wires to
+# cells without an entry (bond pads, ties) go too.
+UNTIMED = re.compile(r"^(RM_IHPSG13_|gomera_lane$)")
+
+
 def plain_sdf(sdf, corner, plain):
     pick = CORNERS[corner][4]
     dropped = 0
@@ -162,8 +170,27 @@ def plain_sdf(sdf, corner, plain):
         numbers = [float(text) for text in match.groups() if text]
         return f"({pick(numbers):.4f})" if numbers else "()"
 
-    for line in SDF_ESCAPED.sub(lambda match: plain_name(re.sub(r"\\(.)", r"\1", match.group(0))),
-                                sdf.read_text()).splitlines():
+    text = SDF_ESCAPED.sub(lambda match: plain_name(re.sub(r"\\(.)", r"\1", match.group(0))), sdf.read_text())
+    cells = re.findall(r'\(CELLTYPE "([^"]+)"\)\s*\(INSTANCE ([^)]*)\)', text)
+    untimed = {instance.strip() for kind, instance in cells if instance.strip() and UNTIMED.match(kind)}
+    timed = {instance.strip() for kind, instance in cells} - untimed
+
+    kept = []
+    block = []
+    depth = 0
+    for line in text.splitlines():
+        if not block and line.strip() != "(CELL":
+            kept.append(line)
+            continue
+        block.append(line)
+        depth += line.count("(") - line.count(")")
+        if depth == 0:
+            instance = re.search(r"\(INSTANCE ([^)]*)\)", "\n".join(block[:4]))
+            if not (instance and instance.group(1).strip() in untimed):
+                kept.extend(block)
+            block = []
+
+    for line in kept:
         stripped = line.strip()
         if check_depth or stripped.startswith("(TIMINGCHECK"):
             check_depth += line.count("(") - line.count(")")
@@ -172,7 +199,8 @@ def plain_sdf(sdf, corner, plain):
             continue
         if stripped.startswith("(INTERCONNECT"):
             source, sink = stripped.split()[1:3]
-            if "/" not in source or "/" not in sink:
+            ends = [end.rsplit("/", 1)[0] for end in (source, sink) if "/" in end]
+            if len(ends) < 2 or not set(ends) <= timed:
                 dropped += 1
                 largest = max([largest] + [float(text) for text in re.findall(r"-?\d+\.\d+", stripped)])
                 continue
@@ -322,7 +350,7 @@ def main():
                     sdf = write_sdf(part, corner, spefs[part], work)
                     sdfs[part] = work / f"{part}_{corner}.sdf"
                     dropped, largest = plain_sdf(sdf, corner, sdfs[part])
-                    print(f"{part}: {corner} SDF, {dropped} port interconnects dropped, "
+                    print(f"{part}: {corner} SDF, {dropped} interconnects to ports, SRAMs, lanes and bond pads dropped, "
                           f"the largest {largest:.4f} ns")
                 passed = simulate(level, plain, lengths, models, work, options.seed, corner, sdfs)
                 print(f"{level}_{corner}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
