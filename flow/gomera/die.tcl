@@ -59,10 +59,15 @@ if {$lanes != 3} {
 # cells (180 um) and 60 um for the core ring and the pad routes. It is rounded
 # up to whole rows, and the core's west edge to whole sites, so that the
 # floorplan keeps the core square without snapping it.
+#
+# The die has stood at 2,517.48 um since the RTL freeze (specification,
+# section 9.2), a core of 58 steps. An RTL change after the freeze moved the
+# synthesized area by one step in run C7, so the core is now fixed and the
+# utilization only reported.
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set total_area  [expr {$top_area + $lanes * $lane_area + $sram_area}]
 set step        30.24
-set core_side   [expr {ceil(sqrt($total_area / $utilization) / $step) * $step}]
+set core_side   [expr {58 * $step}]
 set margin      [expr {ceil(380.0 / 3.78) * 3.78}]
 set west        [expr {floor($margin / 0.48) * 0.48}]
 set die_side    [expr {$core_side + 2 * $margin}]

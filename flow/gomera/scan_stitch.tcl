@@ -146,7 +146,33 @@ foreach k {0 1 2 3} {
 # capacitance buffer of spi_cs_n). The single-load nets of the north control
 # pads stay as they are, once the chains have taken spi_miso. scan_en and
 # test_mode keep their buffer trees.
-foreach name {rst_n spi_cs_n spi_mosi spi_miso error_flag} {
+#
+# test_mode fans out to 16 cells, and with all of them on the pad's own net
+# its p2c pin read 1.63 ns of slew against 1.2 in run C7. One buffer at the
+# sinks' centre takes them over, and the pad drives only the wire across the
+# lanes.
+set test_mode_net [[[pad_of $block test_mode] findITerm p2c] getNet]
+set sum_x 0
+set sum_y 0
+set sinks [input_sinks $test_mode_net]
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] test_mode_buffer]
+set buffered [odb::dbNet_create $block test_mode_buffered]
+$buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+$buffer setPlacementStatus PLACED
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$buffer findITerm A] connect $test_mode_net
+[$buffer findITerm X] connect $buffered
+global_connect
+
+foreach name {rst_n spi_cs_n spi_mosi spi_miso error_flag test_mode} {
   set pad [$block findInst u_pad_$name.u_cell]
   if {$pad eq "NULL"} {
     error "scan_stitch.tcl: no pad u_pad_$name.u_cell"
