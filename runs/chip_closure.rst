@@ -1,0 +1,83 @@
+=========================
+Chip closure, run C7
+=========================
+
+Run C7 built the chip on the final views of lane run L8, in a clean checkout
+of commit 4d30b25 (synthesis to the tree), with global route at fb154f9
+after the antenna repair moved behind the repair rounds, and the ECO stage at
+32e3ec9 after its slew buffers were kept off pads, and sign-off at 4d7ec30. It carries every fix of
+the closure so far: the fitted RC and all three corners, repair rounds, the
+90 um gaps in the SRAM rows, the tighter slew margin, the own clock tree,
+the whole core ring on TopMetal2, the bus cut from the lanes' scan inputs
+outside shift, the tester-timed shift constraints and the ECO stage.
+
+1. Result
+=========
+
+Setup and hold are met at every corner in all three modes, for the first
+time on the chip. Twenty checks passed, with gate-level simulation, macros
+and clocks passing apart from their stale pending rows. The misses are
+listed below.
+
+.. list-table:: Chip sign-off, runs C6 and C7
+   :header-rows: 1
+
+   * - Figure
+     - C6
+     - C7
+   * - Setup WNS, slow, func (ns)
+     - -2.637
+     - +0.018
+   * - Hold WNS, fast (ns)
+     - -0.103
+     - +0.024
+   * - Hold WNS, typical (ns)
+     - -0.018
+     - +0.060
+   * - Electrical slew, pins over
+     - 170
+     - 1 (``u_pad_test_mode`` core pin, 1.63 ns against 1.2)
+   * - Electrical capacitance, pins over
+     - 161
+     - 22, exactly the inout pads ``mem_data[15:0]`` and ``mem_check[5:0]``
+   * - Electrical fanout, pins over
+     - 0
+     - 1 (a tree buffer driving 16 sinks)
+   * - Clock-pin slew at typical (ps)
+     - 374
+     - 147
+   * - IR drop (%)
+     - 0.98
+     - 0.67
+   * - Power, workload (mW)
+     - 181.8
+     - 142.3
+   * - Die (um)
+     - 2,517.48
+     - 2,547.72, outside the locked outline
+
+The ECO stage read the routed chip at +0.018 ns setup and -0.000 ns hold at
+the fast corner, and left it at +0.018 ns and +0.024 ns with no router
+marker. Sign-off read the same figures.
+
+2. Misses and their causes
+==========================
+
+* **Die.** ``flow/gomera/die.tcl`` derived the core from the synthesized
+  area, and the RTL changes after the freeze added one 30.24 um step, so the
+  die grew to 2,547.72 um and broke the die-area goal. The core is now fixed
+  at the 58 steps of the freeze (f141700).
+* **Fanout.** The tree builder left ``clkbuf_0_clock_channel_1_2_net_1``
+  driving 16 sinks. The tree stage now splits any clock net over 8 sinks
+  into groups behind buffers of their own.
+* **test_mode slew.** The pad's core pin drove all 16 sinks across the lanes,
+  where no buffer can stand. One buffer at the sinks' centre now takes them.
+* **Inout pad capacitance.** Each bidirectional 30 mA pad adds 0.39 pF to the
+  10 pF board load beyond its tables' range; no layout change removes it.
+* **LVS** stopped on the lane (``inside/gomera_lane``): the lane's own
+  sign-off had been run in its own checkout, not in this one.
+* **Clock skew.** The project's own check reads 1.443 ns at the slow corner
+  (limit 0.6): the I-cache tag read registers behind the I-cache read gate
+  arrive at 2.096 ns against a mean of 3.204 ns.
+
+Run C8 repeats the chip with the die, fanout and test_mode fixes.
