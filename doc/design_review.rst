@@ -332,3 +332,81 @@ Resync length                                   21 of 40 cycles           5.3
 MBIST length                                    about 5,200 cycles        8.2
 Throughput with no stall                        997.5 loads per kcycle    12.2
 ==============================================  ========================  =======
+
+3. Implementation findings
+==========================
+
+The lane and chip of runs L6 and C6 were read as a block owner would hand
+them on. The findings are listed below with the failing case, the fix and
+the run or test that shows the result. Run L8 is the lane and run C7 the
+chip built from the fixes, each from a commit in a clean checkout.
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 5 30 33 32
+
+   * - ID
+     - Failing case
+     - Fix
+     - Run or test, and result
+
+   * - F1
+     - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
+     - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns.
+   * - F2
+     - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
+     - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
+     - Run L7 placed: the three groups at +1.98, +4.72 and +1.53 ns; run L8 sign-off: none of them among the 8 endpoints left.
+   * - F3
+     - The register file's fault-injection select sat in every register's write path (-0.799 ns, 134 endpoints).
+     - A flip waits for a cycle with no load return and is written through the return port, with a registered one-hot target (09e15c3).
+     - test=lane_faults and test=resync pass; run L8: no register-file endpoint among the 8 left.
+   * - F4
+     - Gate-level runs failed from random starts (4 of 20 in run C6); gated registers stayed unknown after reset.
+     - Every clock gate, the register file's too, opens during reset (054efcb); make reset-reach lists the flops behind each gate, fails on two planted cases; make xcheck checks them known after reset. Reset clears are tabled in the specification, section 7.3.1.
+     - make reset-reach passes on both levels (reset-reach-cases fail as planted); make xcheck passes; sign-off gatesim passes every item from every seed on the synthesized and final netlists of both levels (runs L8, C7).
+   * - F5
+     - Flat skew 0.905 ns against 0.6 ns; clock-pin slew 374 ps on the voter's compare flops.
+     - Own trunk to the register centroid, regions by channel, clock nets on Metal4 to TopMetal1, gates and regions padded to one target, SRAM pins 0.3 ns early.
+     - Clock-pin slew 147 ps at typical and sign-off clocks passes (run C7); flat skew 1.443 ns slow and 0.703 ns fast (make clock-tree fails, run C7), the I-cache tag registers behind the read gate 1.1 ns early. Open.
+   * - F6
+     - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
+     - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
+     - Run C7: hold +0.024 ns fast, +0.060 typical, +0.137 slow in all three modes; run L8 +0.053 ns fast. No hold row in signoff/pending.
+   * - F7
+     - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
+     - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
+     - Runs E1 and E2 (runs/eco_stage.rst); runs L8 and C7 ran it as a stage with no router marker after its reroute (L8 -0.508 to -0.400 ns, 13 slew pins to 0; C7 hold -0.000 to +0.024 ns).
+   * - F8
+     - The chip was built on the lane's global-route abstract.
+     - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
+     - Run C7 was built on L8's final views; sign-off macros passes.
+   * - F9
+     - The core ring was on TopMetal2 on the north and south sides only.
+     - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.
+     - check_power_grid passes on both nets, make tm2-spacing passes, sign-off grid and ir pass (0.67%, run C7); picture runs/gomera_ring.png.
+   * - F10
+     - One 800 um Metal2 window under 25% over the lanes (M2Fil.h).
+     - The lane is filled in its own GDS; the fill pass no longer drops areas where it placed nothing.
+     - The chip density deck on C6's merged GDS with the filled lane: no marker (runs/ring_and_fill.rst). The lane alone reads Metal2 24.44% (make lane-density-check fails). Run C7's DRC had not ended when this was written.
+   * - F11
+     - Long top-level nets with 4.9 ns slew (I-cache return, SRAM address).
+     - The two macros of each SRAM row stand 90 um apart so crossing nets need no detour; repair_design holds the chip's nets to half the slew limit; the bus is cut from the lanes' scan inputs outside shift.
+     - Run C7: sign-off slew over on 1 pin (test_mode pad, fixed in C8), capacitance only on the 22 inout pads, setup +0.018 ns.
+   * - F12
+     - Shift-mode constraints dropped every hold check on the chain pads; scan_en timed only in the flow; mem_clk latency typed in.
+     - Input 18 to 22 ns and output 8 to 12 ns against clk at the tester's drive and strobe times, scan_en free and timed in shift; the flow measures mem_clk's latency on the built tree.
+     - signoff sdc, constrained and exceptions pass (runs C6, C7); in shift scan_en has 13.6 ns of setup slack (C6), and run C7 reads +14.6 ns setup and +0.024 ns hold with every chain pin's hold checked.
+   * - F13
+     - Bus inout pads at 10.39 pF against their 10 pF table.
+     - None; the pending row lists exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
+     - Run C7: capacitance fails on exactly those 22 pins; listed in signoff/pending with this cause.
+   * - F14
+     - 72,700 synthesized cells against the requirements' 32,000.
+     - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.
+     - Lane 16,473 and top 23,253 cells (df273b5).
+   * - F15
+     - Runs L2 to C3 were made from a working tree with uncommitted RTL.
+     - Runs are made in a clean checkout from a commit, and the record names it.
+     - Runs L8 and C7 were made so (runs/lane_closure.rst, runs/chip_closure.rst).
