@@ -145,9 +145,15 @@ if {$mode ne "shift"} {
   # mem_data[2:0] also enter the lanes' chains at scan_in, whose only load in
   # the lane netlist is one input buffer into the SCD pin of the first chain
   # flop, and scan_en keeps SCD deselected outside shift. The lanes' timing
-  # views cannot see that, so the bus is cut through those pins here, which
-  # holds on the views and on the flat netlist alike.
-  set_false_path -from [get_clocks mem_clk] -through [get_pins {u_core.u_lane0/scan_in u_core.u_lane1/scan_in u_core.u_lane2/scan_in}]
+  # views cannot see that, so the bus is cut from those pins here: to them
+  # where the lanes are timed by their views, and through them where the
+  # flat netlist holds the lanes' own flops.
+  set lane_scan_inputs [get_pins {u_core.u_lane0/scan_in u_core.u_lane1/scan_in u_core.u_lane2/scan_in}]
+  if {[get_property [get_cells u_core.u_lane0] is_hierarchical]} {
+    set_false_path -from [get_clocks mem_clk] -through $lane_scan_inputs
+  } else {
+    set_false_path -from [get_clocks mem_clk] -to $lane_scan_inputs
+  }
 }
 
 # ============================================================================
