@@ -81,3 +81,60 @@ marker. Sign-off read the same figures.
   arrive at 2.096 ns against a mean of 3.204 ns.
 
 Run C8 repeats the chip with the die, fanout and test_mode fixes.
+
+3. Run C8
+=========
+
+Run C8 repeated the chip in a clean checkout of f141700 (``/work``-level
+clone, on L8's final views) with the die fixed at 2,517.48 um, clock nets
+over 8 sinks split after the tree and ``test_mode`` buffered at its sinks.
+Its ECO stage read the routed chip at -0.251 ns on 4 endpoints, sized 20
+cells, and then could not route them clean: 19, 27 and 47 markers in three
+rounds. It was stopped, and the final stage took the routed database
+without the ECO. Sign-off ran on that, at 616eb8d for the exception form
+(below).
+
+.. list-table:: Chip sign-off, runs C7 and C8
+   :header-rows: 1
+
+   * - Figure
+     - C7
+     - C8
+   * - Die (um)
+     - 2,547.72
+     - 2,517.48
+   * - Utilization, synthesized cells of all levels
+     - 51.28%
+     - 53.07%
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.018 (after ECO)
+     - -0.251, 4 endpoints (no ECO)
+   * - Hold WNS, every corner
+     - met
+     - met
+   * - Electrical
+     - 22 inout pads, test_mode slew, one fanout
+     - 22 inout pads, error_flag net (slew 2.911 ns, load 338 fF)
+   * - Clock-pin slew at typical (ps)
+     - 147
+     - 169.6 on 2 pins
+   * - Flat skew, slow and fast (ns)
+     - 1.443, 0.703
+     - 1.187, 0.484
+   * - Chip DRC
+     - M3Fil.c, 15 markers north of the lanes; M2Fil.h clean
+     - not ended
+
+The fanout and ``test_mode`` fixes held. Holding the ``error_flag`` net from
+buffering, meant to keep buffers off the rows above the lanes, left its flop
+driving the whole net across them; only the north input pads need that.
+The bus exception to the lanes' scan inputs matched no path in sign-off in
+its ``-through`` form and missed the flat lane in its ``-to`` form, so the
+SDC now takes the form by whether the lane is a view or a hierarchy; sdc,
+constrained and exceptions pass on C8 with it.
+
+Three attempts on the chip's setup are recorded here: run C6 (-2.637 ns),
+run C7 (+0.018 ns with the ECO, die too large) and run C8 (-0.251 ns, the
+ECO's reroute not converging). The remaining paths start at the I-cache tag
+registers, which the tree clocks 1.1 ns early, so the next step is the tree
+(``make clock-tree``) rather than repair.
