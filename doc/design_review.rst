@@ -353,7 +353,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns (C7) and -0.251 ns (C8, without the ECO stage, whose reroute did not converge). Open.
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
@@ -373,7 +373,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F6
      - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
      - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
-     - Run C7: hold +0.024 ns fast, +0.060 typical, +0.137 slow in all three modes; run L8 +0.053 ns fast. No hold row in signoff/pending.
+     - Run C7: hold +0.024 ns fast, +0.060 typical, +0.137 slow in all three modes; run C8 met at every corner; run L8 +0.053 ns fast. No hold row in signoff/pending.
    * - F7
      - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
      - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
@@ -381,7 +381,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
-     - Run C7 was built on L8's final views; sign-off macros passes.
+     - Runs C7 and C8 were built on L8's final views; sign-off macros passes on both.
    * - F9
      - The core ring was on TopMetal2 on the north and south sides only.
      - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.
@@ -389,11 +389,11 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F10
      - One 800 um Metal2 window under 25% over the lanes (M2Fil.h).
      - The lane is filled in its own GDS; the fill pass no longer drops areas where it placed nothing.
-     - The chip density deck on C6's merged GDS with the filled lane: no marker (runs/ring_and_fill.rst). The lane alone reads Metal2 24.44% (make lane-density-check fails). Run C7's DRC had not ended when this was written.
+     - The chip density deck on C6's merged GDS with the filled lane: no marker (runs/ring_and_fill.rst). The lane alone reads Metal2 24.44% (make lane-density-check fails). Run C7's chip DRC: M2Fil.h clean; 15 M3Fil.c markers north of the lanes, cause not found (open).
    * - F11
      - Long top-level nets with 4.9 ns slew (I-cache return, SRAM address).
      - The two macros of each SRAM row stand 90 um apart so crossing nets need no detour; repair_design holds the chip's nets to half the slew limit; the bus is cut from the lanes' scan inputs outside shift.
-     - Run C7: sign-off slew over on 1 pin (test_mode pad, fixed in C8), capacitance only on the 22 inout pads, setup +0.018 ns.
+     - Run C7: sign-off slew over on 1 pin (test_mode pad), capacitance only on the 22 inout pads, setup +0.018 ns. Run C8: test_mode fixed; the error_flag net, held from buffering, over slew (2.911 ns) and load. Open.
    * - F12
      - Shift-mode constraints dropped every hold check on the chain pads; scan_en timed only in the flow; mem_clk latency typed in.
      - Input 18 to 22 ns and output 8 to 12 ns against clk at the tester's drive and strobe times, scan_en free and timed in shift; the flow measures mem_clk's latency on the built tree.
@@ -409,4 +409,4 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F15
      - Runs L2 to C3 were made from a working tree with uncommitted RTL.
      - Runs are made in a clean checkout from a commit, and the record names it.
-     - Runs L8 and C7 were made so (runs/lane_closure.rst, runs/chip_closure.rst).
+     - Runs L8, C7 and C8 were made so (runs/lane_closure.rst, runs/chip_closure.rst).
