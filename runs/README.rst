@@ -190,6 +190,16 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0 (router); DRC not ended
      - 541,734 (top)
+   * - C8
+     - chip (lane views of L8)
+     - f141700 (sign-off at 616eb8d)
+     - final without the ECO stage, sign-off without DRC
+     - -0.251
+     - -0.511
+     - met (every corner)
+     - 0
+     - 0 (router)
+     - not recorded
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -206,4 +216,5 @@ Run L7 is the lane placed from the RTL path-group fixes
 databases of L6 and C6 (``eco_stage.rst``). Run L8 is the lane built with the
 flow's timing set up as sign-off's (``correlation.rst``), in a clean
 checkout, with the stages and commits given in ``lane_closure.rst``. Run C7
-is the chip on L8's final views (``chip_closure.rst``).
+is the chip on L8's final views, and run C8 the same with the die fixed
+(``chip_closure.rst``).
