@@ -211,6 +211,12 @@ def plain_sdf(sdf, corner, plain):
             if conditional:
                 stripped = stripped[:-1]
                 conditional = False
+
+            # The kit's bidirectional pad model has no path from its enable,
+            # which is held by test_mode while the chains shift
+            if stripped.startswith("(IOPATH c2p_en pad "):
+                dropped += 1
+                continue
             head, values = re.match(r"(\(IOPATH\s+(?:\([^)]*\)|\S+)\s+\S+)\s+(.*)\)$", stripped).groups()
             groups = re.findall(r"\(([^()]*)\)", values)
             merged = arcs.setdefault(head, [None] * len(groups))
@@ -350,7 +356,7 @@ def main():
                     sdf = write_sdf(part, corner, spefs[part], work)
                     sdfs[part] = work / f"{part}_{corner}.sdf"
                     dropped, largest = plain_sdf(sdf, corner, sdfs[part])
-                    print(f"{part}: {corner} SDF, {dropped} interconnects to ports, SRAMs, lanes and bond pads dropped, "
+                    print(f"{part}: {corner} SDF, {dropped} pad enable arcs and wires to ports, SRAMs, lanes and bond pads dropped, "
                           f"the largest {largest:.4f} ns")
                 passed = simulate(level, plain, lengths, models, work, options.seed, corner, sdfs)
                 print(f"{level}_{corner}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
