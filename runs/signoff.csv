@@ -4,20 +4,20 @@ gomera,bench_cycles,29942
 gomera,bench_hit_loads_per_kcycle,997.8
 gomera,bench_workload_start_ns,0
 gomera,bench_workload_stop_ns,224569
-gomera,cell_area_um2,497940
+gomera,cell_area_um2,538744
 gomera,core_area_um2,3.07624e+06
 gomera,die_area_um2,6.33771e+06
-gomera,excepted_endpoints,938
-gomera,exceptions,21
-gomera,hold_slack_ns,-0.103393
-gomera,max_delays_ns,38.5
+gomera,excepted_endpoints,644
+gomera,exceptions,17
+gomera,hold_slack_ns,0.029298
+gomera,max_delays_ns,22.5
 gomera,multicycles,7
 gomera,period_ns,7.5
-gomera,power_mw,181.773
-gomera,setup_slack_ns,-2.63704
-gomera,synth_cells,23308
-gomera,timed_endpoints,33324
-gomera,wire_length_um,2.80162e+06
+gomera,power_mw,187.359
+gomera,setup_slack_ns,-0.25143
+gomera,synth_cells,23937
+gomera,timed_endpoints,36932
+gomera,wire_length_um,3.01822e+06
 gomera_lane,bench_aliased_loads_per_kcycle,997.8
 gomera_lane,bench_cycles,29942
 gomera_lane,bench_hit_loads_per_kcycle,997.8
