@@ -128,3 +128,28 @@ sizing changed the worst paths after the estimate was taken, so part of the
 gap is the ECO's and not the estimate's. After routing the stage and sign-off
 agree within 3 ps. The slew column read 11 violations in the estimate and
 none at sign-off, after the ECO stage's slew buffers.
+
+4. Agreement on run C8
+======================
+
+Run C8 is the first chip built with the fitted RC whose final database is
+its global-route database routed, with no ECO stage in between, so it is the
+cleanest check of the estimate. ``correlate.py chip`` read it as below.
+
+.. list-table:: Run C8 against sign-off, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Flow WNS
+     - Sign-off WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - global route (estimate)
+     - -0.442
+     - -0.251
+     - +0.063 (20 of 20 found)
+     - +0.294, -0.604
+
+The mean gap is inside 0.1 ns and the check passes. The slew column read 52
+violations in the estimate and 48 at sign-off, nearly all on pad pins that
+face the board.
