@@ -353,7 +353,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns (C7) and -0.251 ns (C8, without the ECO stage, whose reroute did not converge). Open.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns (C7) and -0.251 ns (C8, without the ECO stage, whose reroute did not converge). Open.
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
