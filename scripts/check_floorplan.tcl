@@ -261,10 +261,12 @@ if {$level eq "gomera"} {
   set total  [expr {[dict get $figures gomera_top_cell_area_um2] + 3 * [dict get $figures gomera_lane_cell_area_um2] + [dict get $figures gomera_sram_area_um2]}]
   set side   [expr {$core_x1 - $core_x0}]
   set utilization [expr {$total / ($side * $side)}]
-  set smaller     [expr {$total / (($side - 30.24) * ($side - 30.24))}]
+  # The core has been fixed at 58 steps of 30.24 um since the RTL freeze, and
+  # the utilization of later RTL must stay within a point of the target.
   check [expr {$target == 0.53}] "utilization target 53% ([expr {100 * $target}]%)"
-  check [expr {$utilization <= $target && $smaller > $target}] \
-    [format "core %.2f um for %.1f%% utilization" $side [expr {100 * $utilization}]]
+  check [expr {abs($side - 58 * 30.24) < 0.01}] [format "core %.2f um, the fixed 1753.92 um" $side]
+  check [expr {abs($utilization - $target) <= 0.01}] \
+    [format "%.1f%% utilization within a point of the target" [expr {100 * $utilization}]]
 
   # ==========================================================================
   # Pads
