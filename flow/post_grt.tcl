@@ -24,9 +24,9 @@ write_guides $::env(RESULTS_DIR)/route.guide
 # repair is over, and the stage's own antenna repair, which comes before this
 # hook, stopped on them (ODB-0373). The chip therefore repairs antennas here,
 # once the nets are released.
-if {[info exists ::env(GOMERA_RELEASE_NETS)]} {
+if {[info exists ::env(GOMERA_NORTH_NETS)]} {
   set block [ord::get_db_block]
-  foreach name $::env(GOMERA_RELEASE_NETS) {
+  foreach name $::env(GOMERA_NORTH_NETS) {
     set pad [$block findInst u_pad_$name.u_cell]
     foreach iterm [$pad getITerms] {
       set net [$iterm getNet]

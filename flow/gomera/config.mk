@@ -95,10 +95,11 @@ export LANE_SLOW_LIB     = $(LANE_RESULTS)/gomera_lane_slow.lib
 
 export PRE_GLOBAL_ROUTE_TCL = $(GOMERA_FLOW)/gomera/global_route.tcl
 
-# Antennas are repaired after the repair rounds, once the north pad nets are
-# released (flow/post_grt.tcl)
+# The north pad nets are held from buffering from scan stitching to the end
+# of global-route repair (flow/gomera/scan_stitch.tcl), and antennas are
+# repaired after the repair rounds, once they are released (flow/post_grt.tcl)
 export SKIP_ANTENNA_REPAIR   = 1
-export GOMERA_RELEASE_NETS   = rst_n spi_cs_n spi_mosi spi_miso error_flag
+export GOMERA_NORTH_NETS     = rst_n spi_cs_n spi_mosi spi_miso error_flag test_mode
 
 # The router's last markers on the chip sat in the I-cache data row and fell
 # by about five an iteration after the tenth, so it stops at 30 and the ECO

@@ -172,7 +172,7 @@ foreach iterm $sinks {
 [$buffer findITerm X] connect $buffered
 global_connect
 
-foreach name {rst_n spi_cs_n spi_mosi spi_miso error_flag test_mode} {
+foreach name $::env(GOMERA_NORTH_NETS) {
   set pad [$block findInst u_pad_$name.u_cell]
   if {$pad eq "NULL"} {
     error "scan_stitch.tcl: no pad u_pad_$name.u_cell"
