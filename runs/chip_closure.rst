@@ -138,3 +138,30 @@ run C7 (+0.018 ns with the ECO, die too large) and run C8 (-0.251 ns, the
 ECO's reroute not converging). The remaining paths start at the I-cache tag
 registers, which the tree clocks 1.1 ns early, so the next step is the tree
 (``make clock-tree``) rather than repair.
+
+The lines below are from run C8's sign-off at f141700 (DRC run apart, not
+ended at the time of writing), and from the check of the failed groups at
+616eb8d with the pending rows as committed.
+
+::
+
+    PASS  lvs          26 of 26 items passed
+    PASS  gatesim      20 of 20 items passed
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.25143 ns, u_core.u_icache.c_tag[0]$_DFF_PN0_/Q
+                       to u_core.u_icache.replay_issued[1]$_DFF_PN0_/D; 4 of 8622 endpoints miss
+    FAIL  electrical   slew/func/slow_1p08V_125C: u_pad_error_flag.u_cell/c2p 2.911 ns (at most 2.5)
+    FAIL  clocks       slew/func/typ_1p20V_25C: 169.62 ps (at most 150), 2 of 3631 pins over
+    FAIL  exceptions   1 of 17 exceptions match no path in any mode: set_false_path at constraints/gomera.sdc:150
+    FAIL  goals        pending/die_area_um2/max: nothing fails under the pending row
+    SIGNOFF FAIL gomera (not signed off): 23 passed; failed: slack, clocks, electrical, exceptions, goals
+
+    (616eb8d, --only)
+    OPEN  slack        61 of 63 items passed
+    OPEN  electrical   16 of 28 items passed
+    PASS  exceptions   3 of 3 items passed
+    OPEN  clocks       18 of 21 items passed
+    OPEN  levels       0 of 1 items passed
+
+The goals check of that second run erred only because ``--only`` measured
+no bench or die figure; the first run's goals failed on the stale die row
+alone, which has since been removed.
