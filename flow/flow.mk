@@ -16,7 +16,7 @@ COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl f
                  repair_rounds.tcl post_grt.tcl lane/rc_fit.tcl gomera/rc_fit.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl
+ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl
 ECO_CORNERS := slow fast typ
 FINAL_STEPS := do-6_final.sdc do-6_report
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

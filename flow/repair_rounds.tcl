@@ -53,8 +53,84 @@ proc ::gomera_rebuffer_chains {} {
   return [lsort -unique $members]
 }
 
+# Nets of the clock network, from each primary clock's source through pads,
+# buffers, inverters and clock gates
+proc ::gomera_clock_nets {} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach clock [all_clocks] {
+    if {[$clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL"} {
+        lappend todo [$bterm getNet]
+      } else {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend todo [$iterm getNet]
+        }
+      }
+    }
+  }
+  set nets {}
+  while {[llength $todo] > 0} {
+    set net  [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate|IOPadIn)} $master]} {
+        continue
+      }
+      if {[regexp {gcp} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# The chip's trunk, balance and split buffers are made in the database within
+# the tree stage's session, where the resizer took their nets for data: run
+# C8's tree-stage repair strung 26 rebuffer cells on the clock network, 14 of
+# them sg13g2_buf_1, which raised clock-pin slew and skew. Repair therefore
+# runs with every clock net held.
+proc ::gomera_hold_clock_nets {} {
+  set held {}
+  foreach net [::gomera_clock_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc ::gomera_release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 proc ::gomera_repair_round {estimate routed tag} {
+  set held [::gomera_hold_clock_nets]
   repair_timing_helper
+  ::gomera_release_nets $held
   set view [::gomera_worst max]
   set ::gomera_view $view
   if {$routed} {

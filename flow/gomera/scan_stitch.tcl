@@ -172,6 +172,38 @@ foreach iterm $sinks {
 [$buffer findITerm X] connect $buffered
 global_connect
 
+# The north output pads' nets are held too, so each is driven by an
+# sg13g2_buf_16 placed at its core driver. Held unbuffered, the error_flag
+# net ran from a single flop across the lanes (run C8: 338 fF, 2.911 ns at
+# the pad's c2p pin).
+foreach name $::env(GOMERA_NORTH_NETS) {
+  set pad [$block findInst u_pad_$name.u_cell]
+  set c2p [expr {$pad eq "NULL" ? "NULL" : [$pad findITerm c2p]}]
+  if {$c2p eq "NULL" || [$c2p getNet] eq "NULL"} {
+    continue
+  }
+  set net [$c2p getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "scan_stitch.tcl: no driver on the core net of u_pad_$name.u_cell"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_pad_buffer]
+  set output [odb::dbNet_create $block ${name}_pad_net]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  $c2p disconnect
+  $c2p connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  puts "scan_stitch.tcl: ${name}_pad_buffer at [[$driver getInst] getName]"
+}
+global_connect
+
 foreach name $::env(GOMERA_NORTH_NETS) {
   set pad [$block findInst u_pad_$name.u_cell]
   if {$pad eq "NULL"} {
