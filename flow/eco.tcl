@@ -320,7 +320,7 @@ proc long_stages {} {
             $line -> cap delay pin cell]} {
       continue
     }
-    if {$cap > 40.0 && $delay > 0.3 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
+    if {$cap > 0.040 && $delay > 0.3 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
       dict set stages $pin $cell
     }
   }
