@@ -306,13 +306,15 @@ puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
 # Sizing leaves single-strength gates driving long wires into the last
 # registers of the worst paths: on the lane of run L8 an sg13g2_o21ai_1 on
 # 116 fF took 1.42 ns (-0.403 ns), and on the chip of run C8 an
-# sg13g2_nor2b_2 on 215 fF took 1.19 ns (-0.251 ns). Each stage of a failing
-# slow-corner path that drives over 40 fF and takes over 0.3 ns gets an
-# sg13g2_buf_8 at its driver, so that the gate drives only the buffer.
+# sg13g2_nor2b_2 on 215 fF took 1.19 ns (-0.251 ns). Each stage that drives
+# over 30 fF and takes over 0.25 ns, on a slow-corner path within 50 ps of
+# failing, gets an sg13g2_buf_8 at its driver, so that the gate drives only
+# the buffer. At 40 fF, 0.3 ns and failing paths only, the lane of run L8
+# was left at -0.001 ns.
 proc long_stages {} {
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0.0 -fields {fanout capacitance slew} -digits 4 -no_line_splits
+    -slack_max 0.05 -fields {fanout capacitance slew} -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
   set stages {}
   foreach line [split $text "\n"] {
@@ -320,7 +322,7 @@ proc long_stages {} {
             $line -> cap delay pin cell]} {
       continue
     }
-    if {$cap > 0.040 && $delay > 0.3 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
+    if {$cap > 0.030 && $delay > 0.25 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
       dict set stages $pin $cell
     }
   }
@@ -509,6 +511,7 @@ set stem_after $::env(RESULTS_DIR)/5_4_eco_after
 extract $::env(RESULTS_DIR)/5_4_eco.odb $stem_after
 read_parasitics $stem_after
 report_eco after
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
 
 # The result takes the place of the final stage's fill step, whose copy of
 # the routed database it would otherwise overwrite. Its SDC stays the flow's
