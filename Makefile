@@ -69,11 +69,15 @@ programs-check: programs
 
 ci: programs-check signoff-function lane-gpl floorplan-check signoff-early
 
+# Each run records its figures in runs/signoff.csv, which the release run
+# then compares against
+SIGNOFF_JOBS ?= 4
+
 signoff-lane: lane-final
-	signoff run signoff/gomera_lane.toml
+	signoff run signoff/gomera_lane.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-gomera: gomera-final
-	signoff run signoff/gomera.toml
+	signoff run signoff/gomera.toml -j $(SIGNOFF_JOBS) --record
 
 # The sign-off command on both levels, then the project's own checks
 signoff: signoff-lane signoff-gomera
