@@ -348,3 +348,106 @@ The picture below shows the floorplan of commit f7324a4 (``make picture``).
 
 .. image:: gomera_ring.png
    :width: 300
+
+5. Lane Metal2 fill on run L8
+=============================
+
+5.1 Cause
+---------
+
+``make lane-density-check`` on the lane of run L8 read Metal2 at 24.44%
+against the 25% window minimum. The lane is smaller than a density window,
+so its one window is the lane itself. Metal2 fill reached only 5.84% of the
+lane, because the lane's vertical Metal2 wires leave channels of 1.5 to 3 um.
+The earlier passes had one bar width, 1 um, and one length, 4.6 um: a channel
+that could take a 1.4 um bar took a 1 um one, and a bar end under 5 um long
+took only 1 um squares. After the fill, the free Metal2 that could still take
+a 1 um shape with its spaces was 0.49% of the lane, so the passes had used
+what their shapes could reach. The frame and the pin keep-out cost little,
+as the trials below show.
+
+5.2 Fix
+-------
+
+Metal2's bars now come in four widths (2.0, 1.6, 1.3 and 1.0 um) and three
+lengths (4.6, 3.0 and 2.0 um), widest and longest first, between the first
+3.5 um squares and the last 1 um squares. Every shape still sits in its own
+footprint with 0.45 um of space, so the keep-outs and the spaces are as
+before. The other layers are unchanged. The trials on the lane of run L8,
+Metal2 filled alone by ``fill.py``, were as follows.
+
+.. list-table:: Metal2 of the lane of run L8, by trial
+   :header-rows: 1
+
+   * - Trial
+     - Metal2
+   * - Committed passes (run L8)
+     - 24.44%
+   * - Pin keep-out 0.42 um instead of 2 um
+     - 24.46%
+   * - Frame 0.42 um instead of 1.5 um
+     - 24.56%
+   * - Bars 2.4, 1.8, 1.4 and 1.0 um wide, 4.6 um long
+     - 25.43%
+   * - Bars in eight widths from 2.6 to 1.0 um, 4.6 um long
+     - 25.87%
+   * - Six widths, 4.6 um long, then 1.4 and 1.0 um wide, 2 um long
+     - 26.30%
+   * - Four widths and three lengths (committed)
+     - 26.99%
+
+The frame was kept at 1.5 um. On run C8 the chip draws Metal3 and Metal4
+wires 0.1 um inside the outlines of two lanes, along their north and west
+edges, so a frame of 0.42 um would not keep fill 0.42 um from them.
+
+5.3 Results
+-----------
+
+The lane's GDS before fill (``6_1_merged.gds`` of run L8) was filled again
+(78 s, of which Metal2 39 s, against 49 s before), and a second fill gave
+the same file. For the chip, the merged
+GDS of run C8 before fill took the refilled lane in its lane cell and was
+filled by the same commit (796 s, of which Metal2 345 s), as in section 1.
+
+.. list-table:: Density before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run L8 / C8
+     - Refilled
+   * - ``make lane-density-check``, Activ / Metal1 / Metal2 / Metal3 /
+       Metal4 / Metal5
+     - 38.03 / 42.33 / 24.44 (MISS) / 28.74 / 32.59 / 39.31%, FAIL
+     - 38.03 / 42.33 / 26.99 / 28.74 / 32.59 / 39.31%, PASS
+   * - Chip density deck, Metal1 / Metal2 / Metal3 / Metal4 / Metal5
+     - 50.04 / 48.79 / 53.49 / 56.04 / 57.38%, PASS (sign-off of run C8)
+     - 50.04 / 50.84 / 53.49 / 56.04 / 57.38%, PASS (``make density-check``,
+       0 markers, 646 s)
+   * - Chip, Activ / GatPoly / TopMetal1 / TopMetal2
+     - 37.42 / 19.01 / 49.94 / 50.38%
+     - 37.42 / 19.01 / 49.94 / 50.38%
+   * - ``make fill-cases``, Metal2 of the filled die
+     - PASS, 56.52%
+     - PASS, 57.39%
+
+The kit's decks were run on the fill of the refilled lane only: the main
+deck's ``metalnfiller`` table (MxFil.c, MxFil.a2) on Metal1 to Metal5 drawn,
+pin and fill, flattened; the maximal deck, whose filler rules are MxFil.a1,
+MxFil.b and MxFil.d, on the fill layers alone; and the ``offgrid`` table on
+the fill layers. None gave a marker. The same three runs on Metal2 of the
+refilled chip gave none. As a check of the set-up, a Metal2 fill 0.9 um wide,
+two 0.40 um apart, one 0.40 um from a wire, one 5.2 um wide and one off the
+grid were drawn beside the lane. The decks reported M2Fil.a1, M2Fil.b,
+M2Fil.c, M2Fil.a2 and two off-grid markers. No fill lies within 1.5 um of the
+lane's outline or within 2 um of a pin on its own layer.
+
+5.4 Not run
+-----------
+
+* The kit's full deck and sign-off's drc were not run on the refilled lane or
+  chip, nor lvs. Fill stays on datatype 22.
+* No lane or chip was built through the flow with the new passes.
+* The lane's fill on every layer, before and after, also lies outside the
+  lane's abstract, whose obstructions end 3.15 um below its north edge and
+  0.335 um inside its east and west edges (224 Metal2 fill shapes, 400 um2).
+  The chip's router may draw there. This was not changed.

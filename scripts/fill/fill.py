@@ -90,9 +90,17 @@ DEVICE_SHAPES = (
 # routing direction of their layer, so they fit the channels between wires.
 # The first squares differ by layer. On the chip Metal2 fell just under its
 # window minimum and Metal4 and Metal5 came near their 60% global maximum.
+#
+# Metal2 is the lane's sparsest metal: its vertical wires leave channels of
+# 1.5 to 3 um, in which one 1 um bar and its two spaces left up to 1.5 um of
+# metal unused, and bar ends left pieces under 5 um long that took only 1 um
+# squares. Its bars therefore come in four widths and three lengths, widest
+# and longest first, so that each channel and each end takes the largest bar
+# that fits. On the lane of run L8 this lifts Metal2 from 24.44% to 26.99%.
 SMALL      = (1.0, 1.0, 0.45)
 HORIZONTAL = ((3.0, 3.0, 0.8), (4.6, 1.0, 0.45), SMALL)
-DENSE      = ((3.5, 3.5, 0.6), (1.0, 4.6, 0.45), SMALL)
+DENSE      = ((3.5, 3.5, 0.6),) + tuple((width, length, 0.45) for length in (4.6, 3.0, 2.0)
+                                        for width in (2.0, 1.6, 1.3, 1.0)) + (SMALL,)
 SPARSE_V   = ((3.0, 3.0, 1.0), (1.0, 4.6, 0.45), SMALL)
 SPARSE_H   = ((3.0, 3.0, 1.0), (4.6, 1.0, 0.45), SMALL)
 TOP        = ((8.0, 8.0, 3.2), (5.0, 5.0, 3.2))
