@@ -224,6 +224,73 @@ lassign [router_markers $::env(REPORTS_DIR)/5_route_drc.rpt] marker_count marked
 puts "eco.tcl: $marker_count router markers on [dict size $marked] signal nets"
 
 # ============================================================================
+# Long stages on the worst paths
+# ============================================================================
+
+# Sizing leaves single-strength gates driving long wires into the last
+# registers of the worst paths: on the lane of run L8 an sg13g2_o21ai_1 on
+# 116 fF took 1.42 ns (-0.403 ns), and on the chip of run C8 an
+# sg13g2_nor2b_2 on 215 fF took 1.19 ns (-0.251 ns). Each stage that drives
+# over 30 fF and takes over 0.25 ns, on a slow-corner path within the setup
+# margin of 0.1 ns, gets an sg13g2_buf_8 at its driver, so that the gate
+# drives only the buffer.
+proc long_stages {} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0.1 -fields {fanout capacitance slew} -digits 4 -no_line_splits
+  set text [sta::redirect_string_end]
+  set stages {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*\d+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} \
+            $line -> cap delay pin cell]} {
+      continue
+    }
+    if {$cap > 0.030 && $delay > 0.25 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
+      dict set stages $pin $cell
+    }
+  }
+  return $stages
+}
+
+proc buffer_long_stages {} {
+  global block
+  set inserted 0
+  dict for {name cell} [long_stages] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set pads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        incr pads
+      }
+    }
+    if {$driver eq "" || $pads > 0} {
+      continue
+    }
+    set box [$driver getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_long_$::long_buffers \
+      -net_name eco_long_net_$::long_buffers -location [list $x $y]
+    puts "eco.tcl: eco_long_$::long_buffers after $name ($cell)"
+    incr ::long_buffers
+    incr inserted
+  }
+  return $inserted
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -255,7 +322,19 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 source $::env(GOMERA_FLOW)/repair_rounds.tcl
 set held_clock_nets [::gomera_hold_clock_nets]
 repair_design
+
+# Long stages are buffered on the extracted wires before sizing and once more
+# after it. Searched only after sizing, which judges its changed nets on
+# estimates, the lane of run L8 kept an sg13g2_o21ai_1 on 90 fF (1.17 ns) on
+# a state-port path, which read -0.001 ns once routed.
+set long_buffers 0
+buffer_long_stages
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+if {[buffer_long_stages] > 0} {
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
+puts "eco.tcl: $long_buffers buffers after long stages on paths within 0.1 ns"
+
 # repair_design left single-strength drivers on 0.15 to 0.2 pF of wire over
 # the slew limit on the lane of run L8 (13 pins), so each net still over it
 # gets an sg13g2_buf_4 at its driver.
@@ -299,81 +378,11 @@ foreach name [dict keys $slew_nets] {
 }
 puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
 
-# ============================================================================
-# Long stages on failing paths
-# ============================================================================
-
-# Sizing leaves single-strength gates driving long wires into the last
-# registers of the worst paths: on the lane of run L8 an sg13g2_o21ai_1 on
-# 116 fF took 1.42 ns (-0.403 ns), and on the chip of run C8 an
-# sg13g2_nor2b_2 on 215 fF took 1.19 ns (-0.251 ns). Each stage that drives
-# over 30 fF and takes over 0.25 ns, on a slow-corner path within 50 ps of
-# failing, gets an sg13g2_buf_8 at its driver, so that the gate drives only
-# the buffer. At 40 fF, 0.3 ns and failing paths only, the lane of run L8
-# was left at -0.001 ns.
-proc long_stages {} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0.05 -fields {fanout capacitance slew} -digits 4 -no_line_splits
-  set text [sta::redirect_string_end]
-  set stages {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*\d+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)} \
-            $line -> cap delay pin cell]} {
-      continue
-    }
-    if {$cap > 0.030 && $delay > 0.25 && [string match sg13g2_* $cell] && ![regexp {_buf_(4|8|16)$} $cell]} {
-      dict set stages $pin $cell
-    }
-  }
-  return $stages
-}
-
-set long_buffers 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set inserted 0
-  dict for {name cell} [long_stages] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    set driver ""
-    set pads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-      if {[[[$iterm getInst] getMaster] isPad]} {
-        incr pads
-      }
-    }
-    if {$driver eq "" || $pads > 0} {
-      continue
-    }
-    set box [$driver getBBox]
-    set micron [$block getDbUnitsPerMicron]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_long_$long_buffers \
-      -net_name eco_long_net_$long_buffers -location [list $x $y]
-    puts "eco.tcl: eco_long_$long_buffers after $name ($cell)"
-    incr long_buffers
-    incr inserted
-  }
-  if {$inserted == 0} {
-    break
-  }
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning
-}
-puts "eco.tcl: $long_buffers buffers after long stages on failing paths"
 
 # A small margin covers the gap between this extraction and sign-off's,
 # since with none two fast-corner endpoints stayed at -0.038 ns (run E2).
-repair_timing -hold -hold_margin 0.02 -verbose
+# Hold repair keeps the setup margin of the sizing.
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
 ::gomera_release_nets $held_clock_nets
 
 # Only new and resized cells move in legalization
