@@ -12,6 +12,15 @@ if {![info exists ::clock_region_roots] || ![info exists ::clock_parked]} {
   error "clock_balance: the trunk and regions of clock_tree.tcl are not in this session"
 }
 
+# Clock nets are timed with the kit's clock wire RC from here to the end of
+# the stage. The flow's fitted wire RC stands for signal nets on the lower
+# metals. On the tree of run C8 it read the region means 0.19 to 0.52 ns
+# later than flat timing of the routed tree, and the kit's figures came
+# within 0.17 ns of it.
+foreach scene [sta::scenes] {
+  set_wire_rc -corner $scene -clock -resistance 2.48603e-3 -capacitance 1.44812e-4
+}
+
 proc pin_arrival {pin} {
   set arrival [get_property [get_pins [get_name_of $pin]] arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -51,6 +60,15 @@ proc distance {box x y} {
 # Delay ahead of a pin
 # ============================================================================
 
+# New buffers are placed on the pin they feed, often inside a macro's halo,
+# and a chain of 15 stacks on one spot. They are legalized before every
+# measurement, because the legalizer spreads such a chain over tens of
+# microns, which put SRAM pins up to 0.11 ns later than measured.
+proc legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 proc insert_ahead {pin cell} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -89,7 +107,7 @@ proc delay_to_goals {items} {
   foreach item $items {
     lappend state [list 0 0.10 ""]
   }
-  estimate_parasitics -placement
+  legalize
   for {set round 0} {$round < 6} {incr round} {
     set changed 0
     set next {}
@@ -124,7 +142,7 @@ proc delay_to_goals {items} {
     if {!$changed} {
       break
     }
-    estimate_parasitics -placement
+    legalize
   }
   set results {}
   foreach item $items status $state {
@@ -198,8 +216,11 @@ puts [format "clock_balance: trunk end at %.3f ns" [pin_arrival [net_driver $::c
 
 # Candidate sources are the nets of the trunk, the region chains and the
 # region trees above their leaves, reached from the pad through buffers
-# only. A pin is fed by a chain from the nearest of them that is early
-# enough, and then delayed to its goal.
+# only. A pin is fed by a chain from the latest of them that is early
+# enough, and then delayed to its goal. Taps from the nearest source left
+# chains of up to 16 delay buffers on the SRAM pins and gates, where the
+# latest source leaves one or two. A chain places a buffer at both of its
+# ends, so the estimate counts one stage more than its steps.
 proc tap_sources {} {
   set pad [[ord::get_db_block] findInst u_pad_clk.u_cell]
   set nets [list [[$pad findITerm p2c] getNet]]
@@ -228,7 +249,7 @@ proc tap {pin goal} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
   set best ""
-  set nearest inf
+  set latest -inf
   set earliest ""
   set earliest_time inf
   set end_x [expr {$x / double($dbu)}]
@@ -240,10 +261,10 @@ proc tap {pin goal} {
     set start_y [expr {([$start yMin] + [$start yMax]) / 2.0 / $dbu}]
     set path [manhattan_path $start_x $start_y $end_x $end_y]
     set gap [path_length $path]
-    set stages [expr {1 + int($gap / $::clock_step)}]
+    set stages [expr {2 + int($gap / $::clock_step)}]
     set estimate [expr {$arrival + $stages * $::balance_stage}]
-    if {$estimate <= $goal && $gap < $nearest} {
-      set nearest $gap
+    if {$estimate <= $goal && $arrival > $latest} {
+      set latest $arrival
       set best [list $net $path]
     }
     if {$estimate < $earliest_time} {
@@ -279,7 +300,7 @@ proc balance_pins {goals {tapped 0}} {
     }
     lappend items [list $pin $goal [list pin_arrival $pin] $source]
   }
-  estimate_parasitics -placement
+  legalize
   set before [lmap item $items {pin_arrival [lindex $item 0]}]
   foreach item $items start $before result [delay_to_goals $items] {
     lassign $item pin goal measure source
@@ -303,12 +324,11 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
   lappend lane_insertion $value
 }
 
-# Most of the lane's flops sit near the late end of its tree, and flat timing
-# of the built tree put their mean at 0.8 of the view's range. The flow's
-# arrivals carry the SDC's late derate of 1.05, which the view's figures
-# leave out.
+# Flat timing of the built tree put the mean of the lane's flops within
+# 0.02 ns of the middle of the view's range. The flow's arrivals carry the
+# SDC's late derate of 1.05, which the view's figures leave out.
 lassign $lane_insertion lane_min lane_max
-set lane_latency [expr {1.05 * ($lane_min + 0.8 * ($lane_max - $lane_min))}]
+set lane_latency [expr {1.05 * ($lane_min + $lane_max) / 2.0}]
 puts [format "clock_balance: lane insertion %.3f to %.3f ns, taken as %.3f ns" $lane_min $lane_max $lane_latency]
 
 # The lanes are tapped first, at the earliest source within reach, since
@@ -322,7 +342,7 @@ foreach pin $parked_pins {
     lappend lane_pins $pin
   }
 }
-estimate_parasitics -placement
+legalize
 set lane_floor -inf
 foreach pin $lane_pins {
   set lane_floor [expr {max($lane_floor, [pin_arrival $pin] + $lane_latency)}]
@@ -476,6 +496,27 @@ foreach pin $lane_pins {
 }
 balance_pins $goals 1
 
+# A delay buffer moves a lane's flops by about 0.14 ns, since the lane pin
+# loads its driver with 0.145 pF, and the lanes came out up to 0.08 ns apart.
+# The last driver of each lane pin is therefore sized to the cell that brings
+# the pin nearest its goal.
+foreach {pin goal} $goals {
+  set driver [[net_driver [$pin getNet]] getInst]
+  set best   [$driver getMaster]
+  set error  [expr {abs([pin_arrival $pin] - $goal)}]
+  foreach cell {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    $driver swapMaster [[ord::get_db] findMaster $cell]
+    set gap [expr {abs([pin_arrival $pin] - $goal)}]
+    if {$gap < $error} {
+      set best  [$driver getMaster]
+      set error $gap
+    }
+  }
+  $driver swapMaster $best
+  puts [format "clock_balance: %-45s %.3f ns (goal %.3f), driven by %s" \
+    [get_name_of $pin] [pin_arrival $pin] $goal [$best getName]]
+}
+
 set goals {}
 foreach pin $parked_pins {
   if {[string match RM_IHPSG13_* [[[$pin getInst] getMaster] getName]]} {
@@ -502,5 +543,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock_balance: $kept delay buffers"
 
-detailed_placement
-estimate_parasitics -placement
+legalize
