@@ -184,3 +184,176 @@ the routed SPEF, sign-off's ``clocks`` check, and flat timing. Skew in mode
 shift was not measured: the SCK mux input that carries ``clk`` there is
 tapped by its sck-side latency only. The lane was not rebuilt, and
 ``flow/post_cts.tcl`` is unchanged.
+
+Flat skew of the chip tree (C8 placement)
+=========================================
+
+The chip's tree stage was run again on the placed database and lane views of
+run C8, with the repair rounds holding every clock net and the balancing
+changes below. No later stage was run.
+
+Cause
+-----
+
+On run C8's tree stage database, flat timing read 1.223 ns of skew and
+3.734 ns of insertion at the slow corner. The latest top registers sat
+behind repair's rebuffer cells on clock nets, as the path below shows (late
+arrival and slew at the slow corner). Those cells also gave
+``u_core.u_lsu.pw_set[3]`` its slew of 172.7 ps at the typical corner. Run
+with the flow of commit 01f4caa and without the repair rounds, the same
+stage read 0.549 ns, but the register groups still lay 0.26 ns apart.
+
+::
+
+    clkbuf_5_9__f_clock_east_0_net_3/X      2.635 ns   29 ps
+    rebuffer18871/X                         2.899 ns  259 ps
+    rebuffer18862/X                         3.468 ns  545 ps
+    clkbuf_leaf_125_clock_east_0_net_3/X    3.763 ns   60 ps
+
+The balancing timed the tree with the flow's fitted wire RC. That figure
+stands for signal wire on the lower metals and, scaled as the flow scales
+it, gives clock wire 1.7 times the capacitance of the kit's clock wire RC.
+The chains to the east regions and across the SRAM rows are long, so they
+read late in the flow and came out early in flat timing. The region means
+of run C8's tree are listed below in the flow's RC, the kit's RC and the
+routed SPEF of run C8 (mean of early and late arrival at the slow corner,
+in ns).
+
+::
+
+    region        flow RC   kit RC   routed
+    channel_2_2    3.665     3.249    3.148
+    east_0         3.367     2.957    2.896
+    channel_2_0    3.959     3.710    3.615
+    channel_0_2    3.620     3.269    3.433
+
+Over all regions the routed tree lay 0.19 to 0.52 ns before the flow's
+figures and within 0.17 ns of the kit's. The lane pins had been aimed with
+0.8 of the view's tree range, which made up for part of that error. With the
+kit's RC alone, the lanes came out 0.06 to 0.21 ns before the top registers,
+and flat timing put the lane flops' mean at 0.45 of the view's range.
+
+Three smaller causes remained. The delay buffers were stacked on the pin
+they feed and legalized only after the last measurement, which put SRAM
+pins up to 0.11 ns later than measured. Gates and SRAM pins were tapped
+from the nearest source early enough, which left chains of 12 to 15
+sg13g2_buf_8 on five of the eight SRAMs, and the tap estimate counted one stage less than
+the chain holds. One delay buffer in front of a lane pin moves the lane by
+about 0.14 ns, since the pin loads its driver with 0.145 pF, so the three
+lanes came out up to 0.08 ns apart. The split of clock nets over 8 sinks
+found no net to split in any run, and the tree builder's own trees were
+left as they are.
+
+Fix
+---
+
+``flow/gomera/clock_balance.tcl`` now sets the kit's clock wire RC for every
+corner before it measures, and the rest of the stage, repair included,
+times clock nets with it. The delay buffers are legalized before every
+measurement. A lane pin is aimed at the register mean less 1.05 times the
+middle of its view's tree range (1.481 ns), as the specification's clock
+section states, and the last driver of each lane pin is then sized among
+sg13g2_buf_16, sg13g2_buf_8 and sg13g2_buf_4 to come nearest its goal.
+Gates and SRAM pins are tapped from the latest source that can still meet
+their goal, with the estimate counting both ends of the chain. The lines
+below are from the tree stage's log.
+
+::
+
+    clock_balance: target 3.035 ns, lane floor 3.035 ns
+    clock_balance: 388 of 581 leaves delayed towards 3.107 ns, 537 buffers, register mean 3.024 -> 3.108 ns
+    clock_balance: u_core.u_lane2/clk                            1.653 ns (goal 1.627), driven by sg13g2_buf_16
+    clock_balance: u_core.u_dcache_tag.u_macro/A_CLK             2.663 -> 2.864 ns (goal 2.808), from clock_balance_45_net, 2 buffers
+    clock_balance: 673 delay buffers
+
+Results
+-------
+
+The flat figures are those of ``scripts/flat_sta`` with ``--stage 4_cts``
+over all 8,841 sinks, the typical corner added in a session of its own. The
+slew is the worst over the top registers at the typical corner. The worst
+slacks were read in a session that loads the tree stage's database with
+the kit's clock wire RC and reads the SDC on the built tree, so that the
+``mem_clk`` latency is measured on the balanced tree for both databases.
+The flow's own log reads them with the latency measured before the
+balancing. The two trees are compared in the table below.
+
+.. list-table:: Tree stage of run C8 and the rebalanced tree
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Run C8
+     - Rebalanced tree
+   * - Earliest, latest and mean sink
+     - slow
+     - 2.511, 3.734, 3.299 ns
+     - 2.616, 3.090, 2.927 ns
+   * - Earliest, latest and mean sink
+     - typical
+     - 1.730, 2.438, 2.208 ns
+     - 1.727, 2.140, 1.969 ns
+   * - Earliest, latest and mean sink
+     - fast
+     - 1.288, 1.752, 1.590 ns
+     - 1.238, 1.589, 1.431 ns
+   * - Skew
+     - slow / typical / fast
+     - 1.223 / 0.708 / 0.464 ns
+     - 0.474 / 0.412 / 0.351 ns
+   * - Insertion
+     - slow / typical / fast
+     - 3.734 / 2.438 / 1.752 ns
+     - 3.090 / 2.140 / 1.589 ns
+   * - SRAM pins against the register mean
+     - slow
+     - -0.395 to +0.083 ns
+     - -0.312 to -0.233 ns
+   * - Worst clock-pin slew
+     - typical
+     - 172.7 ps (2 pins over 150 ps)
+     - 83.6 ps
+   * - Setup and hold WNS, SDC read on the built tree
+     - worst
+     - -1.70, +0.05 ns
+     - -1.55, +0.05 ns
+   * - Setup and hold WNS, flow's log after repair
+     - worst
+     - -0.68, +0.04 ns
+     - -0.97, +0.05 ns
+
+The worst setup endpoint is the same in every reading,
+``u_core.u_memctl.capture_check[0]`` from the bus. The flow's log reads it
+0.29 ns worse than in run C8 because the register clocks now arrive 0.37 ns
+earlier, while the ``mem_clk`` latency in that session comes from the tree
+before balancing. The balancing keeps 673 delay buffers against 542, since
+the leaf step now delays 388 leaves instead of 159.
+
+The tree stage's database was also taken through global routing in a
+session of its own, outside the committed scripts, with the flow's routing
+settings, and the netlist and typical ``estimate_parasitics -global_routing``
+SPEF were handed to the same sta sessions. On that reading the tree misses
+the skew limit at the slow corner, as the lines below show.
+
+::
+
+    clock-tree: slow  insertion min 2.682  max 3.375  mean 2.955 ns  skew 0.693 ns
+    clock-tree: typ   insertion min 1.756  max 2.323  mean 1.957 ns  skew 0.567 ns
+    clock-tree: fast  insertion min 1.246  max 1.724  mean 1.401 ns  skew 0.478 ns
+
+The late sinks are the registers of region ``channel_0_1`` (late arrival
+3.51 to 3.54 ns, against means of 3.06 to 3.30 ns in the other regions) and
+the SRAM pins of ``u_core.u_dcache_data_w1b1``, which are tapped from the
+same region. The region's chain crosses the D-cache rows, and global routing
+takes such a crossing far round the rows. Net ``clock_channel_0_1_net_0``
+runs 352 um straight down over the D-cache tag and data rows and carries
+0.278 pF on global-route parasitics against 0.052 pF on the placement
+estimate, and its stage takes 0.458 ns instead of 0.164 ns. The crossings of
+``channel_0_0``, ``channel_0_2``, ``channel_1_0`` and the trunk's descent
+over the I-cache row are 0.08 to 0.14 ns slower in the same way. The worst
+clock-pin slew on that reading is 56.7 ps at the typical corner.
+
+Not run: detailed routing, the ECO and final stages, ``make clock-tree`` on
+a routed SPEF, sign-off's ``clocks`` check, and flat timing. The lane was not
+rebuilt, and the tree builder's own trees, the trunk and the split in
+``flow/post_cts.tcl`` are unchanged.
