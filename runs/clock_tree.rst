@@ -197,11 +197,11 @@ Cause
 
 On run C8's tree stage database, flat timing read 1.223 ns of skew and
 3.734 ns of insertion at the slow corner. The latest top registers sat
-behind repair's rebuffer cells on clock nets, as the path below shows
-(late arrival and slew at the slow corner). Those cells also gave
-``u_core.u_lsu.pw_set[3]`` its slew of 172.7 ps at the typical corner. With
-every clock net held in repair, the same stage read 0.549 ns, but the
-register groups still lay 0.26 ns apart.
+behind repair's rebuffer cells on clock nets, as the path below shows (late
+arrival and slew at the slow corner). Those cells also gave
+``u_core.u_lsu.pw_set[3]`` its slew of 172.7 ps at the typical corner. Run
+with the flow of commit 01f4caa and without the repair rounds, the same
+stage read 0.549 ns, but the register groups still lay 0.26 ns apart.
 
 ::
 
