@@ -1,6 +1,6 @@
-=======================================
-ECO stage on the routed levels (E1, E2)
-=======================================
+===============================================
+ECO stage on the routed levels (E1 to E4)
+===============================================
 
 1. Stage
 ========
@@ -234,3 +234,97 @@ The items below were not run, or remain open after these runs.
 * The runs called the ORFS ``run`` target directly, as the make rules do,
   at one and three threads. Only ``make lane-final`` ran through the make
   rules.
+
+6. Long stages, held clock nets and the full reroute (E3, E4)
+=============================================================
+
+6.1 Cause
+---------
+
+After runs L8 and C8 both levels still missed setup at the slow corner, and
+each worst path ended in one single-strength gate driving a long wire,
+which the stage's sizing could not mend (no larger ``o21ai`` or ``a22oi``
+exists in the kit's library). The sign-off reports of the two runs show
+them::
+
+    L8   1  115.7061  1.7390  1.4186  8.5412 ^ _17497_/Y (sg13g2_o21ai_1)     -0.403 ns
+    C8   1  215.2193  1.3818  1.1877 10.2504 ^ _26329_/Y (sg13g2_nor2b_2)     -0.251 ns
+
+The chip's reroute on run C8 had also gone from 19 to 27 and 47 markers in
+three rounds, each of which took out only the wires of the marked nets and
+kept their guides. Run C8's tree-stage repair had strung 26 rebuffer cells,
+14 of them ``sg13g2_buf_1``, on clock nets that the chip's own trunk,
+balance and split code had made in the same session, and one of them gave
+``u_core.u_lsu.pw_set[3]`` its clock-pin slew of 169.6 ps.
+
+6.2 Fix
+-------
+
+The stage now searches the slow-corner paths within 0.1 ns of failing for
+stages that drive over 30 fF and take over 0.25 ns, and puts an
+``sg13g2_buf_8`` at each such driver, on the extracted wires before sizing
+and once more after it. Hold repair keeps the setup margin of 0.1 ns. When
+the changed nets leave markers, the second round routes every signal net
+again on the stage's own guides. Every repair in the flow and in the stage
+runs with the clock network held (``::gomera_hold_clock_nets`` in
+``flow/repair_rounds.tcl``).
+
+6.3 Results
+-----------
+
+Run E3 is the lane's routed database of run L8, run E4 the chip's routed
+database of run C8 on run L8's views, each taken through the stage at six
+threads in a checkout of the commit named. The figures are the stage's own
+at the slow corner.
+
+.. list-table:: Runs E3 and E4
+   :header-rows: 1
+
+   * - Run
+     - Stage commit
+     - Long-stage buffers
+     - Setup WNS before (ns)
+     - Setup WNS after (ns)
+     - Hold WNS after, fast (ns)
+     - Router markers
+   * - E3, lane, failing paths only, after sizing
+     - 442b706
+     - 3
+     - -0.508
+     - -0.001 (1 endpoint)
+     - +0.052
+     - 0 after one round
+   * - E3, lane, before and after sizing, within 0.1 ns
+     - 828293a
+     - 60
+     - -0.508
+     - +0.027
+     - +0.049
+     - 0 after one round
+   * - E4, chip, failing paths only, after sizing
+     - 442b706
+     - 1
+     - -0.251
+     - +0.153
+     - +0.029
+     - 0 after one round
+
+The lane's last miss after the first form was a state-port path on which
+sizing had changed cells and judged their rerouted nets on estimates. Once
+routed, an ``sg13g2_o21ai_1`` on 90 fF took 1.17 ns::
+
+    3    0.085    0.088    0.202    5.908 ^ place8960/X (sg13g2_buf_8)
+    5    0.103    0.521    0.499    6.407 v _24063_/Y (sg13g2_inv_1)
+    4    0.038    0.206    0.412    6.819 v place8714/X (sg13g2_buf_1)
+    1    0.090    1.362    1.170    7.989 ^ _24594_/Y (sg13g2_o21ai_1)
+                                    -0.001   slack (VIOLATED)
+
+A second round of the stage on its own routed and extracted result was
+tried for that case. Its setup repair stopped on EST-0104 (inconsistent
+parasitics state), with and without fresh estimates ahead of the SPEF, as a
+second pass in a new session had on run L8, so the stage makes one round.
+Run E4 ended with 47 slew and capacitance violations, the 22 inout pads and
+the ``error_flag`` net of the north pads, which run C8 had held from
+buffering; that net now gets an ``sg13g2_buf_16`` at its driver when the
+chip is placed. The chip's full reroute on its stage guides was not needed
+in E4 and has not been exercised. Sign-off was not run on E3 or E4.
