@@ -7,7 +7,7 @@ CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: correlation scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
         lane-density-check fill-cases reset-reach reset-reach-cases reset-reach-lists xcheck-cases size-table pinout \
-        pinout-case sram-pins sram-pins-cases scan-shift-timed
+        pinout-case sram-pins sram-pins-cases scan-shift-timed scan-shift-timed-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -19,6 +19,14 @@ scan-shift:
 scan-shift-timed:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py gomera --timed fast --timed slow \
 	  --work $(CHECKS_BUILD)/scan_shift_timed
+
+# The timed check must fail on a hold miss: the lane's chain at the fast
+# corner with the clock of its middle scan flop 1 ns late in a copy of the
+# lane's SDF (about 10 minutes)
+scan-shift-timed-cases:
+	! python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py lane --timed fast --late-clock 1.0 \
+	  --work $(CHECKS_BUILD)/scan_shift_late_clock > $(CHECKS_BUILD)/scan_shift_late_clock.log
+	grep -m 3 "SCAN FAIL\|late" $(CHECKS_BUILD)/scan_shift_late_clock.log
 
 # RTL chip from reset through the idle program
 XCHECK = python3 $(CHECKS_ROOT)/scripts/xcheck/xcheck.py --lane-registers $(REACH_BUILD)/gomera_lane.json \

@@ -31,6 +31,13 @@ CORNERS = {
 }
 SDC = {"lane": ROOT / "constraints" / "gomera_lane.sdc", "gomera": ROOT / "constraints" / "gomera.sdc"}
 
+# Sign-off's extraction of each level, one SPEF per corner
+SIGNOFF = ROOT / "build" / "signoff"
+
+
+def signoff_spef(level, corner):
+    return SIGNOFF / {"lane": "gomera_lane"}.get(level, level) / "parasitics" / (CORNERS[corner][0].replace("sg13g2_stdcell_", "") + ".spef")
+
 
 class CheckError(Exception):
     pass
@@ -145,19 +152,68 @@ SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 
 # Rewrites an SDF for Icarus: plain names, one value of each triple (early
 # or late), and no COND, which Icarus cannot parse. The conditional arcs of
-# a pin pair are merged into one with the extreme value. Interconnect that
-# starts or ends at a port of the level cannot be annotated and is dropped.
-# Icarus ignores timing checks, so they are dropped too, with the operating
-# conditions of the header.
+# a pin pair are merged into one with the extreme value.
 #
-# The SRAM and lane entries of the chip's SDF are dropped with the wires to
-# their pins. Their models have no specify block, and Icarus stops reading
-# the whole SDF at the first SRAM entry (bit-selected IOPATH pins). Wires to
-# cells without an entry (bond pads, ties) go too.
-UNTIMED = re.compile(r"^(RM_IHPSG13_|gomera_lane$)")
+# Icarus ignores timing checks, and it makes the delayed data and clock nets
+# of the kit's flop models (the last arguments of $setuphold and $recrem)
+# plain copies of the pins. A flop model therefore samples its data pin at
+# the clock edge, as if every hold time were zero, although the kit's hold
+# times on D, SCD, SCE and the clock gates' GATE are all negative (down to
+# -0.2 ns at the fast corner): the cell ignores a change that comes up to
+# that long before the edge, and static timing counts on it. A simulator that
+# supports negative timing checks delays the data net by the negative hold
+# time instead. The rewrite does the same: each negative hold or removal limit
+# of a pin, the one nearer zero of its triple, is added to the wire delay
+# into that pin, the rising limit to the rising delay and the falling one to
+# the falling delay. A data change is then taken by the edge exactly when it
+# comes before the edge by more than the hold limit, and a real hold miss
+# still shifts a wrong bit. The timing checks themselves are then dropped,
+# with the operating conditions of the header.
+#
+# The SRAM and lane entries of the chip's SDF are dropped. Their models have
+# no specify block, and Icarus stops reading the whole SDF at the first SRAM
+# entry (bit-selected IOPATH pins). The wires to and from the lanes' pins are
+# kept, since Icarus annotates a wire at a module's port, and so are the
+# lane's wires from its shift ports (clk to its root buffers, 0.09 ns at the
+# fast corner, scan_in, scan_out, scan_en, rst_n). Its other ports are left
+# open by the lane's bench, where Icarus finds no net for their wires. Wires
+# to the SRAMs and to cells without an entry (bond pads, antenna diodes) are
+# dropped, and so are the chip's wires from its ports to the pads, which have
+# no length.
+UNTIMED = re.compile(r"^RM_IHPSG13_")
+SHIFT_PORTS = {"lane": {"clk", "rst_n", "scan_en", "scan_in", "scan_out"}, "gomera": set()}
+LANE    = re.compile(r"^gomera_lane$")
+LIMIT   = re.compile(r"\((HOLD|REMOVAL|SETUPHOLD|RECREM)\s+\((posedge|negedge)\s+([^()\s]+)\)\s+"
+                     r"\((?:posedge|negedge)\s+[^()\s]+\)\s+(.*)\)$")
 
 
-def plain_sdf(sdf, corner, plain):
+def hold_lags(text):
+    """Negative hold and removal limits by instance pin: {"inst/pin": [rise, fall]} in ns, positive."""
+    lags = {}
+    instance = None
+    for line in text.splitlines():
+        stripped = line.strip()
+        found = re.match(r"\(INSTANCE\s*([^)]*)\)", stripped)
+        if found:
+            instance = found.group(1).strip()
+            continue
+        found = LIMIT.match(stripped)
+        if not found:
+            continue
+        kind, edge, pin, values = found.groups()
+        groups = re.findall(r"\(([^()]*)\)", values)
+        group = groups[-1] if kind in ("SETUPHOLD", "RECREM") else groups[0]
+        numbers = [float(text) for text in group.split(":") if text]
+        if not numbers or max(numbers) >= 0:
+            continue
+        key = f"{instance}/{pin}" if instance else pin
+        lag = lags.setdefault(key, [None, None])
+        index = 0 if edge == "posedge" else 1
+        lag[index] = -max(numbers) if lag[index] is None else min(lag[index], -max(numbers))
+    return {key: [value or 0.0 for value in lag] for key, lag in lags.items()}
+
+
+def plain_sdf(sdf, corner, plain, level):
     pick = CORNERS[corner][4]
     dropped = 0
     largest = 0.0
@@ -172,8 +228,11 @@ def plain_sdf(sdf, corner, plain):
 
     text = SDF_ESCAPED.sub(lambda match: plain_name(re.sub(r"\\(.)", r"\1", match.group(0))), sdf.read_text())
     cells = re.findall(r'\(CELLTYPE "([^"]+)"\)\s*\(INSTANCE ([^)]*)\)', text)
-    untimed = {instance.strip() for kind, instance in cells if instance.strip() and UNTIMED.match(kind)}
+    untimed = {instance.strip() for kind, instance in cells if instance.strip() and (UNTIMED.match(kind) or LANE.match(kind))}
+    lanes = {instance.strip() for kind, instance in cells if instance.strip() and LANE.match(kind)}
     timed = {instance.strip() for kind, instance in cells} - untimed
+    lags = hold_lags(text)
+    lagged = set()
 
     kept = []
     block = []
@@ -200,10 +259,21 @@ def plain_sdf(sdf, corner, plain):
         if stripped.startswith("(INTERCONNECT"):
             source, sink = stripped.split()[1:3]
             ends = [end.rsplit("/", 1)[0] for end in (source, sink) if "/" in end]
-            if len(ends) < 2 or not set(ends) <= timed:
+            ports = {end for end in (source, sink) if "/" not in end}
+            if not ends or not set(ends) <= timed | lanes or not ports <= SHIFT_PORTS[level]:
                 dropped += 1
                 largest = max([largest] + [float(text) for text in re.findall(r"-?\d+\.\d+", stripped)])
                 continue
+            groups = re.findall(r"\(([^()]*)\)", stripped.split(None, 3)[3])
+            delays = [pick([float(text) for text in group.split(":") if text] or [0.0]) for group in groups]
+            if len(delays) == 1:
+                delays = delays * 2
+            if sink in lags:
+                delays = [delay + lag for delay, lag in zip(delays, lags[sink])]
+                lagged.add(sink)
+            indent = line[:len(line) - len(line.lstrip())]
+            lines.append(f"{indent}(INTERCONNECT {source} {sink} " + " ".join(f"({delay:.4f})" for delay in delays[:2]) + ")")
+            continue
         if stripped.startswith("(COND"):
             conditional = True
             continue
@@ -232,7 +302,11 @@ def plain_sdf(sdf, corner, plain):
             arcs = {}
         lines.append(SDF_TRIPLE.sub(value, line))
     plain.write_text("\n".join(lines) + "\n")
-    return dropped, largest
+
+    # A lagged pin without a wire of its own (driven by a tie, an SRAM or a
+    # port wire of zero length) keeps the zero hold of the model.
+    unlagged = sorted(set(lags) - lagged)
+    return dropped, largest, len(lagged), unlagged
 
 
 # Cuts the scan input of the flop in the middle of the netlist, as a bad input
@@ -248,6 +322,25 @@ def cut_scan_net(netlist):
     cut = netlist.with_name(netlist.stem + "_cut.v")
     cut.write_text(text[:middle] + ".SCD()" + text[end:])
     return cut
+
+
+# Delays the clock of the scan flop in the middle of the netlist in a copy of
+# the level's plain SDF, as a hold miss on the hop into it that the check must
+# fail on: the flop then takes its driver's new value in the same edge.
+def late_clock(sdf, netlist, delay):
+    flops = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)\s*\(", netlist.read_text(), re.MULTILINE)
+    if not flops:
+        raise CheckError(f"{netlist}: no scan flop to delay")
+    flop = flops[len(flops) // 2]
+    text = sdf.read_text()
+    wire = re.compile(rf"^(\s*\(INTERCONNECT \S+ {re.escape(flop)}/CLK )\(([-\d.]+)\) \(([-\d.]+)\)\)$", re.MULTILINE)
+    if len(wire.findall(text)) != 1:
+        raise CheckError(f"{sdf}: no single clock wire into {flop}")
+    late = sdf.with_name(sdf.stem + "_late.sdf")
+    late.write_text(wire.sub(lambda match: f"{match.group(1)}({float(match.group(2)) + delay:.4f}) "
+                                           f"({float(match.group(3)) + delay:.4f}))", text))
+    print(f"{sdf.name}: clock of {flop} {delay:.3f} ns late")
+    return late
 
 
 def count_flops(netlist):
@@ -304,10 +397,12 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-scan-net", action="store_true",
                         help="cut one scan net in a scratch copy of each netlist")
+    parser.add_argument("--late-clock", type=float, default=0.0, metavar="NS",
+                        help="with --timed, delay the clock of the middle scan flop of the level by NS in a copy of its SDF")
     parser.add_argument("--timed", action="append", default=[], choices=sorted(CORNERS),
                         help="shift with an SDF of the final databases at this corner, in place of zero delay")
-    parser.add_argument("--gomera-spef", default=str(LEVELS["gomera"] / "6_final.spef"))
-    parser.add_argument("--lane-spef", default=str(LEVELS["lane"] / "6_final.spef"))
+    parser.add_argument("--gomera-spef", help="the chip's SPEF for every corner, in place of sign-off's of each corner")
+    parser.add_argument("--lane-spef", help="the lane's SPEF for every corner, in place of sign-off's of each corner")
     options = parser.parse_args()
     if not options.levels:
         options.levels = ["lane", "gomera"]
@@ -320,7 +415,7 @@ def main():
     start = time.time()
     failed = False
     stages = ["6_final"] if options.timed else STAGES
-    spefs = {"gomera": Path(options.gomera_spef), "lane": Path(options.lane_spef)}
+    spefs = {"gomera": options.gomera_spef, "lane": options.lane_spef}
     try:
         models = kit_models(work, delayed_outputs=not options.timed)
         lane = write_netlist("lane", work, stages)
@@ -353,11 +448,15 @@ def main():
                 level_start = time.time()
                 sdfs = {}
                 for part in ["lane"] + (["gomera"] if level == "gomera" else []):
-                    sdf = write_sdf(part, corner, spefs[part], work)
+                    spef = Path(spefs[part]) if spefs[part] else signoff_spef(part, corner)
+                    sdf = write_sdf(part, corner, spef, work)
                     sdfs[part] = work / f"{part}_{corner}.sdf"
-                    dropped, largest = plain_sdf(sdf, corner, sdfs[part])
-                    print(f"{part}: {corner} SDF, {dropped} pad enable arcs and wires to ports, SRAMs, lanes and bond pads dropped, "
-                          f"the largest {largest:.4f} ns")
+                    dropped, largest, lagged, unlagged = plain_sdf(sdf, corner, sdfs[part], part)
+                    print(f"{part}: {corner} SDF, {dropped} pad enable arcs and wires to ports, SRAMs and bond pads dropped, "
+                          f"the largest {largest:.4f} ns; negative hold limits on the wires into {lagged} pins, "
+                          f"{len(unlagged)} pins without a wire{': ' + ' '.join(unlagged[:5]) if unlagged else ''}")
+                if options.late_clock:
+                    sdfs[level] = late_clock(sdfs[level], plain[0], options.late_clock)
                 passed = simulate(level, plain, lengths, models, work, options.seed, corner, sdfs)
                 print(f"{level}_{corner}: {'PASS' if passed else 'FAIL'} in {time.time() - level_start:.0f} s")
                 failed |= not passed
