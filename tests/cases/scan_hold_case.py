@@ -10,7 +10,7 @@
 # skew + 0.02 ns after clk, so static timing meets hold while
 # skew <= 0.29 ns. The rewrite must shift correctly at 0.25 ns and fail at
 # 0.35 ns. Without the hold limits (the rewrite up to commit 4c3bd59) the
-# case at 0.25 ns fails, as the chip did at the fast corner.
+# case at 0.25 ns fails: the flop model then holds for no time at all.
 
 import argparse
 import sys
