@@ -23,7 +23,7 @@ scan-shift-timed:
 # The timed check must fail on a hold miss and pass where hold is just met:
 # three flops with a late middle clock (seconds), then the lane's chain at the
 # fast corner with the clock of its middle scan flop 1 ns late in a copy of
-# the lane's SDF (about 6 minutes)
+# the lane's SDF (about 11 minutes)
 scan-shift-timed-cases:
 	python3 $(CHECKS_ROOT)/tests/cases/scan_hold_case.py --work $(CHECKS_BUILD)/scan_hold_case
 	! python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py lane --timed fast --late-clock 1.0 \
