@@ -291,6 +291,79 @@ proc buffer_long_stages {} {
 }
 
 # ============================================================================
+# Scan hops into the SCK domain
+# ============================================================================
+
+# In shift, test_mode clocks the SPI flops from clk through the SCK mux, which
+# the stage, reading func only, does not time. The chain's hops from clk
+# flops into them missed hold by 0.034 ns at the fast corner on run R1
+# (u_chip_reset.stage2 to u_sck_reset.stage1), with over 16 ns of setup, so
+# each such scan input takes a delay cell. Returns the number of SCK flops
+# and the SCD pins of those hops.
+proc sck_domain_hops {} {
+  set block [ord::get_db_block]
+  set sck [$block findBTerm spi_sck]
+  if {$sck eq "NULL"} {
+    return [list 0 {}]
+  }
+  set todo [list [$sck getNet]]
+  set seen {}
+  set flops {}
+  while {[llength $todo] > 0} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set flops [$inst getName] $inst
+      } elseif {[regexp {^sg13g2_(buf|inv|mux2|IOPadIn)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend todo [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set hops {}
+  dict for {name inst} $flops {
+    set scd [$inst findITerm SCD]
+    set net [$scd getNet]
+    set source ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        continue
+      }
+      set source [$driver getInst]
+      break
+    }
+    if {$source ne "" && [string match sg13g2_sdf* [[$source getMaster] getName]] && ![dict exists $flops [$source getName]]} {
+      lappend hops $scd
+    }
+  }
+  return [list [dict size $flops] $hops]
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -384,6 +457,17 @@ puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
 # Hold repair keeps the setup margin of the sizing.
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
 ::gomera_release_nets $held_clock_nets
+
+set micron [$block getDbUnitsPerMicron]
+lassign [sck_domain_hops] sck_flops sck_hops
+foreach scd $sck_hops index [lsearch -all $sck_hops *] {
+  set inst [$scd getInst]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$inst getName]/SCD"] \
+    -buffer_name eco_scan_hold_$index -net_name eco_scan_hold_net_$index \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+puts "eco.tcl: [llength $sck_hops] delay cells on scan hops into the $sck_flops SCK flops"
 
 # Only new and resized cells move in legalization
 set locked {}

@@ -1,6 +1,6 @@
-==========================
-Lane closure, run L8
-==========================
+==============================
+Lane closure, runs L8 and R1
+==============================
 
 Run L8 took the lane from the RTL of the path-group fixes (run L7) and the
 reset-reach fix through the whole flow, with the flow's timing set up as
@@ -91,3 +91,58 @@ parasitics state) in repair_design, so one pass is run. The first try at
 buffering the slew nets crashed in insert_buffer's name uniquifier and the
 second ended global routing with overflow; the third, with names given and
 congestion allowed, routed clean.
+
+4. Run R1
+=========
+
+Run R1 is the release run: a clean checkout with an empty build folder, both
+levels built by ``make gomera-final`` and then signed off by ``make
+signoff``. The lane was built at commit 39d6af3 from synthesis to detailed
+routing, and the checkout was moved to 828293a before its ECO stage, so that
+the ECO stage buffered the long stages on the extracted wires (run E3 in
+``runs/eco_stage.rst``) and the lane's GDS took the Metal2 fill passes of
+``runs/ring_and_fill.rst`` section 5. Eight threads.
+
+The lane's routed database came out within a few picoseconds of run L8's
+(-0.507 ns at the slow corner against -0.508 ns), and the ECO stage took it
+to +0.103 ns with 53 buffers after long stages and 3 for slew::
+
+    eco.tcl: before slow setup WNS  -0.507 ns  TNS    -3.068 ns  failing    21
+    eco.tcl: 53 buffers after long stages on paths within 0.1 ns
+    eco.tcl: detailed route round 1, 0 markers on 0 signal nets (5.1 min)
+    eco.tcl: after  slow setup WNS   0.103 ns  TNS     0.000 ns  failing     0
+    eco.tcl: after  fast hold  WNS   0.050 ns  TNS     0.000 ns  failing     0
+
+Sign-off passed every check, and the release run (``--release``) passed as
+well::
+
+    SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS gomera_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+.. list-table:: Lane sign-off, runs L8 and R1
+   :header-rows: 1
+
+   * - Figure
+     - L8
+     - R1
+   * - Setup WNS, slow (ns)
+     - -0.403 (8 endpoints)
+     - +0.101
+   * - Hold WNS, fast (ns)
+     - +0.053
+     - +0.050
+   * - Cell area (um2)
+     - 288,510
+     - 289,622
+   * - Power, workload (mW)
+     - 15.4
+     - 15.4
+   * - IR drop (%)
+     - 0.085
+     - 0.085
+   * - Clock latency, skew (ns)
+     - 1.650, 0.312
+     - 1.650, 0.316
+   * - Clock-pin slew, typical (ps)
+     - not recorded
+     - 65.2
