@@ -79,9 +79,10 @@ signoff-lane: lane-final
 signoff-gomera: gomera-final
 	signoff run signoff/gomera.toml -j $(SIGNOFF_JOBS) --record
 
-# The sign-off command on both levels, then the project's own checks
+# The sign-off command on both levels, then the project's own checks, each
+# of which runs even when one before it fails
 signoff: signoff-lane signoff-gomera
-	$(MAKE) floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check \
+	$(MAKE) -k floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check \
 	  lane-density-check reset-reach
 
 clean:

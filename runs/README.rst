@@ -200,6 +200,46 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0 (router)
      - not recorded
+   * - E3
+     - lane (L8 routed)
+     - 442b706, 828293a
+     - ECO stage on L8
+     - +0.027
+     - 0
+     - +0.049 (fast)
+     - not run
+     - 0 (router)
+     - not recorded
+   * - E4
+     - chip (C8 routed)
+     - 442b706
+     - ECO stage on C8
+     - +0.153
+     - 0
+     - +0.029 (fast)
+     - not run
+     - 0 (router)
+     - not recorded
+   * - R1 lane
+     - lane
+     - 39d6af3, ECO and GDS at 828293a
+     - final, whole sign-off and release run
+     - +0.101
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 289,622
+   * - R1 chip
+     - chip (lane views of R1)
+     - 011e43f, ECO at ecc1f5f
+     - final, whole sign-off
+     - +0.113
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0
+     - 536,113
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -218,3 +258,9 @@ flow's timing set up as sign-off's (``correlation.rst``), in a clean
 checkout, with the stages and commits given in ``lane_closure.rst``. Run C7
 is the chip on L8's final views, and run C8 the same with the die fixed
 (``chip_closure.rst``).
+
+Runs E3 and E4 are the ECO stage with long stages buffered, on the routed
+databases of L8 and C8 (``eco_stage.rst`` section 6). Run R1 is the release
+run: a clean checkout with an empty build folder, ``make gomera-final`` and
+then ``make signoff``, with the checkout moved forward between stages as
+``lane_closure.rst`` section 4 and ``chip_closure.rst`` give.

@@ -1,6 +1,6 @@
-=========================
-Chip closure, run C7
-=========================
+=====================================
+Chip closure, runs C7, C8 and R1
+=====================================
 
 Run C7 built the chip on the final views of lane run L8, in a clean checkout
 of commit 4d30b25 (synthesis to the tree), with global route at fb154f9
@@ -165,3 +165,107 @@ ended at the time of writing), and from the check of the failed groups at
 The goals check of that second run erred only because ``--only`` measured
 no bench or die figure; the first run's goals failed on the stale die row
 alone, which has since been removed.
+
+Run R1
+======
+
+Cause and fix
+-------------
+
+Run C8 left four classes of miss on the chip: setup at the slow corner
+(-0.251 ns into ``u_icache.replay_issued`` behind an ``sg13g2_nor2b_2`` on
+215 fF), slew and load on the ``error_flag`` net, clock-pin slew of 169.6 ps
+on two LSU flops, and flat skew of 1.187 ns. The tree stage's repair had
+strung 26 rebuffer cells on clock nets that the chip's own trunk and balance
+code had made in the same session, which explains the clock-pin slew and the
+latest registers. Run R1 takes in these fixes:
+
+* every repair runs with the clock network held (``flow/repair_rounds.tcl``);
+* the clock balance is timed with the kit's clock wire RC, legalizes its
+  delay buffers before each measurement and taps from the latest source that
+  meets the goal (``runs/clock_tree.rst``);
+* the ECO stage buffers long single-strength stages on paths within 0.1 ns
+  of failing, on the extracted wires before and after sizing
+  (``runs/eco_stage.rst`` section 6);
+* ``error_flag`` and ``spi_miso`` get an ``sg13g2_buf_16`` at their core
+  drivers before the north pad nets are held;
+* the ECO stage puts a delay cell on each scan hop from a clk flop into the
+  SCK flops, which in shift take clk through the SCK mux. Before it, flat
+  timing of run R1 read -0.034 ns of hold there at the fast corner
+  (``u_chip_reset.stage2`` to ``u_sck_reset.stage1``).
+
+Build
+-----
+
+The chip was built from synthesis to detailed routing in the checkout at
+011e43f, on the final views of run R1's lane. The checkout was then moved to
+ecc1f5f for the ECO stage and everything after it (final stage, seal ring,
+GDS, fill), with ``make -o`` on the lane's ECO result, since the only change
+to the ECO script after the lane's own ECO stage is the SCK hop step, which
+the lane, having no SCK port, does not use. Before ``make signoff`` the
+build folder's dates were renewed in their order, for the same reason.
+
+The flow's own figures at the slow corner, with the bus paths to and from
+``mem_clk`` left to sign-off in the ECO stage::
+
+    repair_rounds: round 1      repair's view -0.673 ns, legalized -0.672 ns      (tree)
+    repair_rounds: stage repair legalized -0.415 ns                               (global route)
+    eco.tcl: before slow setup WNS   0.041 ns  TNS     0.000 ns  failing     0
+    eco.tcl: 4 delay cells on scan hops into the 83 SCK flops
+    eco.tcl: detailed route round 1, 0 markers on 0 signal nets (3.6 min)
+    eco.tcl: after  slow setup WNS   0.113 ns  TNS     0.000 ns  failing     0
+    eco.tcl: after  fast hold  WNS   0.024 ns  TNS     0.000 ns  failing     0
+
+The global-route figure of -0.415 ns is the bus capture registers
+(``u_memctl.capture_data``) against the flow's ideal copy of ``mem_clk``;
+sign-off, with the forwarded clock propagated, meets them.
+
+Result
+------
+
+Sign-off passed every check in all three modes at every corner but
+electrical, which fails only on the 22 inout pads of the pending row. The
+figures of runs C8 and R1 are compared in the table below.
+
+.. list-table:: Chip sign-off, runs C8 and R1
+   :header-rows: 1
+
+   * - Figure
+     - C8
+     - R1
+   * - Setup WNS, slow, func and mbist (ns)
+     - -0.251 (4 endpoints)
+     - +0.113
+   * - Setup WNS, slow, shift (ns)
+     - not recorded
+     - +14.794
+   * - Hold WNS, fast, every mode (ns)
+     - +0.029
+     - +0.024
+   * - Electrical slew, pins over
+     - 1 (``error_flag`` pad, 2.911 ns)
+     - 0
+   * - Electrical capacitance, pins over
+     - 23
+     - 22, the inout pads
+   * - Clock-pin slew at typical (ps)
+     - 169.6
+     - 56.5
+   * - Flat skew, slow / fast (ns)
+     - 1.187 / 0.484
+     - 0.666 / 0.452
+   * - Clock insertion, slow (ns)
+     - 3.643
+     - 3.236
+   * - IR drop (%)
+     - 0.79
+     - 0.81
+   * - Power, workload (mW)
+     - 187.4
+     - 187.3
+   * - Cell area (um2)
+     - 538,744
+     - 536,113
+   * - DRC, LVS
+     - DRC clean; LVS passed
+     - DRC clean; LVS passed
