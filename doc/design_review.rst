@@ -338,8 +338,10 @@ Throughput with no stall                        997.5 loads per kcycle    12.2
 
 The lane and chip of runs L6 and C6 were read as a block owner would hand
 them on. The findings are listed below with the failing case, the fix and
-the run or test that shows the result. Run L8 is the lane and run C7 the
-chip built from the fixes, each from a commit in a clean checkout.
+the run or test that shows the result. Run R1 is the release run, both
+levels built by make in a clean checkout with an empty build folder and then
+signed off by ``make signoff``; runs L8, C7 and C8 are the closure runs
+before it.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -353,7 +355,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns, chip -2.637 to +0.018 ns (C7) and -0.251 ns (C8, without the ECO stage, whose reroute did not converge). Open.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8) and +0.113 ns (R1). The global-route gap of run L8 stays just over the aim.
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
@@ -369,19 +371,19 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F5
      - Flat skew 0.905 ns against 0.6 ns; clock-pin slew 374 ps on the voter's compare flops.
      - Own trunk to the register centroid, regions by channel, clock nets on Metal4 to TopMetal1, gates and regions padded to one target, SRAM pins 0.3 ns early.
-     - Clock-pin slew 147 ps at typical and sign-off clocks passes (run C7); flat skew 1.443 ns slow and 0.703 ns fast (make clock-tree fails, run C7), the I-cache tag registers behind the read gate 1.1 ns early. Open.
+     - Run R1: sign-off clocks passes at both levels; make clock-tree reads insertion 3.236 ns and skew 0.666 ns at the slow corner (over 0.6 ns, fails) and 0.452 ns fast, against 1.187 ns in run C8. Causes found: repair's rebuffer cells on clock nets (26 in C8, now none), the balance timed on signal-wire RC, taps from the nearest source; what is left comes from clock chains that global routing detours round the SRAM rows (runs/clock_tree.rst). Open.
    * - F6
      - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
      - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
-     - Run C7: hold +0.024 ns fast, +0.060 typical, +0.137 slow in all three modes; run C8 met at every corner; run L8 +0.053 ns fast. No hold row in signoff/pending.
+     - Run C7: hold +0.024 ns fast, +0.060 typical, +0.137 slow in all three modes; run C8 met at every corner. Run R1: lane +0.050 ns fast; chip +0.024 ns fast in all three modes, after the hop from u_chip_reset.stage2 into the SCK flops, which missed by 0.034 ns in shift at the fast corner before the ECO stage took it in. No hold row in signoff/pending.
    * - F7
      - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
      - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
-     - Runs E1 and E2 (runs/eco_stage.rst); runs L8 and C7 ran it as a stage with no router marker after its reroute (L8 -0.508 to -0.400 ns, 13 slew pins to 0; C7 hold -0.000 to +0.024 ns).
+     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns with 53 buffers after long stages; chip +0.041 to +0.113 ns, four delay cells on the scan hops into the SCK flops). Run C8's reroute, which did not converge, now falls back to routing every signal net on the stage's guides; that fallback has not been needed since.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
-     - Runs C7 and C8 were built on L8's final views; sign-off macros passes on both.
+     - Runs C7, C8 and R1 were built on the final views of their lane (R1 on its own); sign-off macros passes on all three.
    * - F9
      - The core ring was on TopMetal2 on the north and south sides only.
      - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.
@@ -389,11 +391,11 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F10
      - One 800 um Metal2 window under 25% over the lanes (M2Fil.h).
      - The lane is filled in its own GDS; the fill pass no longer drops areas where it placed nothing.
-     - The chip density deck on C6's merged GDS with the filled lane: no marker (runs/ring_and_fill.rst). The lane alone reads Metal2 24.44% (make lane-density-check fails). Run C7's chip DRC: M2Fil.h clean; 15 M3Fil.c markers north of the lanes, cause not found (open).
+     - Run C8's chip DRC: no marker. The lane's Metal2 fill takes bars of four widths and three lengths, which lifted the lane alone from 24.44% to 26.99% (runs/ring_and_fill.rst section 5). Run R1: lane-density-check passes (Metal2 27.01%), chip DRC no marker.
    * - F11
      - Long top-level nets with 4.9 ns slew (I-cache return, SRAM address).
      - The two macros of each SRAM row stand 90 um apart so crossing nets need no detour; repair_design holds the chip's nets to half the slew limit; the bus is cut from the lanes' scan inputs outside shift.
-     - Run C7: sign-off slew over on 1 pin (test_mode pad), capacitance only on the 22 inout pads, setup +0.018 ns. Run C8: test_mode fixed; the error_flag net, held from buffering, over slew (2.911 ns) and load. Open.
+     - Run C7: sign-off slew over on 1 pin (test_mode pad). Run C8: test_mode fixed; the error_flag net, held from buffering, over slew (2.911 ns) and load. Run R1: error_flag and spi_miso driven by an sg13g2_buf_16 at their core drivers, and sign-off electrical fails only on the 22 inout pads of F13.
    * - F12
      - Shift-mode constraints dropped every hold check on the chain pads; scan_en timed only in the flow; mem_clk latency typed in.
      - Input 18 to 22 ns and output 8 to 12 ns against clk at the tester's drive and strobe times, scan_en free and timed in shift; the flow measures mem_clk's latency on the built tree.
@@ -401,7 +403,7 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
      - None; the pending row lists exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
-     - Run C7: capacitance fails on exactly those 22 pins; listed in signoff/pending with this cause.
+     - Runs C7, C8 and R1: capacitance fails on exactly those 22 pins; the only row in signoff/pending.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
      - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.
@@ -409,4 +411,4 @@ chip built from the fixes, each from a commit in a clean checkout.
    * - F15
      - Runs L2 to C3 were made from a working tree with uncommitted RTL.
      - Runs are made in a clean checkout from a commit, and the record names it.
-     - Runs L8, C7 and C8 were made so (runs/lane_closure.rst, runs/chip_closure.rst).
+     - Runs L8, C7, C8 and R1 were made so (runs/lane_closure.rst, runs/chip_closure.rst); R1 started from an empty build folder, and the commit of each stage is recorded.

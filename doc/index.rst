@@ -14,3 +14,4 @@ IHP SG13G2 at 133 MHz, with a voted load-store unit and EDAC caches.
    design_review
    integration
    pinout
+   release

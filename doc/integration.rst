@@ -92,12 +92,12 @@ The measured drop and power are listed below.
 =====================================  ==========  =======  =====
 Figure                                 Measured    Limit    Run
 =====================================  ==========  =======  =====
-Static IR drop, chip top               0.98%       2%       C6
-Static IR drop, inside a lane          0.082%      1%       L6
-Power, testbench workload, typical     181.8 mW    none     C6
+Static IR drop, chip top               0.81%       2%       R1
+Static IR drop, inside a lane          0.085%      1%       R1
+Power, testbench workload, typical     187.3 mW    none     R1
 =====================================  ==========  =======  =====
 
-The two drops add, so a lane cell sees at most about 1.1% of vdd against the
+The two drops add, so a lane cell sees at most about 0.9% of vdd against the
 3% of the specification.
 
 4. Clocks
@@ -270,47 +270,32 @@ specification*, section 5).
 9. Not signed off
 =================
 
-Both levels have been taken to GDS and through the whole sign-off in all
-three modes (lane run L6, chip run C6), and neither passes. The open items
-that affect a user of the part are listed below. The full list, with every
-figure, is kept in ``signoff/pending``.
+Release 1.0 was built and judged in run R1 (*Gomera-LSU release 1.0*). The
+lane passes the sign-off command, and the chip passes every check in all
+three modes at every corner except the load of its bidirectional bus pads.
+The open items that affect a user of the part are listed below, and
+``signoff/pending`` holds the sign-off row.
 
-.. list-table:: Open sign-off items
+.. list-table:: Open items of release 1.0
    :header-rows: 1
    :widths: 24 36 40
 
    * - Item
      - Figure
      - Effect
-   * - Setup at the slow corner
-     - lane -1.569 ns (run L6), chip -2.637 ns (run C6)
-     - The 133 MHz rate is not met at 1.08 V and 125 C.
-   * - Hold
-     - chip -0.103 ns at the fast corner on 14 scan hops in the LSU, and
-       -0.018 ns at the typical corner on 2 I-cache SRAM address pins (run C6)
-     - Scan shift at the fast corner and the I-cache address path at the
-       typical corner are not proven.
-   * - Slew and capacitance
-     - 170 pins over the slew limit at the slow corner, the bus pad pins at
-       10.39 pF against 10 pF (run C6)
-     - The pad pins carry the board load itself, and the slow nets are those
-       of the setup miss.
-   * - Clock-pin slew
-     - 374 ps at the typical corner on 6 of 3,631 pins (run C6)
-     - Leaf nets of the voter's compare flops.
-   * - Gate-level simulation
-     - 4 of 20 items pass, because the synthesized and final netlists resync
-       or hang from some random starts (run C6)
-     - A register that the reset does not reach is suspected and has not
-       been found.
-   * - Lane abstract
-     - the chip was built on the lane's views from its global-route stage
-     - The hand-off views must be rebuilt on the final lane.
-   * - Metal2 density
-     - one 800 um window over the lanes under 25% (run C6)
-     - A layout density rule of the kit. It does not change the function
-       but must be met for manufacture.
-
-The flat clock skew is 0.905 ns against 0.6 ns at the slow corner, measured
-by the project's own check (run C6), and is part of the setup and hold misses
-above.
+   * - Bus pad load
+     - 10.39 pF on the 22 pins ``mem_data[15:0]`` and ``mem_check[5:0]``
+       against the pad tables' 10 pF (run R1)
+     - The board load of section 2 plus the pad's own 0.39 pF lies beyond
+       the characterized range of the bidirectional pad, so its output delay
+       at that load is extrapolated.
+   * - Flat clock skew
+     - 0.666 ns at the slow corner against 0.6 ns, 0.452 ns at the fast
+       corner (run R1)
+     - Setup and hold are met at every corner with the tree as built; the
+       miss is against the project's own skew target.
+   * - Timed scan shift
+     - every chain shifts correctly at the slow and fast corners, but the
+       simulation reports six SDF errors (run R1)
+     - The tester timing of section 8.2 is shown by static timing in shift
+       mode; the timed simulation is not clean.

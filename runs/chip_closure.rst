@@ -225,6 +225,18 @@ Result
 
 Sign-off passed every check in all three modes at every corner but
 electrical, which fails only on the 22 inout pads of the pending row. The
+release run on the same build failed on that row alone::
+
+    SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The project's own checks on run R1 passed apart from three:
+``clock-tree`` (flat skew 0.666 ns at the slow corner), ``flat-timing``
+(shift-mode setup at the fast corner 0.099 ns apart flat and on the lane
+views, at over 16 ns of slack) and ``scan-shift-timed`` (every chain
+shifted correctly at both corners, with six SDF errors of the simulator on
+interconnects into the lanes' ``state_write_data`` pins, whose cause is not
+found). The
 figures of runs C8 and R1 are compared in the table below.
 
 .. list-table:: Chip sign-off, runs C8 and R1
