@@ -28,12 +28,17 @@ given in the table below.
    * - ECO stage, final stage, GDS with seal ring and fill
      - 828293a
      - ecc1f5f
-   * - Sign-off, own checks and release runs
+   * - Sign-off and own checks
      - ecc1f5f
+     - ecc1f5f
+   * - Release run
+     - 600a2f0
      - ecc1f5f
 
 The commits after 39d6af3 change the ECO stage, the lane's Metal2 fill, the
-chip's clock balance and the records. The lane's ECO stage was not run again
+chip's clock balance and the records, and those after 600a2f0 only the ECO
+stage's SCK step, the chip's rows of the pending list, the timed scan-shift
+check and the records. The lane's ECO stage was not run again
 at ecc1f5f, whose only change to the stage adds a step for the chip's SCK
 port, which the lane does not have.
 
