@@ -306,30 +306,12 @@ proc sck_domain_hops {} {
   if {$sck eq "NULL"} {
     return [list 0 {}]
   }
-  set todo [list [$sck getNet]]
-  set seen {}
   set flops {}
-  while {[llength $todo] > 0} {
-    set net [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
+  foreach net [::gomera_clock_network [list [$sck getNet]] {^sg13g2_(buf|inv|mux2|IOPadIn)}] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         dict set flops [$inst getName] $inst
-      } elseif {[regexp {^sg13g2_(buf|inv|mux2|IOPadIn)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend todo [$output getNet]
-          }
-        }
       }
     }
   }
@@ -450,7 +432,6 @@ foreach name [dict keys $slew_nets] {
   incr slew_buffers
 }
 puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
-
 
 # A small margin covers the gap between this extraction and sign-off's,
 # since with none two fast-corner endpoints stayed at -0.038 ns (run E2).

@@ -53,29 +53,11 @@ proc ::gomera_rebuffer_chains {} {
   return [lsort -unique $members]
 }
 
-# Nets of the clock network, from each primary clock's source through pads,
-# buffers, inverters and clock gates
-proc ::gomera_clock_nets {} {
-  set block [ord::get_db_block]
-  set todo {}
-  foreach clock [all_clocks] {
-    if {[$clock is_generated]} {
-      continue
-    }
-    foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
-      set bterm [$block findBTerm $name]
-      if {$bterm ne "NULL"} {
-        lappend todo [$bterm getNet]
-      } else {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend todo [$iterm getNet]
-        }
-      }
-    }
-  }
+# Nets reached from the roots through cells whose master matches the pattern,
+# a clock gate passing only from its CLK pin
+proc ::gomera_clock_network {roots pattern} {
   set nets {}
+  set todo $roots
   while {[llength $todo] > 0} {
     set net  [lindex $todo end]
     set todo [lrange $todo 0 end-1]
@@ -89,7 +71,7 @@ proc ::gomera_clock_nets {} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate|IOPadIn)} $master]} {
+      if {![regexp $pattern $master]} {
         continue
       }
       if {[regexp {gcp} $master] && [[$iterm getMTerm] getName] ne "CLK"} {
@@ -103,6 +85,31 @@ proc ::gomera_clock_nets {} {
     }
   }
   return [dict values $nets]
+}
+
+# Nets of the clock network, from each primary clock's source through pads,
+# buffers, inverters and clock gates
+proc ::gomera_clock_nets {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach clock [all_clocks] {
+    if {[$clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL"} {
+        lappend roots [$bterm getNet]
+      } else {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend roots [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [::gomera_clock_network $roots {^sg13g2_(buf|inv|slgcp|lgcp|dlygate|IOPadIn)}]
 }
 
 # The chip's trunk, balance and split buffers are made in the database within
