@@ -403,7 +403,7 @@ before it.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
      - None; the pending row lists exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
-     - Runs C7, C8 and R1: capacitance fails on exactly those 22 pins; the only row in signoff/pending.
+     - Runs C7, C8 and R1: capacitance fails on exactly those 22 pins; the only sign-off row in signoff/pending.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
      - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.

@@ -67,14 +67,16 @@ The verdicts below are the last lines that the sign-off command printed.
      - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
 
 **The chip is not signed off.** Its one failing check is electrical, on the
-capacitance of the 22 inout bus pads, which is the one row of
+capacitance of the 22 inout bus pads, which is the one sign-off row of
 ``signoff/pending``. Every other check passes in func, shift and mbist at
 the slow, typical and fast corners.
 
 3. Open rows of the pending list
 ================================
 
-The pending list holds one row, given below with its figures.
+The pending list holds one sign-off row, given below with its figures. Its
+other three rows, under the key ``checks``, are the project's own checks
+that fail on run R1 (section 5).
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1

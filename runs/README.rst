@@ -263,4 +263,6 @@ Runs E3 and E4 are the ECO stage with long stages buffered, on the routed
 databases of L8 and C8 (``eco_stage.rst`` section 6). Run R1 is the release
 run: a clean checkout with an empty build folder, ``make gomera-final`` and
 then ``make signoff``, with the checkout moved forward between stages as
-``lane_closure.rst`` section 4 and ``chip_closure.rst`` give.
+``lane_closure.rst`` section 4 and ``chip_closure.rst`` give. The pictures
+``gomera_final.png`` and ``gomera_lane_final.png`` and the report excerpts
+``reports_R1.rst`` come from its final databases.
