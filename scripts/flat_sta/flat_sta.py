@@ -6,6 +6,7 @@
 import argparse
 import os
 import re
+import shutil
 import statistics
 import subprocess
 import sys
@@ -28,6 +29,10 @@ CORNERS = {
 }
 
 MODES = ["func", "shift", "mbist"]
+
+# Sign-off scales the extracted capacitance by corner, and the lane's views
+# are written from the lane's extraction scaled alike (flow/flow.mk).
+CAPACITANCE_SCALE = {"slow": 1.12, "fast": 0.88}
 
 # The lane has no BIST mode of its own. In mbist the chip holds scan_en low,
 # so the lane runs as in func.
@@ -89,11 +94,22 @@ class Design:
         self.work.mkdir(parents=True, exist_ok=True)
         self.netlist = self.gomera / f"{FINAL}.v"
         self.spef = self.gomera / f"{FINAL}.spef"
+        self.lane_spef = self.lane / f"{FINAL}.spef"
+        self.parasitics = {}
         if stage != FINAL:
             self.netlist, self.spef = self.write_stage(stage)
-        for path in [self.netlist, self.spef, self.lane / f"{FINAL}.v", self.lane / f"{FINAL}.spef"]:
+        for path in [self.netlist, self.spef, self.lane / f"{FINAL}.v", self.lane_spef]:
             if not path.is_file():
                 raise CheckError(f"{path} not found")
+
+    # Flat timing reads both levels at sign-off's capacitance of the corner.
+    # With the flow's SPEF the flat lanes would carry 12% more or less wire
+    # capacitance than the views that they are compared with.
+    def scale_parasitics(self, corners):
+        for corner in corners:
+            scale = CAPACITANCE_SCALE[corner]
+            self.parasitics[corner] = (scale_spef(self.spef, self.work / f"gomera_{corner}.spef", scale),
+                                       scale_spef(self.lane_spef, self.work / f"gomera_lane_{corner}.spef", scale))
 
     # An earlier chip stage is read from its database, with the parasitics
     # that the flow estimates from placement. The lane stays at its final
@@ -124,14 +140,15 @@ class Design:
         name = f"{script}_{view}_{mode}_{corner}"
         sdc = "gomera_lane.sdc" if view == "lane" else "gomera.sdc"
         files = liberty(corner, self.lane if view == "views" else None)
+        gomera_spef, lane_spef = self.parasitics.get(corner, (self.spef, self.lane_spef))
         environment = dict(os.environ,
                            FLAT_VIEW=view, FLAT_MODE=mode,
                            FLAT_LIBERTY=" ".join(map(str, files)),
                            FLAT_SDC=str(ROOT / "constraints" / sdc),
                            FLAT_GOMERA_NETLIST=str(self.netlist),
-                           FLAT_GOMERA_SPEF=str(self.spef),
+                           FLAT_GOMERA_SPEF=str(gomera_spef),
                            FLAT_LANE_NETLIST=str(self.lane / f"{FINAL}.v"),
-                           FLAT_LANE_SPEF=str(self.lane / f"{FINAL}.spef"))
+                           FLAT_LANE_SPEF=str(lane_spef))
         log = self.work / f"{name}.log"
         with open(log, "w") as handle:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
@@ -149,6 +166,21 @@ class Design:
                 for future in futures:
                     future.cancel()
                 raise
+
+
+C_UNIT = re.compile(r"^\*C_UNIT\s+(\S+)\s+(\S+)\s*$")
+
+
+def scale_spef(source, target, scale):
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            unit = C_UNIT.match(line)
+            if unit:
+                writer.write(f"*C_UNIT {float(unit.group(1)) * scale:g} {unit.group(2)}\n")
+                shutil.copyfileobj(reader, writer)
+                return target
+            writer.write(line)
+    raise CheckError(f"{source} has no *C_UNIT line")
 
 
 # The final netlists leave out the antenna diodes, which are physical only,
@@ -280,6 +312,7 @@ def figures(results, name):
 
 
 def flat_timing(design, corners):
+    design.scale_parasitics(corners)
     sessions = []
     for corner in corners:
         for mode in MODES:
