@@ -153,3 +153,200 @@ cleanest check of the estimate. ``correlate.py chip`` read it as below.
 The mean gap is inside 0.1 ns and the check passes. The slew column read 52
 violations in the estimate and 48 at sign-off, nearly all on pad pins that
 face the board.
+
+5. Lane views against flat timing, run R1
+=========================================
+
+On run R1, ``make flat-timing`` failed in shift mode at the fast corner. The
+worst setup path runs from the ``scan_en`` port into the scan enable of a
+register-file clock gate in lane 1, and it read 16.179 ns flat against
+16.278 ns on the lane's views. The figures below are from the R1 databases,
+views regenerated at commit 6db909f, with the check of commit f0670f8.
+
+5.1 Cause
+---------
+
+The flat and view reports of that path at the fast corner are excerpted
+below. Both reach the lane's data pin at 23.661 ns. Flat, the data then
+takes 0.710 ns to the clock gate, and the gate's clock arrives 0.335 ns after
+the view's clock pin. With 0.135 ns of library setup, the lane needs
+0.509 ns between its two pins, where the view gives 0.410 ns.
+
+.. code-block:: text
+
+   flat
+     0.0641  0.0118  23.6616 v u_core.u_lane1/input84/A (sg13g2_buf_2)
+     0.3333  0.0626  24.3712 v u_core.u_lane1/u_regfile.g_register[12].u_gate.u_cell/SCE (sg13g2_slgcp_1)
+     0.0157  0.0025  40.9093 ^ u_core.u_lane1/u_regfile.g_register[12].u_gate.u_cell/CLK (sg13g2_slgcp_1)
+                    -0.1346  40.5498   library setup time
+                             16.1786   slack (MET)
+   views
+     0.0635  0.0113  23.6609 v u_core.u_lane1/scan_en (gomera_lane)
+     0.0337  0.0078  40.5740 ^ u_core.u_lane1/clk (gomera_lane)
+                    -0.4100  39.9390   library setup time
+                             16.2781   slack (MET)
+
+The view's setup value is that same clock gate check, taken without the
+derates. The lane timed alone on the view's SPEF with its flow SDC gives
+0.4579 ns for a falling ``scan_en``, and 0.4100 ns with the derates set to
+1.0. ``write_timing_model`` returns the same view with the SDC's derates,
+with derates of 1.0 and with a late derate of 2.0. The chip derates the
+view's delay arcs, but no derate reaches its setup and hold values, so every
+check of a lane input read short by 5% of the lane's data delay and clock
+latency behind it.
+
+The check added a second difference. The views are written from the lane's
+extraction with the capacitance scaled as sign-off scales it (0.88 at the
+fast corner, 1.12 at the slow one), while the flat session read the lane's
+SPEF unscaled. Flat timing with the lane's SPEF at 0.88 reads 16.2186 ns on
+the same path. The 0.099 ns at the fast corner therefore splits as shown
+below.
+
+.. list-table:: Gap on the scan_en path, fast corner, run R1
+   :header-rows: 1
+
+   * - Source
+     - Part of the gap (ns)
+   * - view checks written without the derates
+     - 0.048
+   * - lane wire capacitance 1.00 flat against 0.88 in the views
+     - 0.040
+   * - input slew and clock pin load of the view
+     - 0.011
+
+At the slow corner the two effects have opposite signs. The derates are
+worth 0.117 ns on the views there, and the flat lane's lower capacitance gave
+back 0.105 ns, so R1 read only 0.041 ns apart.
+
+5.2 Fix
+-------
+
+``flow/views.tcl`` now writes each setup and hold value of a lane input again
+from the same session's derated timing, after ``write_timing_model``. Every
+data input is given zero input delay and the clock no uncertainty, so a setup
+value is the period less the input's setup slack and a hold value is its hold
+slack negated. With the derates at 1.0 the same steps reproduce all 640
+values of the model within the last printed digit. The regenerated views
+differ from R1's in those 640 values alone, and the LEF is unchanged. The
+values rise by 0.034 to 0.100 ns at the fast corner, 0.049 to 0.150 ns at the
+typical one and 0.078 to 0.242 ns at the slow one. The ``scan_en`` setup at
+the fast corner is now 0.4579 ns.
+
+``make flat-timing`` now reads both levels' SPEFs with sign-off's capacitance
+scale in all three of its sessions. Its views session then reads what
+sign-off reads. With R1's own views it gives 16.314 ns in shift mode at the
+fast corner, where R1's sign-off reported 16.313 ns. Neither fix passes
+alone, as the table below shows for shift-mode setup.
+
+.. list-table:: Shift-mode setup, chip scope, flat against views (ns)
+   :header-rows: 1
+
+   * - Case
+     - Slow
+     - Fast
+   * - run R1
+     - 14.833 against 14.875 (-0.041)
+     - 16.179 against 16.278 (-0.099)
+   * - views regenerated, check unchanged
+     - 14.833 against 14.758 (+0.076)
+     - 16.179 against 16.230 (-0.052)
+   * - R1 views, check scaled
+     - 14.645 against 14.796 (-0.151)
+     - 16.256 against 16.314 (-0.058)
+   * - views regenerated, check scaled
+     - 14.645 against 14.679 (-0.034)
+     - 16.256 against 16.266 (-0.010)
+
+5.3 Result
+----------
+
+With both changes the check passes in 105 s. The chip scope of each mode is
+listed below, first for run R1 and then for the regenerated views. The
+hierarchical figure is the lower of the lane alone and the chip on views.
+Mode mbist reads as func at every row.
+
+.. list-table:: Flat timing, chip scope (ns)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - R1 flat
+     - R1 hierarchical
+     - Flat
+     - Hierarchical
+     - Difference
+   * - func, slow, setup
+     - 0.193
+     - 0.193
+     - 0.076
+     - 0.114
+     - -0.038
+   * - func, slow, hold
+     - 0.079
+     - 0.079
+     - 0.111
+     - 0.111
+     - 0.000
+   * - func, fast, setup
+     - 4.261
+     - 4.261
+     - 4.280
+     - 4.280
+     - 0.000
+   * - func, fast, hold
+     - 0.039
+     - 0.039
+     - 0.024
+     - 0.024
+     - 0.000
+   * - shift, slow, setup
+     - 14.833
+     - 14.875
+     - 14.645
+     - 14.679
+     - -0.034
+   * - shift, slow, hold
+     - 0.079
+     - 0.079
+     - 0.111
+     - 0.111
+     - 0.000
+   * - shift, fast, setup
+     - 16.179
+     - 16.278
+     - 16.256
+     - 16.266
+     - -0.010
+   * - shift, fast, hold
+     - 0.005
+     - 0.005
+     - 0.024
+     - 0.024
+     - 0.000
+
+The lane scope stays within 0.009 ns in every row. The flat func setup at
+the slow corner drops from 0.193 to 0.076 ns because the flat session now
+carries 12% more wire capacitance. Its worst path runs from
+``u_core.u_lsu.s_select1`` into ``load_return_data[28]`` of lane 1.
+
+5.4 Open
+--------
+
+That func path shows what the views still leave out. It reads 0.076 ns flat
+and 0.133 ns on the regenerated views, 0.057 ns apart (about 0.230 ns with
+R1's setup value of that pin). The
+view's checks are scalars written for a ``sg13g2_buf_4`` driving the input,
+while the chip reaches the lane's ``input68`` buffer with a 0.251 ns slew.
+The view's clock pin also loads ``clock_balance_657`` with the lane's whole
+clock net as one capacitance, which puts the lane's clock 0.018 ns later than
+flat at the slow corner. The check compares worst slacks only, so it passes,
+because the views' worst path lies elsewhere (0.116 ns, an SRAM read into the
+LSU).
+
+The chip was not rebuilt on the new views, and sign-off, the hand-off and
+the reports were not run again. The typical view was regenerated but is not
+timed by the check, which has no typical corner. The lane itself needs no
+rerun, since its databases and LEF are unchanged. Every chip stage from
+synthesis on times the lanes by these views, so make rebuilds the chip from
+``gomera-synth``. Short of that, sign-off, the hand-off and the reports can
+be run again on the R1 chip with the new views, because only the check
+values of the lane's inputs moved.
