@@ -162,10 +162,11 @@ $(GOMERA_GPL_ODB): $(GOMERA_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan.tcl $(FLOW
 $(GOMERA_PLACED_ODB): $(GOMERA_GPL_ODB)
 	$(GOMERA_ORFS) $(PLACE_STEPS)
 
-$(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS) $(FLOW_DIR)/gomera/clock_balance.tcl $(FLOW_DIR)/gomera/clock_tree.tcl
+$(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS) $(FLOW_DIR)/gomera/clock_balance.tcl $(FLOW_DIR)/gomera/clock_tree.tcl \
+                             $(FLOW_DIR)/gomera/route_capacity.tcl
 	$(GOMERA_ORFS) do-cts
 
-$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl
+$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl $(FLOW_DIR)/gomera/route_capacity.tcl
 	$(GOMERA_ORFS) do-5_1_grt
 
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb

@@ -12,14 +12,32 @@ if {![info exists ::clock_region_roots] || ![info exists ::clock_parked]} {
   error "clock_balance: the trunk and regions of clock_tree.tcl are not in this session"
 }
 
-# Clock nets are timed with the kit's clock wire RC from here to the end of
-# the stage. The flow's fitted wire RC stands for signal nets on the lower
+# Where the stage estimates placement wires, clock nets are timed with the
+# kit's clock wire RC. The flow's fitted wire RC stands for signal nets on the lower
 # metals. On the tree of run C8 it read the region means 0.19 to 0.52 ns
 # later than flat timing of the routed tree, and the kit's figures came
 # within 0.17 ns of it.
 foreach scene [sta::scenes] {
   set_wire_rc -corner $scene -clock -resistance 2.48603e-3 -capacitance 1.44812e-4
 }
+
+# ============================================================================
+# Global-route wires
+# ============================================================================
+
+# Global routing takes the region chains that cross the SRAM rows far round
+# the rows, since the SRAM covers leave little TopMetal1 capacity over them.
+# In run R1 the chain of region channel_0_1 ran 1,225 um for a 351 um span
+# and carried 0.246 pF, so the region came 0.29 ns after the others and set
+# the flat skew of 0.666 ns. The tree is therefore balanced on a global route
+# of the whole chip with the routing stage's capacity, and the nets changed
+# by each round are routed again before they are measured. The stage has no
+# routing layers of its own, so config.mk's range is set here.
+set_routing_layers -signal Metal2-TopMetal2
+source $::env(GOMERA_FLOW)/gomera/route_capacity.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+global_route -start_incremental
 
 proc pin_arrival {pin} {
   set arrival [get_property [get_pins [get_name_of $pin]] arrival_max_rise]
@@ -64,9 +82,15 @@ proc distance {box x y} {
 # and a chain of 15 stacks on one spot. They are legalized before every
 # measurement, because the legalizer spreads such a chain over tens of
 # microns, which put SRAM pins up to 0.11 ns later than measured.
+proc reroute {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 proc legalize {} {
   detailed_placement
-  estimate_parasitics -placement
+  reroute
 }
 
 proc insert_ahead {pin cell} {
@@ -206,7 +230,7 @@ foreach pin $lone {
     puts "clock_balance: no leaf net near [get_name_of $pin]"
   }
 }
-estimate_parasitics -placement
+reroute
 puts "clock_balance: [llength $lone] registers on branch nets, $moved moved to leaf nets"
 puts [format "clock_balance: trunk end at %.3f ns" [pin_arrival [net_driver $::clock_trunk]]]
 
@@ -405,7 +429,7 @@ foreach pin $parked_pins {
     $pin connect $::clock_trunk
   }
 }
-estimate_parasitics -placement
+reroute
 
 set goals {}
 foreach pin $parked_pins {
@@ -544,3 +568,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock_balance: $kept delay buffers"
 
 legalize
+global_route -end_incremental
+estimate_parasitics -placement
