@@ -357,3 +357,93 @@ Not run: detailed routing, the ECO and final stages, ``make clock-tree`` on
 a routed SPEF, sign-off's ``clocks`` check, and flat timing. The lane was not
 rebuilt, and the tree builder's own trees, the trunk and the split in
 ``flow/post_cts.tcl`` are unchanged.
+
+Clock balancing on a global route (R1 placement)
+================================================
+
+Run R1's routed chip read 0.666 ns of flat skew at the slow corner against
+the limit of 0.6 ns. The latest registers were those of region
+``channel_0_1`` (mean 3.211 ns, against 2.84 to 3.02 ns for the other
+regions), and the earliest were lane flops (2.570 ns).
+
+Cause
+-----
+
+The region's chain runs from the trunk at x = 1,435 um straight down over
+the D-cache tag and data rows. Global routing found no path for it over the
+rows on TopMetal1 and took it east round the rows' end on Metal5 and
+Metal4, as the layer lengths of the routed net show below. The balancing
+had timed the chain on placement wires, where it is 351 um long.
+
+::
+
+    net                         span (um)   routed wire (um)              routed pF
+    clock_channel_0_1_net_0       6 x 351   Metal5 790, Metal4 415, M3 20   0.246
+    clock_channel_0_0_net_0       6 x 336   Metal5 622, Metal4 335          0.173
+    clock_trunk_net_4           350 x   0   Metal5 346                      0.104
+
+A global route of R1's tree stage with the clock nets held to TopMetal1
+and TopMetal2 still sent the chain round the rows, while the same route
+without the SRAM covers took it over them on TopMetal1. The covers are
+needed for detailed routing (section on routing of the chip), so the
+detours stay.
+
+Fix
+---
+
+``flow/gomera/clock_balance.tcl`` now routes the whole chip globally, with
+the routing stage's capacity and SRAM covers (``flow/gomera/route_capacity.tcl``,
+shared with ``flow/gomera/global_route.tcl``), before it measures the tree,
+and times the balancing on global-route parasitics. After each round of
+delay buffers the changed nets are routed again incrementally and the wires
+estimated again. The region ``channel_0_1`` now measures 2.771 ns before
+balancing and gets 2 delay buffers instead of 3.
+
+Results
+-------
+
+The tree and global-route stages were run again on R1's placed database
+and lane views with the flow of commit af488e2. The flat figures below are
+those of ``scripts/flat_sta/clock_tree.tcl`` on the global-route stage's
+netlist and typical global-route SPEF, the same reading for both trees. On
+R1 that reading gave 0.682 ns where the routed SPEF gave 0.666 ns.
+
+.. list-table:: Tree of run R1 and the tree balanced on a global route
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Run R1
+     - Balanced on global route
+   * - Flat skew, global-route estimate
+     - slow / fast
+     - 0.682 / 0.462 ns
+     - 0.557 / 0.339 ns
+   * - Largest insertion, global-route estimate
+     - slow / fast
+     - 3.356 / 1.707 ns
+     - 3.288 / 1.614 ns
+   * - Earliest sink, slow
+     -
+     - lane flop, 2.674 ns
+     - I-cache data SRAM pin, 2.731 ns
+   * - Latest sink, slow
+     -
+     - ``u_memctl.line_data[5]``, 3.356 ns
+     - ``u_lsu.rd_word[3][33]``, 3.288 ns
+   * - Delay buffers kept by the balancing
+     -
+     - 600
+     - 826
+   * - Setup WNS after repair at global route
+     - worst
+     - -0.415 ns
+     - -0.418 ns
+
+The tree stage took 7.1 minutes at four threads with the global route,
+against 7.6 minutes at eight threads without it. The latest sinks are now
+the LSU's gated read registers, 0.28 ns after the register mean.
+
+Not run on this placement: detailed routing, the ECO stage and
+``make clock-tree`` on a routed SPEF. Those figures come from the next full
+run.
