@@ -231,7 +231,11 @@ def plain_sdf(sdf, corner, plain, level):
     untimed = {instance.strip() for kind, instance in cells if instance.strip() and (UNTIMED.match(kind) or LANE.match(kind))}
     lanes = {instance.strip() for kind, instance in cells if instance.strip() and LANE.match(kind)}
     timed = {instance.strip() for kind, instance in cells} - untimed
-    lags = hold_lags(text)
+
+    # The lane's limits in the chip's SDF come from its timing model, and the
+    # flops inside each simulated lane already take their own, so only the
+    # limits of timed kit cells are added.
+    lags = {pin: lag for pin, lag in hold_lags(text).items() if pin.rsplit("/", 1)[0] in timed}
     lagged = set()
 
     kept = []
