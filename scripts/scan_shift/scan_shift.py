@@ -146,6 +146,70 @@ def plain_netlist(netlist):
     return plain
 
 
+# Icarus 13 puts the wires from one driver into bit-selected input ports of
+# more than one instance all on one of those ports, one after another, and
+# reports a later wire into that port as "Could not find intermodpath".
+# The lane's vector ports are therefore split into scalar ports named like
+# the plain bits (state_write_data[10] becomes state_write_data_5b10_5d), in
+# the lane's netlist, in the lane instances of the chip and in both SDFs.
+PORT_VECTOR = re.compile(r"^([ \t]*)(input|output|inout)[ \t]+\[(\d+):(\d+)\][ \t]+(\w+)[ \t]*;", re.MULTILINE)
+CONNECTION  = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)")
+
+
+def port_bits(text):
+    bits = {}
+    for _indent, _direction, msb, lsb, name in PORT_VECTOR.findall(text):
+        msb, lsb = int(msb), int(lsb)
+        step = -1 if msb >= lsb else 1
+        bits[name] = [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+    return bits
+
+
+def scalar_ports(lane, chip=None):
+    text = lane.read_text()
+    bits = port_bits(text)
+    scalars = {plain_name(bit) for names in bits.values() for bit in names}
+    if scalars & set(re.findall(r"[A-Za-z_][\w$]*", text)):
+        raise CheckError(f"{lane}: scalar port names collide")
+
+    def split(name):
+        return ",\n    ".join(map(plain_name, bits.get(name, [name])))
+
+    head, body = text.split(");", 1)
+    head = re.sub(r"\b\w+\b", lambda match: split(match.group(0)), head)
+    body = PORT_VECTOR.sub(lambda match: f"{match.group(1)}{match.group(2)} {split(match.group(5))};", body)
+    body = re.sub(r"\b(\w+)\[\d+\]", lambda match: plain_name(match.group(0)) if match.group(1) in bits else match.group(0), body)
+    whole = [name for name in bits if re.search(rf"\b{name}\b", body)]
+    if whole:
+        raise CheckError(f"{lane}: port {whole[0]} is used as a whole vector")
+    lane.write_text(head + ");" + body)
+    if chip:
+        chip.write_text(scalar_connections(chip, bits))
+    return bits
+
+
+def scalar_connections(chip, bits):
+    text = chip.read_text()
+    vectors = {name for _kind, name in re.findall(r"^\s*(wire|input|output|inout)\s+\[\d+:\d+\]\s+(\w+)", text, re.MULTILINE)}
+
+    def connection(match):
+        name, value = match.groups()
+        if name not in bits:
+            return match.group(0)
+        items = [item.strip() for item in value.strip("{}").split(",")]
+        if len(items) != len(bits[name]) or any(item in vectors or not item for item in items):
+            raise CheckError(f"{chip}: lane port {name} is not connected bit by bit: {value[:60]}")
+        return ",\n    ".join(f".{plain_name(bit)}({item})" for bit, item in zip(bits[name], items))
+
+    def instance(match):
+        return CONNECTION.sub(connection, match.group(0))
+
+    text, count = re.subn(r"^\s*gomera_lane\s+\w+\s*\(.*?\);", instance, text, flags=re.MULTILINE | re.DOTALL)
+    if count == 0:
+        raise CheckError(f"{chip}: no lane instance")
+    return text
+
+
 SDF_ESCAPED = re.compile(r"(?:[A-Za-z0-9_$]|\\.)*\\.(?:[A-Za-z0-9_$]|\\.)*")
 SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 
@@ -173,10 +237,10 @@ SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 # The SRAM and lane entries of the chip's SDF are dropped. Their models have
 # no specify block, and Icarus stops reading the whole SDF at the first SRAM
 # entry (bit-selected IOPATH pins). The wires to and from the lanes' pins are
-# kept, since Icarus annotates a wire at a module's port, and so are the
-# lane's wires from its shift ports (clk to its root buffers, 0.09 ns at the
-# fast corner, scan_in, scan_out, scan_en, rst_n). Its other ports are left
-# open by the lane's bench, where Icarus finds no net for their wires. Wires
+# kept, since Icarus annotates a wire at a scalar port of a module, and so
+# are the lane's wires from its shift ports (clk to its root buffers, 0.09 ns
+# at the fast corner, scan_in, scan_out, scan_en, rst_n). Its other ports are
+# left open by the lane's bench, where Icarus finds no net for their wires. Wires
 # to the SRAMs and to cells without an entry (bond pads, antenna diodes) are
 # dropped, and so are the chip's wires from its ports to the pads, which have
 # no length.
@@ -238,6 +302,12 @@ def plain_sdf(sdf, corner, plain, level):
     lags = {pin: lag for pin, lag in hold_lags(text).items() if pin.rsplit("/", 1)[0] in timed}
     lagged = set()
 
+    def scalar_pin(end):
+        instance, _, pin = end.rpartition("/")
+        if instance in lanes or not instance and level == "lane":
+            return f"{instance}/{plain_name(pin)}" if instance else plain_name(pin)
+        return end
+
     kept = []
     block = []
     depth = 0
@@ -261,7 +331,7 @@ def plain_sdf(sdf, corner, plain, level):
         if re.match(r"\((VOLTAGE|PROCESS|TEMPERATURE)\b", stripped):
             continue
         if stripped.startswith("(INTERCONNECT"):
-            source, sink = stripped.split()[1:3]
+            source, sink = map(scalar_pin, stripped.split()[1:3])
             ends = [end.rsplit("/", 1)[0] for end in (source, sink) if "/" in end]
             ports = {end for end in (source, sink) if "/" not in end}
             if not ends or not set(ends) <= timed | lanes or not ports <= SHIFT_PORTS[level]:
@@ -275,6 +345,8 @@ def plain_sdf(sdf, corner, plain, level):
             if sink in lags:
                 delays = [delay + lag for delay, lag in zip(delays, lags[sink])]
                 lagged.add(sink)
+            if "[" in source + sink:
+                raise CheckError(f"{sdf}: wire at a bit-selected pin, {source} to {sink}")
             indent = line[:len(line) - len(line.lstrip())]
             lines.append(f"{indent}(INTERCONNECT {source} {sink} " + " ".join(f"({delay:.4f})" for delay in delays[:2]) + ")")
             continue
@@ -448,6 +520,7 @@ def main():
                 continue
 
             plain = [plain_netlist(netlist) for netlist in netlists]
+            scalar_ports(plain[-1], plain[0] if level == "gomera" else None)
             for corner in options.timed:
                 level_start = time.time()
                 sdfs = {}
