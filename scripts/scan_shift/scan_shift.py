@@ -237,10 +237,11 @@ SDF_TRIPLE  = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
 # The SRAM and lane entries of the chip's SDF are dropped. Their models have
 # no specify block, and Icarus stops reading the whole SDF at the first SRAM
 # entry (bit-selected IOPATH pins). The wires to and from the lanes' pins are
-# kept, since Icarus annotates a wire at a scalar port of a module, and so
-# are the lane's wires from its shift ports (clk to its root buffers, 0.09 ns
-# at the fast corner, scan_in, scan_out, scan_en, rst_n). Its other ports are
-# left open by the lane's bench, where Icarus finds no net for their wires. Wires
+# kept, since Icarus annotates a wire at a scalar port of a module. In the
+# chip, the lane's own wires from every port are kept as well. The lane's
+# bench drives only its shift ports (clk to its root buffers, 0.09 ns at the
+# fast corner, scan_in, scan_out, scan_en, rst_n) and leaves the others open,
+# where Icarus finds no net for their wires, so there only those are kept. Wires
 # to the SRAMs and to cells without an entry (bond pads, antenna diodes) are
 # dropped, and so are the chip's wires from its ports to the pads, which have
 # no length.
@@ -277,7 +278,7 @@ def hold_lags(text):
     return {key: [value or 0.0 for value in lag] for key, lag in lags.items()}
 
 
-def plain_sdf(sdf, corner, plain, level):
+def plain_sdf(sdf, corner, plain, level, every_port=False):
     pick = CORNERS[corner][4]
     dropped = 0
     largest = 0.0
@@ -334,7 +335,7 @@ def plain_sdf(sdf, corner, plain, level):
             source, sink = map(scalar_pin, stripped.split()[1:3])
             ends = [end.rsplit("/", 1)[0] for end in (source, sink) if "/" in end]
             ports = {end for end in (source, sink) if "/" not in end}
-            if not ends or not set(ends) <= timed | lanes or not ports <= SHIFT_PORTS[level]:
+            if not ends or not set(ends) <= timed | lanes or not (every_port or ports <= SHIFT_PORTS[level]):
                 dropped += 1
                 largest = max([largest] + [float(text) for text in re.findall(r"-?\d+\.\d+", stripped)])
                 continue
@@ -528,7 +529,7 @@ def main():
                     spef = Path(spefs[part]) if spefs[part] else signoff_spef(part, corner)
                     sdf = write_sdf(part, corner, spef, work)
                     sdfs[part] = work / f"{part}_{corner}.sdf"
-                    dropped, largest, lagged, unlagged = plain_sdf(sdf, corner, sdfs[part], part)
+                    dropped, largest, lagged, unlagged = plain_sdf(sdf, corner, sdfs[part], part, every_port=part != level)
                     print(f"{part}: {corner} SDF, {dropped} pad enable arcs and wires to ports, SRAMs and bond pads dropped, "
                           f"the largest {largest:.4f} ns; negative hold limits on the wires into {lagged} pins, "
                           f"{len(unlagged)} pins without a wire{': ' + ' '.join(unlagged[:5]) if unlagged else ''}")
