@@ -23,9 +23,11 @@ scan-shift-timed:
 # The timed check must fail on a hold miss and pass where hold is just met:
 # three flops with a late middle clock (seconds), then the lane's chain at the
 # fast corner with the clock of its middle scan flop 1 ns late in a copy of
-# the lane's SDF (about 11 minutes)
+# the lane's SDF (about 11 minutes). The port case must time one driver's
+# wires into all three lanes, each on its own lane (seconds).
 scan-shift-timed-cases:
 	python3 $(CHECKS_ROOT)/tests/cases/scan_hold_case.py --work $(CHECKS_BUILD)/scan_hold_case
+	python3 $(CHECKS_ROOT)/tests/cases/scan_port_case.py --work $(CHECKS_BUILD)/scan_port_case
 	! python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py lane --timed fast --late-clock 1.0 \
 	  --work $(CHECKS_BUILD)/scan_shift_late_clock > $(CHECKS_BUILD)/scan_shift_late_clock.log
 	grep -m 3 "SCAN FAIL\|late" $(CHECKS_BUILD)/scan_shift_late_clock.log
