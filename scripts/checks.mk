@@ -15,10 +15,15 @@ scan-shift:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py --work $(CHECKS_BUILD)/scan_shift
 
 # The chip's four chains on SDF of both final databases, hold at the fast
-# corner and the output strobe at the slow one
+# corner and the output strobe at the slow one. Each corner takes over an
+# hour in the simulator, so the two run side by side.
+SCAN_SHIFT = python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py
+
 scan-shift-timed:
-	python3 $(CHECKS_ROOT)/scripts/scan_shift/scan_shift.py gomera --timed fast --timed slow \
-	  --work $(CHECKS_BUILD)/scan_shift_timed
+	$(SCAN_SHIFT) gomera --timed fast --work $(CHECKS_BUILD)/scan_shift_timed_fast & fast=$$!; \
+	slow=0; $(SCAN_SHIFT) gomera --timed slow --work $(CHECKS_BUILD)/scan_shift_timed_slow || slow=$$?; \
+	wait $$fast && fast=0 || fast=$$?; \
+	echo "scan-shift-timed: fast exit $$fast, slow exit $$slow"; test $$fast -eq 0 -a $$slow -eq 0
 
 # The timed check must fail on a hold miss and pass where hold is just met:
 # three flops with a late middle clock (seconds), then the lane's chain at the
