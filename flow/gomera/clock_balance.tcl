@@ -93,6 +93,19 @@ proc legalize {} {
   reroute
 }
 
+# Incremental routing took new tap chains straight over the SRAM rows on
+# TopMetal1, where the full route of the next stage takes them round the
+# rows. In run R2 the LSU read gate's chain measured 0.3 ns early here and
+# its registers came out 0.45 ns after the others once routed. The chip is
+# therefore routed again in full once new chains are built.
+proc route_again {} {
+  detailed_placement
+  global_route -end_incremental
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 proc insert_ahead {pin cell} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -324,7 +337,11 @@ proc balance_pins {goals {tapped 0}} {
     }
     lappend items [list $pin $goal [list pin_arrival $pin] $source]
   }
-  legalize
+  if {$tapped} {
+    legalize
+  } else {
+    route_again
+  }
   set before [lmap item $items {pin_arrival [lindex $item 0]}]
   foreach item $items start $before result [delay_to_goals $items] {
     lassign $item pin goal measure source
@@ -366,7 +383,7 @@ foreach pin $parked_pins {
     lappend lane_pins $pin
   }
 }
-legalize
+route_again
 set lane_floor -inf
 foreach pin $lane_pins {
   set lane_floor [expr {max($lane_floor, [pin_arrival $pin] + $lane_latency)}]
