@@ -447,3 +447,52 @@ the LSU's gated read registers, 0.28 ns after the register mean.
 Not run on this placement: detailed routing, the ECO stage and
 ``make clock-tree`` on a routed SPEF. Those figures come from the next full
 run.
+
+Full routes after new taps (runs R2 and R3)
+===========================================
+
+Run R2 built the chip from a clean checkout with the balancing above (tree
+stage at commit af488e2). Its regions came out within 0.2 ns of each other
+once routed, but the registers behind the LSU read gate came 0.45 ns after
+the rest, and ``make clock-tree`` read 1.036 ns of flat skew at the slow
+corner (fast 0.570 ns).
+
+::
+
+    clock-tree: slow  insertion min 2.427  max 3.463  mean 2.847 ns  skew 1.036 ns
+    clock-tree: slow  latest   u_core.u_lsu.rd_word[1][28]$_DFF_PN0_/CLK 3.463 ns
+
+The gate's tap chain is built during the balancing, after the first global
+route, so only the incremental route saw it. That route took the chain's two
+nets straight down over the I-cache, tag and D-cache rows on TopMetal1
+(guides 14 um wide for spans of 340 and 359 um in the tree stage's
+database), while the full route of the next stage took them round the rows
+(338 and 418 um wide) and the routed nets carried 0.196 and 0.306 pF. The
+gate therefore measured about 0.3 ns early in the balancing, which added
+delay ahead of it and at its leaves.
+
+The balancing now routes the whole chip again after each set of new tap
+chains (the lanes, the clock gates and the SRAM pins), and keeps the
+incremental route for the delay buffers only (commit 7b8c56e). Run R3 took
+run R2's placed database through the tree stage again with that change. The
+LSU read gate then measured 2.177 ns against its goal of 2.022 ns and took
+no delay buffer. The tree stage took 13.2 minutes at eight threads.
+
+.. list-table:: Tree of run R3 on its global-route estimate
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Run R3
+   * - Flat skew, global-route estimate
+     - slow / fast
+     - 0.500 / 0.284 ns
+   * - Latest sink, slow
+     -
+     - ``u_lane1/u_execute.data_wdata[20]``, 3.123 ns
+   * - Earliest sink, slow
+     -
+     - D-cache data SRAM pin, 2.623 ns
+   * - LSU registers, slow
+     -
+     - 2.789 to 3.015 ns

@@ -350,3 +350,42 @@ synthesis on times the lanes by these views, so make rebuilds the chip from
 ``gomera-synth``. Short of that, sign-off, the hand-off and the reports can
 be run again on the R1 chip with the new views, because only the check
 values of the lane's inputs moved.
+
+6. Agreement on run R2
+======================
+
+``make correlation`` was run on run R2's databases (both levels built at
+commit af488e2 from a clean checkout). Both final databases passed the ECO
+stage, so the worst paths at sign-off are not those of the estimate.
+
+.. list-table:: Run R2 against sign-off, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Level and stage
+     - Flow WNS
+     - Sign-off WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - lane, global route (estimate)
+     - -0.164
+     - +0.101
+     - +0.435 (16 of 20 found)
+     - +0.865, -0.270
+   * - chip, global route (estimate)
+     - -1.000
+     - +0.091
+     - -0.216 (20 of 20 found)
+     - -0.039, -1.146
+   * - chip, after routing (ECO stage's extraction, before and after)
+     - -0.696, +0.091
+     - +0.091
+     - not computed
+     - not computed
+
+Both levels fail the 0.1 ns aim. The lane's estimate is that of run L8 (the
+lane's inputs have not changed since), and its gap grew from 0.107 ns
+because the ECO stage mended the paths that the estimate reads worst. On the
+chip the estimate is pessimistic: the routed database read -0.696 ns before
+the ECO stage and the global-route estimate -1.000 ns, on I-cache paths
+whose long single-strength stages the ECO stage buffered. After its reroute
+the ECO stage's own extraction gave +0.091 ns, the figure of sign-off.
