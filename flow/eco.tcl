@@ -232,12 +232,12 @@ puts "eco.tcl: $marker_count router markers on [dict size $marked] signal nets"
 # 116 fF took 1.42 ns (-0.403 ns), and on the chip of run C8 an
 # sg13g2_nor2b_2 on 215 fF took 1.19 ns (-0.251 ns). Each stage that drives
 # over 30 fF and takes over 0.25 ns, on a slow-corner path within the setup
-# margin of 0.1 ns, gets an sg13g2_buf_8 at its driver, so that the gate
+# margin, gets an sg13g2_buf_8 at its driver, so that the gate
 # drives only the buffer.
 proc long_stages {} {
   sta::redirect_string_begin
   report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max 0.1 -fields {fanout capacitance slew} -digits 4 -no_line_splits
+    -slack_max $::eco_setup_margin -fields {fanout capacitance slew} -digits 4 -no_line_splits
   set text [sta::redirect_string_end]
   set stages {}
   foreach line [split $text "\n"] {
@@ -374,6 +374,12 @@ destroy_wires $marked
 # aside, and one of its sg13g2_buf_1 drove 244 fF on a lane output (run E1),
 # so the smallest buffer is left out here.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Setup margin of the sizing, the long-stage search and hold repair
+set ::eco_setup_margin 0.1
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set ::eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
 source $::env(GOMERA_FLOW)/repair_rounds.tcl
 set held_clock_nets [::gomera_hold_clock_nets]
 repair_design
@@ -384,11 +390,11 @@ repair_design
 # a state-port path, which read -0.001 ns once routed.
 set long_buffers 0
 buffer_long_stages
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 if {[buffer_long_stages] > 0} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
-puts "eco.tcl: $long_buffers buffers after long stages on paths within 0.1 ns"
+puts "eco.tcl: $long_buffers buffers after long stages on paths within $::eco_setup_margin ns"
 
 # repair_design left single-strength drivers on 0.15 to 0.2 pF of wire over
 # the slew limit on the lane of run L8 (13 pins), so each net still over it
@@ -436,7 +442,7 @@ puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
 # A small margin covers the gap between this extraction and sign-off's,
 # since with none two fast-corner endpoints stayed at -0.038 ns (run E2).
 # Hold repair keeps the setup margin of the sizing.
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.02 -setup_margin $::eco_setup_margin -verbose
 ::gomera_release_nets $held_clock_nets
 
 set micron [$block getDbUnitsPerMicron]
