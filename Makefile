@@ -76,7 +76,10 @@ SIGNOFF_JOBS ?= 4
 signoff-lane: lane-final
 	signoff run signoff/gomera_lane.toml -j $(SIGNOFF_JOBS) --record
 
-signoff-gomera: gomera-final
+# The chip's LVS takes the lane as clean only from the lane's own sign-off
+# result. Run beside it (make -j2, run R2), the lane's run had emptied its
+# folder and the chip's LVS stopped on the lane, so the chip waits for it.
+signoff-gomera: gomera-final | signoff-lane
 	signoff run signoff/gomera.toml -j $(SIGNOFF_JOBS) --record
 
 # The sign-off command on both levels, then the project's own checks, each
