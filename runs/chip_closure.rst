@@ -281,3 +281,34 @@ figures of runs C8 and R1 are compared in the table below.
    * - DRC, LVS
      - DRC clean; LVS passed
      - DRC clean; LVS passed
+
+Runs R2, R3 and R4
+==================
+
+Run R2 built both levels from a clean checkout with the derated lane views
+and the clock balancing on a global route (lane at 5a30eb2, chip at
+af488e2, whose changes after 5a30eb2 touch only the chip's tree and route
+stages). Run R3 took R2's placed chip through the tree stage again with the
+full routes after new tap chains (7b8c56e), and run R4 took R3's routed
+chip through the ECO stage again with a setup margin of 0.2 ns (422c41e).
+The lane of all three runs is R2's.
+
+Cause and fix
+-------------
+
+With the derated views the chip's global route read -1.000 ns, against
+-0.415 ns in run R1. The worst paths run from the I-cache tag registers to
+``u_icache.invalidate_count``, through an ``sg13g2_nand2_2`` that drove
+0.196 pF with a 0.955 ns slew. The ECO stage's long-stage buffers mended
+it in run R2 (-0.696 to +0.091 ns after its reroute).
+
+Run R2's flat skew read 1.036 ns (``runs/clock_tree.rst``), which run R3
+mended. In run R3 the ECO stage's sizing reached +0.104 ns on its own
+estimate and -0.015 ns once its changes were routed, on one endpoint
+(``u_icache.invalidate_count[1]``). The chip's ECO stage now sizes to a
+margin of 0.2 ns.
+
+Run R2's chip sign-off stopped its LVS on the lane with "nothing shows that
+this macro is clean". Under ``make -j2 signoff`` the lane's sign-off had
+been started again beside the chip's and had emptied its folder. The chip's
+sign-off now waits for the lane's (71af780).

@@ -496,3 +496,22 @@ no delay buffer. The tree stage took 13.2 minutes at eight threads.
    * - LSU registers, slow
      -
      - 2.789 to 3.015 ns
+
+Routed, the tree of runs R3 and R4 (R4 is R3 after the ECO stage again)
+read as below in ``make clock-tree`` on the final database of run R4.
+
+::
+
+    clock-tree: slow  insertion min 2.406  max 3.017  mean 2.847 ns  skew 0.611 ns
+    clock-tree: slow  registers 2.688 to 3.017 ns, mean 2.847 ns
+    clock-tree: slow  SRAM pins 2.406 to 2.656 ns, -0.441 to -0.191 ns against the register mean
+    clock-tree: fast  insertion min 1.131  max 1.472  mean 1.342 ns  skew 0.342 ns
+
+The registers of the chip and the three lanes now lie within 0.329 ns of
+each other at the slow corner (0.666 ns wider in run R1), and the skew is
+set by the SRAM pins, which are aimed 0.3 ns before the register mean for
+the SRAMs' hold. The D-cache data SRAM ``u_dcache_data_w1b0`` came 0.441 ns
+before the mean, 0.14 ns earlier than aimed, so the check still fails, by
+0.011 ns. Its chain was timed on the global route, and routed it came out
+faster. Not done: a delay cell ahead of the two early D-cache pins in the
+ECO stage, which would move them towards their aim.
