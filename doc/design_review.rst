@@ -338,10 +338,11 @@ Throughput with no stall                        997.5 loads per kcycle    12.2
 
 The lane and chip of runs L6 and C6 were read as a block owner would hand
 them on. The findings are listed below with the failing case, the fix and
-the run or test that shows the result. Run R1 is the release run, both
-levels built by make in a clean checkout with an empty build folder and then
+the run or test that shows the result. Run R4 is the release run of release
+1.1 (runs R2 to R4 in runs/chip_closure.rst), and run R1 that of release 1.0,
+both built by make in a clean checkout with an empty build folder and then
 signed off by ``make signoff``; runs L8, C7 and C8 are the closure runs
-before it.
+before them.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -371,7 +372,7 @@ before it.
    * - F5
      - Flat skew 0.905 ns against 0.6 ns; clock-pin slew 374 ps on the voter's compare flops.
      - Own trunk to the register centroid, regions by channel, clock nets on Metal4 to TopMetal1, gates and regions padded to one target, SRAM pins 0.3 ns early.
-     - Run R1: sign-off clocks passes at both levels; make clock-tree reads insertion 3.236 ns and skew 0.666 ns at the slow corner (over 0.6 ns, fails) and 0.452 ns fast, against 1.187 ns in run C8. Causes found: repair's rebuffer cells on clock nets (26 in C8, now none), the balance timed on signal-wire RC, taps from the nearest source; what is left comes from clock chains that global routing detours round the SRAM rows (runs/clock_tree.rst). Open.
+     - Run R1: sign-off clocks passes at both levels; make clock-tree reads skew 0.666 ns slow, because global routing detours the clock chains that cross the SRAM rows. The balancing now runs on a global route of the chip and routes it again in full after new tap chains (af488e2, 7b8c56e; runs/clock_tree.rst). Run R4: registers within 0.329 ns at the slow corner, insertion 3.017 ns, skew 0.611 ns slow (over 0.6 ns by 0.011 ns, set by a D-cache SRAM pin 0.441 ns before the register mean where 0.3 ns was aimed) and 0.342 ns fast. Open.
    * - F6
      - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
      - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
@@ -379,11 +380,11 @@ before it.
    * - F7
      - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
      - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
-     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns with 53 buffers after long stages; chip +0.041 to +0.113 ns, four delay cells on the scan hops into the SCK flops). Run C8's reroute, which did not converge, now falls back to routing every signal net on the stage's guides; that fallback has not been needed since.
+     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns; chip +0.041 to +0.113 ns). Run R3: chip -0.619 ns before and -0.015 ns after at a margin of 0.1 ns; run R4, the chip at 0.2 ns: -0.619 to +0.119 ns, hold +0.026 ns fast, no router marker.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
-     - Runs C7, C8 and R1 were built on the final views of their lane (R1 on its own); sign-off macros passes on all three.
+     - Runs C7, C8 and R1 were built on the final views of their lane. From run R2 on the views' setup and hold values are taken from derated timing (they had left out the 5% derates), and the chip was built on them; sign-off macros passes.
    * - F9
      - The core ring was on TopMetal2 on the north and south sides only.
      - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.

@@ -92,9 +92,9 @@ The measured drop and power are listed below.
 =====================================  ==========  =======  =====
 Figure                                 Measured    Limit    Run
 =====================================  ==========  =======  =====
-Static IR drop, chip top               0.81%       2%       R1
-Static IR drop, inside a lane          0.085%      1%       R1
-Power, testbench workload, typical     187.3 mW    none     R1
+Static IR drop, chip top               0.80%       2%       R4
+Static IR drop, inside a lane          0.085%      1%       R4
+Power, testbench workload, typical     188.2 mW    none     R4
 =====================================  ==========  =======  =====
 
 The two drops add, so a lane cell sees at most about 0.9% of vdd against the
@@ -270,13 +270,13 @@ specification*, section 5).
 9. Not signed off
 =================
 
-Release 1.0 was built and judged in run R1 (*Gomera-LSU release 1.0*). The
+Release 1.1 was built and judged in run R4 (*Gomera-LSU release 1.1*). The
 lane passes the sign-off command, and the chip passes every check in all
 three modes at every corner except the load of its bidirectional bus pads.
 The open items that affect a user of the part are listed below, and
 ``signoff/pending`` holds the sign-off row.
 
-.. list-table:: Open items of release 1.0
+.. list-table:: Open items of release 1.1
    :header-rows: 1
    :widths: 24 36 40
 
@@ -285,17 +285,17 @@ The open items that affect a user of the part are listed below, and
      - Effect
    * - Bus pad load
      - 10.39 pF on the 22 pins ``mem_data[15:0]`` and ``mem_check[5:0]``
-       against the pad tables' 10 pF (run R1)
+       against the pad tables' 10 pF (run R4)
      - The board load of section 2 plus the pad's own 0.39 pF lies beyond
        the characterized range of the bidirectional pad, so its output delay
        at that load is extrapolated.
    * - Flat clock skew
-     - 0.666 ns at the slow corner against 0.6 ns, 0.452 ns at the fast
-       corner (run R1)
+     - 0.611 ns at the slow corner against 0.6 ns, 0.342 ns at the fast
+       corner (run R4)
      - Setup and hold are met at every corner with the tree as built; the
        miss is against the project's own skew target.
-   * - Timed scan shift
-     - every chain shifts correctly at the slow and fast corners, but the
-       simulation reports six SDF errors (run R1)
-     - The tester timing of section 8.2 is shown by static timing in shift
-       mode; the timed simulation is not clean.
+   * - Lane view accuracy
+     - shift-mode setup at the slow corner 0.067 ns apart flat and on the
+       lane views, at 14.9 ns of slack (run R4)
+     - A top-level user of the lane views sees the lanes' clock-gate
+       setup from ``scan_en`` up to 0.07 ns optimistic at that slew.

@@ -1,53 +1,56 @@
 =========================
-Gomera-LSU release 1.0
+Gomera-LSU release 1.1
 =========================
 
 1. Release
 ==========
 
-Release 1.0 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
-built and judged in run R1. Run R1 started from a clean checkout with an
-empty build folder. Both levels were built by make (``make gomera-final``,
-which builds the lane first), and then ``make signoff`` ran the sign-off
-command on each level, recording its figures, and the project's own checks.
-The release runs (``signoff run signoff/NAME.toml --release``) followed on
-the same build.
+Release 1.1 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
+built and judged in run R4. It follows release 1.0 (run R1, commit ecc1f5f),
+whose chip missed the flat clock skew and two other own checks. The lane is
+unchanged from release 1.0. The chip differs in its lane views, whose setup
+and hold values now carry the SDC's derates, in its clock balancing, which
+is timed on a global route, and in the ECO stage's setup margin.
 
-The checkout was moved forward between stages, and each stage's commit is
-given in the table below.
+Run R4 is made of three runs, each started from a clean checkout and built
+by make. Run R2 built both levels from an empty build folder. Run R3 took
+R2's placed chip through the tree stage and routing again, and run R4 took
+R3's routed chip through the ECO stage again. Then ``make signoff`` ran the
+sign-off command on each level, recording its figures, and the project's own
+checks. The commit of each stage is given in the table below. Each later
+commit changes only the stages built after it, and the records.
 
-.. list-table:: Commits of run R1
+.. list-table:: Commits of run R4
    :header-rows: 1
 
    * - Stage
      - Lane
      - Chip
-   * - Synthesis to detailed routing
-     - 39d6af3
-     - 011e43f
+   * - Synthesis to GDS, lane views
+     - 5a30eb2 (run R2)
+     - not applicable
+   * - Synthesis to placement
+     - not applicable
+     - af488e2 (run R2)
+   * - Tree stage to detailed routing
+     - not applicable
+     - 7b8c56e (run R3)
    * - ECO stage, final stage, GDS with seal ring and fill
-     - 828293a
-     - ecc1f5f
+     - 5a30eb2 (run R2)
+     - 422c41e (run R4)
    * - Sign-off and own checks
-     - ecc1f5f
-     - ecc1f5f
+     - 71af780
+     - 71af780
    * - Release run
-     - 600a2f0
-     - ecc1f5f
-
-The commits after 39d6af3 change the ECO stage, the lane's Metal2 fill, the
-chip's clock balance and the records, and those after 600a2f0 only the ECO
-stage's SCK step, the chip's rows of the pending list, the timed scan-shift
-check and the records. The lane's ECO stage was not run again
-at ecc1f5f, whose only change to the stage adds a step for the chip's SCK
-port, which the lane does not have.
+     - 71af780
+     - 71af780
 
 2. Sign-off verdicts
 ====================
 
 The verdicts below are the last lines that the sign-off command printed.
 
-.. list-table:: Verdicts of run R1
+.. list-table:: Verdicts of run R4
    :header-rows: 1
 
    * - Level
@@ -64,9 +67,9 @@ The verdicts below are the last lines that the sign-off command printed.
      - ``SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record``
    * - ``gomera``
      - ``--release``
-     - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
+     - not finished when this note was written (section 7)
 
-**The chip is not signed off.** Its one failing check is electrical, on the
+**The chip is not signed off.** Its one open check is electrical, on the
 capacitance of the 22 inout bus pads, which is the one sign-off row of
 ``signoff/pending``. Every other check passes in func, shift and mbist at
 the slow, typical and fast corners.
@@ -75,8 +78,8 @@ the slow, typical and fast corners.
 ================================
 
 The pending list holds one sign-off row, given below with its figures. Its
-other three rows, under the key ``checks``, are the project's own checks
-that fail on run R1 (section 5).
+other rows, under the key ``checks``, are the project's own checks that
+fail on run R4 (section 5).
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1
@@ -95,10 +98,10 @@ that fail on run R1 (section 5).
 4. Figures
 ==========
 
-The main figures of run R1 are listed below, as the sign-off command
+The main figures of run R4 are listed below, as the sign-off command
 recorded them in ``runs/signoff.csv``.
 
-.. list-table:: Figures of run R1
+.. list-table:: Figures of run R4
    :header-rows: 1
 
    * - Figure
@@ -106,28 +109,28 @@ recorded them in ``runs/signoff.csv``.
      - Chip
    * - Setup WNS, slow corner, func (ns)
      - +0.101
-     - +0.113
+     - +0.119
    * - Hold WNS, fast corner, every mode (ns)
      - +0.050
-     - +0.024
-   * - Clock latency, skew (ns), clock-pin slew at typical (ps)
-     - 1.650, 0.316, 65.2
-     - 2.987, 0.510, 56.5
+     - +0.026
+   * - Clock-pin slew at typical (ps)
+     - 65.2
+     - 66.4
    * - Synthesized cells
      - 16,706
      - 23,937 at the top
    * - Cell area (um2)
      - 289,622
-     - 536,113
+     - 535,324
    * - Die (um)
      - 520.32 by 740.88
      - 2,517.48 square
    * - Power, workload (mW)
      - 15.4
-     - 187.3
+     - 188.2
    * - IR drop (%)
      - 0.085
-     - 0.81
+     - 0.80
    * - DRC, LVS, antennas, router
      - clean
      - clean
@@ -136,9 +139,10 @@ recorded them in ``runs/signoff.csv``.
 =================
 
 ``make signoff`` ran the project's own checks on the same build after the
-sign-off command. The results are listed below.
+sign-off command. The results are listed below, with the checks run on the
+same build outside that target.
 
-.. list-table:: Own checks of run R1
+.. list-table:: Own checks of run R4
    :header-rows: 1
 
    * - Check
@@ -152,15 +156,17 @@ sign-off command. The results are listed below.
    * - ``utilization``
      - pass; 53.07% of the core in synthesized cells and SRAMs
    * - ``clock-tree``
-     - **fail**; flat skew 0.666 ns at the slow corner against 0.6 ns
-       (0.452 ns fast), insertion 3.236 ns
+     - **fail**; flat skew 0.611 ns at the slow corner against 0.6 ns
+       (0.342 ns fast), insertion 3.017 ns; the registers lie within
+       0.329 ns, and one D-cache SRAM's clock pins came 0.441 ns before the
+       register mean where 0.3 ns was aimed
    * - ``tm2-spacing``
      - pass; no TM2.bR violation
    * - ``flat-timing``
-     - **fail**; shift-mode setup at the fast corner reads 16.179 ns flat
-       and 16.278 ns on the lane views, 0.099 ns apart against 0.05 ns.
-       Every mode and corner meets timing flat (func setup +0.193 ns slow,
-       hold +0.039 ns fast; shift hold +0.005 ns fast)
+     - **fail**; shift-mode setup at the slow corner reads 14.888 ns flat
+       and 14.955 ns on the lane views, 0.067 ns apart against 0.05 ns.
+       Every mode and corner meets timing flat (func setup +0.119 ns slow,
+       hold +0.026 ns fast), and the other comparisons agree within 0.01 ns
    * - ``density-check``
      - pass; no density marker on the chip
    * - ``lane-density-check``
@@ -170,22 +176,21 @@ sign-off command. The results are listed below.
    * - ``mbist-sim``
      - pass; clean run and three planted faults on the final netlists
    * - ``scan-shift-timed``
-     - **fail**; all four chains shift 2,227 flops correctly at both the
-       slow and fast corners, but Icarus reported six SDF errors (an
-       interconnect from a voter register to a lane's ``state_write_data``
-       pin that it could not find), and the check fails on any SDF message
+     - pass; all four chains shift 2,227 flops correctly at the slow and
+       fast corners with no SDF message
 
 6. Hand-off
 ===========
 
 ``make handoff`` wrote the 24 views of both levels to ``build/handoff``
-from the final databases of run R1 (GDS with seal ring and fill, LEF,
+from the final databases of run R4 (GDS with seal ring and fill, LEF,
 Liberty at three corners written one corner a session, netlists with and
 without physical cells, SPEF per corner from sign-off's extraction rules,
-and one SDC per mode), with a manifest of sizes, checksums and the commits
-ecc1f5f (chip) and 828293a (lane). ``make handoff-check`` opened each view
-with the tool that reads it and passed on all 24. ``make reports`` wrote the
-per-mode timing, clock and IR reports, excerpted in ``runs/reports_R1.rst``.
+and one SDC per mode), with a manifest of sizes and checksums. The manifest
+names the checkout's commit at hand-off, 71af780; the stages were built at
+the commits of section 1. ``make handoff-check`` opened each view with the
+tool that reads it and passed on all 24. ``make reports`` wrote the
+per-mode timing, clock and IR reports, excerpted in ``runs/reports_R4.rst``.
 
 ``make mbist-sim`` ran the MBIST over SPI on the final netlists of both
 levels at zero delay: the clean run passes, and each of the three planted
@@ -193,11 +198,10 @@ faults on the netlist (a stuck bit in a D-cache data macro, a coupling fault
 in the D-cache tag, an address fault in the I-cache tag) sets exactly its
 macro's fail bit. ``make scan-shift`` shifted the four chip chains of 2,227
 flops and the lane's chain of 1,759 end to end at zero delay on the final
-netlists. ``make scan-shift-timed`` shifted all four chains
-correctly at the slow and fast corners on SDF from sign-off's extraction
-(outputs 3.48 to 4.46 ns after the clock at the fast corner, 8.52 to
-11.04 ns at the slow one), but fails on six SDF errors of the simulator,
-which are not resolved (section 5).
+netlists. ``make scan-shift-timed`` shifted all four chains correctly at
+the slow and fast corners on SDF from sign-off's extraction, with no
+simulator message (outputs 3.32 to 4.17 ns after the clock at the fast
+corner, 8.09 to 9.68 ns at the slow one; 73 and 74 minutes side by side).
 
 7. Not run
 ==========
@@ -205,13 +209,14 @@ which are not resolved (section 5).
 The items below were not run on the release build, or not in the form the
 release flow gives.
 
-* ``make signoff`` stopped its own checks at the first failure
-  (``clock-tree``); the remaining ones were run on the same build with
-  ``make -k``, as the target now does.
-* ``make correlation`` was not run on run R1.
-* The lane's ECO stage ran at 828293a and was not repeated at ecc1f5f (see
-  section 1).
-* The chip's first release run was started before ``make signoff`` had
-  recorded the chip's figures, and its record check compared them with run
-  C8's. The release run was repeated once they were recorded, and its
-  verdict is the one given in section 2.
+* The lane was built once, in run R2, and its release run is that lane's.
+  The chip's stages were built in three runs, as section 1 gives.
+* ``make correlation`` ran on run R2 (``runs/correlation.rst`` section 6),
+  not on run R4, whose lane is R2's and whose chip differs from R2's from
+  the tree stage on.
+* The lane's release run wrote its logs to a folder of its own
+  (``--out``), so that the chip's sign-off, which reads the lane's result,
+  could run meanwhile.
+* The chip's release run was started on the same build once ``make signoff``
+  had recorded the chip's figures, with its logs in a folder of its own. It
+  had not finished when this note was written, so its verdict is not given.

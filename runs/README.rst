@@ -240,6 +240,46 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 536,113
+   * - R2 lane
+     - lane
+     - 5a30eb2
+     - final, whole sign-off (same databases as R1's lane)
+     - +0.101
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 289,622
+   * - R2 chip
+     - chip (derated lane views)
+     - af488e2
+     - final, whole sign-off (LVS stopped on the lane, flat skew 1.036 ns)
+     - +0.091
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 534,094
+   * - R3 chip
+     - chip, R2 placed
+     - 7b8c56e
+     - final; ECO stage read -0.015 ns, not signed off
+     - -0.015 (ECO stage)
+     - -0.015
+     - +0.025 (fast, ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - R4 chip
+     - chip, R3 routed
+     - 422c41e, sign-off at 71af780
+     - final, whole sign-off and release run
+     - +0.119
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 535,324
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -263,6 +303,15 @@ Runs E3 and E4 are the ECO stage with long stages buffered, on the routed
 databases of L8 and C8 (``eco_stage.rst`` section 6). Run R1 is the release
 run: a clean checkout with an empty build folder, ``make gomera-final`` and
 then ``make signoff``, with the checkout moved forward between stages as
-``lane_closure.rst`` section 4 and ``chip_closure.rst`` give. The pictures
-``gomera_final.png`` and ``gomera_lane_final.png`` and the report excerpts
-``reports_R1.rst`` come from its final databases.
+``lane_closure.rst`` section 4 and ``chip_closure.rst`` give; it is the
+release run of release 1.0, and ``reports_R1.rst`` holds its report
+excerpts.
+
+Runs R2 to R4 make release 1.1 (``chip_closure.rst``, runs R2, R3 and R4).
+Run R2 built both levels from a clean checkout and an empty build folder.
+Run R3 rebuilt R2's chip from the tree stage, and run R4 rebuilt R3's chip
+from the ECO stage, each in a clean checkout of its commit with the earlier
+stages copied from the run before. The picture ``gomera_final.png`` and the
+report excerpts ``reports_R4.rst`` come from run R4's final databases, and
+``gomera_lane_final.png`` from the lane of runs R1 and R2, which is the
+same.

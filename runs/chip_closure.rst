@@ -312,3 +312,56 @@ Run R2's chip sign-off stopped its LVS on the lane with "nothing shows that
 this macro is clean". Under ``make -j2 signoff`` the lane's sign-off had
 been started again beside the chip's and had emptied its folder. The chip's
 sign-off now waits for the lane's (71af780).
+
+Results
+-------
+
+Sign-off of run R4 passed every check in all three modes at every corner
+but electrical, which fails only on the 22 inout pads of the pending row::
+
+    SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+The figures of runs R1 and R4 are compared in the table below. Run R2's
+chip read +0.091 ns of setup and +0.022 ns of hold at sign-off.
+
+.. list-table:: Chip sign-off, runs R1 and R4
+   :header-rows: 1
+
+   * - Figure
+     - R1
+     - R4
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.113
+     - +0.119
+   * - Setup WNS, slow, shift (ns)
+     - +14.794
+     - +14.955
+   * - Hold WNS, fast, every mode (ns)
+     - +0.024
+     - +0.026
+   * - Clock-pin slew at typical (ps)
+     - 56.5
+     - 66.4
+   * - Flat skew, slow / fast (ns)
+     - 0.666 / 0.452
+     - 0.611 / 0.342
+   * - Clock insertion, slow (ns)
+     - 3.236
+     - 3.017
+   * - IR drop (%)
+     - 0.81
+     - 0.80
+   * - Power, workload (mW)
+     - 187.3
+     - 188.2
+   * - Cell area (um2)
+     - 536,113
+     - 535,324
+   * - DRC, LVS
+     - DRC clean; LVS passed
+     - DRC clean (58 minutes); LVS passed
+
+The own checks of run R4 pass apart from ``clock-tree`` (0.611 ns, by
+0.011 ns) and ``flat-timing`` (shift-mode setup at the slow corner 0.067 ns
+apart flat and on the views, at 14.9 ns of slack). Not run on run R4:
+``make correlation`` (run on R2, ``correlation.rst`` section 6).
