@@ -67,9 +67,10 @@ The verdicts below are the last lines that the sign-off command printed.
      - ``SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record``
    * - ``gomera``
      - ``--release``
-     - not finished when this note was written (section 7)
+     - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
 
-**The chip is not signed off.** Its one open check is electrical, on the
+**The chip is not signed off.** Its one open check, which the release run
+fails as the release bars require, is electrical, on the
 capacitance of the 22 inout bus pads, which is the one sign-off row of
 ``signoff/pending``. Every other check passes in func, shift and mbist at
 the slow, typical and fast corners.
@@ -218,5 +219,5 @@ release flow gives.
   (``--out``), so that the chip's sign-off, which reads the lane's result,
   could run meanwhile.
 * The chip's release run was started on the same build once ``make signoff``
-  had recorded the chip's figures, with its logs in a folder of its own. It
-  had not finished when this note was written, so its verdict is not given.
+  had recorded the chip's figures, with its logs in a folder of its own
+  (``--out``), as the lane's was.

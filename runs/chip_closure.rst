@@ -320,8 +320,9 @@ Sign-off of run R4 passed every check in all three modes at every corner
 but electrical, which fails only on the 22 inout pads of the pending row::
 
     SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
 
-The figures of runs R1 and R4 are compared in the table below. Run R2's
+The second line is the release run on the same build. The figures of runs R1 and R4 are compared in the table below. Run R2's
 chip read +0.091 ns of setup and +0.022 ns of hold at sign-off.
 
 .. list-table:: Chip sign-off, runs R1 and R4
