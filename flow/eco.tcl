@@ -517,39 +517,16 @@ puts "eco.tcl: [dict size $changed_cells] cells added, moved or resized, $remove
 # Global routing runs once the edits are done. Started incrementally ahead
 # of them, it lent the resizer its routes, and repair stopped on the chip
 # with GRT-0703. At the stage's earlier reservations it stopped on the lane
-# with GRT-0232, so unless the level gives its own, only a tenth of each
-# layer is held back. The detailed router still finds the real tracks.
-if {[info exists ::env(ECO_LAYER_ADJUSTMENTS)]} {
-  foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+# with GRT-0232, so unless the level gives its own capacity script (the
+# chip's, with its SRAM covers, so that rerouted nets keep off the SRAM rows
+# as the first route did), only a tenth of each layer is held back. The
+# detailed router still finds the real tracks.
+if {[info exists ::env(ECO_ROUTE_TCL)]} {
+  source $::env(ECO_ROUTE_TCL)
 } else {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The chip's SRAM covers are set again as in its global-route hook, so that
-# rerouted nets keep off the SRAM rows on Metal2 to Metal4 as the first
-# route did
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($dbu)}]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  set y1 [expr {[$box yMax] / double($dbu)}]
-  if {[$inst getOrient] eq "MX"} {
-    set y1 [expr {$y1 - 2.0}]
-  } else {
-    set y0 [expr {$y0 + 2.0}]
-  }
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 0.95
-  }
-}
 
 # A few added buffers in a full region left global routing with overflow on
 # the lane of run L8; the detailed router routes only the changed nets and

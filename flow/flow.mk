@@ -172,17 +172,16 @@ $(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/gl
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 	$(GOMERA_ORFS) $(ROUTE_STEPS)
 
-# The chip's reroute keeps the layer reservations of its own global route.
-# At a tenth on every layer, detailed routing still held 563 markers after
-# 11 iterations, shorts on Metal4, Metal5 and TopMetal1.
-GOMERA_ECO_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.10 Metal5 0.10 TopMetal1 0.35 TopMetal2 0.05
+# The chip's reroute keeps the layer reservations and SRAM covers of its own
+# global route. At a tenth on every layer, detailed routing still held 563
+# markers after 11 iterations, shorts on Metal4, Metal5 and TopMetal1.
 
 # On run R3 the chip's sizing reached +0.104 ns on the stage's estimate and
 # read -0.015 ns once its changes were routed (u_icache.invalidate_count[1]),
 # so the chip's ECO keeps a setup margin of 0.2 ns.
-$(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS)
+$(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS) $(FLOW_DIR)/gomera/route_capacity.tcl
 	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
-	  ECO_LAYER_ADJUSTMENTS="$(GOMERA_ECO_ADJUSTMENTS)" ECO_SETUP_MARGIN=0.2
+	  ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_SETUP_MARGIN=0.2
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
 	$(GOMERA_ORFS) $(FINAL_STEPS)
