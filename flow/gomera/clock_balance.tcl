@@ -13,10 +13,10 @@ if {![info exists ::clock_region_roots] || ![info exists ::clock_parked]} {
 }
 
 # Where the stage estimates placement wires, clock nets are timed with the
-# kit's clock wire RC. The flow's fitted wire RC stands for signal nets on the lower
-# metals. On the tree of run C8 it read the region means 0.19 to 0.52 ns
-# later than flat timing of the routed tree, and the kit's figures came
-# within 0.17 ns of it.
+# kit's clock wire RC. The flow's fitted wire RC stands for signal nets on
+# the lower metals. On the tree of run C8 it read the region means 0.19 to
+# 0.52 ns later than flat timing of the routed tree, and the kit's figures
+# came within 0.17 ns of it.
 foreach scene [sta::scenes] {
   set_wire_rc -corner $scene -clock -resistance 2.48603e-3 -capacitance 1.44812e-4
 }
@@ -78,16 +78,17 @@ proc distance {box x y} {
 # Delay ahead of a pin
 # ============================================================================
 
-# New buffers are placed on the pin they feed, often inside a macro's halo,
-# and a chain of 15 stacks on one spot. They are legalized before every
-# measurement, because the legalizer spreads such a chain over tens of
-# microns, which put SRAM pins up to 0.11 ns later than measured.
+# Nets changed since the last route are routed again before a measurement
 proc reroute {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
 
+# New buffers are placed on the pin they feed, often inside a macro's halo,
+# and a chain of 15 stacks on one spot. They are legalized before every
+# measurement, because the legalizer spreads such a chain over tens of
+# microns, which put SRAM pins up to 0.11 ns later than measured.
 proc legalize {} {
   detailed_placement
   reroute
