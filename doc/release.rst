@@ -18,7 +18,11 @@ R2's placed chip through the tree stage and routing again, and run R4 took
 R3's routed chip through the ECO stage again. Then ``make signoff`` ran the
 sign-off command on each level, recording its figures, and the project's own
 checks. The commit of each stage is given in the table below. Each later
-commit changes only the stages built after it, and the records.
+commit changes only the stages built after it, and the records. After
+71af780 the chip's ECO stage sources the chip's route capacity script in
+place of its own copy of the same reservations and SRAM covers; run again on
+run R4's routed chip, it wrote a byte-identical database. The tree stage's
+script changed in its comments only.
 
 .. list-table:: Commits of run R4
    :header-rows: 1
