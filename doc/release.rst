@@ -84,7 +84,8 @@ the slow, typical and fast corners.
 
 The pending list holds one sign-off row, given below with its figures. Its
 other rows, under the key ``checks``, are the project's own checks that
-fail on run R4 (section 5).
+fail on run R4 (section 5), and ``make correlation``, which fails on run R2
+(section 7).
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1
@@ -218,7 +219,9 @@ release flow gives.
   The chip's stages were built in three runs, as section 1 gives.
 * ``make correlation`` ran on run R2 (``runs/correlation.rst`` section 6),
   not on run R4, whose lane is R2's and whose chip differs from R2's from
-  the tree stage on.
+  the tree stage on. It fails there, with mean gaps of +0.435 ns (lane) and
+  -0.216 ns (chip) against 0.1 ns, since the ECO stage changed the worst
+  paths after the estimate was taken.
 * The lane's release run wrote its logs to a folder of its own
   (``--out``), so that the chip's sign-off, which reads the lane's result,
   could run meanwhile.
