@@ -365,6 +365,19 @@ foreach net [$block getNets] {
 
 destroy_wires $marked
 
+# A level's own clock changes on the routed tree (the chip's SRAM clock
+# trim) come after the snapshot above, so that their cells count as changed
+# and their nets are routed again, and ahead of repair, so that repair sees
+# their timing. Cells resized outside the resizer leave its parasitics out
+# of step (EST-0104 in the repair that follows), so the estimate and the
+# extraction are read again afterwards.
+if {[info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+  estimate_parasitics -placement
+  read_parasitics $stem_before
+  report_eco trimmed
+}
+
 # Setup is repaired by sizing, pin swaps and buffer removal only. On the
 # routed lane of run L6, rebuffering strung over 30 buffers on the PC
 # increment, which read -0.14 ns on estimated wires and -5.13 ns once they
