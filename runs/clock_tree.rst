@@ -515,3 +515,52 @@ before the mean, 0.14 ns earlier than aimed, so the check still fails, by
 0.011 ns. Its chain was timed on the global route, and routed it came out
 faster. Not done: a delay cell ahead of the two early D-cache pins in the
 ECO stage, which would move them towards their aim.
+
+SRAM clock trim on the routed tree (run R4's routed chip)
+=========================================================
+
+Cause
+-----
+
+The tree stage aims each SRAM clock pin 0.3 ns before the register mean and
+measures it on a global route. Routed and extracted, run R4's sixteen SRAM
+clock pins came 0.191 to 0.441 ns before the mean: the estimate is off by up
+to 0.15 ns in either direction on a single pin's chain. The earliest pin set
+the skew.
+
+Fix
+---
+
+The chip's ECO stage, which reads the extraction of the routed tree, now
+trims the SRAM clock pins first (``flow/gomera/sram_clock_trim.tcl``, sourced
+by ``flow/eco.tcl`` through ``ECO_CLOCK_TCL``, commit a556369). A pin more
+than 0.05 ns ahead of its 0.3 ns aim gets its last driver, which drives it
+alone, swapped to the buffer or delay cell (``sg13g2_buf_2`` to ``_16``,
+``sg13g2_dlygate4sd1_1`` to ``sd3_1``) that brings it nearest the aim with
+at most 0.15 ns of slew at the slow corner. The swap keeps the net and its
+extracted wire; the resized cell is legalized and its nets routed again with
+the stage's other changes, and the stage's setup and hold repair come after
+it. Late arrivals at the slow corner are used, so the aim is 0.315 ns in
+those (the SDC's 1.05 late derate).
+
+Results
+-------
+
+Run on run R4's routed chip (with the slew-table lane views of commit
+5033ee9), the trim resized the two drivers of ``u_dcache_data_w1b0``
+(``clock_balance_595`` and ``_597``, ``sg13g2_buf_8`` to
+``sg13g2_dlygate4sd1_1``): 0.452 ns ahead (late) to 0.335 and 0.320 ns. The
+other fourteen pins lay 0.150 to 0.358 ns ahead and were kept. The stage's
+reroute ended with no marker, and its own extraction read setup +0.039 ns at
+the slow corner and hold +0.026 ns at the fast one. ``make clock-tree`` on
+the resulting final database:
+
+::
+
+    clock-tree: slow  insertion min 2.480  max 3.017  mean 2.847 ns  skew 0.537 ns
+    clock-tree: slow  SRAM pins 2.480 to 2.655 ns, -0.367 to -0.192 ns against the register mean
+    clock-tree: fast  insertion min 1.164  max 1.472  mean 1.342 ns  skew 0.308 ns
+    clock-tree: PASS in 18 s
+
+This was a trial on a scratch copy of run R4, not a release run: sign-off was
+not run on it. Run R5 builds both levels with the trim from a clean checkout.

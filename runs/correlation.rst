@@ -389,3 +389,110 @@ chip the estimate is pessimistic: the routed database read -0.696 ns before
 the ECO stage and the global-route estimate -1.000 ns, on I-cache paths
 whose long single-strength stages the ECO stage buffered. After its reroute
 the ECO stage's own extraction gave +0.091 ns, the figure of sign-off.
+
+7. Lane views with slew tables, on run R4
+=========================================
+
+Run R4's ``make flat-timing`` failed in shift mode at the slow corner: 14.888
+ns flat against 14.955 ns on the lane views, 0.067 ns apart against the
+check's 0.05 ns, on ``scan_en`` into the lanes' clock gates. It is the case
+left open in section 5.4: every setup and hold value of a view was one
+number, timed with the SDC's ``sg13g2_buf_4`` driving the lane's input,
+while the chip reaches the lane's input buffers with slower edges.
+
+``flow/views.tcl`` (commit 5033ee9) now writes each check of a lane input
+as a table over the slew at the lane's pin (``constrained_pin_transition``,
+0.02, 0.1, 0.25, 0.5, 1.0 and 2.0 ns). Each column is timed with the lane's
+data inputs at that slew (``set_input_transition``) on sign-off's derated
+timing, as before. The session reads the SDC without its driving cells,
+since OpenSTA takes a driving cell ahead of an input slew, and a driving
+cell's own delay would count in every value. The clock pin's insertion
+figures did not move. At the slow corner the ``scan_en`` setup (rising)
+reads 1.662 ns at 0.02 ns and 2.107 ns at 2 ns of slew, where the scalar
+was 1.684 ns; its hold 0.535 to 0.133 ns, where the scalar was 0.515 ns.
+
+The views were written again from run R4's routed lane and ``flat_sta.py
+flat-timing`` was run on run R4's chip and lane with them (the chip was not
+rebuilt on them). It passes in 61 s:
+
+.. list-table:: Flat timing on run R4 with the slew-table views (ns)
+   :header-rows: 1
+
+   * - Mode, corner, check, scope
+     - Flat
+     - Views
+     - Difference
+   * - func, slow, setup, chip
+     - 0.119
+     - 0.114
+     - +0.006
+   * - func, slow, setup, lane
+     - 0.122
+     - 0.114
+     - +0.009
+   * - func, fast, hold, chip
+     - 0.026
+     - 0.026
+     - 0.000
+   * - shift, slow, setup, chip
+     - 14.888
+     - 14.874
+     - +0.014
+   * - shift, fast, setup, chip
+     - 16.299
+     - 16.299
+     - 0.000
+
+Every other row is within 0.009 ns; mbist reads as func. The views are now
+slightly pessimistic where they were optimistic. Because every chip stage
+from synthesis on times the lanes by these views, the chip is built again
+on them in the next run from a clean checkout.
+
+8. Estimate against the routed database before the ECO stage, run R4
+====================================================================
+
+``make correlation`` compares the global-route estimate with sign-off's
+extraction of the final database, which has passed the ECO stage. To part
+the estimate's error from the ECO stage's changes, the same comparison was
+made by hand (the sessions of ``correlate.py``) against the routed database
+ahead of the ECO stage, ``5_route.odb``, with the ECO stage's extraction of
+it at the slow corner (``5_4_eco_before_slow.spef``: the kit's RC rules and
+sign-off's cut resistances and capacitance scale). Those are the same
+netlists but for the router's antenna diodes. This is a probe on run R4's
+databases, not a check of the project.
+
+.. list-table:: Run R4, estimate against the routed database before the ECO stage (ns)
+   :header-rows: 1
+
+   * - Level
+     - Estimate WNS
+     - Routed WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - lane
+     - -0.164
+     - -0.509
+     - +0.206 (20 of 20 found)
+     - +0.388, -0.015
+   * - chip
+     - -1.017
+     - -0.619
+     - -0.071 (20 of 20 found)
+     - +0.143, -0.432
+
+On the chip the estimate agrees within the 0.1 ns aim once the ECO stage is
+left out, so the -0.216 ns of section 6 is the ECO stage's. The lane's
+estimate is optimistic by 0.2 ns even on the same netlist. Eight of its
+worst 20 endpoints are bit 20 of the register file, reached from
+``state_write_data[52]`` through single-strength cells on long wires
+(``input137``, an ``sg13g2_buf_1`` on 0.149 pF; ``_14900_``, an
+``sg13g2_o21ai_1`` on 0.097 pF with a 1.47 ns slew). Routed, those three
+nets carry 0.149, 0.078 and 0.097 pF against 0.132, 0.058 and 0.091 pF
+estimated, and at such slews each 10 to 30% of capacitance costs 0.07 to
+0.15 ns: the data path is 0.33 ns later routed than estimated. The lane's
+capacitance trim of 0.92 (section 1) lowers these nets further. The ECO
+stage buffers such stages after routing (run R4's lane: -0.509 ns routed,
++0.101 ns at sign-off), so the lane's closure does not rest on the
+estimate, but the gap stays open: placement repair leaves single-strength
+drivers on long nets, where the estimate's small capacitance errors become
+large delay errors.
