@@ -19,9 +19,17 @@
 # corners. Flat timing judges the mean of the early and late arrivals, which
 # differ by the SDC's derates of 0.95 and 1.05, so a lead in the late
 # arrivals is the judged lead times 1.05.
+#
+# The aim alone left run R5 at a flat skew of 0.607 ns. Its register mean
+# held the chip's own flops only, and lane 2's clock pin came 0.13 ns after
+# the other lanes', so the lanes' flops set the latest arrival. Every pin is
+# therefore also held within sram_trim_window of the latest register, the
+# lanes' flops taken as their clock pin's arrival plus the view's longest
+# clock tree path, as the tree stage takes them.
 
 set ::sram_trim_aim       0.30
 set ::sram_trim_tolerance 0.05
+set ::sram_trim_window    0.50
 set ::sram_trim_slew      0.15
 set ::sram_trim_cells     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -41,14 +49,17 @@ proc sram_trim_on_clk {pin} {
 # The register mean is the mean of the chip's own flops on clk. The lanes'
 # flops are balanced to the same target by the tree stage and are timed here
 # only through their views.
-set total 0.0
-set count 0
+set total  0.0
+set count  0
+set latest 0.0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {![string match sg13g2_* [get_property $cell ref_name]] || ![sram_trim_on_clk $pin]} {
     continue
   }
-  set total [expr {$total + [sram_trim_arrival $pin]}]
+  set arrival [sram_trim_arrival $pin]
+  set total   [expr {$total + $arrival}]
+  set latest  [expr {max($latest, $arrival)}]
   incr count
 }
 if {$count == 0} {
@@ -60,6 +71,25 @@ set tolerance [expr {1.05 * $::sram_trim_tolerance}]
 puts [format "sram_clock_trim: %d registers on clk, late mean %.3f ns; SRAM pins aimed %.3f ns ahead (late)" \
   $count $register_mean $aim_late]
 
+# Latest register, the lanes' flops from the view
+set view [open $::env(LANE_SLOW_LIB)]
+set text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;[^v]*values\("([0-9.]+)"\)} $text -> lane_tree]} {
+  error "sram_clock_trim: no max_clock_tree_path in $::env(LANE_SLOW_LIB)"
+}
+set lanes [get_cells -quiet -filter "ref_name==gomera_lane" *]
+if {![llength $lanes]} {
+  error "sram_clock_trim: no lane instance"
+}
+foreach lane $lanes {
+  set lane_latest [expr {[sram_trim_arrival [get_pins [get_full_name $lane]/clk]] + 1.05 * $lane_tree}]
+  puts [format "sram_clock_trim: %s flops up to %.3f ns (late)" [get_full_name $lane] $lane_latest]
+  set latest [expr {max($latest, $lane_latest)}]
+}
+set floor [expr {$latest - 1.05 * $::sram_trim_window}]
+puts [format "sram_clock_trim: latest register %.3f ns, SRAM pins held after %.3f ns (late)" $latest $floor]
+
 set srams [get_cells -quiet -filter "ref_name=~RM_IHPSG13_1P_*" *]
 set pins  [get_pins -quiet -of_objects $srams -filter "name==A_CLK||name==A_BIST_CLK"]
 if {![llength $pins]} {
@@ -67,13 +97,15 @@ if {![llength $pins]} {
 }
 set block [ord::get_db_block]
 set trimmed 0
+set outside 0
 foreach pin $pins {
   set name [get_full_name $pin]
   if {![sram_trim_on_clk $pin]} {
     error "sram_clock_trim: $name is not clocked by clk"
   }
-  set lead [expr {$register_mean - [sram_trim_arrival $pin]}]
-  if {$lead <= $aim_late + $tolerance} {
+  set arrival [sram_trim_arrival $pin]
+  set lead [expr {$register_mean - $arrival}]
+  if {$lead <= $aim_late + $tolerance && $arrival >= $floor} {
     puts [format "sram_clock_trim: %-45s %.3f ns ahead, kept" $name $lead]
     continue
   }
@@ -88,15 +120,27 @@ foreach pin $pins {
   if {$first ni $::sram_trim_cells} {
     error "sram_clock_trim: $name is driven by a $first"
   }
-  set best  $first
-  set error [expr {abs($lead - $aim_late)}]
+  # Nearest the aim among the cells that keep the window, else the latest
+  set best   $first
+  set inside [expr {$arrival >= $floor}]
+  set error  [expr {$inside ? abs($lead - $aim_late) : $floor - $arrival}]
   foreach cell $::sram_trim_cells {
     $driver swapMaster [[ord::get_db] findMaster $cell]
-    set gap  [expr {abs($register_mean - [sram_trim_arrival $pin] - $aim_late)}]
-    set slew [get_property $pin slew_max_rise]
-    if {$gap < $error && $slew <= $::sram_trim_slew} {
+    set trial [sram_trim_arrival $pin]
+    set slew  [get_property $pin slew_max_rise]
+    if {$slew > $::sram_trim_slew} {
+      continue
+    }
+    if {$trial >= $floor} {
+      set gap [expr {abs($register_mean - $trial - $aim_late)}]
+      if {!$inside || $gap < $error} {
+        set best   $cell
+        set inside 1
+        set error  $gap
+      }
+    } elseif {!$inside && $floor - $trial < $error} {
       set best  $cell
-      set error $gap
+      set error [expr {$floor - $trial}]
     }
   }
   $driver swapMaster [[ord::get_db] findMaster $best]
@@ -106,5 +150,8 @@ foreach pin $pins {
   if {$best ne $first} {
     incr trimmed
   }
+  if {!$inside} {
+    incr outside
+  }
 }
-puts "sram_clock_trim: $trimmed SRAM clock drivers resized"
+puts "sram_clock_trim: $trimmed SRAM clock drivers resized, $outside pins still before [format %.3f $floor] ns"
