@@ -10,10 +10,9 @@
 # the routed tree, so each SRAM clock pin that is still more than
 # sram_trim_tolerance ahead of its aim gets its last driver resized, among
 # buffers and delay cells with the same pins, to the cell that brings it
-# nearest the aim. The driver of each pin drives that pin alone, so its net
-# keeps its extracted wire; the resized cells are legalized and their nets
-# routed again with the rest of the stage's changes, and the stage's setup
-# and hold repair follows.
+# nearest the aim. The driver of each pin drives that pin alone. The resized
+# cells are legalized and their nets routed again with the rest of the
+# stage's changes, and the stage's setup and hold repair follows.
 #
 # Arrivals are the late ones at the slow corner, the latest of the session's
 # corners. Flat timing judges the mean of the early and late arrivals, which
@@ -25,11 +24,12 @@
 # the other lanes', so the lanes' flops set the latest arrival. Every pin is
 # therefore also held within sram_trim_window of the latest register, the
 # lanes' flops taken as their clock pin's arrival plus the view's longest
-# clock tree path, as the tree stage takes them.
+# clock tree path, as the tree stage takes them. That figure came 0.06 ns
+# short of flat timing on run R6, so the window leaves 0.15 ns of the limit.
 
 set ::sram_trim_aim       0.30
 set ::sram_trim_tolerance 0.05
-set ::sram_trim_window    0.50
+set ::sram_trim_window    0.45
 set ::sram_trim_slew      0.15
 set ::sram_trim_cells     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
                            sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -120,31 +120,41 @@ foreach pin $pins {
   if {$first ni $::sram_trim_cells} {
     error "sram_clock_trim: $name is driven by a $first"
   }
+  # A swapped cell's nets lose their extracted wires to the placement
+  # estimate, which put a tap 0.107 ns later than routed on run R6. Each cell
+  # is therefore judged by its change against the first cell, both timed on
+  # the estimate, added to the extracted arrival.
+  set trials {}
+  foreach cell [concat $::sram_trim_cells [list $first]] {
+    $driver swapMaster [[ord::get_db] findMaster $cell]
+    dict set trials $cell [list [sram_trim_arrival $pin] [get_property $pin slew_max_rise]]
+  }
+  set base [lindex [dict get $trials $first] 0]
+
   # Nearest the aim among the cells that keep the window, else the latest
   set best   $first
   set inside [expr {$arrival >= $floor}]
   set error  [expr {$inside ? abs($lead - $aim_late) : $floor - $arrival}]
-  foreach cell $::sram_trim_cells {
-    $driver swapMaster [[ord::get_db] findMaster $cell]
-    set trial [sram_trim_arrival $pin]
-    set slew  [get_property $pin slew_max_rise]
+  dict for {cell trial} $trials {
+    lassign $trial estimate slew
+    set predicted [expr {$arrival + $estimate - $base}]
     if {$slew > $::sram_trim_slew} {
       continue
     }
-    if {$trial >= $floor} {
-      set gap [expr {abs($register_mean - $trial - $aim_late)}]
+    if {$predicted >= $floor} {
+      set gap [expr {abs($register_mean - $predicted - $aim_late)}]
       if {!$inside || $gap < $error} {
         set best   $cell
         set inside 1
         set error  $gap
       }
-    } elseif {!$inside && $floor - $trial < $error} {
+    } elseif {!$inside && $floor - $predicted < $error} {
       set best  $cell
-      set error [expr {$floor - $trial}]
+      set error [expr {$floor - $predicted}]
     }
   }
   $driver swapMaster [[ord::get_db] findMaster $best]
-  set after [expr {$register_mean - [sram_trim_arrival $pin]}]
+  set after [expr {$register_mean - $arrival - [lindex [dict get $trials $best] 0] + $base}]
   puts [format "sram_clock_trim: %-45s %.3f -> %.3f ns ahead, %s -> %s (%s)" \
     $name $lead $after $first $best [$driver getName]]
   if {$best ne $first} {
