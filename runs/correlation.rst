@@ -496,3 +496,156 @@ stage buffers such stages after routing (run R4's lane: -0.509 ns routed,
 estimate, but the gap stays open: placement repair leaves single-strength
 drivers on long nets, where the estimate's small capacitance errors become
 large delay errors.
+
+9. Slew margin on the lane
+==========================
+
+The lane's estimate in section 8 is optimistic on stages whose capacitance
+error is multiplied by a slow slew. The lane's repair now keeps such stages
+out of the design, and the lane was rebuilt with it from run R4's global
+placement.
+
+9.1 Cause
+---------
+
+The kit's slow Liberty gives every cell the default limits of 2.507 ns of
+slew and 0.3 pF. The chip's settings hold ``repair_design`` to half the slew
+limit (``SLEW_MARGIN`` 50, set after run C6's long stages), but the lane had
+no margin. On run R4's lane the global-route stage's ``repair_design`` found
+one slew violation (RSZ-0034), and the remaining long stages were left to
+setup repair, which judges them by their estimated slack. The path into bit
+20 of the register file read +0.023 ns there and -0.284 ns routed.
+
+Timed on run R4's global-route database and on its routed database with the
+ECO stage's extraction, the slew of each driver at the slow corner differs
+as below. The error is small below 0.5 ns and grows with the slew. Of the 93
+stages over 1.0 ns in the estimate, 92 have single-strength drivers.
+
+.. list-table:: Run R4's lane, routed slew less estimated slew, by estimated slew
+   :header-rows: 1
+
+   * - Estimated slew (ns)
+     - Drivers
+     - Mean difference (ns)
+     - 90th percentile (ns)
+   * - under 0.25
+     - 14,314
+     - -0.009
+     - +0.006
+   * - 0.25 to 0.5
+     - 3,710
+     - +0.001
+     - +0.040
+   * - 0.5 to 0.75
+     - 525
+     - +0.034
+     - +0.100
+   * - 0.75 to 1.0
+     - 152
+     - +0.078
+     - +0.185
+   * - 1.0 to 1.25
+     - 59
+     - +0.119
+     - +0.254
+   * - 1.25 to 1.5
+     - 10
+     - +0.133
+     - +0.296
+   * - over 1.5
+     - 23
+     - +0.243
+     - +0.629
+
+The capacitance behind it follows the net length. Against the routed
+extraction, the estimate's wire capacitance is 1.69 times as large on nets
+under 5 fF, 0.99 times on nets of 20 to 40 fF and 0.90 times on nets over
+0.1 pF, so the lane's trim of 0.92 lowers the long nets most in need of it.
+A different trim moves the gap but does not narrow it. Timed with a trim of
+1.00, the same R4 databases give an estimate WNS of -0.399 ns and a mean gap
+of -0.028 ns over the worst 20, but the gaps span 0.46 ns (+0.201 to -0.260
+ns), against 0.40 ns with 0.92 (+0.388 to -0.015 ns). The trim is left at
+0.92.
+
+9.2 Fix
+-------
+
+The lane's ``repair_design`` now holds every net to 1.0 ns (``SLEW_MARGIN``
+60 in ``flow/lane/config.mk``), above which the table shows a mean error of
+0.12 ns or more. The margin applies at the placement stage's repair and at
+the global-route stage's. The global-route stage's timing repair and its
+legalization undo part of that repair, so ``flow/post_grt.tcl`` runs
+``repair_design`` again ahead of the repair rounds on any level with a slew
+margin, and legalizes and routes the changed nets incrementally. It cannot
+run after the rounds, because repair after their chain removal stops on
+EST-0104. On run R4's clock-tree database with the margin alone, 22 stages
+were still over 1.0 ns after the rounds, and with the second pass 3.
+
+9.3 Result
+----------
+
+The lane was built at commit b9e7e6a from run R4's global placement
+(``3_3_place_gp.odb``) through detailed routing, at 4 threads. Detailed
+routing was limited to iteration 6 and ended with 179 markers, and the
+router's antenna repair was skipped (``DETAILED_ROUTE_END_ITERATION=6``,
+``SKIP_ANTENNA_REPAIR_POST_DRT=1``), because the full route at 4 threads
+still held 29 markers after 70 minutes and was stopped. Both databases were
+timed as in section 8, at the slow corner in mode func. The routed database
+was extracted with ``flow/eco_extract.tcl`` and its capacitance scaled by
+1.12, as the ECO stage does.
+
+.. list-table:: Lane of commit b9e7e6a against run R4's lane, slow corner, func
+   :header-rows: 1
+
+   * - Figure
+     - Run R4
+     - Commit b9e7e6a
+   * - Estimate WNS (ns)
+     - -0.164
+     - -0.149
+   * - Routed WNS, before the ECO stage (ns)
+     - -0.509
+     - -0.160
+   * - Mean gap, worst 20 (ns)
+     - +0.206 (20 of 20 found)
+     - +0.093 (20 of 20 found)
+   * - Largest, smallest gap (ns)
+     - +0.388, -0.015
+     - +0.357, -0.004
+   * - Stages over 1.0 ns, estimate
+     - 93
+     - 2
+   * - Stages over 1.0 ns, routed
+     - 139
+     - 49
+   * - Stages over 1.25 ns, routed
+     - 55
+     - 2
+   * - ``u_regfile.g_register[15].value[20]``, estimate and routed (ns)
+     - +0.023, -0.284
+     - +1.185, +1.106
+
+In the estimate the repair rounds ended at -0.149 ns in the flow's own mode,
+against -0.148 ns on run R4, with hold at +0.06 ns. No stage of 0.75 ns or
+more now reads its slew short by more than 0.074 ns on average.
+
+Bit 20 of the register file has left the worst 20. ``_14900_`` now drives
+two ``sg13g2_buf_4`` (``wire10984``, ``wire10983``) in place of 0.097 pF of
+wire, and ``input137`` carries 0.096 pF routed at 0.61 ns. The worst
+endpoint is still ``u_loads.pending[9]``, now reached from ``resync_flush``.
+Its last gate, an ``sg13g2_o21ai_1``, drives a buffer at 0.77 ns of slew
+routed. The largest gap, +0.357 ns, is on ``u_pipe_gate.u_cell/GATE``
+(+0.226 ns estimated, -0.131 ns routed), which was not traced.
+
+.. code-block:: text
+
+   routed, commit b9e7e6a
+     1  0.050  0.771  0.707  8.115 ^ _17497_/Y (sg13g2_o21ai_1)
+     1  0.067  0.154  0.489  8.604 ^ wire10943/X (sg13g2_buf_4)
+                                     -0.160   slack (VIOLATED)
+
+The change applies to the chip too, whose settings carry ``SLEW_MARGIN``
+50, so its global-route stage now runs ``repair_design`` once more ahead of
+the rounds. The chip was not built with it. On the lane, the full detailed
+route, the ECO stage, sign-off, the views and ``make correlation`` were not
+run, nor were the typical and fast corners compared.
