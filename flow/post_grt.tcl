@@ -8,22 +8,6 @@ source $::env(GOMERA_FLOW)/repair_rounds.tcl
 
 estimate_parasitics -global_routing
 puts [format "repair_rounds: %-12s legalized %.3f ns, hold %.3f ns" "stage repair" [::gomera_worst max] [::gomera_worst min]]
-
-# The stage's timing repair and legalization undo part of its slew repair. On
-# run R4's lane tree repair_design found 23 nets over the lane's 1.0 ns again
-# at this point, and without this pass 22 were left after the rounds, the
-# worst an sg13g2_a221oi_1 at 2.03 ns on 0.10 pF. A level with a slew margin
-# is therefore repaired to it once more, ahead of the rounds, because repair
-# after their chain removal stops on EST-0104.
-if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
-  repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts [format "repair_rounds: %-12s legalized %.3f ns, hold %.3f ns" "slew margin" [::gomera_worst max] [::gomera_worst min]]
-}
-
 ::gomera_repair_rounds -global_routing 1 3
 
 report_worst_slack -max

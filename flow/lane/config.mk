@@ -49,14 +49,6 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_di
 
 export PLACE_DENSITY                 = 0.62
 
-# The kit's slow Liberty allows 2.5 ns of slew and 0.3 pF on every cell, and
-# run R4's lane kept single-strength gates at 1.4 to 2.1 ns on 0.1 to 0.14 pF
-# of wire on its worst paths. The global-route estimate read the slew of
-# stages over 1.0 ns 0.12 to 0.24 ns short of the routed extraction on
-# average, and that of faster stages 0.08 ns short or less. repair_design
-# holds every net to 1.0 ns, 40% of the limit.
-export SLEW_MARGIN                   = 60
-
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GOMERA_FLOW)/lane/scan_stitch.tcl
 
 # ============================================================================
