@@ -501,9 +501,12 @@ large delay errors.
 ==========================
 
 The lane's estimate in section 8 is optimistic on stages whose capacitance
-error is multiplied by a slow slew. The lane's repair now keeps such stages
-out of the design, and the lane was rebuilt with it from run R4's global
-placement.
+error is multiplied by a slow slew. A slew margin on the lane's repair keeps
+such stages out of the design. It was tried at commit b9e7e6a on the lane,
+rebuilt from run R4's global placement, and then taken back out of the flow
+(the commit after f365999), because the lane's detailed route did not converge
+in the time given and the chip was not built with it. Release runs R5 to R7
+are built without it.
 
 9.1 Cause
 ---------
@@ -567,16 +570,16 @@ of -0.028 ns over the worst 20, but the gaps span 0.46 ns (+0.201 to -0.260
 ns), against 0.40 ns with 0.92 (+0.388 to -0.015 ns). The trim is left at
 0.92.
 
-9.2 Fix
--------
+9.2 Change tried
+----------------
 
-The lane's ``repair_design`` now holds every net to 1.0 ns (``SLEW_MARGIN``
+The lane's ``repair_design`` held every net to 1.0 ns (``SLEW_MARGIN``
 60 in ``flow/lane/config.mk``), above which the table shows a mean error of
-0.12 ns or more. The margin applies at the placement stage's repair and at
+0.12 ns or more. The margin applied at the placement stage's repair and at
 the global-route stage's. The global-route stage's timing repair and its
-legalization undo part of that repair, so ``flow/post_grt.tcl`` runs
+legalization undo part of that repair, so ``flow/post_grt.tcl`` ran
 ``repair_design`` again ahead of the repair rounds on any level with a slew
-margin, and legalizes and routes the changed nets incrementally. It cannot
+margin, and legalized and routed the changed nets incrementally. It cannot
 run after the rounds, because repair after their chain removal stops on
 EST-0104. On run R4's clock-tree database with the margin alone, 22 stages
 were still over 1.0 ns after the rounds, and with the second pass 3.
@@ -644,8 +647,11 @@ routed. The largest gap, +0.357 ns, is on ``u_pipe_gate.u_cell/GATE``
      1  0.067  0.154  0.489  8.604 ^ wire10943/X (sg13g2_buf_4)
                                      -0.160   slack (VIOLATED)
 
-The change applies to the chip too, whose settings carry ``SLEW_MARGIN``
-50, so its global-route stage now runs ``repair_design`` once more ahead of
-the rounds. The chip was not built with it. On the lane, the full detailed
+The change applied to the chip too, whose settings carry ``SLEW_MARGIN``
+50, so its global-route stage would run ``repair_design`` once more ahead of
+the rounds. The chip was not built with it. Before the margin returns to the
+flow, the lane's full detailed route must converge with it (29 markers were
+left after 70 minutes at 4 threads, where run R4's lane routed clean in 29
+minutes at 8), and the chip must be built with the second pass. On the lane, the full detailed
 route, the ECO stage, sign-off, the views and ``make correlation`` were not
 run, nor were the typical and fast corners compared.
