@@ -338,11 +338,12 @@ Throughput with no stall                        997.5 loads per kcycle    12.2
 
 The lane and chip of runs L6 and C6 were read as a block owner would hand
 them on. The findings are listed below with the failing case, the fix and
-the run or test that shows the result. Run R4 is the release run of release
-1.1 (runs R2 to R4 in runs/chip_closure.rst), and run R1 that of release 1.0,
-both built by make in a clean checkout with an empty build folder and then
-signed off by ``make signoff``; runs L8, C7 and C8 are the closure runs
-before them.
+the run or test that shows the result. Run R7 is the release run of release
+1.2 (runs R5 to R7 in runs/chip_closure.rst), run R4 that of release 1.1 and
+run R1 that of release 1.0, each built by make in a clean checkout with an
+empty build folder and then signed off by ``make signoff``, with the later
+stages of R4 and R7 rebuilt as their records give; runs L8, C7 and C8 are
+the closure runs before them.
 
 .. list-table:: Implementation findings
    :header-rows: 1
@@ -356,7 +357,7 @@ before them.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8) and +0.113 ns (R1). The global-route gap of run L8 stays just over the aim.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8), +0.113 ns (R1) and +0.232 ns (R7). Run R5: chip -0.016 ns (passes), lane +0.435 ns (fails, the ECO stage mends the paths the estimate reads worst; +0.206 ns against the routed lane before it, correlation.rst section 8). Open for the lane.
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
@@ -372,7 +373,7 @@ before them.
    * - F5
      - Flat skew 0.905 ns against 0.6 ns; clock-pin slew 374 ps on the voter's compare flops.
      - Own trunk to the register centroid, regions by channel, clock nets on Metal4 to TopMetal1, gates and regions padded to one target, SRAM pins 0.3 ns early.
-     - Run R1: sign-off clocks passes at both levels; make clock-tree reads skew 0.666 ns slow, because global routing detours the clock chains that cross the SRAM rows. The balancing now runs on a global route of the chip and routes it again in full after new tap chains (af488e2, 7b8c56e; runs/clock_tree.rst). Run R4: registers within 0.329 ns at the slow corner, insertion 3.017 ns, skew 0.611 ns slow (over 0.6 ns by 0.011 ns, set by a D-cache SRAM pin 0.441 ns before the register mean where 0.3 ns was aimed) and 0.342 ns fast. Open.
+     - Run R1: sign-off clocks passes at both levels; make clock-tree reads skew 0.666 ns slow, because global routing detours the clock chains that cross the SRAM rows. The balancing now runs on a global route of the chip and routes it again in full after new tap chains (af488e2, 7b8c56e; runs/clock_tree.rst). Run R4: registers within 0.329 ns at the slow corner, insertion 3.017 ns, skew 0.611 ns slow (over 0.6 ns by 0.011 ns, set by a D-cache SRAM pin 0.441 ns before the register mean where 0.3 ns was aimed) and 0.342 ns fast. The chip's ECO stage now trims the SRAM clock pins on the routed tree, within 0.45 ns of the latest register (a556369, 767788d). Run R5: 0.607 ns (lane 2's flops latest); run R7: skew 0.548 ns slow and 0.321 ns fast, make clock-tree passes.
    * - F6
      - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
      - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
@@ -384,7 +385,7 @@ before them.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
-     - Runs C7, C8 and R1 were built on the final views of their lane. From run R2 on the views' setup and hold values are taken from derated timing (they had left out the 5% derates), and the chip was built on them; sign-off macros passes.
+     - Runs C7, C8 and R1 were built on the final views of their lane. From run R2 on the views' setup and hold values are taken from derated timing (they had left out the 5% derates), and the chip was built on them; sign-off macros passes. From run R5 on each check is a table over the input slew (5033ee9); make flat-timing passes on runs R5 and R7 (every comparison within 0.015 ns).
    * - F9
      - The core ring was on TopMetal2 on the north and south sides only.
      - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.

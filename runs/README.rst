@@ -280,6 +280,46 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 535,324
+   * - R5 lane
+     - lane
+     - a556369
+     - final, whole sign-off (same databases as R2's lane)
+     - +0.101
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 289,622
+   * - R5 chip
+     - chip (slew-table lane views)
+     - a556369
+     - final, whole sign-off and own checks (flat skew 0.607 ns)
+     - +0.200
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 538,171
+   * - R6 chip
+     - chip, R5 routed
+     - 77519f4
+     - final; flat skew 0.610 ns, sign-off stopped
+     - +0.206 (ECO stage)
+     - 0
+     - +0.020 (fast, ECO stage)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - R7 chip
+     - chip, R5 routed
+     - 767788d
+     - final, whole sign-off, own checks and release run
+     - +0.232
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0
+     - 538,603
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -311,7 +351,13 @@ Runs R2 to R4 make release 1.1 (``chip_closure.rst``, runs R2, R3 and R4).
 Run R2 built both levels from a clean checkout and an empty build folder.
 Run R3 rebuilt R2's chip from the tree stage, and run R4 rebuilt R3's chip
 from the ECO stage, each in a clean checkout of its commit with the earlier
-stages copied from the run before. The picture ``gomera_final.png`` and the
-report excerpts ``reports_R4.rst`` come from run R4's final databases, and
-``gomera_lane_final.png`` from the lane of runs R1 and R2, which is the
-same.
+stages copied from the run before. The report excerpts ``reports_R4.rst`` come
+from run R4's final databases, and ``gomera_lane_final.png`` from the lane
+of runs R1 and R2, which is the same.
+
+Runs R5 to R7 make release 1.2 (``chip_closure.rst``, runs R5, R6 and R7).
+Run R5 is one ``make signoff`` in a clean checkout with an empty build
+folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
+checkout of their commit with the earlier stages copied from R5. The
+picture ``gomera_final.png`` and the report excerpts ``reports_R7.rst`` come
+from run R7's final databases.

@@ -1,6 +1,6 @@
-=====================================
-Chip closure, runs C7, C8 and R1
-=====================================
+=============================
+Chip closure, runs C7 to R7
+=============================
 
 Run C7 built the chip on the final views of lane run L8, in a clean checkout
 of commit 4d30b25 (synthesis to the tree), with global route at fb154f9
@@ -366,3 +366,100 @@ The own checks of run R4 pass apart from ``clock-tree`` (0.611 ns, by
 0.011 ns) and ``flat-timing`` (shift-mode setup at the slow corner 0.067 ns
 apart flat and on the views, at 14.9 ns of slack). Not run on run R4:
 ``make correlation`` (run on R2, ``correlation.rst`` section 6).
+
+Runs R5, R6 and R7
+==================
+
+Run R5 is one ``make signoff SIGNOFF_JOBS=8`` in a clean checkout of
+a556369 with an empty build folder: both levels from synthesis to GDS, the
+sign-off command on each, and the project's own checks. Its lane views are
+written with checks over the input slew (5033ee9, ``correlation.rst``
+section 7), so the chip was built again from synthesis on them, and its ECO
+stage trims the SRAM clock pins (a556369, ``clock_tree.rst``). Runs R6 and
+R7 took R5's routed chip through the ECO stage again with the trim
+corrected, R6 at 77519f4 and R7 at 767788d; in both the lane and the chip up
+to detailed routing are R5's, copied into a clean checkout of the later
+commit, whose changes touch only the trim script. R7 is the release run of
+release 1.2.
+
+Cause and fix
+-------------
+
+The lane of run R5 came out as run R4's: its stages had no changed input,
+and the views differ only in their check tables. The chip's placement and
+tree came out better on the new views than in run R2 (worst slack -0.57 ns
+after the tree stage, -0.78 ns in R2), and its routed database read
+-0.281 ns before the ECO stage (-0.619 ns in runs R3 and R4).
+
+Run R5's clock tree failed ``make clock-tree`` by 0.007 ns (0.607 ns at the
+slow corner). The trim had brought the D-cache SRAM ``u_dcache_data_w1b0``
+from 0.516 to 0.313 ns ahead, but it measured the SRAM pins against the
+mean of the chip's own flops, and lane 2's clock pin came 0.13 ns after
+those of lanes 0 and 1, so lane 2's flops set the latest arrival (3.093 ns)
+and the earliest SRAM pin, 0.377 ns ahead of the register mean, lay
+0.607 ns before it. The trim now also holds every SRAM pin within a window
+of the latest register, the lanes' flops taken from their clock pin and
+the view's longest clock tree path (77519f4).
+
+Run R6 read 0.610 ns. Its trim had predicted the I-cache data SRAM
+``u_icache_data_b1`` 0.107 ns later than it routed. A swapped cell's nets
+lose their extracted wires to the placement estimate, which is slow on the
+long tap nets, so the trim took too small a delay. It now times each cell
+against the first one, both on that estimate, and adds the change to the
+extracted arrival, with a window of 0.45 ns (767788d). R6 was stopped
+before its sign-off ended.
+
+Results
+-------
+
+Run R7's trim resized all sixteen SRAM clock drivers, and its ECO stage
+ended with setup +0.232 ns at the slow corner and hold +0.020 ns at the
+fast one on its own extraction, with no router marker. Sign-off of runs R5
+and R7 passed every check in all three modes at every corner but
+electrical, which fails only on the 22 inout pads of the pending row::
+
+    R5  SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    R5  SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+    R7  SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+The chip's figures of runs R4, R5 and R7 are compared in the table below.
+
+.. list-table:: Chip sign-off, runs R4, R5 and R7
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R5
+     - R7
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.119
+     - +0.200
+     - +0.232
+   * - Hold WNS, fast, every mode (ns)
+     - +0.026
+     - +0.025
+     - +0.020
+   * - Clock-pin slew at typical (ps)
+     - 66.4
+     - 79.5
+     - 79.5
+   * - Flat skew, slow / fast (ns)
+     - 0.611 / 0.342
+     - 0.607 / 0.362
+     - 0.548 / 0.321
+   * - IR drop (%)
+     - 0.80
+     - 0.81
+     - 0.81
+   * - Power, workload (mW)
+     - 188.2
+     - 188.0
+     - 187.7
+   * - Cell area (um2)
+     - 535,324
+     - 538,171
+     - 538,603
+   * - DRC, LVS
+     - DRC clean (58 minutes); LVS passed
+     - DRC clean (56 minutes); LVS passed
+     - DRC clean (54 minutes); LVS passed

@@ -1,6 +1,6 @@
-================================
+==================================
 Clock tree of both levels (L2, C2)
-================================
+==================================
 
 The lane's tree was built with the kit's fanout limit of 8 and repaired for
 setup and hold. Its worst setup slack after repair was -1.56 ns with hold at
@@ -563,4 +563,72 @@ the resulting final database:
     clock-tree: PASS in 18 s
 
 This was a trial on a scratch copy of run R4, not a release run: sign-off was
-not run on it. Run R5 builds both levels with the trim from a clean checkout.
+not run on it. Run R5 built both levels with the trim from a clean checkout
+(next section).
+
+Window to the latest register (runs R5, R6 and R7)
+==================================================
+
+Run R5 built the chip with the trim from a clean checkout. The trim moved
+the two pins of ``u_dcache_data_w1b0`` from 0.516 to 0.313 ns ahead (late)
+and one pin of the D-cache tag SRAM from 0.370 to 0.347 ns, but
+``make clock-tree`` read 0.607 ns at the slow corner. The SRAM pins lay
+0.251 to 0.377 ns ahead of the register mean, inside their aim, while the
+registers spread over 0.438 ns (0.329 ns in run R4). Lane 2's clock pin came
+0.12 to 0.15 ns after those of lanes 0 and 1, so its flops were the latest
+(``u_lane2/u_execute.data_wdata[20]``, 3.093 ns), and the trim, which took
+the mean of the chip's own flops, did not see them.
+
+The trim now also holds every SRAM pin within 0.45 ns of the latest
+register (late arrivals, 0.473 ns). The lanes' flops are taken as their
+clock pin's arrival plus the view's longest clock tree path times 1.05;
+on run R5 that gave 3.282 ns for lane 2, 0.06 ns short of flat timing.
+Run R6, with a window of 0.5 ns, read 0.610 ns: the earliest pin,
+``u_icache_data_b1`` ``A_CLK``, came 0.107 ns earlier than the trim had
+predicted for its new ``sg13g2_buf_4``. Once a cell is swapped, its nets
+lose their extracted wires and are timed on the placement estimate, which
+is slow on the long tap nets. Each cell is now judged by its change against
+the first cell, both on the estimate, added to the extracted arrival.
+
+Run R7 resized all 16 drivers, four to ``sg13g2_buf_4``, ten to
+``sg13g2_dlygate4sd1_1`` and the two of ``u_dcache_data_w1b0`` to
+``sg13g2_dlygate4sd3_1``, and the pins came out as below. The registers are those of run R5.
+
+::
+
+    clock-tree: slow  insertion min 2.545  max 3.093  mean 2.862 ns  skew 0.548 ns
+    clock-tree: slow  registers 2.655 to 3.093 ns, mean 2.862 ns
+    clock-tree: slow  SRAM pins 2.545 to 2.883 ns, -0.318 to +0.020 ns against the register mean
+    clock-tree: fast  insertion min 1.183  max 1.505  mean 1.347 ns  skew 0.321 ns
+    clock-tree: PASS in 19 s
+
+.. list-table:: Flat clock tree at the slow corner, runs R4 to R7 (ns)
+   :header-rows: 1
+
+   * - Run
+     - Registers
+     - SRAM pins against the register mean
+     - Skew, slow / fast
+   * - R4
+     - 2.688 to 3.017
+     - -0.441 to -0.191
+     - 0.611 / 0.342
+   * - R5
+     - 2.655 to 3.093
+     - -0.377 to -0.251
+     - 0.607 / 0.362
+   * - R6
+     - 2.655 to 3.093
+     - -0.380 to -0.188
+     - 0.610 / 0.360
+   * - R7
+     - 2.655 to 3.093
+     - -0.318 to +0.020
+     - 0.548 / 0.321
+
+The D-cache SRAM ``u_dcache_data_w1b0`` now clocks at the register mean, not
+0.3 ns before it, since no smaller delay cell kept it inside the window.
+Its read path had 1.07 ns of slack in run R4, and the ECO stage's repair
+follows the trim. Lane 2's late clock pin, which costs the window 0.13 ns,
+is left as it is; the tree stage sizes each lane's last driver and the
+lanes still came out 0.15 ns apart once routed.

@@ -655,3 +655,38 @@ left after 70 minutes at 4 threads, where run R4's lane routed clean in 29
 minutes at 8), and the chip must be built with the second pass. On the lane, the full detailed
 route, the ECO stage, sign-off, the views and ``make correlation`` were not
 run, nor were the typical and fast corners compared.
+
+10. Agreement on run R5
+=======================
+
+``make correlation`` was run on run R5's databases (both levels built by one
+``make signoff`` from a clean checkout of a556369). The chip's estimate is
+also that of release run R7, whose chip differs from R5's only from the ECO
+stage on.
+
+.. list-table:: Run R5 against sign-off, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Level and stage
+     - Flow WNS
+     - Sign-off WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - lane, global route (estimate)
+     - -0.164
+     - +0.101
+     - +0.435 (16 of 20 found)
+     - +0.865, -0.270
+   * - chip, global route (estimate)
+     - -0.699
+     - +0.200
+     - -0.016 (20 of 20 found)
+     - +0.098, -0.079
+
+The lane is that of runs R2 and R4, so its figures are unchanged, and it
+fails the check. The chip passes. Its worst sign-off endpoints, the LSU
+``rd_tag`` registers, read within 0.1 ns of the estimate, while the paths
+that the estimate reads worst (-0.699 ns) were mended by the ECO stage and
+are not among them. ``make correlation`` stops
+after the lane's failure, so the chip's line was run on its own
+(``correlate.py chip``) on the same build.

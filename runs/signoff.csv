@@ -4,20 +4,20 @@ gomera,bench_cycles,29942
 gomera,bench_hit_loads_per_kcycle,997.8
 gomera,bench_workload_start_ns,0
 gomera,bench_workload_stop_ns,224569
-gomera,cell_area_um2,535324
+gomera,cell_area_um2,538603
 gomera,core_area_um2,3.07624e+06
 gomera,die_area_um2,6.33771e+06
 gomera,excepted_endpoints,650
 gomera,exceptions,17
-gomera,hold_slack_ns,0.02591
+gomera,hold_slack_ns,0.019716
 gomera,max_delays_ns,22.5
 gomera,multicycles,7
 gomera,period_ns,7.5
-gomera,power_mw,188.216
-gomera,setup_slack_ns,0.119353
+gomera,power_mw,187.748
+gomera,setup_slack_ns,0.231671
 gomera,synth_cells,23937
 gomera,timed_endpoints,36932
-gomera,wire_length_um,2.97405e+06
+gomera,wire_length_um,2.96086e+06
 gomera_lane,bench_aliased_loads_per_kcycle,997.8
 gomera_lane,bench_cycles,29942
 gomera_lane,bench_hit_loads_per_kcycle,997.8
