@@ -270,13 +270,13 @@ specification*, section 5).
 9. Not signed off
 =================
 
-Release 1.1 was built and judged in run R4 (*Gomera-LSU release 1.1*). The
+Release 1.2 was built and judged in run R7 (*Gomera-LSU release 1.2*). The
 lane passes the sign-off command, and the chip passes every check in all
 three modes at every corner except the load of its bidirectional bus pads.
-The open items that affect a user of the part are listed below, and
+The open item that affects a user of the part is listed below, and
 ``signoff/pending`` holds the sign-off row.
 
-.. list-table:: Open items of release 1.1
+.. list-table:: Open items of release 1.2
    :header-rows: 1
    :widths: 24 36 40
 
@@ -285,17 +285,11 @@ The open items that affect a user of the part are listed below, and
      - Effect
    * - Bus pad load
      - 10.39 pF on the 22 pins ``mem_data[15:0]`` and ``mem_check[5:0]``
-       against the pad tables' 10 pF (run R4)
+       against the pad tables' 10 pF (run R7)
      - The board load of section 2 plus the pad's own 0.39 pF lies beyond
        the characterized range of the bidirectional pad, so its output delay
        at that load is extrapolated.
-   * - Flat clock skew
-     - 0.611 ns at the slow corner against 0.6 ns, 0.342 ns at the fast
-       corner (run R4)
-     - Setup and hold are met at every corner with the tree as built; the
-       miss is against the project's own skew target.
-   * - Lane view accuracy
-     - shift-mode setup at the slow corner 0.067 ns apart flat and on the
-       lane views, at 14.9 ns of slack (run R4)
-     - A top-level user of the lane views sees the lanes' clock-gate
-       setup from ``scan_en`` up to 0.07 ns optimistic at that slew.
+
+The lane views of release 1.2 give every check of a lane input as a table
+over the input slew, and agree with flat timing within 0.015 ns in every
+mode and corner (run R7).
