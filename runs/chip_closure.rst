@@ -387,7 +387,7 @@ Cause and fix
 
 The lane of run R5 came out as run R4's: its stages had no changed input,
 and the views differ only in their check tables. The chip's placement and
-tree came out better on the new views than in run R2 (worst slack -0.57 ns
+tree, built on the new views, came out better than in run R2 (worst slack -0.57 ns
 after the tree stage, -0.78 ns in R2), and its routed database read
 -0.281 ns before the ECO stage (-0.619 ns in runs R3 and R4).
 
