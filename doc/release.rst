@@ -1,74 +1,49 @@
 =========================
-Gomera-LSU release 1.2
+Gomera-LSU release 1.3
 =========================
 
 1. Release
 ==========
 
-Release 1.2 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
-built and judged in run R7. It follows release 1.1 (run R4, commit 71af780),
-whose chip missed the flat clock skew by 0.011 ns and the flat-against-views
-comparison by 0.017 ns. The lane's databases are those of release 1.1. Its
-timing views now give each check of a lane input as a table over the input
-slew, and the chip was built again from synthesis on them. The chip's ECO
-stage trims the SRAM clock pins on the routed tree.
+Release 1.3 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
+built and judged in run R8. It follows release 1.2 (run R7), which was run
+R5's build with the chip's ECO stage rebuilt at a later commit. Release 1.3
+is one ``make signoff SIGNOFF_JOBS=8`` in a clean checkout of b5f648f with
+an empty build folder: both levels from synthesis to GDS, the sign-off
+command on each with ``--record``, and the project's own checks. The MBIST
+and timed scan-shift simulations, the hand-off views, the reports, the
+pinout, ``make correlation`` and the release runs followed on the same build
+and checkout.
 
-Run R5 built both levels in one ``make signoff SIGNOFF_JOBS=8`` from a clean
-checkout of a556369 with an empty build folder, and ran the sign-off command
-on each level and the project's own checks. Every own check passed there
-but ``clock-tree``, at 0.607 ns against 0.6 ns. Run R7 took R5's routed chip
-through the ECO stage again at 767788d, whose changes after a556369 touch
-only the trim script (``runs/chip_closure.rst``, runs R5, R6 and R7), then
-ran the chip's sign-off with ``--record``, the own checks, the hand-off and
-the release runs. The commit of each stage is given in the table below.
-
-.. list-table:: Commits of run R7
-   :header-rows: 1
-
-   * - Stage
-     - Lane
-     - Chip
-   * - Synthesis to GDS, lane views
-     - a556369 (run R5)
-     - not applicable
-   * - Synthesis to detailed routing
-     - not applicable
-     - a556369 (run R5)
-   * - ECO stage, final stage, GDS with seal ring and fill
-     - a556369 (run R5)
-     - 767788d (run R7)
-   * - Sign-off with ``--record``
-     - a556369 (run R5)
-     - 767788d (run R7)
-   * - Own checks, hand-off, reports, release runs
-     - 767788d
-     - 767788d
+The design and the flow are those of release 1.2: no input of any stage
+changed between 767788d and b5f648f. Run R8 gave the same results. Its lane
+netlist, DEF and timing views are identical to run R5's, its chip is
+identical to run R5's up to the extraction ahead of the ECO stage (the SPEF
+differs in its date line only), and its ECO stage printed run R7's figures.
 
 2. Sign-off verdicts
 ====================
 
-The verdicts below are the last lines that the sign-off command printed.
+The verdicts below are the last lines that the sign-off command printed in
+run R8.
 
-.. list-table:: Verdicts of runs R5 and R7
+.. list-table:: Verdicts of run R8
    :header-rows: 1
 
    * - Level
      - Run
      - Verdict as printed
    * - ``gomera_lane``
-     - R5, ``make signoff``
+     - ``make signoff``
      - ``SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record``
    * - ``gomera``
-     - R5, ``make signoff``
-     - ``SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record``
-   * - ``gomera``
-     - R7, ``--record``
+     - ``make signoff``
      - ``SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record``
    * - ``gomera_lane``
-     - R7, ``--release``
+     - ``--release``
      - ``SIGNOFF PASS gomera_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults``
    * - ``gomera``
-     - R7, ``--release``
+     - ``--release``
      - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
 
 **The chip is not signed off.** Its one open check is electrical, on the
@@ -80,8 +55,9 @@ typical and fast corners.
 3. Open rows of the pending list
 ================================
 
-The pending list holds one sign-off row, given below with its figures, and
-one row under the key ``checks``, for ``make correlation`` (section 7).
+The pending list holds one sign-off row and one row under the key
+``checks``, for ``make correlation``. Both are given below with their
+figures from run R8.
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1
@@ -96,134 +72,120 @@ one row under the key ``checks``, for ``make correlation`` (section 7).
      - The specification's 10 pF board load on every bus pin, plus the
        bidirectional 30 mA pad's own 0.39 pF, lies beyond the largest load
        in the pad's tables. No layout change removes it.
+   * - ``checks:correlation``
+     - lane: mean gap +0.435 ns over 16 of the worst 20 sign-off endpoints
+       against 0.1 ns; chip -0.103 ns over 20 of 20
+     - On the lane, eight of the worst 20 are reset recovery checks that
+       the ECO stage's fanout repair slowed by 0.91 ns after the estimate
+       was taken; on the chip, one path that the estimate reads worst was
+       mended by the ECO stage. Three attempts on the lane are recorded in
+       ``runs/correlation.rst`` section 11; none closed it in a release
+       run.
 
 4. Figures
 ==========
 
 The main figures are listed below, as the sign-off command recorded them
-in ``runs/signoff.csv`` (lane run R5, chip run R7), with the chip of run R5
-beside them.
+in ``runs/signoff.csv`` for run R8.
 
-.. list-table:: Figures of runs R5 and R7
+.. list-table:: Figures of run R8
    :header-rows: 1
 
    * - Figure
      - Lane
-     - Chip, R7
-     - Chip, R5
+     - Chip
    * - Setup WNS, slow corner, func (ns)
      - +0.101
-     - +0.232
-     - +0.200
+     - +0.232 (func and mbist), +14.95 (shift)
    * - Hold WNS, fast corner, every mode (ns)
      - +0.050
      - +0.020
-     - +0.025
    * - Clock-pin slew at typical (ps)
      - 65.2
-     - 79.5
      - 79.5
    * - Synthesized cells
      - 16,706
      - 23,937 at the top
-     - 23,937 at the top
    * - Cell area (um2)
      - 289,622
      - 538,603
-     - 538,171
    * - Die (um)
      - 520.32 by 740.88
-     - 2,517.48 square
      - 2,517.48 square
    * - Power, workload (mW)
      - 15.4
      - 187.7
-     - 188.0
    * - IR drop (%)
      - 0.085
      - 0.81
-     - 0.81
    * - DRC, LVS, antennas, router
-     - clean
      - clean
      - clean
 
 5. Project checks
 =================
 
-The project's own checks ran on run R7's build after the chip's sign-off,
-and, in ``make signoff``, on run R5's, where ``mbist-sim`` and
-``correlation`` ran on the same build afterwards. The results are listed
-below.
+The project's own checks ran in ``make signoff`` after the chip's sign-off;
+``mbist-sim`` and ``scan-shift-timed`` ran beside the chip's sign-off once
+its extraction was written, and ``correlation`` after the hand-off.
 
-.. list-table:: Own checks of runs R5 and R7
+.. list-table:: Own checks of run R8
    :header-rows: 1
 
    * - Check
-     - Run R5
-     - Run R7
+     - Result
    * - ``floorplan-check``
-     - pass on both placed levels
      - pass on both placed levels
    * - ``scan-shift``
      - pass; four chip chains of 2,227 flops and the lane's 1,759
-     - pass; four chip chains of 2,227 flops and the lane's 1,759
    * - ``xcheck``
-     - pass
      - pass; no unknown control output in 5,000 cycles after reset
    * - ``utilization``
-     - pass; 53.07%
      - pass; 53.07% (placed 64.21%)
    * - ``clock-tree``
-     - **fail**; skew 0.607 ns slow (0.362 ns fast)
      - pass; skew 0.548 ns slow and 0.321 ns fast, insertion 3.093 ns
    * - ``tm2-spacing``
-     - pass
      - pass; no TM2.bR violation
    * - ``flat-timing``
      - pass; every comparison within 0.015 ns
-     - pass; every comparison within 0.015 ns
    * - ``density-check``
-     - pass; no density marker on the chip
      - pass; no density marker on the chip
    * - ``lane-density-check``
      - pass
-     - pass
    * - ``reset-reach``
      - pass on both levels
-     - pass on both levels
    * - ``mbist-sim``
-     - pass; clean run and three planted faults
      - pass; clean run and three planted faults, each flagging exactly its macro
    * - ``scan-shift-timed``
-     - not run (stopped for run R7)
-     - pass; all four chains at the slow and fast corners, outputs 3.39 to 3.96 ns after the clock fast, 8.25 to 9.60 ns slow
+     - pass; all four chains at the slow and fast corners, outputs 3.39 to
+       3.96 ns after the clock fast, 8.25 to 9.60 ns slow
    * - ``correlation``
-     - **fail** on the lane (mean gap +0.435 ns over 16 of the worst 20);
-       chip -0.016 ns over 20 of 20 passes
-     - not run
+     - **fail** on the lane (mean gap +0.435 ns over 16 of the worst 20)
+       and on the chip (-0.103 ns over 20 of 20, 0.003 ns beyond the
+       0.1 ns aim)
 
 6. Hand-off
 ===========
 
 ``make handoff`` wrote the 24 views of both levels to ``build/handoff``
-from the final databases of run R7 (GDS with seal ring and fill, LEF,
+from the final databases of run R8 (GDS with seal ring and fill, LEF,
 Liberty at three corners written one corner a session, netlists with and
 without physical cells, SPEF per corner from sign-off's extraction rules,
 and one SDC per mode), with a manifest of sizes and checksums. The manifest
-and the report excerpt name the checkout's commit, 767788d, marked dirty
-because the run's own sign-off record had rewritten ``runs/signoff.csv`` in
-the checkout; the stages were built at the commits of section 1.
-``make handoff-check`` opened each view with the tool that reads it and
-passed on all 24. ``make reports`` wrote the per-mode timing, clock and IR
-reports, excerpted in ``runs/reports_R7.rst``, and ``make pinout`` checked
+and the report excerpt name b5f648f: the run's own sign-off record wrote
+``runs/signoff.csv`` with the same figures as the committed one, so the
+checkout stayed clean. ``make handoff-check`` opened each view with the
+tool that reads it and passed on all 24. ``make reports``, which writes
+the hand-off again first, wrote the per-mode timing, clock and IR reports,
+excerpted in ``runs/reports_R8.rst``; ``make handoff-check`` was run once
+more on that hand-off and passed on all 24 again. ``make pinout`` checked
 the 68 pads against the RTL and the flow (``doc/pinout.rst``).
 
 ``make mbist-sim`` ran the MBIST over SPI on the final netlists at zero
 delay: the clean run passes, and each of the three planted faults sets
 exactly its macro's fail bit. ``make scan-shift-timed`` shifted all four
 chains of 2,227 flops correctly at the slow and fast corners on SDF from
-sign-off's extraction (74 minutes side by side).
+sign-off's extraction (4,466 s, the two corners side by side).
 
 7. Not run
 ==========
@@ -231,20 +193,12 @@ sign-off's extraction (74 minutes side by side).
 The items below were not run on the release build, or not in the form the
 release flow gives.
 
-* Run R7 is not one ``make signoff``: its lane and its chip up to detailed
-  routing are run R5's, as section 1 gives. A clean run of 767788d would
-  rebuild them unchanged, since no input of those stages changed after
-  a556369, but it was not made.
-* ``make correlation`` ran on run R5, whose lane and chip estimate are
-  those of run R7. The lane fails it (+0.435 ns, as in run R2, since the
-  lane is unchanged), because the ECO stage mends the paths that the
-  estimate reads worst. Against the routed lane before the ECO stage the
-  gap is +0.206 ns (``runs/correlation.rst`` section 8). A slew margin on
-  the lane's repair brought that to +0.093 ns in a trial and was taken back
-  out of the flow, since the lane's detailed route did not converge with
-  it in the time given (section 9 there).
-* The lane's and the chip's release runs wrote their logs to folders of
-  their own (``--out``), started once the chip's figures were recorded.
-* Run R5's ``make scan-shift-timed`` was stopped by hand once run R7 had
-  started, and run R6's sign-off was stopped once its skew was known;
-  run R7's own runs of both stand in their place.
+* The release runs are not part of ``make signoff``. Each ran on run R8's
+  build as soon as ``make signoff`` had recorded its level's figures: the
+  lane's beside the chip's flow, the chip's beside the own checks and the
+  hand-off. Each wrote to a folder of its own (``--out``).
+* The lane's slew-margin trial (``runs/correlation.rst`` section 9.4) is
+  not part of the release; it was routed in a separate checkout beside run
+  R8.
+* ``make correlation`` stops after the lane's failure, so the chip's line
+  was run on its own (``correlate.py chip``) on the same build.

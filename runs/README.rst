@@ -320,6 +320,26 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 538,603
+   * - R8 lane
+     - lane
+     - b5f648f
+     - final, whole sign-off and release run (same databases as R5's lane)
+     - +0.101
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 289,622
+   * - R8 chip
+     - chip
+     - b5f648f
+     - final, whole sign-off, own checks and release run
+     - +0.232
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0
+     - 538,603
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -359,5 +379,13 @@ Runs R5 to R7 make release 1.2 (``chip_closure.rst``, runs R5, R6 and R7).
 Run R5 is one ``make signoff`` in a clean checkout with an empty build
 folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
 checkout of their commit with the earlier stages copied from R5. The
-picture ``gomera_final.png`` and the report excerpts ``reports_R7.rst`` come
-from run R7's final databases.
+report excerpts ``reports_R7.rst`` come from run R7's final databases.
+
+Run R8 makes release 1.3 (``chip_closure.rst``, run R8). It is one ``make
+signoff`` in a clean checkout of b5f648f with an empty build folder, followed
+on the same build by the MBIST and timed scan-shift simulations, the
+hand-off, the reports, the pinout, ``make correlation`` and the release runs.
+The picture ``gomera_final.png`` and the report excerpts ``reports_R8.rst``
+come from run R8's final databases. The lane's slew-margin trial routed
+beside it is recorded in ``correlation.rst`` section 9.4 and is not a run
+of this table.

@@ -1,5 +1,5 @@
 =============================
-Chip closure, runs C7 to R7
+Chip closure, runs C7 to R8
 =============================
 
 Run C7 built the chip on the final views of lane run L8, in a clean checkout
@@ -463,3 +463,58 @@ The chip's figures of runs R4, R5 and R7 are compared in the table below.
      - DRC clean (58 minutes); LVS passed
      - DRC clean (56 minutes); LVS passed
      - DRC clean (54 minutes); LVS passed
+
+Run R8
+======
+
+Run R8 is one ``make signoff SIGNOFF_JOBS=8`` in a clean checkout of
+b5f648f with an empty build folder, the release run of release 1.3. No
+input of any stage changed between 767788d and b5f648f, so it repeats run
+R7 in one run from one commit. The lane's netlist, DEF and views are
+identical to run R5's; the chip's SPEF ahead of the ECO stage differs from
+run R5's in its date line only, and its ECO stage printed run R7's figures
+(setup +0.232 ns slow, hold +0.020 ns fast, +0.030 ns typical, +0.053 ns
+slow).
+
+The sign-off command printed::
+
+    R8  SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    R8  SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Chip sign-off, runs R7 and R8
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R8
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.232
+     - +0.232
+   * - Hold WNS, fast, every mode (ns)
+     - +0.020
+     - +0.020
+   * - Clock-pin slew at typical (ps)
+     - 79.5
+     - 79.5
+   * - Flat skew, slow / fast (ns)
+     - 0.548 / 0.321
+     - 0.548 / 0.321
+   * - IR drop (%)
+     - 0.81
+     - 0.81
+   * - Power, workload (mW)
+     - 187.7
+     - 187.7
+   * - Cell area (um2)
+     - 538,603
+     - 538,603
+   * - DRC, LVS
+     - DRC clean (54 minutes); LVS passed
+     - DRC clean (56 minutes); LVS passed
+
+Every own check in ``make signoff`` passed on run R8 (floorplan-check,
+scan-shift, xcheck, utilization, clock-tree, tm2-spacing, flat-timing,
+density-check, lane-density-check, reset-reach), and so did ``make
+mbist-sim`` and ``make scan-shift-timed``. ``make correlation`` fails on
+both levels (``correlation.rst`` section 11).
+

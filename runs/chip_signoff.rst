@@ -85,6 +85,9 @@ fill. The whole sign-off command then ran on it in all three modes.
 .. image:: gomera_final.png
    :width: 300
 
+The picture file is redrawn at each release, so it now shows the chip of
+the latest release run (``README.rst`` in this folder), not that of run C6.
+
 The misses that remain in run C6 are listed below. Everything else that had
 failed in run C5 passes, except the lane's LEF (the same cause as in C5).
 

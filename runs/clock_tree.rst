@@ -602,7 +602,7 @@ Run R7 resized all 16 drivers, four to ``sg13g2_buf_4``, ten to
     clock-tree: fast  insertion min 1.183  max 1.505  mean 1.347 ns  skew 0.321 ns
     clock-tree: PASS in 19 s
 
-.. list-table:: Flat clock tree at the slow corner, runs R4 to R7 (ns)
+.. list-table:: Flat clock tree at the slow corner, runs R4 to R8 (ns)
    :header-rows: 1
 
    * - Run
@@ -625,6 +625,10 @@ Run R7 resized all 16 drivers, four to ``sg13g2_buf_4``, ten to
      - 2.655 to 3.093
      - -0.318 to +0.020
      - 0.548 / 0.321
+   * - R8
+     - 2.655 to 3.093
+     - -0.318 to +0.020
+     - 0.548 / 0.321
 
 The D-cache SRAM ``u_dcache_data_w1b0`` now clocks at the register mean, not
 0.3 ns before it, since no smaller delay cell kept it inside the window.
@@ -632,3 +636,10 @@ Its read path had 1.07 ns of slack in run R4, and the ECO stage's repair
 follows the trim. Lane 2's late clock pin, which costs the window 0.13 ns,
 is left as it is; the tree stage sizes each lane's last driver and the
 lanes still came out 0.15 ns apart once routed.
+
+Run R8, one ``make signoff`` from a clean checkout of b5f648f, built the
+same tree and trim and read the same figures in ``make clock-tree``. The
+check times the chip on the flow's extraction of the final database,
+scaled to each corner; on run R8 that SPEF is, but for its header, the
+same file as sign-off's typical extraction, and the check read the same
+skew from sign-off's file (0.548 ns slow, 0.321 ns fast).

@@ -656,6 +656,64 @@ minutes at 8), and the chip must be built with the second pass. On the lane, the
 route, the ECO stage, sign-off, the views and ``make correlation`` were not
 run, nor were the typical and fast corners compared.
 
+9.4 Full route of the trial
+---------------------------
+
+The trial's lane was routed once more from the same global-route database
+(``5_1_grt.odb`` of section 9.3) in the checkout of f365999 (the flow of
+b9e7e6a), this time with no iteration limit and the router's antenna repair
+on, at 6 threads, beside run R8. Detailed routing ended with no marker at
+iteration 34, after 7,042 s; run R8's lane, from the flow without the
+margin, routed clean at iteration 5 in 1,437 s at 8 threads. The routed
+database was then taken through the ECO stage of the same flow. Both
+comparisons below use the method of section 8 (``correlate.py``'s timing
+sessions run by hand, slow corner, func).
+
+.. list-table:: Trial lane, full route, against its estimate (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Route to iteration 6 (section 9.3)
+     - Full route
+   * - Estimate WNS
+     - -0.149
+     - -0.149
+   * - Routed WNS, before the ECO stage
+     - -0.160
+     - -0.160
+   * - Mean gap, worst 20
+     - +0.093 (20 of 20 found)
+     - +0.098 (20 of 20 found)
+   * - Largest, smallest gap
+     - +0.357, -0.004
+     - +0.359, -0.003
+   * - ECO stage's own figure, before and after (slow, setup)
+     - not run
+     - -0.157, -0.503 (88 endpoints failing)
+
+Against the routed database the margin holds the mean gap inside 0.1 ns,
+by 2 ps. The ECO stage then made the lane worse. Its ``repair_design``
+mended one fanout violation (nine loads on ``place10477``, an
+``sg13g2_buf_8`` in the reset tree) with an ``sg13g2_buf_2``,
+``fanout11115``, which drives eight buffers on 0.368 pF at 1.164 ns of
+slew. Sizing does not revisit it, and the recovery check from ``rst_n`` to
+``u_fetch.queue[38]`` fell from +0.722 to -0.503 ns::
+
+     2  0.244  0.180  0.411  5.760 ^ place10477/X (sg13g2_buf_8)
+     8  0.368  1.164  0.969  6.730 ^ fanout11115/X (sg13g2_buf_2)
+     8  0.097  0.192  0.679  7.409 ^ place10346/X (sg13g2_buf_4)
+                                    -0.503   slack (VIOLATED)
+
+The same repair runs in the release flow's ECO stage, where it found three
+fanout violations on the lane and four on the chip of run R8; on run R8's
+final lane, timed on sign-off's slow extraction, the worst recovery check
+(``rst_n`` to ``state_read_data[19]``) reads +0.13 ns. That the stage can
+leave a weak fanout buffer on a critical net is listed in the README. The trial's lane was not taken to
+sign-off, its views were not written, and the chip was not built with the
+margin. The margin stays out of the flow: with it the lane's detailed route took
+7,042 s at 6 threads against 1,437 s at 8 without it, and its ECO stage
+needs a fanout repair that sizes what it inserts.
+
 10. Agreement on run R5
 =======================
 
@@ -690,3 +748,93 @@ that the estimate reads worst (-0.699 ns) were mended by the ECO stage and
 are not among them. ``make correlation`` stops
 after the lane's failure, so the chip's line was run on its own
 (``correlate.py chip``) on the same build.
+
+11. Agreement on run R8, and the attempts on the lane
+=====================================================
+
+``make correlation`` was run on run R8's databases, both levels built by one
+``make signoff`` from a clean checkout of b5f648f. The lane's inputs have
+not changed since run R2; R8's chip is R5's up to the ECO stage and R7's
+after it.
+
+.. list-table:: Run R8 against sign-off, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Level and stage
+     - Flow WNS
+     - Sign-off WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - lane, global route (estimate)
+     - -0.164
+     - +0.101
+     - +0.435 (16 of 20 found)
+     - +0.865, -0.270
+   * - chip, global route (estimate)
+     - -0.699
+     - +0.232
+     - -0.103 (20 of 20 found)
+     - +0.085, -1.059
+
+Both levels fail the check on run R8. ``make correlation`` stops after the
+lane's failure, so the chip's line was run on its own (``correlate.py
+chip``) on the same build.
+
+The chip misses by 0.003 ns. Nineteen of its worst 20 sign-off endpoints
+read within 0.2 ns of the estimate. The twentieth,
+``u_core.u_icache.invalidate_count[1]``, is the estimate's worst path
+(-0.699 ns), which the ECO stage mended to +0.360 ns. Run R5's chip read
+-0.016 ns over a different set of endpoints, since the SRAM clock trim of
+767788d changed what the ECO stage made of the same routed chip.
+
+The lane's worst 20 sign-off endpoints hold eight recovery checks of the
+reset tree, each read about 0.99 ns by the estimate and 0.13 ns at
+sign-off. Their loss is the ECO stage's, not the estimate's: the routed
+lane reads +1.04 ns on them before the ECO stage. Its ``repair_design``
+mended a fanout violation on ``place10477`` (an ``sg13g2_buf_8`` on the
+reset net, nine loads) with an ``sg13g2_buf_2``, ``fanout11047``, on
+0.306 pF at 0.97 ns of slew, which adds 0.91 ns to every path behind it::
+
+     2  0.086  0.105  0.343  5.618 ^ place10477/X (sg13g2_buf_8)
+     8  0.306  0.970  0.799  6.417 ^ fanout11047/X (sg13g2_buf_2)
+     7  0.076  0.172  0.612  7.028 ^ place10370/X (sg13g2_buf_4)
+
+Timed on sign-off's slow extraction with that one cell replaced by an
+``sg13g2_buf_8`` (a probe in a timing session, the database unchanged), the
+lane's worst 20 sign-off endpoints hold no recovery check and the mean gap
+is +0.003 ns (13 of 20 found), with sign-off WNS still +0.101 ns. The
+nine loads were eight cells and an antenna diode from the router; so were
+the lane's other two fanout violations (eight cells and one or three
+diodes). Sign-off does not count the diodes: run R8's chip holds 22 nets
+of more than eight loads with them, and its fanout check reads at most
+eight. The same repair put the ``sg13g2_buf_2`` on the reset tree of the
+slew-margin trial (section 9.4).
+
+The lane's gap stays in ``signoff/pending`` after the attempts below, each
+recorded in the section named.
+
+.. list-table:: Attempts on the lane's gap
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+     - Section
+   * - Layer RC fitted to sign-off's extraction per level, the kit's cut
+       resistances, a capacitance trim of 0.92 on the lane (f48cb9d to
+       84e1f0d)
+     - mean gap -0.069 ns on run L6 (the fit's own route), +0.107 ns on
+       run L8, +0.435 ns from run R2 on; +0.206 ns against the routed lane
+       before the ECO stage (run R4)
+     - 1 to 3, 6, 8
+   * - Capacitance trim of 1.00 in place of 0.92, timed on run R4's
+       databases
+     - mean gap -0.028 ns against the routed lane before the ECO stage, but
+       a spread of 0.46 ns (+0.201 to -0.260) against 0.40 ns; not taken
+     - 9.1
+   * - Slew margin of 1.0 ns on the lane's repair and a second
+       ``repair_design`` at global route (b9e7e6a)
+     - mean gap +0.098 ns against the routed lane before the ECO stage (full
+       route); detailed route 7,042 s at 6 threads against 1,437 s at 8;
+       the ECO stage then read -0.503 ns on a recovery path through a fanout
+       buffer it inserted; taken back out
+     - 9.2 to 9.4
