@@ -811,7 +811,8 @@ eight. The same repair put the ``sg13g2_buf_2`` on the reset tree of the
 slew-margin trial (section 9.4).
 
 The lane's gap stays in ``signoff/pending`` after the attempts below, each
-recorded in the section named.
+recorded in the section named. The fourth was made after run R8 and is not
+part of its flow.
 
 .. list-table:: Attempts on the lane's gap
    :header-rows: 1
@@ -838,3 +839,68 @@ recorded in the section named.
        the ECO stage then read -0.503 ns on a recovery path through a fanout
        buffer it inserted; taken back out
      - 9.2 to 9.4
+   * - The ECO stage holds from ``repair_design`` every net that is over
+       the fanout limit only by its antenna diodes
+     - see section 12
+     - 12
+
+12. Fanout held from repair where only antenna diodes exceed it
+===============================================================
+
+The ECO stage now holds from its ``repair_design`` every net whose fanout is
+over the limit only by the router's antenna diodes (``flow/eco.tcl``); the
+other nets are repaired as before. It was tried on run R8's routed lane
+(``5_route.odb``, copied into a clean checkout of b5f648f with the change to
+``flow/eco.tcl`` alone), through the ECO stage, the final stage, the lane's
+GDS with its fill, the sign-off command (at 6 jobs, with an ``--out`` of
+its own) and ``correlate.py lane`` against that sign-off's extraction. This
+is trial T9; the chip was not built on its lane.
+
+The stage held the three nets of section 11 (``net9983``, eight loads and
+three diodes; ``net10476`` and ``net8983``, eight loads and one diode) and
+repaired the rest as before.
+
+.. list-table:: Lane of run R8 and of trial T9 (same routed database), slow corner, func
+   :header-rows: 1
+
+   * - Figure
+     - Run R8
+     - Trial T9
+   * - ECO stage's own setup WNS, after (ns)
+     - +0.103
+     - +0.045
+   * - Sign-off setup WNS (ns)
+     - +0.101
+     - +0.043
+   * - Sign-off hold WNS, fast (ns)
+     - +0.050
+     - +0.049
+   * - Sign-off fanout, worst
+     - 8 (``_14158_/Y``)
+     - 8 (``place9984/X`` and ``place10477/X``, whose diodes it does not
+       count)
+   * - Sign-off verdict
+     - ``SIGNOFF PASS gomera_lane``
+     - ``SIGNOFF PASS gomera_lane: 28 passed``
+   * - ``correlate.py lane``, mean gap over the worst 20 (ns)
+     - +0.435 (16 of 20 found), fails
+     - -0.005 (14 of 20 found), passes
+   * - Largest, smallest gap (ns)
+     - +0.865, -0.270
+     - +0.103, -0.317
+
+With the reset tree left as routed, no recovery check is among the lane's
+worst 20 endpoints and the estimate agrees with sign-off on average. The
+setup WNS is 0.058 ns lower than in run R8: the ECO stage's long-stage
+buffers and sizing came out differently on the unsplit nets, and its worst
+endpoint is now ``u_csr.instret_low_full`` (+0.043 ns at sign-off, +0.117
+ns estimated).
+
+The change is in the flow after release 1.3. It was not part of run R8,
+and the chip has not been built on a lane made with it. The chip's ECO
+stage applies it too: the four fanout violations of run R8's routed chip
+are also over the limit only by their diodes (``place15994``, eight cells
+and nine diodes; ``_22219_``, three and nine; ``_36764_`` and
+``place17108``, eight and four each), so the stage would hold all four,
+where in run R8 it buffered them. ``make correlation`` on the chip
+(-0.103 ns in run R8) is not addressed by it.
