@@ -358,7 +358,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8), +0.113 ns (R1) and +0.232 ns (R7). Run R5: chip -0.016 ns (passes), lane +0.435 ns (fails; +0.206 ns against the routed lane before the ECO stage, correlation.rst section 8). Run R8: lane +0.435 ns, where eight of the worst 20 are reset recovery checks slowed 0.91 ns by the ECO stage's fanout repair; chip -0.103 ns (fails by 0.003 ns, one path mended by the ECO stage). Three attempts on the lane are recorded (correlation.rst section 11; the slew margin held the gap against the routed lane to +0.098 ns, but its route took 7,042 s and its ECO stage read -0.503 ns). After run R8 the ECO stage holds from repair_design the nets over the fanout limit only by their antenna diodes: run R8's routed lane taken through it (trial T9) passes sign-off at +0.043 ns and reads -0.005 ns (correlation.rst section 12); the chip has not been built with it. Open on both levels in the release, a row of signoff/pending.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8), +0.113 ns (R1) and +0.232 ns (R7). Run R5: chip -0.016 ns (passes), lane +0.435 ns (fails; +0.206 ns against the routed lane before the ECO stage, correlation.rst section 8). Run R8: lane +0.435 ns, where eight of the worst 20 are reset recovery checks slowed 0.91 ns by the ECO stage's fanout repair; chip -0.103 ns (fails by 0.003 ns, one path mended by the ECO stage). Three attempts on the lane are recorded (correlation.rst section 11; the slew margin held the gap against the routed lane to +0.098 ns, but its route took 7,042 s and its ECO stage read -0.503 ns). Holding from the ECO stage's repair_design the nets over the fanout limit only by their antenna diodes took the lane to -0.005 ns with sign-off PASS at +0.043 ns (trial T9 and run R9, correlation.rst section 12), but run R9's chip crashed in its ECO stage with it, and it was taken back out. Open on both levels, a row of signoff/pending.
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).

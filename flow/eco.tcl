@@ -395,55 +395,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 }
 source $::env(GOMERA_FLOW)/repair_rounds.tcl
 set held_clock_nets [::gomera_hold_clock_nets]
-
-# The router's antenna diodes count as fanout loads in repair_design, but
-# sign-off leaves them aside (run R8's chip holds 22 nets of more than eight
-# loads with its diodes, and sign-off reads at most eight). Every fanout
-# violation of run R8's routed lane (three) and chip (four) was over the
-# limit only by its diodes, and the sg13g2_buf_2 that repair_design put on
-# one of the lane's drove 0.306 pF in the reset tree, which cost the reset
-# recovery checks 0.91 ns. A net over the fanout limit only by its diodes
-# is held from repair_design (runs/correlation.rst section 12).
-proc diode_fanout_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_fanout -violators -no_line_splits
-  set report [sta::redirect_string_end]
-  set held {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit fanout]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "eco.tcl: fanout report names $name, which is not one pin"
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net eq "NULL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set loads [llength [$net getBTerms]]
-    set diodes 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[string match -nocase *antenna* [[[$iterm getInst] getMaster] getName]]} {
-        incr diodes
-      } else {
-        incr loads
-      }
-    }
-    if {$loads <= $limit} {
-      $net setDoNotTouch 1
-      lappend held $net
-      puts "eco.tcl: fanout of [$net getName] held, $loads loads and $diodes antenna diodes against $limit"
-    }
-  }
-  return $held
-}
-set held_diode_nets [diode_fanout_nets]
 repair_design
-::gomera_release_nets $held_diode_nets
 
 # Long stages are buffered on the extracted wires before sizing and once more
 # after it. Searched only after sizing, which judges its changed nets on

@@ -340,6 +340,26 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 538,603
+   * - R9 lane
+     - lane
+     - e552112
+     - final, whole sign-off (ECO stage holds diode-only fanout nets)
+     - +0.043
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 289,589
+   * - R9 chip
+     - chip
+     - e552112
+     - ECO stage crashed (signal 11 in the resizer); stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router, before the ECO stage)
+     - not recorded
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -389,3 +409,8 @@ The picture ``gomera_final.png`` and the report excerpts ``reports_R8.rst``
 come from run R8's final databases. The lane's slew-margin trial routed
 beside it is recorded in ``correlation.rst`` section 9.4 and is not a run
 of this table.
+
+Run R9 is one ``make signoff`` in a clean checkout of e552112, whose ECO
+stage held the nets over the fanout limit only by their antenna diodes. Its
+lane passed sign-off; its chip's ECO stage crashed, and the change was
+taken back out (``correlation.rst`` section 12).

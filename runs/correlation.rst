@@ -812,7 +812,8 @@ slew-margin trial (section 9.4).
 
 The lane's gap stays in ``signoff/pending`` after the attempts below, each
 recorded in the section named. The fourth was made after run R8 and is not
-part of its flow.
+part of its flow; it closed the lane's gap but stopped the chip's ECO
+stage, and was taken back out.
 
 .. list-table:: Attempts on the lane's gap
    :header-rows: 1
@@ -840,16 +841,18 @@ part of its flow.
        buffer it inserted; taken back out
      - 9.2 to 9.4
    * - The ECO stage holds from ``repair_design`` every net that is over
-       the fanout limit only by its antenna diodes
-     - see section 12
+       the fanout limit only by its antenna diodes (e552112)
+     - lane: mean gap -0.005 ns, sign-off PASS at +0.043 ns (trial T9 and
+       run R9); the chip's ECO stage crashed in the resizer in run R9, so
+       the change was taken back out
      - 12
 
 12. Fanout held from repair where only antenna diodes exceed it
 ===============================================================
 
-The ECO stage now holds from its ``repair_design`` every net whose fanout is
-over the limit only by the router's antenna diodes (``flow/eco.tcl``); the
-other nets are repaired as before. It was tried on run R8's routed lane
+The ECO stage was made to hold from its ``repair_design`` every net whose
+fanout is over the limit only by the router's antenna diodes
+(``flow/eco.tcl`` at e552112); the other nets were repaired as before. It was tried on run R8's routed lane
 (``5_route.odb``, copied into a clean checkout of b5f648f with the change to
 ``flow/eco.tcl`` alone), through the ECO stage, the final stage, the lane's
 GDS with its fill, the sign-off command (at 6 jobs, with an ``--out`` of
@@ -896,11 +899,27 @@ buffers and sizing came out differently on the unsplit nets, and its worst
 endpoint is now ``u_csr.instret_low_full`` (+0.043 ns at sign-off, +0.117
 ns estimated).
 
-The change is in the flow after release 1.3. It was not part of run R8,
-and the chip has not been built on a lane made with it. The chip's ECO
-stage applies it too: the four fanout violations of run R8's routed chip
-are also over the limit only by their diodes (``place15994``, eight cells
+The four fanout violations of run R8's routed chip are also over the
+limit only by their diodes (``place15994``, eight cells
 and nine diodes; ``_22219_``, three and nine; ``_36764_`` and
-``place17108``, eight and four each), so the stage would hold all four,
-where in run R8 it buffered them. ``make correlation`` on the chip
+``place17108``, eight and four each), so the changed stage holds
+those too, where in run R8 it buffered them. ``make correlation`` on the chip
 (-0.103 ns in run R8) is not addressed by it.
+
+The change went into the flow after release 1.3 (e552112) and was taken
+back out at the next commit, after run R9. Run R9 was one ``make signoff
+SIGNOFF_JOBS=8`` in a clean checkout of e552112 with an empty build folder.
+Its lane came out as trial T9's (ECO stage +0.045 ns, ``SIGNOFF PASS
+gomera_lane: 27 passed``, setup +0.043 ns, hold +0.049 ns), and
+``correlate.py lane`` on it read -0.005 ns (14 of 20 found) and passed.
+The chip, built again from synthesis on that lane's views, crashed in its
+ECO stage (signal 11, ``make signoff`` exit 2): the stage held four nets
+of its routed chip (``_06448_``, six cells and 16 diodes; ``net13876``,
+eight and six; ``net16998``, three and nine; ``net14346``, six and three),
+and the first ``repair_timing`` then stopped in the resizer's buffer
+removal, in ``GlobalRouter::getPinGridPositions`` called from
+``Resizer::makeBufferedNetGroute``, on its first endpoint
+(``u_core.u_lsu.rd_tag[15]``, -0.072 ns). The same routed chip taken
+through the ECO stage of b5f648f, which does not hold the nets, passed
+that point. Which net the resizer read is not known. The chip's sign-off,
+its own checks and the rest of run R9 were not run.
