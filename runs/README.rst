@@ -323,7 +323,7 @@ counts are given once a run reaches global and detailed routing.
    * - R8 lane
      - lane
      - b5f648f
-     - final, whole sign-off and release run (same databases as R5's lane)
+     - final, whole sign-off and release run (netlist, DEF and views identical to R5's lane)
      - +0.101
      - 0
      - +0.050 (fast)
@@ -398,8 +398,9 @@ of runs R1 and R2, which is the same.
 Runs R5 to R7 make release 1.2 (``chip_closure.rst``, runs R5, R6 and R7).
 Run R5 is one ``make signoff`` in a clean checkout with an empty build
 folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
-checkout of their commit with the earlier stages copied from R5. The
-report excerpts ``reports_R7.rst`` come from run R7's final databases.
+checkout of their commit with the earlier stages copied from R5. Run R7's
+report excerpts were, table for table, those of run R8 (``reports_R8.rst``),
+so only R8's are kept.
 
 Run R8 makes release 1.3 (``chip_closure.rst``, run R8). It is one ``make
 signoff`` in a clean checkout of b5f648f with an empty build folder, followed

@@ -712,7 +712,8 @@ leave a weak fanout buffer on a critical net is listed in the README. The trial'
 sign-off, its views were not written, and the chip was not built with the
 margin. The margin stays out of the flow: with it the lane's detailed route took
 7,042 s at 6 threads against 1,437 s at 8 without it, and its ECO stage
-needs a fanout repair that sizes what it inserts.
+needs a fanout repair that leaves the reset tree's strength alone (section
+12 tries one that does not count the diodes).
 
 10. Agreement on run R5
 =======================
