@@ -395,6 +395,83 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 }
 source $::env(GOMERA_FLOW)/repair_rounds.tcl
 set held_clock_nets [::gomera_hold_clock_nets]
+
+# The router's antenna diodes count as fanout loads in repair_design, but
+# sign-off leaves them aside (run R8's chip holds 22 nets of more than eight
+# loads with its diodes, and sign-off reads at most eight). Every fanout
+# violation of run R8's routed lane (three) and chip (four) was over the
+# limit only by its diodes, and the sg13g2_buf_2 that repair_design put on
+# one of the lane's drove 0.306 pF in the reset tree, which cost the reset
+# recovery checks 0.91 ns. The nets over the fanout limit only by their
+# diodes are listed here, and the buffers that repair_design puts on them
+# are taken out again once repair is over (runs/correlation.rst section 13).
+#
+# Holding such nets from repair_design (dont_touch) served the lane, but on
+# the chip of run R9 the first repair_timing then crashed in the resizer
+# (signal 11 in GlobalRouter::getPinGridPositions, or in addDirtyNet with
+# buffer removal off), as it also did with the buffers taken out by
+# remove_buffers right after repair_design. Repair therefore runs on the
+# buffered nets, as in release 1.3, and the buffers come out after it.
+proc diode_fanout_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set held {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line -> name limit fanout]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco.tcl: fanout report names $name, which is not one pin"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match -nocase *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$loads <= $limit} {
+      lappend held [$net getName]
+      puts "eco.tcl: fanout of [$net getName] over the limit by its diodes alone,\
+        $loads loads and $diodes antenna diodes against $limit"
+    }
+  }
+  return $held
+}
+
+# The buffers that repair_design put on such a net: new cells named fanout*
+# whose input is the net. Hold, slew and long-stage buffers have names of
+# their own and stay.
+proc diode_fanout_buffers {nets cells_before} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco.tcl: net $name is gone after repair_design"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $cells_before [$inst getName]]
+          && [string match fanout* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  return $buffers
+}
+set diode_nets [diode_fanout_nets]
 repair_design
 
 # Long stages are buffered on the extracted wires before sizing and once more
@@ -457,6 +534,20 @@ puts "eco.tcl: $slew_buffers buffers on nets over the slew limit"
 # Hold repair keeps the setup margin of the sizing.
 repair_timing -hold -hold_margin 0.02 -setup_margin $::eco_setup_margin -verbose
 ::gomera_release_nets $held_clock_nets
+
+# The diode-only nets get their loads back: each fanout buffer is taken out
+# in the database (remove_buffers crashed in the global router's callback on
+# a routed database, repair_rounds.tcl), a level of a buffer tree a round.
+# The nets are timed again in the stage's last report and by sign-off.
+for {set round 1} {[llength [set diode_buffers [diode_fanout_buffers $diode_nets $cells_before]]] > 0} {incr round} {
+  if {$round > 4} {
+    error "eco.tcl: fanout buffers still on diode-only nets after four removals: $diode_buffers"
+  }
+  puts "eco.tcl: fanout buffers on diode-only nets removed: $diode_buffers"
+  foreach name $diode_buffers {
+    ::gomera_unbuffer [$block findInst $name]
+  }
+}
 
 set micron [$block getDbUnitsPerMicron]
 lassign [sck_domain_hops] sck_flops sck_hops
