@@ -847,6 +847,11 @@ stage, and was taken back out.
        run R9); the chip's ECO stage crashed in the resizer in run R9, so
        the change was taken back out
      - 12
+   * - The ECO stage takes out, once repair is over, the fanout buffers
+       that ``repair_design`` put on those nets (294c212)
+     - lane: mean gap -0.004 ns, sign-off PASS at +0.046 ns (trial T12);
+       the chip's ECO stage passes (trial T10)
+     - 13
 
 12. Fanout held from repair where only antenna diodes exceed it
 ===============================================================
@@ -924,3 +929,105 @@ removal, in ``GlobalRouter::getPinGridPositions`` called from
 through the ECO stage of b5f648f, which does not hold the nets, passed
 that point. Which net the resizer read is not known. The chip's sign-off,
 its own checks and the rest of run R9 were not run.
+
+13. Diode-only fanout buffers taken out after repair
+====================================================
+
+Holding the diode-only nets from ``repair_design`` (section 12) served the
+lane but crashed the chip's ECO stage. The crash was taken apart on run
+R9's routed chip (``5_route.odb``, with run R9's lane views), each variant
+of ``flow/eco.tcl`` run through the ECO stage alone in a checkout of
+337b314 with that file changed, at 6 threads (trial T10). Every variant listed the same four nets
+(``_06448_``, ``net13876``, ``net16998``, ``net14346``).
+
+.. list-table:: ECO stage variants on run R9's routed chip (trial T10)
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - Nets held (dont_touch) through ``repair_design`` only (e552112, run
+       R9)
+     - signal 11 at the first move of the first ``repair_timing``
+       (``u_lsu.rd_tag[15]``, a path of wire buffers after a D-cache tag
+       SRAM, none of the four nets), in
+       ``GlobalRouter::getPinGridPositions`` from the buffer removal's slew
+       estimate
+   * - Nets held through the setup repair as well
+     - the same crash at the same point
+   * - As above, with ``-skip_buffer_removal``
+     - signal 11 at the same point, now in ``GlobalRouter::addDirtyNet``
+       from ``dbInst::swapMaster`` of the first resize
+   * - Nets held through ``repair_design`` only, the placement estimate and
+       the extraction read again after it
+     - the same crash
+   * - Nets held through the setup repair, without the SRAM clock trim
+     - the same crash
+   * - Nets not held; the buffers that ``repair_design`` put on them taken
+       out by ``remove_buffers`` right after it
+     - the same crash (``getPinGridPositions``)
+   * - Nets not held; the buffers taken out in the database
+       (``::gomera_unbuffer``) once setup, slew and hold repair are over
+     - no crash; stage after: setup +0.208 ns slow, hold +0.110 ns slow,
+       +0.016 ns fast, +0.042 ns typical; no router marker
+       (``5_4_eco.odb`` written)
+
+The crash does not follow the four nets, the trim, or whether
+``repair_design`` changed the design: it comes whenever the chip's first
+``repair_timing`` runs on a netlist in which those nets are unsplit, and its
+cause inside the resizer and the global router was not found. The last
+variant keeps the release's order, in which the chip's repair has always
+run, and takes the eight fanout buffers out (``fanout19203`` to
+``fanout19210``, a tree of two levels on two of the nets, so three rounds)
+before legalization and the reroute. In the trial its last step, the copy
+of the route stage's SDC, failed because the script's comments were edited
+while it ran; the figures above were written before that step. With the
+stage's own extraction in place of sign-off's (the chip's final stage and
+sign-off were not run in the trial), ``correlate.py chip`` read a mean gap
+of -0.003 ns (20 of 20 found; largest +0.097 ns, smallest -0.136 ns;
+estimate WNS +0.097 ns, extracted +0.208 ns) and passed.
+
+The same stage was run on run R9's routed lane (the routed lane of run R8)
+in a checkout of 337b314 with the last variant's ``flow/eco.tcl`` (that of
+294c212 but for its comments), at 6 threads, then the final stage, the lane's
+GDS with its fill, the sign-off command (6 jobs, ``--out`` of its own) and
+``correlate.py lane`` (trial T12). It took out ``fanout11045`` to
+``fanout11047``, the buffers of the three nets of section 11.
+
+.. list-table:: Lane of run R8, trial T9 and trial T12 (same routed database), slow corner, func
+   :header-rows: 1
+
+   * - Figure
+     - Run R8
+     - Trial T9 (held)
+     - Trial T12 (taken out)
+   * - ECO stage's own setup WNS, after (ns)
+     - +0.103
+     - +0.045
+     - +0.049
+   * - Sign-off setup WNS (ns)
+     - +0.101
+     - +0.043
+     - +0.046
+   * - Sign-off hold WNS, fast (ns)
+     - +0.050
+     - +0.049
+     - +0.049
+   * - Sign-off verdict
+     - ``SIGNOFF PASS gomera_lane``
+     - ``SIGNOFF PASS gomera_lane: 28 passed``
+     - ``SIGNOFF PASS gomera_lane: 28 passed``
+   * - ``correlate.py lane``, mean gap over the worst 20 (ns)
+     - +0.435 (16 of 20 found), fails
+     - -0.005 (14 of 20 found), passes
+     - -0.004 (14 of 20 found), passes
+   * - Largest, smallest gap (ns)
+     - +0.865, -0.270
+     - +0.103, -0.317
+     - +0.103, -0.316
+
+The change is in the flow from 294c212 (``flow/eco.tcl``). A global-route
+long-stage buffer was also tried on run R9's chip tree (the ECO stage's
+search for single gates on long wires, run at global route within 0.1 ns):
+it found one stage and moved the flow's own worst slack by nothing
+(-0.461 ns before and after), and the estimate that ``correlate.py``
+reads from +0.097 to +0.107 ns, so it was not taken into the flow.
