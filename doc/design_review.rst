@@ -338,9 +338,10 @@ Throughput with no stall                        997.5 loads per kcycle    12.2
 
 The lane and chip of runs L6 and C6 were read as a block owner would hand
 them on. The findings are listed below with the failing case, the fix and
-the run or test that shows the result. Run R8 is the release run of release
-1.3: one ``make signoff`` in a clean checkout of b5f648f with an empty build
-folder (runs/chip_closure.rst, run R8). Run R7 is that of release 1.2, run
+the run or test that shows the result. Run R10 is the release run of
+release 1.4: one ``make signoff`` in a clean checkout of 294c212 with an
+empty build folder (runs/chip_closure.rst, run R10). Run R8 is that of
+release 1.3, built the same way from b5f648f. Run R7 is that of release 1.2, run
 R4 that of release 1.1 and run R1 that of release 1.0, each built by make
 in a clean checkout with an empty build folder and then signed off by
 ``make signoff``, with the later stages of R4 and R7 rebuilt as their
@@ -358,7 +359,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F1
      - The flow and sign-off disagreed: the lane placed at -0.040 ns (L4) read -1.569 ns at sign-off (L6); global-route repair read -0.21 ns where the same database read -1.27 ns after legalization; nine sg13g2_buf_1 in series on the worst path.
      - Layer RC fitted to sign-off's extraction per level, with the kit's cut resistances and sign-off's corner scale, at every stage; all three corners in the flow; repair checked after legalization; rebuffer chains taken out; the ECO stage reads sign-off's extraction and mode.
-     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8), +0.113 ns (R1) and +0.232 ns (R7). Run R5: chip -0.016 ns (passes), lane +0.435 ns (fails; +0.206 ns against the routed lane before the ECO stage, correlation.rst section 8). Run R8: lane +0.435 ns, where eight of the worst 20 are reset recovery checks slowed 0.91 ns by the ECO stage's fanout repair; chip -0.103 ns (fails by 0.003 ns, one path mended by the ECO stage). Three attempts on the lane are recorded (correlation.rst section 11; the slew margin held the gap against the routed lane to +0.098 ns, but its route took 7,042 s and its ECO stage read -0.503 ns). Holding from the ECO stage's repair_design the nets over the fanout limit only by their antenna diodes took the lane to -0.005 ns with sign-off PASS at +0.043 ns (trial T9 and run R9, correlation.rst section 12), but run R9's chip crashed in its ECO stage with it, and it was taken back out. Open on both levels, a row of signoff/pending.
+     - runs/correlation.rst: at global route the mean gap over the worst 20 endpoints fell from +0.11 to -0.07 ns (lane) and +2.2 to -0.13 ns (chip) on the runs fitted; on run L8 it is +0.107 ns (make correlation fails, just over 0.1) and on run C8 +0.063 ns (passes); after routing the ECO stage reads sign-off's WNS within 3 ps (L8) and exactly (C7). Lane -1.569 to -0.403 ns (L8) and +0.101 ns (R1); chip -2.637 to +0.018 ns (C7), -0.251 ns (C8), +0.113 ns (R1) and +0.232 ns (R7). Run R5: chip -0.016 ns (passes), lane +0.435 ns (fails; +0.206 ns against the routed lane before the ECO stage, correlation.rst section 8). Run R8: lane +0.435 ns, where eight of the worst 20 are reset recovery checks slowed 0.91 ns by the ECO stage's fanout repair; chip -0.103 ns (fails by 0.003 ns, one path mended by the ECO stage). Three attempts on the lane are recorded (correlation.rst section 11; the slew margin held the gap against the routed lane to +0.098 ns, but its route took 7,042 s and its ECO stage read -0.503 ns). Holding from the ECO stage's repair_design the nets over the fanout limit only by their antenna diodes took the lane to -0.005 ns with sign-off PASS at +0.043 ns (trial T9 and run R9, correlation.rst section 12), but run R9's chip crashed in its ECO stage with it, and it was taken back out. Taking those buffers out after the ECO stage's repair instead (294c212; trials T10 and T12, correlation.rst section 13) passed on both levels in run R10: lane -0.004 ns (14 of 20), chip +0.012 ns (20 of 20), sign-off +0.046 and +0.003 ns; the row left signoff/pending (correlation.rst section 14).
    * - F2
      - The fill-PC increment mapped to a 30-stage ripple (-1.569 ns, 16 endpoints), then the execute_pc adders (-0.843 ns) and the CSR counter carries (-0.632 ns).
      - Registered all-ones flags per 6-bit block (f546f3c), the next PC formed in decode (d9148e2), CSR carry flags from the counter half and operand (f0107f2).
@@ -374,7 +375,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F5
      - Flat skew 0.905 ns against 0.6 ns; clock-pin slew 374 ps on the voter's compare flops.
      - Own trunk to the register centroid, regions by channel, clock nets on Metal4 to TopMetal1, gates and regions padded to one target, SRAM pins 0.3 ns early.
-     - Run R1: sign-off clocks passes at both levels; make clock-tree reads skew 0.666 ns slow, because global routing detours the clock chains that cross the SRAM rows. The balancing now runs on a global route of the chip and routes it again in full after new tap chains (af488e2, 7b8c56e; runs/clock_tree.rst). Run R4: registers within 0.329 ns at the slow corner, insertion 3.017 ns, skew 0.611 ns slow (over 0.6 ns by 0.011 ns, set by a D-cache SRAM pin 0.441 ns before the register mean where 0.3 ns was aimed) and 0.342 ns fast. The chip's ECO stage now trims the SRAM clock pins on the routed tree, within 0.45 ns of the latest register (a556369, 767788d). Run R5: 0.607 ns (lane 2's flops latest); runs R7 and R8: skew 0.548 ns slow and 0.321 ns fast, make clock-tree passes; run R8 is one make signoff from a clean checkout.
+     - Run R1: sign-off clocks passes at both levels; make clock-tree reads skew 0.666 ns slow, because global routing detours the clock chains that cross the SRAM rows. The balancing now runs on a global route of the chip and routes it again in full after new tap chains (af488e2, 7b8c56e; runs/clock_tree.rst). Run R4: registers within 0.329 ns at the slow corner, insertion 3.017 ns, skew 0.611 ns slow (over 0.6 ns by 0.011 ns, set by a D-cache SRAM pin 0.441 ns before the register mean where 0.3 ns was aimed) and 0.342 ns fast. The chip's ECO stage now trims the SRAM clock pins on the routed tree, within 0.45 ns of the latest register (a556369, 767788d). Run R5: 0.607 ns (lane 2's flops latest); runs R7 and R8: skew 0.548 ns slow and 0.321 ns fast, make clock-tree passes; run R10: 0.475 ns slow and 0.288 ns fast, passes; runs R8 and R10 are each one make signoff from a clean checkout.
    * - F6
      - Hold misses left to a stage that did not run (-0.103 ns fast, -0.018 ns typical).
      - Hold repaired at slow, typical and fast in every stage with 0.05 ns margin, and in the ECO stage with 0.02 ns; the bus's hold is left to sign-off, since one flow session cannot hold mem_clk's latency per corner.
@@ -382,11 +383,11 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F7
      - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
      - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
-     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns; chip +0.041 to +0.113 ns). Run R3: chip -0.619 ns before and -0.015 ns after at a margin of 0.1 ns; run R4, the chip at 0.2 ns: -0.619 to +0.119 ns, hold +0.026 ns fast, no router marker.
+     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns; chip +0.041 to +0.113 ns). Run R3: chip -0.619 ns before and -0.015 ns after at a margin of 0.1 ns; run R4, the chip at 0.2 ns: -0.619 to +0.119 ns, hold +0.026 ns fast, no router marker. Run R10, with the diode-only fanout buffers taken out after repair (294c212): lane +0.049 ns, chip +0.199 ns and hold +0.014 ns fast on the stage's figures, no router marker on either level.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
-     - Runs C7, C8 and R1 were built on the final views of their lane. From run R2 on the views' setup and hold values are taken from derated timing (they had left out the 5% derates), and the chip was built on them; sign-off macros passes. From run R5 on each check is a table over the input slew (5033ee9); make flat-timing passes on runs R5, R7 and R8 (every comparison within 0.015 ns).
+     - Runs C7, C8 and R1 were built on the final views of their lane. From run R2 on the views' setup and hold values are taken from derated timing (they had left out the 5% derates), and the chip was built on them; sign-off macros passes. From run R5 on each check is a table over the input slew (5033ee9); make flat-timing passes on runs R5, R7 and R8 (every comparison within 0.015 ns) and on run R10 (within 0.026 ns, the largest in shift mode at 15.0 ns of slack).
    * - F9
      - The core ring was on TopMetal2 on the north and south sides only.
      - Whole ring on TopMetal2; pdngen's missing pieces (pad straps, strap ends, TopMetal1 jumpers with TopVia2) drawn in flow/gomera/pdn_ring.tcl.
@@ -406,7 +407,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
      - None; the pending row lists exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
-     - Runs C7, C8, R1 and R8: capacitance fails on exactly those 22 pins; the only sign-off row in signoff/pending.
+     - Runs C7, C8, R1, R8 and R10: capacitance fails on exactly those 22 pins; the only row in signoff/pending.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
      - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.
@@ -414,4 +415,4 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F15
      - Runs L2 to C3 were made from a working tree with uncommitted RTL.
      - Runs are made in a clean checkout from a commit, and the record names it.
-     - Runs L8, C7, C8 and R1 were made so (runs/lane_closure.rst, runs/chip_closure.rst); R1 started from an empty build folder, and the commit of each stage is recorded. Run R8 built both levels from one commit, b5f648f, in one make signoff from an empty build folder.
+     - Runs L8, C7, C8 and R1 were made so (runs/lane_closure.rst, runs/chip_closure.rst); R1 started from an empty build folder, and the commit of each stage is recorded. Run R8 built both levels from one commit, b5f648f, in one make signoff from an empty build folder, and run R10 likewise from 294c212.

@@ -360,6 +360,26 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0 (router, before the ECO stage)
      - not recorded
+   * - R10 lane
+     - lane
+     - 294c212
+     - final, whole sign-off and release run (ECO stage takes the diode-only fanout buffers out)
+     - +0.046
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 289,589
+   * - R10 chip
+     - chip
+     - 294c212
+     - final, whole sign-off, own checks and release run
+     - +0.003
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+     - 532,949
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -399,19 +419,28 @@ Runs R5 to R7 make release 1.2 (``chip_closure.rst``, runs R5, R6 and R7).
 Run R5 is one ``make signoff`` in a clean checkout with an empty build
 folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
 checkout of their commit with the earlier stages copied from R5. Run R7's
-report excerpts were, table for table, those of run R8 (``reports_R8.rst``),
-so only R8's are kept.
+report excerpts were, table for table, those of run R8, so only R8's were
+kept, and those gave way to run R10's (``reports_R10.rst``).
 
 Run R8 makes release 1.3 (``chip_closure.rst``, run R8). It is one ``make
 signoff`` in a clean checkout of b5f648f with an empty build folder, followed
 on the same build by the MBIST and timed scan-shift simulations, the
 hand-off, the reports, the pinout, ``make correlation`` and the release runs.
-The picture ``gomera_final.png`` and the report excerpts ``reports_R8.rst``
-come from run R8's final databases. The lane's slew-margin trial routed
-beside it is recorded in ``correlation.rst`` section 9.4 and is not a run
-of this table.
+The lane's slew-margin trial routed beside it is recorded in
+``correlation.rst`` section 9.4 and is not a run of this table.
 
 Run R9 is one ``make signoff`` in a clean checkout of e552112, whose ECO
 stage held the nets over the fanout limit only by their antenna diodes. Its
 lane passed sign-off; its chip's ECO stage crashed, and the change was
 taken back out (``correlation.rst`` section 12).
+
+Run R10 makes release 1.4 (``chip_closure.rst``, run R10). It is one ``make
+signoff`` in a clean checkout of 294c212, whose ECO stage takes out, once
+repair is over, the fanout buffers put on nets that are over the limit only
+by their antenna diodes; it was followed on the same build by the MBIST and
+timed scan-shift simulations, the hand-off, the reports, the pinout,
+``make correlation`` and the release runs. The picture ``gomera_final.png``
+and the report excerpts ``reports_R10.rst`` come from run R10's final
+databases. The trials that led to that ECO stage (T10 on run R9's routed
+chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
+13 and are not runs of this table.

@@ -1,6 +1,6 @@
-=============================
-Chip closure, runs C7 to R8
-=============================
+==============================
+Chip closure, runs C7 to R10
+==============================
 
 Run C7 built the chip on the final views of lane run L8, in a clean checkout
 of commit 4d30b25 (synthesis to the tree), with global route at fb154f9
@@ -518,3 +518,99 @@ density-check, lane-density-check, reset-reach), and so did ``make
 mbist-sim`` and ``make scan-shift-timed``. ``make correlation`` fails on
 both levels (``correlation.rst`` section 11).
 
+Run R10
+=======
+
+Run R10 is one ``make signoff SIGNOFF_JOBS=8`` in a clean checkout of
+294c212 with an empty build folder (13:45 to 16:52), the release run of
+release 1.4. Its flow differs from run R8's in the ECO stage alone: the
+buffers that the stage's ``repair_design`` puts on nets over the fanout
+limit only by their antenna diodes are taken out once repair is over
+(``correlation.rst`` section 13). The lane's stage took out three
+(``fanout11045`` to ``fanout11047``) and came out as trial T12's: the same
+final netlist. The chip was built again from synthesis on the new lane
+views; its stage listed three nets (``net16542``, ``net16827`` and
+``net16939``, two cells and eight diodes each) and took out their buffers
+(``fanout19147`` to ``fanout19149``). The chip's ECO stage printed setup
++0.199 ns slow, hold +0.030 ns slow, +0.014 ns fast, and no router marker.
+
+The sign-off command printed::
+
+    R10  SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    R10  SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Chip sign-off, runs R8 and R10
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R10
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.232
+     - +0.003
+   * - Setup WNS, slow, shift (ns)
+     - +14.95
+     - +15.02
+   * - Hold WNS, fast, every mode (ns)
+     - +0.020
+     - +0.014
+   * - Hold WNS, typical / slow (ns)
+     - +0.030 / +0.053
+     - +0.044 / +0.030
+   * - Clock-pin slew at typical (ps)
+     - 79.5
+     - 61.8
+   * - Flat skew, slow / fast (ns)
+     - 0.548 / 0.321
+     - 0.475 / 0.288
+   * - IR drop (%)
+     - 0.81
+     - 0.78
+   * - Power, workload (mW)
+     - 187.7
+     - 186.9
+   * - Cell area (um2)
+     - 538,603
+     - 532,949
+   * - DRC, LVS
+     - DRC clean (56 minutes); LVS passed
+     - DRC clean (54 minutes); LVS passed
+
+The chip's worst setup path moved from the LSU's ``rd_tag`` registers to
+the bus read capture. The ECO stage does not time paths to and from
+``mem_clk`` (with several corners in one session OpenSTA mixes the corners
+in a generated clock's latency), and the global-route stage's repair read
+it failing (-1.175 ns on ``capture_check[0]``, against the ideal copy of
+``mem_clk`` with the latency measured on the built tree) but could not
+mend a path of one pad, one buffer and two gates, so it is met at sign-off
+without any stage having improved it.
+Timed on each run's sign-off extraction in a session of its own (slow,
+func), the same path reads::
+
+                                    R8        R10
+    mem_clk latency (forwarded)   10.013    10.479
+    pad p2c                        1.484     1.470
+    buffer after the pad           0.348     0.331   (sg13g2_buf_8)
+    _35545_ nand2_2                0.111     0.119
+    _35546_ o21ai_1                0.149     0.228
+    capture clock latency          2.584     2.715
+    library setup                  0.384     0.427
+    slack                         +0.438    +0.003
+
+The forwarded clock's path runs from the divider's gate ``_28940_`` through
+two ``sg13g2_buf_2`` from placement repair into the output pad and its
+10 pF board load. In run R10 the gate's output comes 0.33 ns later than in
+run R8 (4.815 against 4.484 ns), and the pad takes 0.18 ns longer (4.534
+against 4.359 ns), since its input is driven by an ``sg13g2_buf_2`` where
+run R8 had a third buffer, an ``sg13g2_buf_8`` (``wire17863``); the two
+buffers themselves take 1.131 ns against the three's 1.169 ns. The path is
+met; no stage of the flow mends it or the forwarded clock, which the README
+lists as open.
+
+Every own check in ``make signoff`` passed on run R10 (floorplan-check,
+scan-shift, xcheck, utilization 53.07%, clock-tree, tm2-spacing,
+flat-timing, density-check, lane-density-check, reset-reach), and so did
+``make mbist-sim``, ``make scan-shift-timed`` and ``make correlation`` on
+both levels (``correlation.rst`` section 14). The release runs printed
+``SIGNOFF PASS gomera_lane: 28 passed`` and ``SIGNOFF FAIL gomera (not
+signed off): 30 passed; failed: electrical``.

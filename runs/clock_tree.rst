@@ -602,7 +602,7 @@ Run R7 resized all 16 drivers, four to ``sg13g2_buf_4``, ten to
     clock-tree: fast  insertion min 1.183  max 1.505  mean 1.347 ns  skew 0.321 ns
     clock-tree: PASS in 19 s
 
-.. list-table:: Flat clock tree at the slow corner, runs R4 to R8 (ns)
+.. list-table:: Flat clock tree at the slow corner, runs R4 to R10 (ns)
    :header-rows: 1
 
    * - Run
@@ -629,6 +629,10 @@ Run R7 resized all 16 drivers, four to ``sg13g2_buf_4``, ten to
      - 2.655 to 3.093
      - -0.318 to +0.020
      - 0.548 / 0.321
+   * - R10
+     - 2.611 to 3.086
+     - -0.193 to +0.093
+     - 0.475 / 0.288
 
 The D-cache SRAM ``u_dcache_data_w1b0`` now clocks at the register mean, not
 0.3 ns before it, since no smaller delay cell kept it inside the window.
@@ -643,3 +647,11 @@ check times the chip on the flow's extraction of the final database,
 scaled to each corner; on run R8 that SPEF is, but for its header, the
 same file as sign-off's typical extraction, and the check read the same
 skew from sign-off's file (0.548 ns slow, 0.321 ns fast).
+
+Run R10, one ``make signoff`` from a clean checkout of 294c212, built the
+chip again from synthesis on new lane views (the lanes' ECO stage changed,
+``correlation.rst`` section 13). Its tree read 0.475 ns of skew at the slow
+corner and 0.288 ns at the fast one; lane 2's flops are again the latest
+registers (``u_lane2/u_execute.data_wdata[20]`` at 3.086 ns), and the
+SRAM pins lie from 0.193 ns before to 0.093 ns after the register mean,
+the latest ``u_dcache_data_w0b0``'s BIST clock pin.

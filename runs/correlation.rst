@@ -1031,3 +1031,45 @@ search for single gates on long wires, run at global route within 0.1 ns):
 it found one stage and moved the flow's own worst slack by nothing
 (-0.461 ns before and after), and the estimate that ``correlate.py``
 reads from +0.097 to +0.107 ns, so it was not taken into the flow.
+
+14. Agreement on run R10
+========================
+
+``make correlation`` was run on run R10's databases, both levels built by
+one ``make signoff`` from a clean checkout of 294c212, whose ECO stage takes
+the diode-only fanout buffers out after repair (section 13). With the lane
+passing, ``make correlation`` went on to the chip.
+
+.. list-table:: Run R10 against sign-off, slow corner, func (ns)
+   :header-rows: 1
+
+   * - Level and stage
+     - Flow WNS
+     - Sign-off WNS
+     - Mean gap, worst 20
+     - Largest, smallest
+   * - lane, global route (estimate)
+     - -0.164
+     - +0.046
+     - -0.004 (14 of 20 found)
+     - +0.103, -0.316
+   * - chip, global route (estimate)
+     - -0.608
+     - +0.003
+     - +0.012 (20 of 20 found)
+     - +0.203, -0.274
+
+Both levels pass, and the ``checks:correlation`` row was taken out of
+``signoff/pending``. The lane's figures are trial T12's, whose final
+netlist run R10's lane repeats.
+
+The chip's three worst sign-off endpoints are bus read captures
+(``u_memctl.capture_data[0]`` +0.003 ns, ``capture_check[0]`` +0.027 ns,
+``capture_data[1]`` +0.191 ns), and the estimate reads them worse still
+(-0.259, -0.247 and -0.038 ns). The global-route stage's own repair, which
+times the bus against an ideal copy of ``mem_clk`` carrying the forwarded
+clock's latency as measured on the built tree, read the same paths worst
+(-1.175 ns on ``capture_check[0]``) and could not mend them: each is the
+input pad, one buffer and two gates into the register. The ECO stage
+leaves paths to and from ``mem_clk`` out. They are met at sign-off, by
+3 ps at the least (``chip_closure.rst``, run R10).
