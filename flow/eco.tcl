@@ -378,6 +378,61 @@ if {[info exists ::env(ECO_CLOCK_TCL)]} {
   report_eco trimmed
 }
 
+# A forwarded clock (ECO_FORWARD_CLOCKS names its output ports) leaves the
+# chip through the buffers that placement's repair put between its gate and
+# its pad, as data. Run R10's mem_clk passed two sg13g2_buf_2 on its way to
+# the pad and its 10 pF board load, 0.47 ns later than run R8's, which left
+# the bus read capture at +0.003 ns. The stage times no path to or from a
+# generated clock (Timing as sign-off reads it, above), so each buffer of
+# that kind is sized up here to an sg13g2_buf_8, the strength of run R8's
+# last buffer on that path, and sign-off judges the result. The walk
+# starts at the pad's core-side input and stops at the first cell that is
+# not a buffer (the clock's gate).
+if {[info exists ::env(ECO_FORWARD_CLOCKS)]} {
+  set forwarded 0
+  foreach port $::env(ECO_FORWARD_CLOCKS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "eco.tcl: no port $port for ECO_FORWARD_CLOCKS"
+    }
+    set pad ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      error "eco.tcl: no pad on port $port"
+    }
+    set net [[$pad findITerm c2p] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength]} {
+        break
+      }
+      if {$strength < 8} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        puts "eco.tcl: forwarded clock $port, [$inst getName] $master -> sg13g2_buf_8"
+        incr forwarded
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  estimate_parasitics -placement
+  read_parasitics $stem_before
+  puts "eco.tcl: $forwarded buffers sized up on forwarded clocks"
+}
+
 # Setup is repaired by sizing, pin swaps and buffer removal only. On the
 # routed lane of run L6, rebuffering strung over 30 buffers on the PC
 # increment, which read -0.14 ns on estimated wires and -5.13 ns once they

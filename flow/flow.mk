@@ -179,12 +179,14 @@ $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 # On run R3 the chip's sizing reached +0.104 ns on the stage's estimate and
 # read -0.015 ns once its changes were routed (u_icache.invalidate_count[1]),
 # so the chip's ECO keeps a setup margin of 0.2 ns. Its SRAM clock pins are
-# trimmed towards their aim on the routed tree first (sram_clock_trim.tcl).
+# trimmed towards their aim on the routed tree first (sram_clock_trim.tcl),
+# and the buffers on the forwarded mem_clk's way to its pad are sized up
+# (eco.tcl, ECO_FORWARD_CLOCKS).
 $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS) $(FLOW_DIR)/gomera/route_capacity.tcl \
                                 $(FLOW_DIR)/gomera/sram_clock_trim.tcl
 	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
 	  ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_CLOCK_TCL=$(FLOW_DIR)/gomera/sram_clock_trim.tcl \
-	  ECO_SETUP_MARGIN=0.2
+	  ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
 	$(GOMERA_ORFS) $(FINAL_STEPS)
