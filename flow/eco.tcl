@@ -294,6 +294,17 @@ proc buffer_long_stages {} {
 # Scan hops into the SCK domain
 # ============================================================================
 
+# The cell pin that drives a net, or "" for a net driven by a port or by none
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
+}
+
 # In shift, test_mode clocks the SPI flops from clk through the SCK mux, which
 # the stage, reading func only, does not time. The chain's hops from clk
 # flops into them missed hold by 0.034 ns at the fast corner on run R1
@@ -321,12 +332,7 @@ proc sck_domain_hops {} {
     set net [$scd getNet]
     set source ""
     while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         break
       }
@@ -406,12 +412,7 @@ if {[info exists ::env(ECO_FORWARD_CLOCKS)]} {
     }
     set net [[$pad findITerm c2p] getNet]
     while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         break
       }
