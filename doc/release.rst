@@ -203,3 +203,6 @@ release flow gives.
   wrote to a folder of its own (``--out``).
 * The trials that led to the ECO stage's change (T10 and T12,
   ``runs/correlation.rst`` section 13) are not part of the release.
+* The chip ECO stage's sizing of the forwarded ``mem_clk``'s buffers
+  (8b9854f, trial T13 in ``runs/chip_closure.rst``) came after the release
+  and is not part of it.

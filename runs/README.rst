@@ -443,4 +443,6 @@ timed scan-shift simulations, the hand-off, the reports, the pinout,
 and the report excerpts ``reports_R10.rst`` come from run R10's final
 databases. The trials that led to that ECO stage (T10 on run R9's routed
 chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
-13 and are not runs of this table.
+13 and are not runs of this table, nor is trial T13 (run R10's routed chip
+through the ECO stage with the forwarded clock's buffers sized up, and the
+sign-off command's timing group alone; ``chip_closure.rst``, trial T13).

@@ -614,3 +614,51 @@ flat-timing, density-check, lane-density-check, reset-reach), and so did
 both levels (``correlation.rst`` section 14). The release runs printed
 ``SIGNOFF PASS gomera_lane: 28 passed`` and ``SIGNOFF FAIL gomera (not
 signed off): 30 passed; failed: electrical``.
+
+Trial T13: the forwarded clock's buffers
+========================================
+
+After release 1.4 the chip's ECO stage was given a step that walks from the
+``mem_clk`` pad's core-side input back to the clock's gate and sizes every
+buffer on the way below ``sg13g2_buf_8`` up to it (``ECO_FORWARD_CLOCKS``,
+8b9854f). It was tried on run R10's routed chip in a checkout of 9d43fbb
+with that change to ``flow/eco.tcl`` and the variable given on the command
+line, at 6 threads: the ECO stage, the final stage, and the
+sign-off command's timing group alone (``--only timing``, an ``--out`` of its
+own; no GDS, DRC, LVS or other group). The stage sized ``place15288`` and
+``place15289`` from ``sg13g2_buf_2`` to ``sg13g2_buf_8``.
+
+.. list-table:: Run R10 and trial T13 (same routed chip), sign-off timing
+   :header-rows: 1
+
+   * - Figure
+     - Run R10
+     - Trial T13
+   * - ``mem_clk`` latency at its pin, slow (ns)
+     - 10.479
+     - 9.743
+   * - Bus read capture ``mem_data[0]`` to ``capture_data[0]``, slow (ns)
+     - +0.003
+     - +0.739
+   * - Setup WNS, slow, func (ns)
+     - +0.003
+     - +0.199
+   * - Setup WNS, fast, func (ns)
+     - +4.325
+     - +4.129
+   * - Hold WNS, fast / typical / slow (ns)
+     - +0.014 / +0.044 / +0.030
+     - +0.012 / +0.035 / +0.030
+   * - Sign-off groups run
+     - all
+     - timing: slack, corners, clocks, constrained, sdc, exceptions,
+       parasitics pass; electrical open (the pad row)
+
+The earlier forwarded clock gives the read data 0.74 ns back and takes the
+same from the bus outputs' setup to ``mem_clk``, which had over 4 ns. The
+change is in the flow from 8b9854f (the driver lookup shared with the
+scan-hop search in e7e2bc0). The ECO stage of e7e2bc0, run the same way in
+a clean checkout of that commit (trial T14, the ECO stage alone), printed
+trial T13's figures line for line. The change has not been through a
+release run: the whole sign-off command, the own checks and the
+simulations were not run on it.
