@@ -564,12 +564,7 @@ foreach name [dict keys $slew_nets] {
     continue
   }
   # At the driver's pin, and never on a pad, whose pin lies outside the rows
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq "" || [[[$driver getInst] getMaster] isPad]} {
     continue
   }
