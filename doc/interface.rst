@@ -215,12 +215,16 @@ below.
    * - load fill, or uncached load
      - the line is not installed; a load of a bad word returns zero to its
        register and records a load error (section 5); a load of a good word
-       returns its data
+       returns its data. A bad word is the 32-bit word that holds an
+       uncorrectable half-word, so a cached load of any of its bytes fails,
+       while an uncached half-word or byte load reads and checks only its own
+       half-word
    * - byte store merge read
      - the half-word is not written; a store error is recorded with the store's
        address
    * - fill word that no access asked for
-     - the line is not installed; nothing else happens
+     - the line is not installed; the half-word is counted in
+       ``UNCORRECTABLE`` and nothing else happens
 
 3.4 Test mode
 -------------
@@ -273,7 +277,9 @@ no effect. The register ``ID`` tells the host that the port is ready.
 
 The registers are listed below. SPI index i is also the CPU's word at
 0xFFFF_F000 + 4i. CPU writes reach only the registers marked so. Reset values
-are those after the chip reset. Fields not listed read as zero.
+are those after the chip reset. Fields not listed read as zero. Indices 0x0F
+to 0x7F, and the CPU's status words 15 to 1023, read as zero and ignore
+writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -304,8 +310,10 @@ are those after the chip reset. Fields not listed read as zero.
    * - 0x04
      - ``ERROR_STATUS``
      - RW1C, RW1C
-     - bit 0 load error, bit 1 store error, bit 2 fetch error, bit 3 lockstep
-       lost (not clearable), bits 10:8 lane 0 to 2 disagreed
+     - bit 0 load error, bit 1 store error, bit 2 fetch error (set when the
+       lanes take the instruction access fault of a fetch that returned
+       uncorrectable, section 3.3), bit 3 lockstep lost (not clearable), bits
+       10:8 lane 0 to 2 disagreed
    * - 0x05
      - ``IRQ_ENABLE``
      - RW, RW
@@ -314,43 +322,53 @@ are those after the chip reset. Fields not listed read as zero.
    * - 0x06
      - ``CORRECTED``
      - RW, RW
-     - bits 15:0 cache words corrected, bits 31:16 bus half-words corrected;
-       saturating; any write clears both
+     - bits 15:0 accesses (loads, fetches, drains, scrub steps) that corrected
+       a cache word, so a corrupt word read six times counts six, bits 31:16
+       bus half-words corrected; saturating; any write clears both
    * - 0x07
      - ``UNCORRECTABLE``
      - RW, RW
-     - bits 15:0 cache words found uncorrectable, bits 31:16 bus half-words
-       found uncorrectable; saturating; any write clears both
+     - bits 15:0 accesses (loads, fetches, drains, scrub steps) that found a
+       cache word uncorrectable, bits 31:16 bus half-words found
+       uncorrectable, fill words and merge reads included; saturating; any
+       write clears both
    * - 0x08
      - ``RESYNC_COUNT``
      - RW, RW
-     - bits 15:0 resyncs completed; any write clears
+     - bits 15:0 resyncs completed; saturating; any write clears
    * - 0x09
      - ``LOAD_ERROR_ADDR``
      - R, R
-     - address of the last load error
+     - byte address of the last load error as the CPU gave it (0x8000_0000
+       and up for the uncached window)
    * - 0x0A
      - ``STORE_ERROR_ADDR``
      - R, R
-     - address of the last store error
+     - byte address of the last store error as the CPU gave it (0x8000_0000
+       and up for the uncached window)
    * - 0x0B
      - ``FAULT_INJECT``
      - RW, RW
-     - bits 1:0 lane, bits 6:2 target (0 fetch PC, 1 to 15 x1 to x15), bits
-       11:7 bit; a write with lane 0 to 2 flips that bit once; reads the last
-       value written
+     - bits 1:0 lane, bits 6:2 target (0 fetch PC, 1 to 15 x1 to x15, 16 to
+       31 nothing), bits 11:7 bit; a write with lane 0 to 2 flips that bit
+       once; reads bits 11:0 of the last value written
    * - 0x0C
      - ``CHECK_MASK``
      - RW, RW
      - bits 6:0 mask, bits 9:8 target (0 D-cache data, 1 D-cache tag, 2
        I-cache data, 3 I-cache tag); a write arms the mask for the next write
-       to that memory, whose check bits are XORed with it; bit 31 reads 1
-       while armed
+       to that memory, whose check bits are XORed with it, and replaces a mask
+       still armed; mask bits beyond the memory's check bits are ignored (bit
+       6 for the I-cache tag); bit 31 reads 1 while armed; the core reset
+       disarms it, so an MBIST run leaves it disarmed
    * - 0x0D
      - ``SCRUB_INTERVAL``
      - RW, RW
-     - bits 15:0 CLK cycles between scrub steps of each cache, 0 stops the
-       scrubbers (reset 0x0100)
+     - bits 15:0 least number of CLK cycles between scrub steps of each
+       cache, 0 stops the scrubbers (reset 0x0100). An I-cache step can take
+       one CLK cycle from the lanes when the fetch port has had no free cycle
+       for four intervals. The throughput goal of the design specification
+       (section 12.2) holds at 0x0080 and above
    * - 0x0E
      - ``SCRATCH``
      - RW, RW
@@ -365,8 +383,9 @@ background in parallel, through their BIST ports only. A run takes under
 6,000 CLK cycles. The fail bits are, from bit 0: D-cache data w0b0, w0b1,
 w1b0, w1b1, D-cache tag, I-cache data b0, b1, I-cache tag. The macros' contents
 are lost. Clearing ``CORE_HOLD`` restarts the core from its reset and the tag
-initialization. ``MBIST_START`` while ``CORE_HOLD`` is clear, or while a run is
-busy, is ignored.
+initialization. A run continues when ``CORE_HOLD`` is cleared, and the core
+then leaves its reset at the end of the run. ``MBIST_START`` while
+``CORE_HOLD`` is clear, or while a run is busy, is ignored.
 
 5. Errors and error_flag
 ========================
@@ -376,8 +395,9 @@ Corrected errors, resyncs and cache words found uncorrectable and then served
 from memory do not raise it. Load and store errors are imprecise: the load
 has already written zero to its register and younger instructions may have
 retired. A load error is also reported through ``irq`` if enabled. Lockstep
-is lost when two or more lanes disagree in one vote; the core then halts
-until the chip reset or a ``CORE_HOLD`` cycle.
+is lost when two or more lanes disagree in one vote or in two consecutive
+accepted votes; the core then halts until the chip reset or a ``CORE_HOLD``
+cycle.
 
 A lane that disagrees alone is rebuilt from the voted state within 40 CLK
 cycles of the disagreement, and the program continues as if nothing had
@@ -402,8 +422,10 @@ length.
      - memory contents
      - 40 ns, with no SCK edge while low; SCK is not needed
    * - ``CORE_HOLD`` set (core reset)
-     - lanes, caches, LSU, memory controller; a bus cycle in progress is cut,
-       so a write is made completely or not at all
+     - lanes, caches, LSU, memory controller; a bus cycle that has started
+       completes, but an access of several bus cycles (a word store, a byte
+       store's merge, a fill) can stop between them, so a word store may
+       leave only its lower half-word written
      - registers of section 4.2, the SPI port, the BIST
      - one SPI write to set and one to clear (9.6 us at 10 MHz)
    * - ``spi_cs_n`` high (frame reset)
@@ -413,7 +435,8 @@ length.
 
 No port accepts a transfer while the logic behind it is in reset: SPI frames
 are refused during the chip reset, and no bus cycle starts during the core
-reset. The first CLK cycle after a reset ends can take an SPI request. After
+reset. A frame during which ``rst_n`` is asserted may be carried out or
+dropped. The first CLK cycle after a reset ends can take an SPI request. After
 ``CORE_HOLD`` clears, the tags are cleared in 256 cycles and fetch starts from
 0x0000_0000.
 
@@ -452,7 +475,8 @@ resource is listed below.
      - the SPI write takes effect and the CPU write is lost; reads see the
        value before both
    * - MBIST and the core
-     - MBIST runs only while ``CORE_HOLD`` is set, so the core never meets it
+     - MBIST starts only while ``CORE_HOLD`` is set, and the core stays in
+       its reset until the run ends, so the core never meets it
    * - uncached load after buffered stores
      - the load reaches the bus after all older stores have been written
    * - uncached store to a word that is also cached

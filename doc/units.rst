@@ -191,8 +191,11 @@ an early flag and 22 for a late one, and must never exceed 40.
 -------------------
 
 ``inject_enable[k]`` pulses for one cycle to flip bit ``inject_bit`` of lane
-k's target: ``inject_target`` 0 is the lane's fetch PC, and 1 to 15 are x1 to
-x15. The flip happens at the end of that cycle whatever the stall.
+k's target: ``inject_target`` 0 is the lane's fetch PC, 1 to 15 are x1 to
+x15, and 16 to 31 flip nothing. The PC flip happens at the end of that cycle
+whatever the stall. A register flip is written through the return port in
+the first cycle after its request in which no load returns, and lands on the
+value that the register holds in that cycle.
 
 3. Caches and memories
 ======================
@@ -301,7 +304,8 @@ that stays high while an enabled status bit is set.
 5. Lane
 =======
 
-The lane traps precisely on illegal instructions, ecall, ebreak, misaligned
+The lane traps precisely on illegal instructions (an instruction that names
+x16 to x31 among them, mcause 2), ecall, ebreak, misaligned
 loads and stores (mcause 4 and 6), loads and stores outside the address map
 (mcause 5 and 7), fetches outside the cached range (mcause 1), and
 ``fetch_return_error`` (mcause 1). A FENCE.I is sent as a data request with
