@@ -67,7 +67,7 @@ set outside [at_mean_arrival clk]
 # Requests and state words leave lane registers. The chip's share covers the
 # wire to the voter under lane 1, the bitwise majority and the check-bit code
 # ahead of the voted register, so the lane keeps 30% for its output path.
-set request_outputs [get_ports {fetch_valid fetch_addr* data_* state_read_data*}]
+set request_outputs [get_ports {fetch_valid fetch_addr* fetch_fault data_* state_read_data*}]
 
 set_output_delay {*}$outside -max [expr {0.70 * $period}] $request_outputs
 set_output_delay {*}$outside -min 0.0                     $request_outputs

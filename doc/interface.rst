@@ -304,8 +304,9 @@ are those after the chip reset. Fields not listed read as zero.
    * - 0x04
      - ``ERROR_STATUS``
      - RW1C, RW1C
-     - bit 0 load error, bit 1 store error, bit 2 fetch error, bit 3 lockstep
-       lost (not clearable), bits 10:8 lane 0 to 2 disagreed
+     - bit 0 load error, bit 1 store error, bit 2 fetch error (set when an
+       instruction access fault is taken on an uncorrectable word), bit 3
+       lockstep lost (not clearable), bits 10:8 lane 0 to 2 disagreed
    * - 0x05
      - ``IRQ_ENABLE``
      - RW, RW

@@ -94,6 +94,10 @@ data is then zero, and the lane writes the zero to its register. The error is
 imprecise and is reported by the status unit (section 4). ``fetch_return_error``
 marks an instruction that could not be corrected, and the lane takes a precise
 instruction access fault (mcause 1) when that instruction reaches execute.
+The lane pulses ``fetch_fault`` in the cycle after that fault leaves its
+memory stage, and never for a fetch outside the cached range. The voter
+registers the majority of the three pulses for the status unit and flags a
+lane whose pulse differs in any cycle.
 
 2. Resync and the state port
 ============================

@@ -72,6 +72,7 @@ module gomera_core #(
   wire [95:0]  lane_data_wdata;
   wire [11:0]  lane_data_strb;
   wire [5:0]   lane_data_size;
+  wire [2:0]   lane_fetch_fault;
   wire [191:0] lane_state_read_data;
   wire [2:0]   lane_scan_out;
 
@@ -107,6 +108,7 @@ module gomera_core #(
     .fetch_return_valid (fetch_return_valid),
     .fetch_return_instr (fetch_return_instr),
     .fetch_return_error (fetch_return_error),
+    .fetch_fault        (lane_fetch_fault[0]),
     .data_valid         (lane_data_valid[0]),
     .data_write         (lane_data_write[0]),
     .data_signed        (lane_data_signed[0]),
@@ -144,6 +146,7 @@ module gomera_core #(
     .fetch_return_valid (fetch_return_valid),
     .fetch_return_instr (fetch_return_instr),
     .fetch_return_error (fetch_return_error),
+    .fetch_fault        (lane_fetch_fault[1]),
     .data_valid         (lane_data_valid[1]),
     .data_write         (lane_data_write[1]),
     .data_signed        (lane_data_signed[1]),
@@ -181,6 +184,7 @@ module gomera_core #(
     .fetch_return_valid (fetch_return_valid),
     .fetch_return_instr (fetch_return_instr),
     .fetch_return_error (fetch_return_error),
+    .fetch_fault        (lane_fetch_fault[2]),
     .data_valid         (lane_data_valid[2]),
     .data_write         (lane_data_write[2]),
     .data_signed        (lane_data_signed[2]),
@@ -222,6 +226,7 @@ module gomera_core #(
   wire [3:0]  voted_data_strb;
   wire [1:0]  voted_data_size;
   wire        voted_data_parity;
+  wire        voted_fetch_fault;
   wire        lsu_hold;
   wire        icache_hold;
   wire [2:0]  lane_mismatch;
@@ -241,6 +246,7 @@ module gomera_core #(
     .lane_data_wdata      (lane_data_wdata),
     .lane_data_strb       (lane_data_strb),
     .lane_data_size       (lane_data_size),
+    .lane_fetch_fault     (lane_fetch_fault),
     .lsu_hold             (lsu_hold),
     .icache_hold          (icache_hold),
     .lane_stall           (lane_stall),
@@ -256,6 +262,7 @@ module gomera_core #(
     .data_strb            (voted_data_strb),
     .data_size            (voted_data_size),
     .data_parity          (voted_data_parity),
+    .fetch_fault          (voted_fetch_fault),
     .resync_flush         (resync_flush),
     .resync_hold          (resync_hold),
     .state_read_index     (state_read_index),
@@ -689,7 +696,7 @@ module gomera_core #(
     .icache_uncorrectable    (icache_uncorrectable),
     .bus_corrected           (bus_corrected),
     .bus_uncorrectable       (bus_uncorrectable),
-    .fetch_error             (fetch_return_valid & fetch_return_error),
+    .fetch_error             (voted_fetch_fault),
     .load_error              (load_error),
     .load_error_addr         (load_error_addr),
     .store_error             (store_error),

@@ -16,6 +16,7 @@ module gomera_lane (
   input  wire        fetch_return_valid,
   input  wire [31:0] fetch_return_instr,
   input  wire        fetch_return_error,
+  output reg         fetch_fault,
   output wire        data_valid,
   output wire        data_write,
   output wire        data_signed,
@@ -78,6 +79,7 @@ module gomera_lane (
   wire        supply_valid;
   wire [31:0] supply_instr;
   wire        supply_fault;
+  wire        supply_error;
   wire [31:2] supply_pc;
   wire        take;
 
@@ -112,6 +114,7 @@ module gomera_lane (
   wire        execute_mret;
   wire        execute_trap;
   wire [3:0]  execute_cause;
+  wire        execute_fetch_error;
 
   wire        redirect_execute;
   wire [31:2] redirect_execute_target;
@@ -131,6 +134,7 @@ module gomera_lane (
   wire        memory_trap;
   wire        memory_interrupt;
   wire [3:0]  memory_cause;
+  wire        memory_fetch_error;
   wire [31:2] memory_next_pc;
 
   wire        writeback_write;
@@ -175,6 +179,16 @@ module gomera_lane (
 
   assign data_accept = data_valid & ~lane_stall & ~resync_flush & ~resync_hold;
 
+  // A fault on a bad instruction word is reported once, the cycle after it
+  // commits. A flushed fault is refetched and reported when it commits.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_fault <= 1'b0;
+    end else begin
+      fetch_fault <= commit & memory_fetch_error;
+    end
+  end
+
   // ==========================================================================
   // State port decode
   // ==========================================================================
@@ -218,6 +232,7 @@ module gomera_lane (
     .supply_valid       (supply_valid),
     .supply_instr       (supply_instr),
     .supply_fault       (supply_fault),
+    .supply_error       (supply_error),
     .supply_pc          (supply_pc),
     .take               (take),
     .snapshot_enable    (snapshot_enable),
@@ -240,6 +255,7 @@ module gomera_lane (
     .supply_valid          (supply_valid),
     .supply_instr          (supply_instr),
     .supply_fault          (supply_fault),
+    .supply_error          (supply_error),
     .supply_pc             (supply_pc),
     .take                  (take),
     .read_a_index          (read_a_index),
@@ -284,7 +300,8 @@ module gomera_lane (
     .execute_csr_write     (execute_csr_write),
     .execute_mret          (execute_mret),
     .execute_trap          (execute_trap),
-    .execute_cause         (execute_cause)
+    .execute_cause         (execute_cause),
+    .execute_fetch_error   (execute_fetch_error)
   );
 
   // ==========================================================================
@@ -324,6 +341,7 @@ module gomera_lane (
     .execute_mret            (execute_mret),
     .execute_trap            (execute_trap),
     .execute_cause           (execute_cause),
+    .execute_fetch_error     (execute_fetch_error),
     .redirect_execute        (redirect_execute),
     .redirect_execute_target (redirect_execute_target),
     .redirect_in_range       (redirect_execute_in_range),
@@ -349,6 +367,7 @@ module gomera_lane (
     .memory_trap             (memory_trap),
     .memory_interrupt        (memory_interrupt),
     .memory_cause            (memory_cause),
+    .memory_fetch_error      (memory_fetch_error),
     .memory_next_pc          (memory_next_pc),
     .csr_read_data           (csr_read_data),
     .writeback_write         (writeback_write),

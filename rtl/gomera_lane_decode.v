@@ -10,6 +10,7 @@ module gomera_lane_decode (
   input  wire        supply_valid,
   input  wire [31:0] supply_instr,
   input  wire        supply_fault,
+  input  wire        supply_error,
   input  wire [31:2] supply_pc,
   output wire        take,
   output wire [3:0]  read_a_index,
@@ -54,7 +55,8 @@ module gomera_lane_decode (
   output reg         execute_csr_write,
   output reg         execute_mret,
   output reg         execute_trap,
-  output reg  [3:0]  execute_cause
+  output reg  [3:0]  execute_cause,
+  output reg         execute_fetch_error
 );
 
   // ==========================================================================
@@ -64,6 +66,7 @@ module gomera_lane_decode (
   reg         decode_valid;
   reg  [31:0] decode_instr;
   reg         decode_fault;
+  reg         decode_error;
   wire [31:2] decode_pc;
   wire [31:2] decode_next_pc;
   wire        stall;
@@ -78,11 +81,13 @@ module gomera_lane_decode (
       decode_valid <= 1'b0;
       decode_instr <= 32'd0;
       decode_fault <= 1'b0;
+      decode_error <= 1'b0;
     end else begin
       decode_valid <= ~kill & (free ? supply_valid : decode_valid);
       if (free) begin
         decode_instr <= supply_instr;
         decode_fault <= supply_fault;
+        decode_error <= supply_error;
       end
     end
   end
@@ -455,6 +460,7 @@ module gomera_lane_decode (
       execute_mret          <= 1'b0;
       execute_trap          <= 1'b0;
       execute_cause         <= 4'd0;
+      execute_fetch_error   <= 1'b0;
     end else begin
       execute_valid         <= ~kill & decode_valid & ~stall;
       execute_next_pc       <= decode_next_pc;
@@ -484,6 +490,7 @@ module gomera_lane_decode (
       execute_mret          <= is_mret & ~trap;
       execute_trap          <= trap;
       execute_cause         <= cause;
+      execute_fetch_error   <= decode_error;
     end
   end
 

@@ -35,6 +35,7 @@ module gomera_lane_execute (
   input  wire        execute_mret,
   input  wire        execute_trap,
   input  wire [3:0]  execute_cause,
+  input  wire        execute_fetch_error,
   output wire        redirect_execute,
   output wire [31:2] redirect_execute_target,
   output wire        redirect_in_range,
@@ -60,6 +61,7 @@ module gomera_lane_execute (
   output reg         memory_trap,
   output reg         memory_interrupt,
   output reg  [3:0]  memory_cause,
+  output reg         memory_fetch_error,
   output reg  [31:2] memory_next_pc,
   input  wire [31:0] csr_read_data,
   output reg         writeback_write,
@@ -289,51 +291,53 @@ module gomera_lane_execute (
 
   always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_valid       <= 1'b0;
-      data_write       <= 1'b0;
-      data_signed      <= 1'b0;
-      data_fence       <= 1'b0;
-      data_addr        <= 32'd0;
-      data_wdata       <= 32'd0;
-      data_strb        <= 4'd0;
-      data_size        <= 2'd0;
-      memory_valid     <= 1'b0;
-      memory_rd        <= 4'd0;
-      memory_rd_write  <= 1'b0;
-      memory_load      <= 1'b0;
-      memory_fence     <= 1'b0;
-      memory_csr       <= 1'b0;
-      memory_csr_op    <= 2'd0;
-      memory_csr_index <= 4'd0;
-      memory_csr_write <= 1'b0;
-      memory_mret      <= 1'b0;
-      memory_trap      <= 1'b0;
-      memory_interrupt <= 1'b0;
-      memory_cause     <= 4'd0;
-      memory_next_pc   <= 30'd0;
+      data_valid         <= 1'b0;
+      data_write         <= 1'b0;
+      data_signed        <= 1'b0;
+      data_fence         <= 1'b0;
+      data_addr          <= 32'd0;
+      data_wdata         <= 32'd0;
+      data_strb          <= 4'd0;
+      data_size          <= 2'd0;
+      memory_valid       <= 1'b0;
+      memory_rd          <= 4'd0;
+      memory_rd_write    <= 1'b0;
+      memory_load        <= 1'b0;
+      memory_fence       <= 1'b0;
+      memory_csr         <= 1'b0;
+      memory_csr_op      <= 2'd0;
+      memory_csr_index   <= 4'd0;
+      memory_csr_write   <= 1'b0;
+      memory_mret        <= 1'b0;
+      memory_trap        <= 1'b0;
+      memory_interrupt   <= 1'b0;
+      memory_cause       <= 4'd0;
+      memory_fetch_error <= 1'b0;
+      memory_next_pc     <= 30'd0;
     end else begin
-      data_valid       <= ~resync_flush & ~memory_redirect & send;
-      data_write       <= execute_store;
-      data_signed      <= execute_load & ~execute_unsigned;
-      data_fence       <= execute_fence;
-      data_addr        <= value;
-      data_wdata       <= execute_store ? store_data : 32'd0;
-      data_strb        <= access ? strobes : 4'd0;
-      data_size        <= execute_size;
-      memory_valid     <= ~resync_flush & ~memory_redirect & execute_valid;
-      memory_rd        <= execute_rd;
-      memory_rd_write  <= execute_rd_write & ~trap;
-      memory_load      <= execute_load & ~trap;
-      memory_fence     <= execute_fence & ~trap;
-      memory_csr       <= execute_csr & ~trap;
-      memory_csr_op    <= execute_csr_op;
-      memory_csr_index <= execute_csr_index;
-      memory_csr_write <= execute_csr_write;
-      memory_mret      <= execute_mret & ~trap;
-      memory_trap      <= trap;
-      memory_interrupt <= interrupt;
-      memory_cause     <= cause;
-      memory_next_pc   <= next_pc;
+      data_valid         <= ~resync_flush & ~memory_redirect & send;
+      data_write         <= execute_store;
+      data_signed        <= execute_load & ~execute_unsigned;
+      data_fence         <= execute_fence;
+      data_addr          <= value;
+      data_wdata         <= execute_store ? store_data : 32'd0;
+      data_strb          <= access ? strobes : 4'd0;
+      data_size          <= execute_size;
+      memory_valid       <= ~resync_flush & ~memory_redirect & execute_valid;
+      memory_rd          <= execute_rd;
+      memory_rd_write    <= execute_rd_write & ~trap;
+      memory_load        <= execute_load & ~trap;
+      memory_fence       <= execute_fence & ~trap;
+      memory_csr         <= execute_csr & ~trap;
+      memory_csr_op      <= execute_csr_op;
+      memory_csr_index   <= execute_csr_index;
+      memory_csr_write   <= execute_csr_write;
+      memory_mret        <= execute_mret & ~trap;
+      memory_trap        <= trap;
+      memory_interrupt   <= interrupt;
+      memory_cause       <= cause;
+      memory_fetch_error <= execute_fetch_error & ~interrupt;
+      memory_next_pc     <= next_pc;
     end
   end
 

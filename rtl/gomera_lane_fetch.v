@@ -25,6 +25,7 @@ module gomera_lane_fetch (
   output wire        supply_valid,
   output wire [31:0] supply_instr,
   output wire        supply_fault,
+  output wire        supply_error,
   output wire [31:2] supply_pc,
   input  wire        take,
   input  wire        snapshot_enable,
@@ -191,7 +192,9 @@ module gomera_lane_fetch (
   // ==========================================================================
 
   // A fetch fault reaches decode as its own entry once every instruction
-  // before it has been delivered, so the trap stays precise.
+  // before it has been delivered, so the trap stays precise. Only a fault
+  // that came with a return is a bus error. The entry of a fetch outside
+  // the cached range has none.
   //
   // The fill PC is kept as a base and a step flag, so that the late take
   // only sets the flag and never reaches the increment. The execute
@@ -224,6 +227,7 @@ module gomera_lane_fetch (
   assign supply_valid = ~queue_empty | live | fault_ready;
   assign supply_instr = queue_empty ? arrived_instr : head_entry[31:0];
   assign supply_fault = queue_empty ? (~live | arrived_error) : head_entry[32];
+  assign supply_error = queue_empty ? (live & arrived_error) : head_entry[32];
   assign supply_pc    = fill_base;
   assign fill_next    = early_steer ? early_target : fill_base;
 

@@ -15,6 +15,7 @@ module gomera_voter (
   input  wire [95:0]  lane_data_wdata,
   input  wire [11:0]  lane_data_strb,
   input  wire [5:0]   lane_data_size,
+  input  wire [2:0]   lane_fetch_fault,
   input  wire         lsu_hold,
   input  wire         icache_hold,
   output wire         lane_stall,
@@ -30,6 +31,7 @@ module gomera_voter (
   output reg  [3:0]   data_strb,
   output reg  [1:0]   data_size,
   output reg          data_parity,
+  output reg          fetch_fault,
   output wire         resync_flush,
   output wire         resync_hold,
   output wire [3:0]   state_read_index,
@@ -77,6 +79,7 @@ module gomera_voter (
 
   wire [FETCH_WIDTH-1:0] fetch_vote;
   wire [DATA_WIDTH-1:0]  data_vote;
+  wire                   fault_vote;
 
   gomera_voter_majority #(
     .WIDTH (FETCH_WIDTH)
@@ -90,6 +93,13 @@ module gomera_voter (
   ) u_data_majority (
     .lanes (lane_data_request),
     .vote  (data_vote)
+  );
+
+  gomera_voter_majority #(
+    .WIDTH (1)
+  ) u_fault_majority (
+    .lanes (lane_fetch_fault),
+    .vote  (fault_vote)
   );
 
   wire        vote_fetch_valid;
@@ -141,6 +151,7 @@ module gomera_voter (
   wire [2:0] kind_differs;
   wire [2:0] early_flagged;
   wire [2:0] late_flagged;
+  wire [2:0] fault_flagged;
   wire [2:0] flagged;
 
   localparam GROUPS = 13;
@@ -185,8 +196,13 @@ module gomera_voter (
 
   assign early_flagged = {3{~lane_stall}} & kind_differs;
 
+  // The fault pulse comes in the cycle after a commit, which may be a stall
+  // cycle, so it is compared in every cycle. After a stall it is low in
+  // every lane.
+  assign fault_flagged = lane_fetch_fault ^ {3{fault_vote}};
+
   // An early flag of one vote meets the late flag of the vote before
-  assign flagged = early_flagged | late_flagged;
+  assign flagged = early_flagged | late_flagged | fault_flagged;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,6 +236,7 @@ module gomera_voter (
       data_strb   <= 4'd0;
       data_size   <= 2'd0;
       data_parity <= 1'b0;
+      fetch_fault <= 1'b0;
     end else begin
       fetch_valid <= vote_fetch_valid & ~lane_stall;
       fetch_addr  <= vote_fetch_addr;
@@ -233,6 +250,7 @@ module gomera_voter (
       data_strb   <= vote_data_strb;
       data_size   <= vote_data_size;
       data_parity <= vote_data_parity;
+      fetch_fault <= fault_vote;
     end
   end
 

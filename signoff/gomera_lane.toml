@@ -53,7 +53,7 @@ sdc  = ["constraints/gomera_lane.sdc"]
 
 # Requests and state words leave lane registers and cross to the voter
 [[timing.port]]
-name       = ["fetch_valid", "fetch_addr*", "data_*", "state_read_data*"]
+name       = ["fetch_valid", "fetch_addr*", "fetch_fault", "data_*", "state_read_data*"]
 output_pct = [0.0, 70.0]
 load_ff    = 50
 
