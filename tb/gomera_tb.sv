@@ -940,7 +940,8 @@ module gomera_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    watchdog_us = test_name == "spi" || test_name == "resets" || test_name == "resync" ? 4000.0 : 1500.0;
+    watchdog_us = test_name == "spi" || test_name == "resets" || test_name == "resync"
+                  || test_name == "lane_faults" ? 4000.0 : 1500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("run %s, CLK %0.3f ns, seed %0d", test_name, period_ns, seed);
     case (test_name)
@@ -949,7 +950,7 @@ module gomera_tb;
       "traps":      test_program("traps", 1'b1, 60000);
       "ordering":   test_program("ordering", 1'b1, 150000);
       "resync":     test_program("resync", 1'b1, 450000);
-      "lane_faults": test_program("lane_faults", 1'b1, 150000);
+      "lane_faults": test_program("lane_faults", 1'b1, 300000);
       "edac_cache": test_program("edac_cache", 1'b1, 100000);
       "edac_bus":   test_program("edac_bus", 1'b0, 100000);
       "spi":        test_spi();

@@ -8,7 +8,8 @@
 
     .include "common.inc"
 
-    .equ LINES,   0x00040100
+    .equ LINES,               0x00040100
+    .equ END_INTERRUPT_STORM, 0xF1F0
 
 .macro COUNTS
     lw      a0, REG_CORRECTED(s0)
@@ -183,6 +184,71 @@
     la      a1, trap_log
     sub     a0, a0, a1
     SAVE    a0
+
+# ============================================================================
+# Bad words on a wrong path
+# ============================================================================
+
+# Each bad word follows a taken jump, in the jump's own line and at the start
+# of the next line, so it is fetched on the sequential prediction and never
+# executed. ERROR_STATUS bit 2 and error_flag must stay low, and the bus
+# counts of these fills are not kept.
+#! on 0x49 spi_write 0x05 0x00000004
+#! on 0x4A corrupt 0x00003044 0x0000 0x0C
+#! on 0x4B corrupt 0x00003052 0x0600 0x00
+#! on 0x54 flag 0
+    la      a0, fetch_handler
+    csrw    mtvec, a0
+    COMMAND 0x49
+1:
+    lw      a0, REG_IRQ_ENABLE(s0)
+    beqz    a0, 1b
+    COMMAND_SYNC 0x4A
+    COMMAND_SYNC 0x4B
+    la      a2, jump_over_word
+    jalr    ra, 0(a2)
+    la      a2, jump_over_line
+    jalr    ra, 0(a2)
+    li      a0, 60
+1:
+    addi    a0, a0, -1
+    bnez    a0, 1b
+    lw      a0, REG_ERROR_STATUS(s0)
+    SAVE    a0
+    COMMAND 0x54
+    li      a0, 4
+    sw      a0, REG_ERROR_STATUS(s0)
+
+# ============================================================================
+# Fetch error reported through the interrupt
+# ============================================================================
+
+# The bad word takes its instruction access fault first. The fault records
+# the fetch error, and the interrupt for it follows the handler's mret once.
+#! on 0x4C corrupt 0x00003002 0x0000 0x21
+#! on 0x55 flag 0
+    li      a0, 0x800
+    csrw    mie, a0
+    csrsi   mstatus, 8
+    li      t2, 0
+    COMMAND_SYNC 0x4C
+    la      a2, fetch_bad
+    jalr    ra, 0(a2)
+    SAVE    t2
+    li      a0, 200
+1:
+    lw      a1, fetch_log + 32
+    bnez    a1, 2f
+    addi    a0, a0, -1
+    bnez    a0, 1b
+2:
+    csrci   mstatus, 8
+    sw      zero, REG_IRQ_ENABLE(s0)
+    lw      a0, REG_ERROR_STATUS(s0)
+    SAVE    a0
+    COMMAND 0x55
+    sw      zero, REG_CORRECTED(s0)
+    sw      zero, REG_UNCORRECTABLE(s0)
     FINISH
 
 # ============================================================================
@@ -217,6 +283,73 @@ good_word:
     li      a1, 0x99
     ret
 
+# ============================================================================
+# Handler of the fetch-error cases
+# ============================================================================
+
+# An exception is logged and skips its instruction. The interrupt reads
+# ERROR_STATUS, writes the value back and reads it again. Interrupts past
+# the eighth end the program, because a fault that is never reached would
+# otherwise repeat them without end.
+    .balign 64
+fetch_handler:
+    csrw    mscratch, a0
+    la      a0, fetch_log
+    csrr    t1, mcause
+    bltz    t1, 1f
+    sw      t1, 0(a0)
+    csrr    t1, mepc
+    sw      t1, 4(a0)
+    csrr    t1, mtval
+    sw      t1, 8(a0)
+    lw      t1, 12(a0)
+    addi    t1, t1, 1
+    sw      t1, 12(a0)
+    csrr    t1, mepc
+    addi    t1, t1, 4
+    csrw    mepc, t1
+    csrr    a0, mscratch
+    mret
+1:
+    sw      t1, 16(a0)
+    csrr    t1, mepc
+    sw      t1, 20(a0)
+    lw      t1, REG_ERROR_STATUS(s0)
+    sw      t1, 24(a0)
+    sw      t1, REG_ERROR_STATUS(s0)
+    lw      t1, REG_ERROR_STATUS(s0)
+    sw      t1, 28(a0)
+    lw      t1, 32(a0)
+    addi    t1, t1, 1
+    sw      t1, 32(a0)
+    addi    t1, t1, -8
+    bgtz    t1, 2f
+    csrr    a0, mscratch
+    mret
+2:
+    FAIL    END_INTERRUPT_STORM
+
+# ============================================================================
+# Bad words
+# ============================================================================
+
+# None of these lines is fetched before its case, so each starts out of the
+# I-cache.
+    .balign 4096
+fetch_bad:
+    addi    t2, t2, 1
+    ret
+
+    .balign 64
+jump_over_word:
+    ret
+    addi    t2, t2, 1
+    .balign 8
+    nop
+jump_over_line:
+    ret
+    addi    t2, t2, 1
+
     .section .cold, "aw"
     .set index, 0
     .rept 256
@@ -227,10 +360,15 @@ good_word:
     .section .signature, "aw"
 signature_begin:
 results:
-    .fill 56, 4, 0xA5A5A5A5
+    .fill 59, 4, 0xA5A5A5A5
 trap_log:
     .fill 6, 4, 0xA5A5A5A5
+fetch_log:
+    .fill 9, 4, 0
 signature_end:
 
 # The interrupt may come at any instruction of the wait
 #! mask trap_log+16 0x00000000
+
+# So may the fetch-error interrupt after the fault's mret
+#! mask fetch_log+20 0x00000000

@@ -14,14 +14,18 @@
     li      x\register, ((\register * 0x01010101) ^ 0x5A3C0000) & 0xFFFFFFFF
 .endm
 
-.macro FLIP lane, register, address, value
+.macro FLIP_BIT lane, register, bit, address, value
     li      \address, STATUS_BASE
-    li      \value, ((((\register * 7) + (\lane * 11)) & 31) << 7) | (\register << 2) | \lane
+    li      \value, ((\bit) << 7) | (\register << 2) | \lane
     sw      \value, REG_FAULT_INJECT(\address)
     lw      \value, REG_ID(\address)
     .rept 4
     nop
     .endr
+.endm
+
+.macro FLIP lane, register, address, value
+    FLIP_BIT \lane, \register, (((\register*7)+(\lane*11))&31), \address, \value
 .endm
 
 # A request right behind a flagged one is accepted and not executed again,
@@ -174,6 +178,62 @@
 .endm
 
 # ============================================================================
+# A FENCE.I on one lane alone
+# ============================================================================
+
+# x12 decides whether the FENCE.I runs. A flip of its bit 0 in one lane makes
+# that lane alone skip the fence (x12 = 0) or run it (x12 = 1), a given
+# number of instructions after the flip has landed. The rebuild must leave
+# the fence's wait equal in the three lanes, so that exactly one resync ends
+# the disagreement. Each case runs first with lane 3, which flips nothing, as
+# the baseline of its window. The assembler takes FENCE.I only with
+# Zifencei, so it is written as a word.
+.macro FENCE_PASS code, lane, value, gap
+    .balign 64
+    li      x12, \value
+    WINDOW_START \code, s0
+    FLIP_BIT \lane, 12, 0, x14, x15
+    .rept \gap
+    addi    x10, x10, 1
+    .endr
+    bnez    x12, 1f
+    .word   0x0000100F
+1:
+    .rept 4
+    addi    x10, x10, 1
+    .endr
+    sw      x10, 0(x2)
+    WINDOW_STOP_RECORD s0
+.endm
+
+.macro FENCE_APART code, lane, value, gap
+    la      x2, fences + 12 * fence_index
+    FENCE_PASS \code + 0x100, 3, \value, \gap
+    FENCE_PASS \code, \lane, \value, \gap
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 4(x2)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    lw      x15, REG_ERROR_STATUS(x14)
+    sw      x15, 8(x2)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    .set fence_index, fence_index + 1
+.endm
+
+    .set fence_index, 0
+
+# Window codes 0x1000 * (1 + 3 * case + lane) + gap index, baselines 0x100 above
+.macro FENCE_CASES value, case
+    .irp lane, 0, 1, 2
+    .set gap_index, 0
+    .irp gap, 0, 1, 2, 3, 4, 6, 8, 12, 20, 40
+    FENCE_APART 0x1000 * (1 + 3 * \case + \lane) + gap_index, \lane, \value, \gap
+    .set gap_index, gap_index + 1
+    .endr
+    .endr
+.endm
+
+# ============================================================================
 # Program
 # ============================================================================
 
@@ -206,7 +266,18 @@
     .set distance, distance + 1
     .endr
 
+# Window base, then one lane skipping the fence and one lane running it
     li      gp, MARKER_BASE
+    la      s0, fence_base
+    lw      x15, 0(s0)
+    li      x14, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    li      x10, 0
+    FENCE_CASES 0, 0
+    FENCE_CASES 1, 1
+
     li      a4, STATUS_BASE
     sw      zero, REG_RESYNC_COUNT(a4)
     li      a0, 0x700
@@ -230,6 +301,18 @@ faults:
     .fill 2, 4, 0xA5A5A5A5
 cycle_copies:
     .fill 32 * 2, 4, 0xA5A5A5A5
+fences:
+    .fill 3 * 2 * 3 * 10, 4, 0xA5A5A5A5
+fence_base:
+    .fill 2, 4, 0xA5A5A5A5
 final:
     .fill 2, 4, 0xA5A5A5A5
 signature_end:
+
+# Windows with a fence on one lane against their baselines
+#! sweep_compare 0x1000 10 0x1100
+#! sweep_compare 0x2000 10 0x2100
+#! sweep_compare 0x3000 10 0x3100
+#! sweep_compare 0x4000 10 0x4100
+#! sweep_compare 0x5000 10 0x5100
+#! sweep_compare 0x6000 10 0x6100
