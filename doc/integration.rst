@@ -131,8 +131,10 @@ Step   Event                                         Length
 
 While ``rst_n`` is low the bus outputs are idle and ``mem_clk`` is low, so the
 boot memory sees no cycle. It must answer at half-word address 0 after the
-release. ``spi_sck`` need not run during the reset. The SCK-domain reset ends
-at the second SCK edge of the first frame, so that frame is served normally.
+release. ``spi_sck`` need not run during the reset. The SCK-domain reset
+follows the chip reset and ends at the second SCK edge after it, so the first
+frame after the chip reset is served normally and a frame during it has no
+effect.
 A host can tell that the SPI port is ready by reading ``ID`` (0x474D_4C53).
 During the chip reset, SPI reads return zero. The core reset and the frame
 reset, with their minimum lengths, are given in *Gomera-LSU interface

@@ -64,12 +64,15 @@ module gomera_clkrst (
     .clk_out (sck_clk)
   );
 
-  // SCK only runs inside a frame, so this reset is released by the second
-  // SCK edge of the first frame. The request toggle that it clears moves no
-  // earlier than edge 8, and the bit counter is cleared by spi_cs_n instead.
+  // The SCK side follows the chip reset, not the pin, so that a frame sent
+  // during the chip reset moves no request toggle that the CLK side would
+  // later take as new. SCK only runs inside a frame, so this reset is
+  // released by the second SCK edge after the chip reset ends. The request
+  // toggle moves no earlier than edge 8, and the bit counter is cleared by
+  // spi_cs_n instead.
   gomera_reset_sync u_sck_reset (
     .clk       (sck_clk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (chip_rst_n),
     .test_mode (test_mode),
     .rst_n_out (sck_rst_n)
   );

@@ -42,7 +42,7 @@ module gomera_spi (
   wire [31:0] load_value;
 
   // Read data, or zero for a write and for a read that the CLK side has not
-  // answered (refused while it was in reset)
+  // answered
 
   assign read_ready = ~held_write & (acknowledge_sck == request_toggle);
   assign load_value = read_ready ? read_hold : 32'd0;
