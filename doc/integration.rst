@@ -106,9 +106,12 @@ The two drops add, so a lane cell sees at most about 0.9% of vdd against the
 The board drives ``clk`` at 133 MHz (7.5 ns) at most. Sign-off reserves
 225 ps of setup uncertainty and 50 ps of hold uncertainty on every clock, and
 the jitter of the board clock must stay within that reserve. ``spi_sck`` runs
-at 10 MHz at most and needs no relation to ``clk``. ``mem_clk`` is an output,
-``clk`` divided by 3. In scan shift ``clk`` runs at 25 MHz at most and
-``spi_sck`` is not used.
+at 10 MHz at most and needs no phase relation to ``clk``, but ``clk`` must
+run at 0.77 times the SCK frequency or faster (7.7 MHz at SCK 10 MHz). A
+request and its acknowledgement must cross both ways between edges 8 and 16,
+and below that rate reads return zero and writes are lost without any sign.
+``mem_clk`` is an output, ``clk`` divided by 3. In scan shift ``clk`` runs at
+25 MHz at most and ``spi_sck`` is not used.
 
 5. Reset and start-up
 =====================

@@ -264,7 +264,9 @@ numbered 1 to 48, as listed below. Bits are sent most significant first.
 
 ``spi_miso`` changes only on SCK rising edges: the bit that the host samples at
 edge n+1 was launched at edge n. A read takes the register's value between
-edges 8 and 16. A write takes effect after edge 48, within 8 CLK cycles. A
+edges 8 and 16, which needs ``clk`` at 0.77 times the SCK frequency or
+faster (7.7 MHz at SCK 10 MHz). A write takes effect after edge 48, within 8
+CLK cycles. A
 frame that ends before edge 48 has no effect, except that a read has already
 taken its value. ``spi_cs_n`` high clears only the bit counter and the shift
 register, so it can rise at any time after edge 48.
