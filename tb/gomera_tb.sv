@@ -136,10 +136,16 @@ module gomera_tb;
   real   watchdog_us = 2000.0;
   bit    flag_must_stay_low = 1'b0;
   bit    bus_must_stay_quiet = 1'b0;
+  bit    clock_stopped = 1'b0;
 
+  // A stopped clock finishes its high phase and then stays low
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clock_stopped)
+        clk = ~clk;
+    end
   end
 
   task automatic fail(input string message);
@@ -872,6 +878,51 @@ module gomera_tb;
     spi_expect(REG_RESYNC_COUNT, chip ? 32'h1 : 32'h2, "RESYNC_COUNT after the next frame");
   endtask
 
+  // Frames sent after rst_n rises but before clk starts meet the CLK domain
+  // in its chip reset, so reads return zero and no frame acts once clk runs.
+  // The string holds one letter per frame, w to write and r to read SCRATCH.
+  task automatic frames_before_clock(input string frames, input int number);
+    longint unsigned stopped_cycle;
+    longint unsigned start_cycle;
+    logic [31:0]     value;
+
+    // Clock stopped low, then the shortest chip reset
+    @(negedge clk);
+    clock_stopped = 1'b1;
+    stopped_cycle = cycle();
+    chip_reset(40.0);
+    #200.0;
+
+    foreach (frames[index]) begin
+      if (frames[index] == "w")
+        spi_write(REG_SCRATCH, 32'h0000_5555 + index);
+      else begin
+        spi_read(REG_SCRATCH, value);
+        expect_value($sformatf("SCRATCH read in frame %0d of %s with clk stopped", index + 1, frames),
+                     value, 32'h0);
+      end
+    end
+    if (cycle() != stopped_cycle)
+      fail($sformatf("clk ran %0d cycles while it was stopped", cycle() - stopped_cycle));
+
+    // Clock start and boot
+    start_cycle = cycle();
+    clock_stopped = 1'b0;
+    while (u_memory.last_cycle <= start_cycle && cycle() < start_cycle + 600)
+      @(posedge clk);
+    if (u_memory.last_cycle <= start_cycle)
+      fail($sformatf("no fetch within 600 cycles of the clock start after frames %s", frames));
+    else
+      $display("resets: frames %s with clk stopped, first fetch %0d cycles after the clock start",
+               frames, u_memory.last_cycle - start_cycle);
+
+    spi_expect(REG_SCRATCH, 32'h0,
+               $sformatf("SCRATCH after frames %s sent with clk stopped", frames));
+    spi_write(REG_SCRATCH, 32'h3C3C_0000 | number);
+    spi_expect(REG_SCRATCH, 32'h3C3C_0000 | number,
+               $sformatf("SCRATCH written after frames %s sent with clk stopped", frames));
+  endtask
+
   task automatic test_resets();
     int unsigned random_state;
     random_state = $urandom(seed);
@@ -920,6 +971,13 @@ module gomera_tb;
       reset_during_transfer(offset, 0);
     for (int offset = 0; offset <= 9; offset++)
       reset_during_transfer(offset, 1);
+
+    // SPI frames during a chip reset held by a stopped clock
+    begin
+      string sequences [6] = '{"w", "wrw", "rw", "wr", "ww", "rwr"};
+      foreach (sequences[number])
+        frames_before_clock(sequences[number], number);
+    end
 
     // All three together: a frame cut by the chip reset while the core is held
     spi_write(REG_CONTROL, 32'h1);
