@@ -157,9 +157,11 @@ The word map is listed below.
      - Content
      - Write rule
    * - 0
-     - load scoreboard, bit r set while a load to xr is pending
+     - load scoreboard, bit r set while a load to xr is pending, and bit 20
+       set while an accepted FENCE.I waits for its return
      - the lane writes the AND of the written value and its current bits,
-       after any return in the same cycle
+       after any return in the same cycle, and drops or adds its FENCE.I
+       record and wait to match bit 20
    * - 1 to 15
      - x1 to x15
      - the voter clears the mask bit of a register whose voted scoreboard bit

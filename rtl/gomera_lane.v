@@ -142,6 +142,7 @@ module gomera_lane (
   wire [31:0] return_data;
   wire [15:1] scoreboard;
   wire [3:0]  outstanding;
+  wire        fence_sent;
   wire        fence_wait;
 
   wire [31:0] csr_read_data;
@@ -373,11 +374,13 @@ module gomera_lane (
     .snapshot_enable    (snapshot_enable),
     .scoreboard_write   (word_zero_write),
     .scoreboard_written (state_write_data[15:1]),
+    .fence_written      (state_write_data[20]),
     .return_write       (return_write),
     .return_index       (return_index),
     .return_data        (return_data),
     .scoreboard         (scoreboard),
     .outstanding        (outstanding),
+    .fence_sent         (fence_sent),
     .fence_wait         (fence_wait)
   );
 
@@ -446,16 +449,17 @@ module gomera_lane (
   // State read register
   // ==========================================================================
 
-  // Word 0 holds the scoreboard in bits 15:1 and the count of fetches in
-  // flight in bits 19:16, so that a lane whose fetch request alone went
-  // missing or alone went out takes the voted count.
+  // Word 0 holds the scoreboard in bits 15:1, the count of fetches in
+  // flight in bits 19:16 and the accepted FENCE.I in bit 20, so that a lane
+  // whose fetch request or fence alone went missing or alone went out takes
+  // the voted state.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_read_data <= 64'd0;
     end else if (state_read_index[3]) begin
       state_read_data <= csr_pair;
     end else if (state_read_index == 4'd0) begin
-      state_read_data <= {register_pair[63:32], 12'd0, in_flight, scoreboard, 1'b0};
+      state_read_data <= {register_pair[63:32], 11'd0, fence_sent, in_flight, scoreboard, 1'b0};
     end else begin
       state_read_data <= register_pair;
     end

@@ -15,11 +15,13 @@ module gomera_lane_loads (
   input  wire        snapshot_enable,
   input  wire        scoreboard_write,
   input  wire [15:1] scoreboard_written,
+  input  wire        fence_written,
   output wire        return_write,
   output wire [3:0]  return_index,
   output wire [31:0] return_data,
   output wire [15:1] scoreboard,
   output wire [3:0]  outstanding,
+  output reg         fence_sent,
   output reg         fence_wait
 );
 
@@ -60,7 +62,7 @@ module gomera_lane_loads (
   reg  [3:0]         count;
   reg  [15:1]        pending;
   reg  [15:1]        snapshot;
-  reg                fence_sent;
+  reg                fence_snapshot;
   reg  [4:0]         head_entry;
   wire               pop;
   wire               fence_done;
@@ -85,10 +87,11 @@ module gomera_lane_loads (
   // Resync repair
   // ==========================================================================
 
-  // A lane that disagreed in the vote of a load pushed that load alone, or
-  // alone missed it. The scoreboard write of the copy finds either case at
-  // the FIFO tail: a tail load whose bit the vote clears is dropped, and a
-  // bit that the vote holds but this lane lacked at the read is appended.
+  // A lane that disagreed in the vote of a load or FENCE.I pushed that
+  // entry alone, or alone missed it. The scoreboard write of the copy finds
+  // either case at the FIFO tail: a tail entry whose scoreboard or fence bit
+  // the vote clears is dropped, and a bit that the vote holds but this lane
+  // lacked at the read is appended.
   wire [2:0]  last;
   wire [4:0]  tail_entry;
   wire [3:0]  count_after_pop;
@@ -96,6 +99,7 @@ module gomera_lane_loads (
   wire [15:1] missing;
   reg  [3:0]  missing_index;
   wire        append;
+  wire        fence_append;
   integer     bit_index;
 
   assign last            = tail - 3'd1;
@@ -110,12 +114,12 @@ module gomera_lane_loads (
 
   assign drop_tail = scoreboard_write
                    & (count_after_pop != 4'd0)
-                   & ~tail_entry[4]
-                   & pending_bits[tail_entry[3:0]]
-                   & ~written_bits[tail_entry[3:0]];
+                   & (tail_entry[4] ? ~fence_written
+                                    : pending_bits[tail_entry[3:0]] & ~written_bits[tail_entry[3:0]]);
 
-  assign missing = scoreboard_written & ~snapshot;
-  assign append  = scoreboard_write & (missing != 15'd0);
+  assign missing      = scoreboard_written & ~snapshot;
+  assign append       = scoreboard_write & (missing != 15'd0);
+  assign fence_append = scoreboard_write & fence_written & ~fence_snapshot;
 
   always @* begin
     missing_index = 4'd0;
@@ -140,8 +144,10 @@ module gomera_lane_loads (
   wire [4:0]  head_entry_next;
 
   assign insert        = drop_tail ? last : tail;
-  assign insert_enable = push | append;
-  assign insert_entry  = append ? {1'b0, missing_index} : {push_fence, push_index};
+  assign insert_enable = push | append | fence_append;
+  assign insert_entry  = append       ? {1'b0, missing_index} :
+                         fence_append ? 5'b10000              :
+                                        {push_fence, push_index};
   assign append_mask   = append ? (15'd1 << (missing_index - 4'd1)) : 15'd0;
 
   assign head_next       = head + {2'd0, pop};
@@ -183,19 +189,29 @@ module gomera_lane_loads (
   // ==========================================================================
 
   // Fetch stays stopped from the fence leaving execute until its return. A
-  // flush keeps the wait only for a fence that was already accepted.
+  // flush keeps the wait only for a fence that was already accepted, and
+  // the scoreboard write of the copy leaves it as the vote found it, with
+  // the FIFO entry dropped or appended above.
   wire fence_sent_next;
+  wire fence_repaired;
 
   assign fence_sent_next = (push & push_fence) | (fence_sent & ~fence_done);
+  assign fence_repaired  = fence_written & (fence_sent_next | ~fence_snapshot);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fence_sent <= 1'b0;
-      fence_wait <= 1'b0;
+      fence_sent     <= 1'b0;
+      fence_wait     <= 1'b0;
+      fence_snapshot <= 1'b0;
     end else begin
-      fence_sent <= fence_sent_next;
+      fence_sent <= scoreboard_write ? fence_repaired : fence_sent_next;
+      if (snapshot_enable) begin
+        fence_snapshot <= fence_sent;
+      end
       if (resync_flush) begin
         fence_wait <= fence_sent_next;
+      end else if (scoreboard_write) begin
+        fence_wait <= fence_repaired;
       end else if (fence_issue) begin
         fence_wait <= 1'b1;
       end else if (fence_done) begin
