@@ -54,7 +54,7 @@ model:
 
 # Function checks of both levels, as CI runs them
 signoff-function:
-	signoff run signoff/gomera_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/gomera_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/gomera.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_gomera
 
 # Constraints and taps before routing, every level
