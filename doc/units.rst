@@ -161,11 +161,14 @@ The word map is listed below.
      - Content
      - Write rule
    * - 0
-     - load scoreboard, bit r set while a load to xr is pending, and bit 20
-       set while an accepted FENCE.I waits for its return
+     - load scoreboard, bit r set while a load to xr is pending, bit 20 set
+       while an accepted FENCE.I waits for its return, and bits [24:21]
+       holding the pending FIFO entry count
      - the lane writes the AND of the written value and its current bits,
-       after any return in the same cycle, and drops or adds its FENCE.I
-       record and wait to match bit 20
+       after any return in the same cycle, and sets its FENCE.I record and
+       wait to bit 20. A lane whose count at the read was above bits [24:21]
+       drops its FIFO tail entry, and one whose count was below appends the
+       missing entry.
    * - 1 to 15
      - x1 to x15
      - the voter clears the mask bit of a register whose voted scoreboard bit

@@ -394,6 +394,7 @@ module gomera_lane (
     .scoreboard_write   (word_zero_write),
     .scoreboard_written (state_write_data[15:1]),
     .fence_written      (state_write_data[20]),
+    .count_written      (state_write_data[24:21]),
     .return_write       (return_write),
     .return_index       (return_index),
     .return_data        (return_data),
@@ -478,7 +479,7 @@ module gomera_lane (
     end else if (state_read_index[3]) begin
       state_read_data <= csr_pair;
     end else if (state_read_index == 4'd0) begin
-      state_read_data <= {register_pair[63:32], 11'd0, fence_sent, in_flight, scoreboard, 1'b0};
+      state_read_data <= {register_pair[63:32], 7'd0, outstanding, fence_sent, in_flight, scoreboard, 1'b0};
     end else begin
       state_read_data <= register_pair;
     end

@@ -16,6 +16,7 @@ module gomera_lane_loads (
   input  wire        scoreboard_write,
   input  wire [15:1] scoreboard_written,
   input  wire        fence_written,
+  input  wire [3:0]  count_written,
   output wire        return_write,
   output wire [3:0]  return_index,
   output wire [31:0] return_data,
@@ -63,6 +64,7 @@ module gomera_lane_loads (
   reg  [15:1]        pending;
   reg  [15:1]        snapshot;
   reg                fence_snapshot;
+  reg  [3:0]         count_snapshot;
   reg  [4:0]         head_entry;
   wire               pop;
   wire               fence_done;
@@ -88,38 +90,28 @@ module gomera_lane_loads (
   // ==========================================================================
 
   // A lane that disagreed in the vote of a load or FENCE.I pushed that
-  // entry alone, or alone missed it. The scoreboard write of the copy finds
-  // either case at the FIFO tail: a tail entry whose scoreboard or fence bit
-  // the vote clears is dropped, and a bit that the vote holds but this lane
-  // lacked at the read is appended.
+  // entry alone, or alone missed it, so its entry count at the read differs
+  // from the voted count by one. The scoreboard write of the copy drops the
+  // tail entry of a lane that counted more, and appends the missing entry
+  // to a lane that counted less. The entry is the load whose scoreboard bit
+  // the lane lacked, else the fence whose bit it lacked, else a load to x0.
   wire [2:0]  last;
-  wire [4:0]  tail_entry;
   wire [3:0]  count_after_pop;
   wire        drop_tail;
+  wire        append;
   wire [15:1] missing;
   reg  [3:0]  missing_index;
-  wire        append;
-  wire        fence_append;
+  wire        fence_missing;
   integer     bit_index;
 
   assign last            = tail - 3'd1;
-  assign tail_entry      = entries[last*5 +: 5];
   assign count_after_pop = count - {3'd0, pop};
 
-  wire [15:0] pending_bits;
-  wire [15:0] written_bits;
+  assign drop_tail = scoreboard_write & (count_after_pop != 4'd0) & (count_snapshot > count_written);
+  assign append    = scoreboard_write & (count_snapshot < count_written);
 
-  assign pending_bits = {pending_after_pop, 1'b0};
-  assign written_bits = {scoreboard_written, 1'b0};
-
-  assign drop_tail = scoreboard_write
-                   & (count_after_pop != 4'd0)
-                   & (tail_entry[4] ? ~fence_written
-                                    : pending_bits[tail_entry[3:0]] & ~written_bits[tail_entry[3:0]]);
-
-  assign missing      = scoreboard_written & ~snapshot;
-  assign append       = scoreboard_write & (missing != 15'd0);
-  assign fence_append = scoreboard_write & fence_written & ~fence_snapshot;
+  assign missing       = scoreboard_written & ~snapshot;
+  assign fence_missing = fence_written & ~fence_snapshot;
 
   always @* begin
     missing_index = 4'd0;
@@ -144,11 +136,12 @@ module gomera_lane_loads (
   wire [4:0]  head_entry_next;
 
   assign insert        = drop_tail ? last : tail;
-  assign insert_enable = push | append | fence_append;
-  assign insert_entry  = append       ? {1'b0, missing_index} :
-                         fence_append ? 5'b10000              :
-                                        {push_fence, push_index};
-  assign append_mask   = append ? (15'd1 << (missing_index - 4'd1)) : 15'd0;
+  assign insert_enable = push | append;
+  assign insert_entry  = ~append              ? {push_fence, push_index}  :
+                         (missing != 15'd0)   ? {1'b0, missing_index}     :
+                         fence_missing        ? 5'b10000                  :
+                                                5'b00000;
+  assign append_mask   = (append & (missing != 15'd0)) ? (15'd1 << (missing_index - 4'd1)) : 15'd0;
 
   assign head_next       = head + {2'd0, pop};
   assign head_entry_next = (insert_enable & (insert == head_next)) ? insert_entry : entries[head_next*5 +: 5];
@@ -161,7 +154,8 @@ module gomera_lane_loads (
       tail       <= 3'd0;
       count      <= 4'd0;
       pending    <= 15'd0;
-      snapshot   <= 15'd0;
+      snapshot       <= 15'd0;
+      count_snapshot <= 4'd0;
     end else begin
       if (insert_enable) begin
         // Written at fixed offsets, one slot per compare, so that every
@@ -179,7 +173,8 @@ module gomera_lane_loads (
         pending <= pending_after_pop | push_mask;
       end
       if (snapshot_enable) begin
-        snapshot <= pending;
+        snapshot       <= pending;
+        count_snapshot <= count;
       end
     end
   end
