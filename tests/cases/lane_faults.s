@@ -234,6 +234,64 @@
 .endm
 
 # ============================================================================
+# A load to x0 on one lane alone
+# ============================================================================
+
+# The same flip of x12 makes one lane alone skip a load to x0 (x12 = 0) or
+# run one (x12 = 1). A load to x0 holds a pending-load slot like any other
+# load, so the rebuild must leave that slot equal in the three lanes, or the
+# loads behind it take the wrong return. The load to x0 reads a warm line
+# (x13 cached) or goes to the bus (x13 uncached), so that its return can come
+# after the copy. Each case has a baseline pass with lane 3, as above.
+.macro ZERO_LOAD_PASS code, lane, value, gap
+    .balign 64
+    li      x12, \value
+    WINDOW_START \code, s0
+    FLIP_BIT \lane, 12, 0, x14, x15
+    .rept \gap
+    addi    x10, x10, 1
+    .endr
+    bnez    x12, 1f
+    lw      x0, 8(x13)
+1:
+    lw      x11, 0(x7)
+    lw      x9, 4(x7)
+    add     x1, x11, x9
+    sw      x11, 0(x2)
+    sw      x9, 4(x2)
+    sw      x1, 8(x2)
+    WINDOW_STOP_RECORD s0
+.endm
+
+.macro ZERO_LOAD_APART code, lane, value, gap
+    la      x2, zero_loads + 20 * zero_load_index
+    ZERO_LOAD_PASS \code + 0x100, 3, \value, \gap
+    ZERO_LOAD_PASS \code, \lane, \value, \gap
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 12(x2)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    lw      x15, REG_ERROR_STATUS(x14)
+    sw      x15, 16(x2)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    .set zero_load_index, zero_load_index + 1
+.endm
+
+    .set zero_load_index, 0
+
+# Window codes 0x1000 * (7 + 3 * case + lane) + 0x10 * uncached + gap index,
+# baselines 0x100 above
+.macro ZERO_LOAD_CASES value, case, uncached
+    .irp lane, 0, 1, 2
+    .set gap_index, 0
+    .irp gap, 0, 2, 8
+    ZERO_LOAD_APART 0x1000 * (7 + 3 * \case + \lane) + 0x10 * \uncached + gap_index, \lane, \value, \gap
+    .set gap_index, gap_index + 1
+    .endr
+    .endr
+.endm
+
+# ============================================================================
 # Program
 # ============================================================================
 
@@ -278,6 +336,23 @@
     FENCE_CASES 0, 0
     FENCE_CASES 1, 1
 
+# Window base and a warm table, then loads to x0 from the cache and the bus
+    la      s0, zero_load_base
+    lw      x15, 0(s0)
+    la      x7, load_table
+    lw      x15, 0(x7)
+    li      x14, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    mv      x13, x7
+    ZERO_LOAD_CASES 0, 0, 0
+    ZERO_LOAD_CASES 1, 1, 0
+    li      x13, UNCACHED
+    add     x13, x13, x7
+    ZERO_LOAD_CASES 0, 0, 1
+    ZERO_LOAD_CASES 1, 1, 1
+
     li      a4, STATUS_BASE
     sw      zero, REG_RESYNC_COUNT(a4)
     li      a0, 0x700
@@ -288,6 +363,11 @@
     lw      a0, REG_ERROR_STATUS(a4)
     SAVE    a0
     FINISH
+
+    .data
+    .balign 16
+load_table:
+    .word   0x3C5A9612, 0x96C3A5E1, 0x5AF00FA5, 0x0FF0A55A
 
     .section .signature, "aw"
 signature_begin:
@@ -305,6 +385,10 @@ fences:
     .fill 3 * 2 * 3 * 10, 4, 0xA5A5A5A5
 fence_base:
     .fill 2, 4, 0xA5A5A5A5
+zero_loads:
+    .fill 2 * 2 * 3 * 3 * 5, 4, 0xA5A5A5A5
+zero_load_base:
+    .fill 2, 4, 0xA5A5A5A5
 final:
     .fill 2, 4, 0xA5A5A5A5
 signature_end:
@@ -316,3 +400,17 @@ signature_end:
 #! sweep_compare 0x4000 10 0x4100
 #! sweep_compare 0x5000 10 0x5100
 #! sweep_compare 0x6000 10 0x6100
+
+# Windows with a load to x0 on one lane against their baselines
+#! sweep_compare 0x7000 3 0x7100
+#! sweep_compare 0x8000 3 0x8100
+#! sweep_compare 0x9000 3 0x9100
+#! sweep_compare 0xA000 3 0xA100
+#! sweep_compare 0xB000 3 0xB100
+#! sweep_compare 0xC000 3 0xC100
+#! sweep_compare 0x7010 3 0x7110
+#! sweep_compare 0x8010 3 0x8110
+#! sweep_compare 0x9010 3 0x9110
+#! sweep_compare 0xA010 3 0xA110
+#! sweep_compare 0xB010 3 0xB110
+#! sweep_compare 0xC010 3 0xC110
