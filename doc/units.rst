@@ -168,7 +168,9 @@ The word map is listed below.
        after any return in the same cycle, and sets its FENCE.I record and
        wait to bit 20. A lane whose count at the read was above bits [24:21]
        drops its FIFO tail entry, and one whose count was below appends the
-       missing entry.
+       missing entry. A lane with the voted count whose tail entry the vote
+       clears, or which lacks a bit that the vote sets, replaces its tail
+       entry.
    * - 1 to 15
      - x1 to x15
      - the voter clears the mask bit of a register whose voted scoreboard bit

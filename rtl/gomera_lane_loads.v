@@ -90,13 +90,21 @@ module gomera_lane_loads (
   // ==========================================================================
 
   // A lane that disagreed in the vote of a load or FENCE.I pushed that
-  // entry alone, or alone missed it, so its entry count at the read differs
-  // from the voted count by one. The scoreboard write of the copy drops the
-  // tail entry of a lane that counted more, and appends the missing entry
-  // to a lane that counted less. The entry is the load whose scoreboard bit
-  // the lane lacked, else the fence whose bit it lacked, else a load to x0.
+  // entry alone, alone missed it, or pushed another entry in its place, so
+  // its tail differs from the voted state by one entry. The scoreboard write
+  // of the copy drops the tail entry of a lane that counted more, appends
+  // the missing entry to a lane that counted less, and replaces the tail of
+  // a lane that counted the same but holds a tail that the vote clears or
+  // lacks an entry that the vote holds. The appended entry is the load whose
+  // scoreboard bit the lane lacked, else the fence whose bit it lacked, else
+  // a load to x0.
   wire [2:0]  last;
+  wire [4:0]  tail_entry;
+  wire [15:0] written_bits;
+  wire [15:0] snapshot_bits;
   wire [3:0]  count_after_pop;
+  wire        tail_cleared;
+  wire        replace;
   wire        drop_tail;
   wire        append;
   wire [15:1] missing;
@@ -105,13 +113,24 @@ module gomera_lane_loads (
   integer     bit_index;
 
   assign last            = tail - 3'd1;
+  assign tail_entry      = entries[last*5 +: 5];
+  assign written_bits    = {scoreboard_written, 1'b0};
+  assign snapshot_bits   = {snapshot, 1'b0};
   assign count_after_pop = count - {3'd0, pop};
-
-  assign drop_tail = scoreboard_write & (count_after_pop != 4'd0) & (count_snapshot > count_written);
-  assign append    = scoreboard_write & (count_snapshot < count_written);
 
   assign missing       = scoreboard_written & ~snapshot;
   assign fence_missing = fence_written & ~fence_snapshot;
+
+  // A lane in the majority reads exactly what the vote writes, so none of
+  // these terms can be set in it
+  assign tail_cleared = tail_entry[4] ? fence_snapshot & ~fence_written
+                                      : snapshot_bits[tail_entry[3:0]] & ~written_bits[tail_entry[3:0]];
+  assign replace      = (count_snapshot == count_written) & (count_after_pop != 4'd0)
+                      & (tail_cleared | (missing != 15'd0) | fence_missing);
+
+  assign drop_tail = scoreboard_write & (count_after_pop != 4'd0)
+                   & ((count_snapshot > count_written) | replace);
+  assign append    = scoreboard_write & ((count_snapshot < count_written) | replace);
 
   always @* begin
     missing_index = 4'd0;
