@@ -105,6 +105,12 @@ modes  = ["func", "mbist"]
 reason = "the chip reset pin is asynchronous and is synchronized per clock domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_core.u_clkrst.u_chip_reset.stage2"]
+modes  = ["func", "mbist"]
+reason = "the SCK-domain reset follows the CLK-domain chip reset, asserted at once and released by two SCK flops, so that no frame is taken while the CLK domain is in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_spi.request_toggle", "u_core.u_spi.acknowledge_toggle"]
 reason = "SPI request and acknowledge toggles between SCK and CLK"
