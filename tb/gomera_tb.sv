@@ -1008,7 +1008,7 @@ module gomera_tb;
       "traps":      test_program("traps", 1'b1, 60000);
       "ordering":   test_program("ordering", 1'b1, 150000);
       "resync":     test_program("resync", 1'b1, 450000);
-      "lane_faults": test_program("lane_faults", 1'b1, 300000);
+      "lane_faults": test_program("lane_faults", 1'b1, 400000);
       "edac_cache": test_program("edac_cache", 1'b1, 100000);
       "edac_bus":   test_program("edac_bus", 1'b0, 100000);
       "spi":        test_spi();

@@ -292,6 +292,95 @@
 .endm
 
 # ============================================================================
+# Another entry in the same vote
+# ============================================================================
+
+# The flip of x12 steers one lane alone around a FENCE.I that a load follows,
+# or onto the other of two loads to different registers (x11 and x9). The
+# rebuild must leave the lone lane's pending entries as voted, so that each
+# return writes the register the other lanes wrote. A taken branch on one
+# side leaves a bubble in the vote where the other side sends its request,
+# so the lone lane reaches the copy one entry short or one entry over. x11
+# and x9 are set before each pass, because a return that lands in the wrong
+# register only shows against an older value. The loads read a warm line
+# (x13 cached) or the uncached window (x13 uncached). Each case has a
+# baseline pass with lane 3, as above.
+.macro FENCE_LOAD_PASS code, lane, value, gap
+    .balign 64
+    li      x12, \value
+    SET_VALUE 11
+    SET_VALUE 9
+    WINDOW_START \code, s0
+    FLIP_BIT \lane, 12, 0, x14, x15
+    .rept \gap
+    addi    x10, x10, 1
+    .endr
+    bnez    x12, 1f
+    .word   0x0000100F
+1:
+    lw      x11, 8(x13)
+    lw      x9, 4(x7)
+    add     x1, x11, x9
+    sw      x11, 0(x2)
+    sw      x9, 4(x2)
+    sw      x1, 8(x2)
+    WINDOW_STOP_RECORD s0
+.endm
+
+.macro LOAD_PAIR_PASS code, lane, value, gap
+    .balign 64
+    li      x12, \value
+    SET_VALUE 11
+    SET_VALUE 9
+    WINDOW_START \code, s0
+    FLIP_BIT \lane, 12, 0, x14, x15
+    .rept \gap
+    addi    x10, x10, 1
+    .endr
+    bnez    x12, 1f
+    lw      x11, 8(x13)
+    j       2f
+1:
+    lw      x9, 12(x13)
+2:
+    lw      x1, 4(x7)
+    add     x1, x1, x11
+    add     x1, x1, x9
+    sw      x11, 0(x2)
+    sw      x9, 4(x2)
+    sw      x1, 8(x2)
+    WINDOW_STOP_RECORD s0
+.endm
+
+.macro ENTRY_APART pass, code, lane, value, gap
+    la      x2, entries + 20 * entry_index
+    \pass   \code + 0x100, 3, \value, \gap
+    \pass   \code, \lane, \value, \gap
+    lw      x15, REG_RESYNC_COUNT(x14)
+    sw      x15, 12(x2)
+    sw      zero, REG_RESYNC_COUNT(x14)
+    lw      x15, REG_ERROR_STATUS(x14)
+    sw      x15, 16(x2)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    .set entry_index, entry_index + 1
+.endm
+
+    .set entry_index, 0
+
+# Window codes 0x1000 * kind + 0x200 * lane + 6 * value + 3 * uncached + gap
+# index, baselines 0x100 above
+.macro ENTRY_CASES pass, kind, value, uncached
+    .irp lane, 0, 1, 2
+    .set gap_index, 0
+    .irp gap, 0, 2, 8
+    ENTRY_APART \pass, 0x1000 * \kind + 0x200 * \lane + 6 * \value + 3 * \uncached + gap_index, \lane, \value, \gap
+    .set gap_index, gap_index + 1
+    .endr
+    .endr
+.endm
+
+# ============================================================================
 # Program
 # ============================================================================
 
@@ -353,6 +442,28 @@
     ZERO_LOAD_CASES 0, 0, 1
     ZERO_LOAD_CASES 1, 1, 1
 
+# Window base and both lines of the table warm, then another entry in the
+# same vote, from the cache and the bus
+    la      s0, entry_base
+    lw      x15, 0(s0)
+    lw      x15, 0(x7)
+    lw      x15, 8(x7)
+    li      x14, STATUS_BASE
+    sw      zero, REG_RESYNC_COUNT(x14)
+    li      x15, 0x700
+    sw      x15, REG_ERROR_STATUS(x14)
+    mv      x13, x7
+    .irp value, 0, 1
+    ENTRY_CASES FENCE_LOAD_PASS, 0xD, \value, 0
+    ENTRY_CASES LOAD_PAIR_PASS, 0xE, \value, 0
+    .endr
+    li      x13, UNCACHED
+    add     x13, x13, x7
+    .irp value, 0, 1
+    ENTRY_CASES FENCE_LOAD_PASS, 0xD, \value, 1
+    ENTRY_CASES LOAD_PAIR_PASS, 0xE, \value, 1
+    .endr
+
     li      a4, STATUS_BASE
     sw      zero, REG_RESYNC_COUNT(a4)
     li      a0, 0x700
@@ -364,7 +475,8 @@
     SAVE    a0
     FINISH
 
-    .data
+# Placed above the program, which runs past 0x10000
+    .section .warm, "aw"
     .balign 16
 load_table:
     .word   0x3C5A9612, 0x96C3A5E1, 0x5AF00FA5, 0x0FF0A55A
@@ -388,6 +500,10 @@ fence_base:
 zero_loads:
     .fill 2 * 2 * 3 * 3 * 5, 4, 0xA5A5A5A5
 zero_load_base:
+    .fill 2, 4, 0xA5A5A5A5
+entries:
+    .fill 2 * 2 * 2 * 3 * 3 * 5, 4, 0xA5A5A5A5
+entry_base:
     .fill 2, 4, 0xA5A5A5A5
 final:
     .fill 2, 4, 0xA5A5A5A5
@@ -414,3 +530,11 @@ signature_end:
 #! sweep_compare 0xA010 3 0xA110
 #! sweep_compare 0xB010 3 0xB110
 #! sweep_compare 0xC010 3 0xC110
+
+# Windows with another entry in one lane against their baselines
+#! sweep_compare 0xD000 12 0xD100
+#! sweep_compare 0xD200 12 0xD300
+#! sweep_compare 0xD400 12 0xD500
+#! sweep_compare 0xE000 12 0xE100
+#! sweep_compare 0xE200 12 0xE300
+#! sweep_compare 0xE400 12 0xE500
