@@ -38,10 +38,13 @@ export MAX_ROUTING_LAYER = Metal5
 # Pins
 # ============================================================================
 
-# Every signal pin faces the voter channel on the south edge.
+# Every signal pin faces the voter channel on the south edge. Three tracks
+# between pins spread the 337 pins over the whole edge, because at two the
+# placer packed the east end at the least pitch and the lane's global route
+# overflowed there once timing repair had added its buffers.
 export IO_PLACER_H     = Metal3
 export IO_PLACER_V     = Metal4 Metal2
-export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_distance 2 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -exclude top:* -exclude left:* -exclude right:* -min_distance 3 -min_distance_in_tracks
 
 # ============================================================================
 # Placement
