@@ -196,6 +196,17 @@
     LOW_CARRY 0x7FF & ~(1 << \position), 0x800 | (1 << (\position - 1))
     .endr
 
+# ============================================================================
+# Link across a PC increment block
+# ============================================================================
+
+# The lane forms the sequential PC in 6-bit blocks of the word address. The
+# jal of increment_edge sits at offset 0x1FC of a 512-byte block, so its
+# link carries out of PC bits 7:2 and through bit 8. The resync count below
+# covers this case too.
+    jal     ra, increment_edge
+    SAVE    a0
+
     lw      a0, REG_RESYNC_COUNT(a4)
     SAVE    a0
     lw      a0, REG_ERROR_STATUS(a4)
@@ -243,6 +254,15 @@ handler:
 # ============================================================================
 # Code at block edges
 # ============================================================================
+
+# Link across a PC increment block
+    .balign 512
+    .skip   0x1F8
+increment_edge:
+    nop
+    jal     a0, 1f
+1:
+    ret
 
     .section .block_edge, "ax"
     nop

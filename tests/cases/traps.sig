@@ -15,10 +15,10 @@
 000f0030 00000001 ffffffff  // results+48
 000f0034 00001888 ffffffff  // results+52
 000f0038 00000001 ffffffff  // results+56
-000f003c 00000000 ffffffff  // results+60
+000f003c 00000800 ffffffff  // results+60
 000f0040 00000000 ffffffff  // results+64
-000f0044 00000360 ffffffff  // results+68
-000f0048 a5a5a5a5 ffffffff  // results+72
+000f0044 00000000 ffffffff  // results+68
+000f0048 00000360 ffffffff  // results+72
 000f004c a5a5a5a5 ffffffff  // results+76
 000f0050 a5a5a5a5 ffffffff  // results+80
 000f0054 a5a5a5a5 ffffffff  // results+84
