@@ -7,7 +7,8 @@ CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 
 .PHONY: correlation scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
         lane-density-check fill-cases reset-reach reset-reach-cases reset-reach-lists xcheck-cases size-table pinout \
-        pinout-case sram-pins sram-pins-cases scan-shift-timed scan-shift-timed-cases
+        pinout-case sram-pins sram-pins-cases scan-shift-timed scan-shift-timed-cases pad-capacitance \
+        pad-capacitance-cases
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -219,3 +220,23 @@ pinout-case:
 	cat $(PINOUT_CASE)/pinout.log
 	grep -q "pinout: mismatch  east" $(PINOUT_CASE)/pinout.log
 	test ! -e $(PINOUT_CASE)/pinout.rst
+
+# ============================================================================
+# Pad capacitance
+# ============================================================================
+
+PAD_CAPACITANCE       = python3 $(CHECKS_ROOT)/scripts/electrical/pad_capacitance.py
+PAD_CAPACITANCE_CASES = $(CHECKS_BUILD)/pad_capacitance
+
+# The pending pad row covers every capacitance item, so the chip's last
+# sign-off run must fail them on exactly the 22 bus pad pins
+pad-capacitance:
+	$(PAD_CAPACITANCE) $(CHECKS_ROOT)/build/signoff/gomera
+
+# The check must pass on the first case and fail on the rest
+pad-capacitance-cases:
+	$(foreach case,exact inner count missing clean unread,\
+	  rm -rf $(PAD_CAPACITANCE_CASES)/$(case) && \
+	  python3 $(CHECKS_ROOT)/tests/cases/pad_capacitance_case.py $(case) $(PAD_CAPACITANCE_CASES)/$(case) &&) true
+	$(PAD_CAPACITANCE) $(PAD_CAPACITANCE_CASES)/exact
+	$(foreach case,inner count missing clean unread,! $(PAD_CAPACITANCE) $(PAD_CAPACITANCE_CASES)/$(case) > /dev/null &&) true
