@@ -406,7 +406,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
      - signoff sdc, constrained and exceptions pass (runs C6, C7); in shift scan_en has 13.6 ns of setup slack (C6), and run C7 reads +14.6 ns setup and +0.024 ns hold with every chain pin's hold checked.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
-     - None; the pending row lists exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
+     - None; the pending row covers the electrical check's capacitance items, which the sign-off command keys by mode and corner, not by pin. make pad-capacitance, run by make signoff, fails unless those items fail on exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
      - Runs C7, C8, R1, R8 and R10: capacitance fails on exactly those 22 pins; the only row in signoff/pending.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
