@@ -380,6 +380,46 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 532,949
+   * - R11 lane
+     - lane
+     - e6a5fc7, 397187d
+     - global route: 27 overflows, then at a lower reserve the incremental route after the stage's repair stopped (GRT-0232)
+     - -0.92 (global route)
+     - not recorded
+     - +0.057 (tree)
+     - 27, then GRT-0232
+     - not run
+     - 291,875 (tree)
+   * - R12 lane
+     - lane
+     - 446de97
+     - detailed route stopped at 31 markers after 16 iterations
+     - -1.009 (global route)
+     - not recorded
+     - +0.054 (global route)
+     - 0
+     - 31
+     - 290,928 (tree)
+   * - R13 lane
+     - lane
+     - b62c847
+     - global route: the first repair round's incremental route overflowed (GRT-0116)
+     - -1.360 (global route)
+     - not recorded
+     - -0.012 (global route)
+     - 0, then GRT-0116
+     - not run
+     - 290,928 (tree)
+   * - R14 lane
+     - lane
+     - 7cba586
+     - detailed route at 35 markers from its 10th iteration, not ended
+     - -0.554 (global route)
+     - not recorded
+     - +0.057 (global route)
+     - 0
+     - 35
+     - 290,928 (tree)
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -446,3 +486,11 @@ chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
 13 and are not runs of this table, nor is trial T13 (run R10's routed chip
 through the ECO stage with the forwarded clock's buffers sized up, and the
 sign-off command's timing group alone; ``chip_closure.rst``, trial T13).
+
+Runs R11 to R14 are the lane of the fetch-fault, SPI-reset and resync RTL
+(``lane_closure.rst`` section 5). Runs R11 and R12 are clean checkouts with
+an empty build folder; R11 was moved from e6a5fc7 to 397187d at global
+route. Runs R13 and R14 are clean checkouts of their commit with the lane's
+synthesis to clock tree copied from run R12, whose inputs to those stages
+are the same. None of them was routed clean, and no chip was built from
+them.

@@ -146,3 +146,79 @@ well::
    * - Clock-pin slew, typical (ps)
      - not recorded
      - 65.2
+
+5. Runs R11 to R14
+==================
+
+The RTL of the fetch-fault, SPI-reset and resync mends adds one lane pin
+(``fetch_fault``) and 111 cells (16,817 synthesized, 16,706 before). Four
+runs were needed to route the lane again. Each started from a clean checkout
+of its commit; runs R13 and R14 took synthesis to the clock tree from run
+R12, whose inputs to those stages they share.
+
+.. list-table:: Lane routing after the RTL mends
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Pins, global-route reserve (Metal2 to Metal5)
+     - Outcome
+   * - R11
+     - e6a5fc7, 397187d
+     - two tracks; 0.45, 0.35, 0.10, 0.10, then 0.40, 0.30, 0.05, 0.05
+     - 27 overflows after 30 rounds at the first reserve, at the east end of
+       the pin edge. At the second the route was clean, but the stage's
+       repair (127 buffers, 158 resized, stuck at -0.92 ns on
+       ``u_fetch.fetch_addr[28]``) filled the same corner and the
+       incremental route stopped on GRT-0232
+   * - R12
+     - 446de97
+     - three tracks; 0.40, 0.30, 0.05, 0.05
+     - global route and its repair clean (-1.01 ns after the rounds); the
+       detailed route stayed at 31 Metal2 markers (22 spacing, 8 shorts)
+       among the register file's gated clock nets after 16 iterations and
+       90 minutes, and was stopped
+   * - R13
+     - b62c847
+     - three tracks; 0.45, 0.35, 0.10, 0.10
+     - the stage's repair routed, but the first repair round of the
+       global-route hook overflowed (GRT-0116)
+   * - R14
+     - 7cba586
+     - three tracks; 0.45, 0.30, 0.05, 0.05
+     - global route and its repair rounds clean (-0.554 ns after the rounds);
+       the detailed route stayed at 35 markers (Metal2 spacing and shorts at
+       the clock root ``clk`` near x = 81 um and among the register file's
+       gated clock nets near (97, 471) um) from its 10th iteration through
+       its stubborn-tile iterations, and had not ended when this record
+       was written
+
+In run R11 the placer had packed the pins of the east end at the least
+pitch (0.96 um, two tracks). The critical paths there run from the
+execute-stage operand forwarding through the jump-target adder into the
+fetch address registers, whose pins sit at that end; the global-route
+estimate read them 0.66 ns worse than the placement estimate, from detours
+around the crowded corner. Three tracks spread the 337 pins over the whole
+edge.
+
+The markers of runs R12 and R14 lie in the same two places of the same
+placement, with Metal2 reserves of 0.40 and 0.45, so the global-route
+reserve does not decide them. That placement holds 290,928 um2 of cells
+after the clock tree, 76.5% of the lane's core, where release 1.4's final
+lane held 289,589 um2. A fix has to free Metal2 where the lane's clock root
+and the gated register clocks run, in placement, and was not tried.
+
+The lines below are from the stage logs of run R14.
+
+::
+
+    [INFO GRT-0096] Final congestion report:   Total ... 0 /  0 /  0
+    repair_rounds: stage repair legalized -1.616 ns, hold 0.041 ns
+    repair_rounds: round 2      repair's view -0.344 ns, legalized -0.431 ns, hold 0.057 ns
+    repair_rounds: unbuffered   54 of 54 chain buffers removed, -0.554 ns, hold 0.057 ns
+    [INFO DRT-0199]   Number of violations = 15767.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 404.     (iteration 4)
+    [INFO DRT-0199]   Number of violations = 35.      (iteration 10 and every one after it)
+
+Not run on any of these lanes: the ECO stage, the final stage, the sign-off
+command and the own layout checks. No chip was built from this RTL.
