@@ -413,12 +413,22 @@ counts are given once a run reaches global and detailed routing.
    * - R14 lane
      - lane
      - 7cba586
-     - detailed route at 35 markers from its 10th iteration, not ended
+     - detailed route stopped at 35 markers, unchanged from its 10th iteration through 12 stubborn-tile iterations
      - -0.554 (global route)
      - not recorded
      - +0.057 (global route)
      - 0
      - 35
+     - 290,928 (tree)
+   * - R15 lane
+     - lane
+     - ca2ff59
+     - detailed route (clock nets on Metal3 to Metal5), 9,627 markers after its second iteration, ended with the session
+     - -0.510 (global route)
+     - not recorded
+     - +0.055 (global route)
+     - 0
+     - not known
      - 290,928 (tree)
 
 The records of the runs that decided something are ``first_placement.rst``
@@ -487,10 +497,10 @@ chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
 through the ECO stage with the forwarded clock's buffers sized up, and the
 sign-off command's timing group alone; ``chip_closure.rst``, trial T13).
 
-Runs R11 to R14 are the lane of the fetch-fault, SPI-reset and resync RTL
+Runs R11 to R15 are the lane of the fetch-fault, SPI-reset and resync RTL
 (``lane_closure.rst`` section 5). Runs R11 and R12 are clean checkouts with
 an empty build folder; R11 was moved from e6a5fc7 to 397187d at global
-route. Runs R13 and R14 are clean checkouts of their commit with the lane's
+route. Runs R13 to R15 are clean checkouts of their commit with the lane's
 synthesis to clock tree copied from run R12, whose inputs to those stages
 are the same. None of them was routed clean, and no chip was built from
 them.

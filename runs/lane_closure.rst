@@ -151,10 +151,10 @@ well::
 ==================
 
 The RTL of the fetch-fault, SPI-reset and resync mends adds one lane pin
-(``fetch_fault``) and 111 cells (16,817 synthesized, 16,706 before). Four
-runs were needed to route the lane again. Each started from a clean checkout
-of its commit; runs R13 and R14 took synthesis to the clock tree from run
-R12, whose inputs to those stages they share.
+(``fetch_fault``) and 111 cells (16,817 synthesized, 16,706 before). Five runs
+tried to route the lane again, and none has reached a clean route yet. Each
+started from a clean checkout of its commit; runs R13 to R15 took synthesis
+to the clock tree from run R12, whose inputs to those stages they share.
 
 .. list-table:: Lane routing after the RTL mends
    :header-rows: 1
@@ -190,8 +190,16 @@ R12, whose inputs to those stages they share.
        the detailed route stayed at 35 markers (Metal2 spacing and shorts at
        the clock root ``clk`` near x = 81 um and among the register file's
        gated clock nets near (97, 471) um) from its 10th iteration through
-       its stubborn-tile iterations, and had not ended when this record
-       was written
+       12 stubborn-tile iterations, when it was stopped
+   * - R15
+     - ca2ff59
+     - three tracks; 0.45, 0.30, 0.05, 0.05, clock nets on Metal3 to
+       Metal5
+     - global route and its repair rounds clean (-0.510 ns after the
+       rounds); the clock root's long run moved from Metal2 to Metal4. The
+       detailed route read 15,710 and then 9,627 markers in its first two
+       iterations (run R14: 15,767 and 10,048) and was still running when
+       the session ended it
 
 In run R11 the placer had packed the pins of the east end at the least
 pitch (0.96 um, two tracks). The critical paths there run from the
@@ -219,6 +227,9 @@ The lines below are from the stage logs of run R14.
     [INFO DRT-0199]   Number of violations = 15767.   (iteration 0)
     [INFO DRT-0199]   Number of violations = 404.     (iteration 4)
     [INFO DRT-0199]   Number of violations = 35.      (iteration 10 and every one after it)
+
+Run R15 routes the clock nets on Metal3 to Metal5, to free Metal2 where
+runs R12 and R14 stalled. Its outcome is not known.
 
 Not run on any of these lanes: the ECO stage, the final stage, the sign-off
 command and the own layout checks. No chip was built from this RTL.
