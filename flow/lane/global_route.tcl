@@ -16,4 +16,4 @@ foreach {layer adjustment} {Metal2 0.45 Metal3 0.30 Metal4 0.05 Metal5 0.05} {
 # Clock nets route on Metal3 to Metal5. In runs R12 and R14 every marker
 # that the detailed route could not clear was on Metal2, between the clock
 # root or the register file's gated clocks and signal wires.
-set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_routing_layers -clock Metal3-$::env(MAX_ROUTING_LAYER)
