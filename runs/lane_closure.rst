@@ -228,6 +228,13 @@ The lines below are from the stage logs of run R14.
     [INFO DRT-0199]   Number of violations = 404.     (iteration 4)
     [INFO DRT-0199]   Number of violations = 35.      (iteration 10 and every one after it)
 
+The picture below shows that placement after the clock tree (run R12's
+``4_cts.odb``, which runs R13 to R15 share), drawn by
+``scripts/placement_image.py``: the cells fill the core with no open area.
+
+.. image:: gomera_lane_r12_cts.png
+   :width: 250
+
 Run R15 routes the clock nets on Metal3 to Metal5, to free Metal2 where
 runs R12 and R14 stalled. Its outcome is not known.
 
