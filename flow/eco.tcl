@@ -6,7 +6,32 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set started [clock seconds]
-read_db $::env(RESULTS_DIR)/5_route.odb
+
+# The stage runs in rounds. The first repairs the routed database. When it
+# leaves a setup miss at the slow corner, flow.mk runs a second on the
+# first's result, which starts from the extraction of the rerouted wires,
+# where the first judged its own changes on estimates: the lane of run R16
+# read +0.035 ns in the first round's repair and -0.023 ns once its changed
+# nets were routed and extracted. Each round has its own logs, reports and
+# cell names.
+set ::eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set ::eco_round $::env(ECO_ROUND)
+}
+if {$::eco_round == 1} {
+  set ::eco_input   $::env(RESULTS_DIR)/5_route.odb
+  set ::eco_markers $::env(REPORTS_DIR)/5_route_drc.rpt
+  set ::eco_stem    5_4_eco
+  set ::eco_prefix  eco
+} elseif {$::eco_round == 2} {
+  set ::eco_input   $::env(RESULTS_DIR)/6_1_fill.odb
+  set ::eco_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set ::eco_stem    5_5_eco2
+  set ::eco_prefix  eco2
+} else {
+  error "eco.tcl: ECO_ROUND $::eco_round, where 1 or 2 is known"
+}
+read_db $::eco_input
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -179,8 +204,8 @@ proc route_until_clean {report_name} {
 # net keeps its extracted wire.
 estimate_parasitics -placement
 
-set stem_before $::env(RESULTS_DIR)/5_4_eco_before
-extract $::env(RESULTS_DIR)/5_route.odb $stem_before
+set stem_before $::env(RESULTS_DIR)/${::eco_stem}_before
+extract $::eco_input $stem_before
 read_parasitics $stem_before
 
 # Repair runs in func, sign-off's main mode. It holds every setup and hold
@@ -220,7 +245,7 @@ report_eco before
 # Nets with router markers
 # ============================================================================
 
-lassign [router_markers $::env(REPORTS_DIR)/5_route_drc.rpt] marker_count marked
+lassign [router_markers $::eco_markers] marker_count marked
 puts "eco.tcl: $marker_count router markers on [dict size $marked] signal nets"
 
 # ============================================================================
@@ -281,9 +306,9 @@ proc buffer_long_stages {} {
     set micron [$block getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name eco_long_$::long_buffers \
-      -net_name eco_long_net_$::long_buffers -location [list $x $y]
-    puts "eco.tcl: eco_long_$::long_buffers after $name ($cell)"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name ${::eco_prefix}_long_$::long_buffers \
+      -net_name ${::eco_prefix}_long_net_$::long_buffers -location [list $x $y]
+    puts "eco.tcl: ${::eco_prefix}_long_$::long_buffers after $name ($cell)"
     incr ::long_buffers
     incr inserted
   }
@@ -377,7 +402,7 @@ destroy_wires $marked
 # their timing. Cells resized outside the resizer leave its parasitics out
 # of step (EST-0104 in the repair that follows), so the estimate and the
 # extraction are read again afterwards.
-if {[info exists ::env(ECO_CLOCK_TCL)]} {
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::eco_round == 1} {
   source $::env(ECO_CLOCK_TCL)
   estimate_parasitics -placement
   read_parasitics $stem_before
@@ -573,8 +598,8 @@ foreach name [dict keys $slew_nets] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set micron [$block getDbUnitsPerMicron]
   # Without explicit names insert_buffer crashed in the name uniquifier
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name eco_slew_$slew_buffers \
-    -net_name eco_slew_net_$slew_buffers \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${::eco_prefix}_slew_$slew_buffers \
+    -net_name ${::eco_prefix}_slew_net_$slew_buffers \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
   incr slew_buffers
 }
@@ -600,8 +625,13 @@ for {set round 1} {[llength [set diode_buffers [diode_fanout_buffers $diode_nets
   }
 }
 
+# The hops' delay cells are put in by the first round. The walk of the
+# second would pass through them to the same flops and add another.
 set micron [$block getDbUnitsPerMicron]
 lassign [sck_domain_hops] sck_flops sck_hops
+if {$::eco_round > 1} {
+  set sck_hops {}
+}
 foreach scd $sck_hops index [lsearch -all $sck_hops *] {
   set inst [$scd getInst]
   lassign [$inst getLocation] x y
@@ -688,7 +718,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # sees the real tracks.
 global_route -allow_congestion
 
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt
 if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
   route_until_clean $drc_report
 } else {
@@ -717,18 +747,23 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}.odb
 
-set stem_after $::env(RESULTS_DIR)/5_4_eco_after
-extract $::env(RESULTS_DIR)/5_4_eco.odb $stem_after
+set stem_after $::env(RESULTS_DIR)/${::eco_stem}_after
+extract $::env(RESULTS_DIR)/${::eco_stem}.odb $stem_after
 read_parasitics $stem_after
 report_eco after
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
+
+# The slow corner's setup slack after the round, which decides the next
+set slack_file [open $::env(RESULTS_DIR)/${::eco_stem}_setup.txt w]
+puts $slack_file [format %.4f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+close $slack_file
 
 # The result takes the place of the final stage's fill step, whose copy of
 # the routed database it would otherwise overwrite. Its SDC stays the flow's
 # own, as the route stage wrote it, because the lane's timing views are
 # written from it.
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file rename -force $::env(RESULTS_DIR)/${::eco_stem}.odb $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco.tcl: done ([elapsed])"

@@ -18,6 +18,13 @@ CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl
 ECO_CORNERS := slow fast typ
+# The ECO stage's first round writes its slow-corner setup slack. The second
+# round runs when that is negative (status 0 here); a missing file or any
+# other content gives status 2, which stops the recipe.
+ECO_MISSED   = status=0; awk 'NF == 1 && $$1 ~ /^-?[0-9]+[.][0-9]+$$/ {n++; v = $$1} \
+                 END {exit (NR == 1 && n == 1) ? !(v < 0) : 2}' $(1)/5_4_eco_setup.txt || status=$$?; \
+               if [ $$status -eq 2 ]; then echo "no slack in $(1)/5_4_eco_setup.txt" >&2; exit 1; fi; \
+               test $$status -eq 0
 FINAL_STEPS := do-6_final.sdc do-6_report
 PLACE_STEPS := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -63,7 +70,11 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 # stage only reports and streams it. It reads all three sign-off corners,
 # because the chip of run C6 missed hold at the typical one.
 $(LANE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/5_route.odb $(ECO_DEPS)
+	rm -f $(LANE_RESULTS)/5_4_eco_setup.txt
 	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)"
+	if $(call ECO_MISSED,$(LANE_RESULTS)); then \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 CORNERS="$(ECO_CORNERS)" ECO_ROUND=2; \
+	fi
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_ORFS) $(FINAL_STEPS)
@@ -184,9 +195,14 @@ $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb
 # (eco.tcl, ECO_FORWARD_CLOCKS).
 $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS) $(FLOW_DIR)/gomera/route_capacity.tcl \
                                 $(FLOW_DIR)/gomera/sram_clock_trim.tcl
+	rm -f $(GOMERA_RESULTS)/5_4_eco_setup.txt
 	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
 	  ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_CLOCK_TCL=$(FLOW_DIR)/gomera/sram_clock_trim.tcl \
 	  ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk
+	if $(call ECO_MISSED,$(GOMERA_RESULTS)); then \
+	  $(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 CORNERS="$(ECO_CORNERS)" ECO_ROUND=2 \
+	    ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk; \
+	fi
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
 	$(GOMERA_ORFS) $(FINAL_STEPS)
