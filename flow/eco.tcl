@@ -9,11 +9,11 @@ set started [clock seconds]
 
 # The stage runs in rounds. The first repairs the routed database. When it
 # leaves a setup miss at the slow corner, flow.mk runs a second on the
-# first's result, which starts from the extraction of the rerouted wires,
-# where the first judged its own changes on estimates: the lane of run R16
-# read +0.035 ns in the first round's repair and -0.023 ns once its changed
-# nets were routed and extracted. Each round has its own logs, reports and
-# cell names.
+# first's result, starting from the extraction of its rerouted wires: the
+# first round judges its own changes on estimates, and the lane of run R16
+# read +0.035 ns in its repair and -0.023 ns once the changed nets were
+# routed and extracted. The second round mends setup by useful skew alone
+# (Useful skew, below). Each round has its own logs, reports and cell names.
 set ::eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
   set ::eco_round $::env(ECO_ROUND)
@@ -553,6 +553,13 @@ proc diode_fanout_buffers {nets cells_before} {
   return $buffers
 }
 set diode_nets [diode_fanout_nets]
+# On the first round's result, repair_design stopped on EST-0104
+# (inconsistent parasitics state) with the lane of run R16, so the second
+# round estimates and reads its extraction again first.
+if {$::eco_round > 1} {
+  estimate_parasitics -placement
+  read_parasitics $stem_before
+}
 repair_design
 
 # Long stages are buffered on the extracted wires before sizing and once more
@@ -560,12 +567,87 @@ repair_design
 # estimates, the lane of run L8 kept an sg13g2_o21ai_1 on 90 fF (1.17 ns) on
 # a state-port path, which read -0.001 ns once routed.
 set long_buffers 0
-buffer_long_stages
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
-if {[buffer_long_stages] > 0} {
-  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+if {$::eco_round == 1} {
+  buffer_long_stages
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+  if {[buffer_long_stages] > 0} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+  }
+  puts "eco.tcl: $long_buffers buffers after long stages on paths within $::eco_setup_margin ns"
 }
-puts "eco.tcl: $long_buffers buffers after long stages on paths within $::eco_setup_margin ns"
+
+# ============================================================================
+# Useful skew
+# ============================================================================
+
+# The second round changes no data path. The first round's changed nets are
+# routed and extracted by then, and each further change reroutes nets that
+# cross a full lane: on run R16's lane a second round of pin swaps and
+# long-stage buffers moved the worst path from -0.023 to -0.209 ns, where a
+# swapped pin's 440 um net came back 1,185 um long. Instead, a register that
+# still misses setup at the slow corner by less than the skew margin below,
+# whose own paths have over 0.4 ns of setup slack at every corner and whose
+# data input over 0.15 ns of hold slack, gets its clock pin behind an
+# sg13g2_buf_2 at its side (useful skew). On run R16's lane these are the
+# fetch address registers, whose D paths come through the jump-target adder
+# and whose Q paths run to the lane's ports with 0.85 ns to spare. Only the
+# new clock nets and the split leaf nets are routed again.
+set ::eco_skew_margin 0.05
+proc worst_slack {side args} {
+  set worst 1e9
+  foreach path [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [$path slack] * 1e9)}]
+  }
+  return $worst
+}
+proc skew_registers {} {
+  # A query's path objects are freed by the next one, so the endpoints are
+  # taken first
+  set ends {}
+  foreach path [sta::find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $::eco_skew_margin] {
+    lappend ends [list [$path pin] [expr {[$path slack] * 1e9}]]
+  }
+  set found {}
+  foreach end $ends {
+    lassign $end pin slack
+    if {![string match */D [get_full_name $pin]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sta_name [get_full_name [$pin instance]]
+    set setup_after [worst_slack max -from [list [sta::find_pin "$sta_name/Q"]]]
+    set hold_before [worst_slack min -to [list $pin]]
+    puts [format "eco.tcl: skew candidate %s, D %.3f ns, Q setup %.3f ns, D hold %.3f ns" \
+      $sta_name $slack $setup_after $hold_before]
+    if {$setup_after > 0.4 && $hold_before > 0.15} {
+      dict set found $sta_name $inst
+    }
+  }
+  return $found
+}
+if {$::eco_round > 1} {
+  # The clock nets are held from repair, which lets no buffer in either
+  ::gomera_release_nets $held_clock_nets
+  set skewed 0
+  set micron [$block getDbUnitsPerMicron]
+  dict for {sta_name inst} [skew_registers] {
+    set clock_net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta::find_pin "$sta_name/CLK"]] \
+      -buffer_name ${::eco_prefix}_skew_$skewed -net_name ${::eco_prefix}_skew_net_$skewed \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    set after [worst_slack max -scenes slow -to [list [sta::find_pin "$sta_name/D"]]]
+    puts [format "eco.tcl: %s_skew_%d on the clock pin of %s (from %s), D now %.3f ns" \
+      $::eco_prefix $skewed $sta_name [$clock_net getName] $after]
+    incr skewed
+  }
+  set held_clock_nets [::gomera_hold_clock_nets]
+  puts "eco.tcl: $skewed registers given useful skew"
+}
 
 # repair_design left single-strength drivers on 0.15 to 0.2 pF of wire over
 # the slew limit on the lane of run L8 (13 pins), so each net still over it
