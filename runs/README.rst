@@ -423,13 +423,43 @@ counts are given once a run reaches global and detailed routing.
    * - R15 lane
      - lane
      - ca2ff59
-     - detailed route (clock nets on Metal3 to Metal5), 9,627 markers after its second iteration, ended with the session
+     - detailed route (clock nets on Metal3 to Metal5), 75 markers in its 7th and 8th iterations, ended with the session in its 9th
      - -0.510 (global route)
      - not recorded
      - +0.055 (global route)
      - 0
      - not known
      - 290,928 (tree)
+   * - R16 lane
+     - lane
+     - 0d16c13
+     - final and whole sign-off: routed clean in the 12th iteration; sign-off failed on setup alone
+     - -0.023
+     - -0.045
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 294,651
+   * - R17 lane
+     - lane
+     - f24449f (side branch)
+     - detailed route with a clock tree of sg13g2_buf_8, 10 markers in its 12th and 13th iterations, stopped
+     - -0.55 (global route)
+     - not recorded
+     - not recorded
+     - 0
+     - 10 (stopped)
+     - 281,802 (global route)
+   * - R18 lane
+     - lane
+     - 61ac005
+     - the ECO stage's second round (useful skew on six registers) on run R16's first round, final, whole sign-off
+     - +0.070
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 294,706
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -497,10 +527,16 @@ chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
 through the ECO stage with the forwarded clock's buffers sized up, and the
 sign-off command's timing group alone; ``chip_closure.rst``, trial T13).
 
-Runs R11 to R15 are the lane of the fetch-fault, SPI-reset and resync RTL
+Runs R11 to R18 are the lane of the fetch-fault, SPI-reset and resync RTL
 (``lane_closure.rst`` section 5). Runs R11 and R12 are clean checkouts with
 an empty build folder; R11 was moved from e6a5fc7 to 397187d at global
-route. Runs R13 to R15 are clean checkouts of their commit with the lane's
+route. Runs R13 to R17 are clean checkouts of their commit with the lane's
 synthesis to clock tree copied from run R12, whose inputs to those stages
-are the same. None of them was routed clean, and no chip was built from
-them.
+are the same; run R17's commit lies on a side branch that was not merged.
+Runs R11 to R15 and R17 were not routed clean. Run R16 routed clean but
+missed setup by 0.023 ns; the chip started on its lane was stopped in
+synthesis. Run R18 is a clean checkout of 61ac005 with run R16's stages up
+to the ECO stage's first round copied (the first round's code is the same
+at both commits), and runs the second round, the final stage and the lane's
+sign-off; trials T15, T17 and T18 on run R16's lane are recorded in
+``lane_closure.rst`` section 5.2 and are not runs of this table.

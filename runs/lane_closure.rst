@@ -147,14 +147,16 @@ well::
      - not recorded
      - 65.2
 
-5. Runs R11 to R14
+5. Runs R11 to R18
 ==================
 
 The RTL of the fetch-fault, SPI-reset and resync mends adds one lane pin
-(``fetch_fault``) and 111 cells (16,817 synthesized, 16,706 before). Five runs
-tried to route the lane again, and none has reached a clean route yet. Each
-started from a clean checkout of its commit; runs R13 to R15 took synthesis
-to the clock tree from run R12, whose inputs to those stages they share.
+(``fetch_fault``) and 111 cells (16,817 synthesized, 16,706 before). Runs
+R11 to R17 tried to route the lane again; run R16 routed it clean, and run
+R18 closed its timing. Each started from a clean checkout of its commit;
+runs R13 to R17 took synthesis to the clock tree from run R12, whose inputs
+to those stages they share, and run R18 took run R16's stages up to the
+first round of the ECO stage.
 
 .. list-table:: Lane routing after the RTL mends
    :header-rows: 1
@@ -189,17 +191,43 @@ to the clock tree from run R12, whose inputs to those stages they share.
      - global route and its repair rounds clean (-0.554 ns after the rounds);
        the detailed route stayed at 35 markers (Metal2 spacing and shorts at
        the clock root ``clk`` near x = 81 um and among the register file's
-       gated clock nets near (97, 471) um) from its 10th iteration through
-       12 stubborn-tile iterations, when it was stopped
+       gated clock nets near (97, 471) um) in its 10th and 11th iterations,
+       then 15 and 13 after its 12th, a stubborn-tile iteration; it was
+       stopped in its 15th
    * - R15
      - ca2ff59
      - three tracks; 0.45, 0.30, 0.05, 0.05, clock nets on Metal3 to
        Metal5
      - global route and its repair rounds clean (-0.510 ns after the
        rounds); the clock root's long run moved from Metal2 to Metal4. The
-       detailed route read 15,710 and then 9,627 markers in its first two
-       iterations (run R14: 15,767 and 10,048) and was still running when
-       the session ended it
+       detailed route read 15,710, 9,627, 9,662, 1,347, 209, 145, 76, 75
+       and 75 markers in iterations 0 to 8 (run R14: 15,767 to 58) and
+       ended with the session in its 9th
+   * - R16
+     - 0d16c13
+     - as run R15 (the flow of R15 with the global-route hook setting only
+       the clock layers)
+     - global route and its repair rounds clean (-0.510 ns), the same
+       database as run R15's. The detailed route repeated run R15's
+       iterations 0 to 8 exactly (eight threads both), then read 18, 14
+       and 14 markers and 0 after its 12th (a stubborn-tile iteration); the
+       antenna repair's two reroutes ended at 0. 75 minutes in all. The ECO
+       stage took setup from -0.237 to -0.023 ns (3 endpoints) and sign-off
+       failed on that alone (section 5.1)
+   * - R17
+     - f24449f (a side branch, not merged)
+     - as run R16, the clock tree built of ``sg13g2_buf_8``
+     - cell area after global route 281,802 um2 against 292,512 (74.1%
+       of the core against 76.9%), global route -0.55 ns. The detailed route
+       read 15,529, 9,022, 9,142, 1,169, 389, 288, 246, 206, 154, 130, 63,
+       21, 10 and 10 markers in iterations 0 to 13, behind run R16 at every
+       iteration from the 4th, and was stopped once run R16 had routed
+   * - R18
+     - 61ac005
+     - as run R16; the ECO stage's second round
+     - run R16's stages up to the ECO stage's first round, then the second
+       round: useful skew on six registers, +0.070 ns after the reroute
+       (section 5.2)
 
 In run R11 the placer had packed the pins of the east end at the least
 pitch (0.96 um, two tracks). The critical paths there run from the
@@ -209,34 +237,162 @@ estimate read them 0.66 ns worse than the placement estimate, from detours
 around the crowded corner. Three tracks spread the 337 pins over the whole
 edge.
 
-The markers of runs R12 and R14 lie in the same two places of the same
-placement, with Metal2 reserves of 0.40 and 0.45, so the global-route
-reserve does not decide them. That placement holds 290,928 um2 of cells
-after the clock tree, 76.5% of the lane's core, where release 1.4's final
-lane held 289,589 um2. A fix has to free Metal2 where the lane's clock root
-and the gated register clocks run, in placement, and was not tried.
+The markers of runs R12 and R14 lay in the same two places of the same
+placement, with Metal2 reserves of 0.40 and 0.45, at the lane's clock root
+and among the register file's gated clock nets. Run R15's flow routes the
+clock nets on Metal3 to Metal5, which moved the clock root's long run off
+Metal2, and with that flow run R16 reached no marker in its 12th iteration,
+where run R12 stood at 31 markers after 16 iterations and run R14 at 13
+after 15. That placement holds 290,928 um2 of cells after the clock tree,
+76.5% of the lane's core, where release 1.4's final lane held 289,589 um2.
+A clock tree of ``sg13g2_buf_8`` in place of ``sg13g2_buf_16`` (run R17)
+took 10,710 um2 out, mostly from the register file's gated clock trees, but
+its detailed route fell more slowly than run R16's, so the flow keeps the
+tree builder's own choice.
 
-The lines below are from the stage logs of run R14.
+The lines below are from the stage logs of run R16.
 
 ::
 
-    [INFO GRT-0096] Final congestion report:   Total ... 0 /  0 /  0
-    repair_rounds: stage repair legalized -1.616 ns, hold 0.041 ns
-    repair_rounds: round 2      repair's view -0.344 ns, legalized -0.431 ns, hold 0.057 ns
-    repair_rounds: unbuffered   54 of 54 chain buffers removed, -0.554 ns, hold 0.057 ns
-    [INFO DRT-0199]   Number of violations = 15767.   (iteration 0)
-    [INFO DRT-0199]   Number of violations = 404.     (iteration 4)
-    [INFO DRT-0199]   Number of violations = 35.      (iteration 10 and every one after it)
+    repair_rounds: stage repair legalized -0.478 ns, hold 0.030 ns
+    repair_rounds: round 1      repair's view -0.343 ns, legalized -0.510 ns, hold 0.055 ns
+    repair_rounds: unbuffered   42 of 42 chain buffers removed, -0.510 ns, hold 0.055 ns
+    [INFO DRT-0199]   Number of violations = 15710.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 75.      (iterations 7 and 8)
+    [INFO DRT-0199]   Number of violations = 18.      (iteration 9, stubborn tiles)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 12, stubborn tiles)
+    Took 3997 seconds: detailed_route ... -droute_end_iter 64
 
 The picture below shows that placement after the clock tree (run R12's
-``4_cts.odb``, which runs R13 to R15 share), drawn by
+``4_cts.odb``, which runs R13 to R17 share), drawn by
 ``scripts/placement_image.py``: the cells fill the core with no open area.
 
 .. image:: gomera_lane_r12_cts.png
    :width: 250
 
-Run R15 routes the clock nets on Metal3 to Metal5, to free Metal2 where
-runs R12 and R14 stalled. Its outcome is not known.
+5.1 Run R16, ECO stage and sign-off
+-----------------------------------
 
-Not run on any of these lanes: the ECO stage, the final stage, the sign-off
-command and the own layout checks. No chip was built from this RTL.
+The ECO stage's first round found no router marker, put 66 buffers after
+long stages and one on a slew miss, and took setup at the slow corner from
+-0.237 ns (23 endpoints) to -0.023 ns (3 endpoints). Its repair had read
++0.035 ns on estimated wires for the nets it changed; the reroute and
+extraction lost 0.058 ns of that.
+
+::
+
+    eco.tcl: before slow setup WNS  -0.237 ns  TNS    -2.053 ns  failing    23
+    eco.tcl: 66 buffers after long stages on paths within 0.1 ns
+    eco.tcl: detailed route round 1, 0 markers on 0 signal nets (16.6 min)
+    eco.tcl: after  slow setup WNS  -0.023 ns  TNS    -0.045 ns  failing     3
+    eco.tcl: after  fast hold  WNS   0.041 ns  TNS     0.000 ns  failing     0
+
+The three endpoints are the fetch address registers 25, 27 and 29, at the
+end of the jump-target adder, a ripple of about 30 gates from the operand
+forwarding registers. The sign-off command passed every check but setup,
+which it read as the stage did::
+
+    FAIL  slack        41 of 42 items passed, 517 s
+            fail setup/func/slow_1p08V_125C: -0.023123 ns (at least 0), u_decode.execute_forward[1]$_DFF_PN0_/Q to u_fetch.fetch_addr[27]$_DFF_PN0_/D; 3 of 3568 endpoints miss, by 0.04535 ns in all
+    SIGNOFF FAIL gomera_lane (not signed off): 26 passed; failed: slack; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Its ``--record`` rewrote ``runs/signoff.csv`` in run R16's checkout, which
+was not committed. The chip built on this lane was stopped in its
+synthesis once run R18's lane had closed.
+
+5.2 The ECO stage's second round, trials T15 to T18 and run R18
+---------------------------------------------------------------
+
+A second round of the stage on its own result (fdad84e) stopped in
+``repair_design`` on EST-0104, inconsistent parasitics state, as the README
+had listed for the chip; reading the estimate and the extraction again
+before ``repair_design`` mended that. Each trial below ran the second round
+on a copy of run R16's first-round result.
+
+.. list-table:: Second rounds on run R16's lane
+   :header-rows: 1
+
+   * - Trial
+     - Second round
+     - Slow setup after the reroute
+   * - T15 (8 threads)
+     - the first round's repair again: 9 long-stage buffers, 9 pin swaps,
+       no cell resized (its own view +0.003 ns)
+     - -0.209 ns on ``u_fetch.fetch_addr[29]``, 5 endpoints
+   * - T17 (6 threads)
+     - as T15, and ``rebuffer11955``, an ``sg13g2_buf_2`` fed by another
+       buffer alone, taken out
+     - -0.208 ns, 4 endpoints
+   * - T18 (6 threads)
+     - no data-path change; six registers within 0.05 ns of a miss get
+       their clock pins behind an ``sg13g2_buf_2`` (useful skew)
+     - +0.070 ns, hold +0.042 ns fast
+
+In T15 a pin swap on ``_23710_`` rerouted the 440 um net from
+``place7052`` (an ``sg13g2_buf_16`` near the jump-target adder at
+y = 472 um) to the fetch address logic at the pin edge (y = 34 um): 764 um
+of wire before and 1,185 um after, 0.271 pF. So any change that reroutes a
+data net across the full lane can cost more than the repair gains, and the
+second round changes no data path (61ac005). A first start of T15, at four
+threads on fdad84e, was stopped within a minute for run R18's first start,
+which stopped on EST-0104. T18 printed its result and then stopped on an
+error, since comments in its script were edited while it ran; run R18
+repeated it from the commit.
+
+The six registers are the fetch address registers 25, 27, 29, 30 and 31
+and ``u_csr.mcycle[63]``; their own paths have 1.03 ns of setup slack or
+more (to the lane's ``fetch_addr`` ports) and their data inputs 0.36 ns of
+hold or more at the fast corner. Run R18 is that second round in a clean
+checkout of 61ac005 on run R16's first-round result, at eight threads::
+
+    eco.tcl: 6 registers given useful skew
+    eco.tcl: 6 cells added, moved or resized, 0 removed, 10 nets changed, 4 wires taken out (1.4 min)
+    eco.tcl: detailed route round 1, 0 markers on 0 signal nets (6.5 min)
+    eco.tcl: after  slow setup WNS   0.070 ns  TNS     0.000 ns  failing     0
+    eco.tcl: after  fast hold  WNS   0.042 ns  TNS     0.000 ns  failing     0
+
+Sign-off passed every check::
+
+    PASS  slack        42 of 42 items passed, 404 s
+    SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table:: Lane sign-off, runs R10, R16 and R18
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R16
+     - R18
+   * - Setup WNS, slow (ns)
+     - +0.046
+     - -0.023
+     - +0.070
+   * - Hold WNS, fast (ns)
+     - +0.049
+     - +0.042
+     - +0.042
+   * - Port-register skew, slow (ns, at most 0.3)
+     - not recorded here
+     - 0.131
+     - 0.270
+   * - Clock-pin slew, typical (ps, at most 150)
+     - not recorded here
+     - 93.2
+     - 120.2
+   * - Cell area (um2)
+     - 289,589
+     - 294,651
+     - 294,706
+   * - IR drop
+     - 0.085%
+     - not recorded here
+     - 0.069%
+   * - Power (mW)
+     - not recorded here
+     - 15.50
+     - 15.56
+
+The useful skew costs margin elsewhere: ``u_fetch.fetch_addr[25]`` now
+takes its clock at 1.972 ns against the port registers' mean of 1.703 ns
+(0.270 ns of the 0.3 ns port skew that sign-off allows), and its clock pin
+has the lane's slowest clock slew, 120 ps against 150.
