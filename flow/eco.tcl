@@ -174,7 +174,7 @@ proc route_until_clean {report_name} {
     set iterations $::env(DETAILED_ROUTE_END_ITERATION)
   }
   for {set round 1} {$round <= 3} {incr round} {
-    detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1 {*}$::eco_top_layer
+    detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
     lassign [router_markers $report_name] count nets
     puts "eco.tcl: detailed route round $round, $count markers on [dict size $nets] signal nets ([elapsed])"
     if {$count == 0} {
@@ -794,14 +794,13 @@ if {[info exists ::env(ECO_ROUTE_TCL)]} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 }
 # A level may keep the stage's new wires below its top routing layer
-# (ECO_MAX_ROUTING_LAYER). The chip's stage in run R18 put two rerouted nets
-# on TopMetal2 1.26 um apart, where the rule is 2 um; its own detailed route
-# reported no marker, and sign-off's routing check found them.
-set ::eco_top_layer {}
+# (ECO_MAX_ROUTING_LAYER); the detailed router takes its layers from here
+# too. The chip's stage in run R18 put two rerouted nets on TopMetal2
+# 1.26 um apart, where the rule is 2 um; its own detailed route reported no
+# marker, and sign-off's routing check found them.
 set eco_max_layer $::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
   set eco_max_layer $::env(ECO_MAX_ROUTING_LAYER)
-  set ::eco_top_layer [list -top_routing_layer $eco_max_layer]
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_max_layer
 
