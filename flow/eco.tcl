@@ -793,16 +793,34 @@ if {[info exists ::env(ECO_ROUTE_TCL)]} {
 } else {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # A level may keep the stage's new wires below its top routing layer
-# (ECO_MAX_ROUTING_LAYER); the detailed router takes its layers from here
-# too. The chip's stage in run R18 put two rerouted nets on TopMetal2
-# 1.26 um apart, where the rule is 2 um; its own detailed route reported no
-# marker, and sign-off's routing check found them.
-set eco_max_layer $::env(MAX_ROUTING_LAYER)
+# (ECO_MAX_ROUTING_LAYER): every layer above it has no capacity left for the
+# new global routes, which the detailed router follows. The routing range
+# itself stays, since the detailed router refuses a range that leaves out a
+# layer of any net's guides (DRT-0155, run R19's second start). The chip's
+# stage in run R18 put two rerouted nets on TopMetal2 1.26 um apart, where
+# the rule is 2 um; its own detailed route reported no marker, and
+# sign-off's routing check found them.
 if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
-  set eco_max_layer $::env(ECO_MAX_ROUTING_LAYER)
+  set above 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == 0} {
+      continue
+    }
+    if {$above} {
+      set_global_routing_layer_adjustment [$layer getName] 1.0
+      puts "eco.tcl: no new global routes on [$layer getName]"
+    }
+    if {[$layer getName] eq $::env(ECO_MAX_ROUTING_LAYER)} {
+      set above 1
+    }
+  }
+  if {!$above} {
+    error "eco.tcl: ECO_MAX_ROUTING_LAYER $::env(ECO_MAX_ROUTING_LAYER) is no routing layer"
+  }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_max_layer
 
 # A few added buffers in a full region left global routing with overflow on
 # the lane of run L8; the detailed router routes only the changed nets and
