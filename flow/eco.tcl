@@ -795,33 +795,6 @@ if {[info exists ::env(ECO_ROUTE_TCL)]} {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# A level may keep the stage's new wires below its top routing layer
-# (ECO_MAX_ROUTING_LAYER): every layer above it has no capacity left for the
-# new global routes, which the detailed router follows. The routing range
-# itself stays, since the detailed router refuses a range that leaves out a
-# layer of any net's guides (DRT-0155, run R19's second start). The chip's
-# stage in run R18 put two rerouted nets on TopMetal2 1.26 um apart, where
-# the rule is 2 um; its own detailed route reported no marker, and
-# sign-off's routing check found them.
-if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
-  set above 0
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0} {
-      continue
-    }
-    if {$above} {
-      set_global_routing_layer_adjustment [$layer getName] 1.0
-      puts "eco.tcl: no new global routes on [$layer getName]"
-    }
-    if {[$layer getName] eq $::env(ECO_MAX_ROUTING_LAYER)} {
-      set above 1
-    }
-  }
-  if {!$above} {
-    error "eco.tcl: ECO_MAX_ROUTING_LAYER $::env(ECO_MAX_ROUTING_LAYER) is no routing layer"
-  }
-}
-
 # A few added buffers in a full region left global routing with overflow on
 # the lane of run L8; the detailed router routes only the changed nets and
 # sees the real tracks.
@@ -846,6 +819,90 @@ for {set round 1} {[check_antennas] > 0} {incr round} {
   }
   repair_antennas
   route_until_clean $drc_report
+}
+
+# ============================================================================
+# Wires above the stage's top layer
+# ============================================================================
+
+# A level may keep the stage's new wires below a layer of its own
+# (ECO_MAX_ROUTING_LAYER). The chip's stage in run R18 put two rerouted nets
+# on TopMetal2 1.26 um apart, where the rule is 2 um; its own detailed route
+# reported no marker, and sign-off's routing check found them. Each net that
+# the stage routed again and that reaches above that layer is routed once
+# more, incrementally, with no capacity left above it. Only those nets move:
+# with no such capacity for every net in the stage's global route (run R19,
+# third start), the antenna repair's reroute left a short and the stage
+# began a full reroute. A routing range without the upper layers is refused
+# by the detailed router, since the guides of unchanged nets use them
+# (DRT-0155).
+proc wire_levels {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set levels {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      dict set levels [[$decoder getLayer] getRoutingLevel] 1
+    }
+  }
+  return [dict keys $levels]
+}
+proc nets_above {nets level} {
+  set found {}
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [tcl::mathfunc::max 0 {*}[wire_levels $wire]] > $level} {
+      dict set found $name $net
+    }
+  }
+  return $found
+}
+if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
+  set top_layer [[ord::get_db_tech] findLayer $::env(ECO_MAX_ROUTING_LAYER)]
+  if {$top_layer eq "NULL" || [$top_layer getRoutingLevel] == 0} {
+    error "eco.tcl: ECO_MAX_ROUTING_LAYER $::env(ECO_MAX_ROUTING_LAYER) is no routing layer"
+  }
+  set top_level [$top_layer getRoutingLevel]
+  # Nets that the antenna repair touched count too
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[is_signal $net] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+      dict set changed_nets $name $net
+    }
+  }
+  set high [nets_above $changed_nets $top_level]
+  puts "eco.tcl: [dict size $high] rerouted nets above $::env(ECO_MAX_ROUTING_LAYER): [dict keys $high]"
+  if {[dict size $high] > 0} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getRoutingLevel] > $top_level} {
+        set_global_routing_layer_adjustment [$layer getName] 1.0
+      }
+    }
+    # Taking a wire out does not mark its net for the incremental route
+    global_route -start_incremental
+    destroy_wires $high
+    dict for {name net} $high {
+      grt::add_net_to_route $net
+    }
+    global_route -end_incremental -allow_congestion
+    route_until_clean $drc_report
+    for {set round 1} {[check_antennas] > 0} {incr round} {
+      if {$round > 3} {
+        error "eco.tcl: antenna violations left after three repairs"
+      }
+      repair_antennas
+      route_until_clean $drc_report
+    }
+    set left [nets_above $high $top_level]
+    if {[dict size $left] > 0} {
+      error "eco.tcl: nets still above $::env(ECO_MAX_ROUTING_LAYER): [dict keys $left]"
+    }
+  }
 }
 
 # ============================================================================
