@@ -662,3 +662,75 @@ a clean checkout of that commit (trial T14, the ECO stage alone), printed
 trial T13's figures line for line. The change has not been through a
 release run: the whole sign-off command, the own checks and the
 simulations were not run on it.
+
+Runs R18 and R19
+================
+
+Run R18 built the chip of the fetch-fault, SPI-reset and resync RTL on run
+R18's lane (``lane_closure.rst`` section 5) in the same clean checkout of
+61ac005, from synthesis, at eight threads (10:58 to 12:44). Its flow is
+release 1.4's but for the lane's settings and the ECO stage's changes
+(``doc/release.rst``). The global-route stage's repair ended at -0.894 ns
+(the paths from and to the forwarded ``mem_clk``, which the stage times on
+an ideal copy), and the detailed route at no marker. The ECO stage printed::
+
+    eco.tcl: before slow setup WNS  -0.040 ns  TNS    -0.100 ns  failing     4
+    eco.tcl: forwarded clock mem_clk, place15171 sg13g2_buf_2 -> sg13g2_buf_8
+    eco.tcl: forwarded clock mem_clk, place15172 sg13g2_buf_2 -> sg13g2_buf_8
+    eco.tcl: 4 delay cells on scan hops into the 83 SCK flops
+    eco.tcl: 95 cells added, moved or resized, 0 removed, 176 nets changed, 143 wires taken out (2.5 min)
+    eco.tcl: detailed route round 1, 0 markers on 0 signal nets (15.3 min)
+    eco.tcl: after  slow setup WNS   0.128 ns  TNS     0.000 ns  failing     0
+    eco.tcl: after  fast hold  WNS   0.015 ns  TNS     0.000 ns  failing     0
+
+So its second round did not run. The sign-off command's routing check
+failed on three TopMetal2 spacing markers between two nets that the stage
+had rerouted::
+
+    FAIL  routing      4 of 5 items passed, 650 s
+            fail rules/Metal_Spacing/TopMetal2: 3 in .../routing/violations.txt: u_core.icache_fill_response_data[40] and u_core.icache_fill_response_data[55] at 1060.030 898.000 um, ...
+
+Neither net had a TopMetal2 wire after the detailed route; the stage's
+reroute put net 40 on a TopMetal2 run at x = 1058.40 um and net 55 on one
+at x = 1061.66 um, 2 um wide each and beside each other for 4 um, so
+1.26 um apart where the technology's rule is 2 um. The stage's own detailed
+route reported no marker. Every other check that had ended passed (slack 63
+of 63 items, clocks, crossings, macros, gate-level simulation, IR), with
+electrical open on the pending pad row; ``make mbist-sim`` passed on its
+netlists. The sign-off run was stopped in its DRC, with the timed scan
+shift, once the fix below was committed.
+
+Run R19 takes run R18's lane and chip up to the chip's detailed route (the
+lane's ECO stage is unchanged) into a clean checkout and runs the chip's
+ECO and final stages again, then the chip's sign-off, the own checks and
+the simulations. The lane's sign-off and release run were run again in it
+(``SIGNOFF PASS gomera_lane: 27 passed``; ``28 passed`` under
+``--release``). Its chip's ECO stage was started four times, each after a
+commit that changed the stage:
+
+.. list-table:: Starts of run R19's chip ECO stage
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Outcome
+   * - 0e59bcb
+     - routing range Metal2 to TopMetal1 for the stage, and
+       ``detailed_route -top_routing_layer``
+     - stopped before any route: this OpenROAD refuses the option
+       (DRT-0510)
+   * - d1d3fc2
+     - the range alone
+     - stopped in the detailed router: the guides of unchanged nets use
+       TopMetal2 (DRT-0155)
+   * - f2dd6fc
+     - range kept, no TopMetal2 capacity for any net in the stage's global
+       route
+     - the antenna repair's reroute (13 nets) left a TopMetal1 short, and
+       the stage began a full reroute; stopped by hand
+   * - c76168d
+     - range and capacities as in run R18; only the nets that the stage
+       rerouted onto TopMetal2 are routed again, incrementally, with no
+       capacity above TopMetal1
+     - was running when this record was written
+
