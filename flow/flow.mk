@@ -198,11 +198,10 @@ $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS) $(FLOW
 	rm -f $(GOMERA_RESULTS)/5_4_eco_setup.txt
 	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="$(ECO_CORNERS)" \
 	  ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_CLOCK_TCL=$(FLOW_DIR)/gomera/sram_clock_trim.tcl \
-	  ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk ECO_MAX_ROUTING_LAYER=TopMetal1
+	  ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk
 	if $(call ECO_MISSED,$(GOMERA_RESULTS)); then \
 	  $(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 CORNERS="$(ECO_CORNERS)" ECO_ROUND=2 \
-	    ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk \
-	    ECO_MAX_ROUTING_LAYER=TopMetal1; \
+	    ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk; \
 	fi
 
 $(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
