@@ -700,10 +700,10 @@ electrical open on the pending pad row; ``make mbist-sim`` passed on its
 netlists. The sign-off run was stopped in its DRC, with the timed scan
 shift, once the fix below was committed.
 
-Run R19 takes run R18's lane and chip up to the chip's detailed route (the
-lane's ECO stage is unchanged) into a clean checkout and runs the chip's
-ECO and final stages again, then the chip's sign-off, the own checks and
-the simulations. The lane's sign-off and release run were run again in it
+Run R19 took run R18's lane and chip up to the chip's detailed route (the
+lane's ECO stage is unchanged) into a clean checkout, to run the chip's
+ECO and final stages again with the rerouted nets kept below TopMetal2,
+then the chip's sign-off, the own checks and the simulations. The lane's sign-off and release run were run again in it
 (``SIGNOFF PASS gomera_lane: 27 passed``; ``28 passed`` under
 ``--release``). Its chip's ECO stage was started four times, each after a
 commit that changed the stage:
@@ -732,5 +732,17 @@ commit that changed the stage:
      - range and capacities as in run R18; only the nets that the stage
        rerouted onto TopMetal2 are routed again, incrementally, with no
        capacity above TopMetal1
-     - was running when this record was written
+     - the stage found seven rerouted nets on TopMetal2 (the two of the
+       markers among them); after the incremental reroute five were still
+       there, and the stage stopped on its own check. The capacity of a
+       layer seems fixed once the stage's first global route has run, so
+       that the incremental route could not leave TopMetal2
+
+None of the four served, and the last stops the stage, so the flow went
+back to run R18's chip ECO stage (1960e14, the ``flow/`` of 61ac005). The
+three TopMetal2 markers of run R18 stay open, and the chip of release 1.5
+is run R18's: its sign-off, stopped in its DRC, was started again on its
+routed chip, with the own checks and the timed scan shift after it. Why
+the stage's detailed route passes the two nets 1.26 um apart on a layer
+whose rule is 2 um was not found.
 
