@@ -92,9 +92,9 @@ The measured drop and power are listed below.
 =====================================  ==========  =======  =====
 Figure                                 Measured    Limit    Run
 =====================================  ==========  =======  =====
-Static IR drop, chip top               0.78%       2%       R10
-Static IR drop, inside a lane          0.085%      1%       R10
-Power, testbench workload, typical     186.9 mW    none     R10
+Static IR drop, chip top               0.78%       2%       R18
+Static IR drop, inside a lane          0.069%      1%       R18
+Power, testbench workload, typical     186.5 mW    none     R18
 =====================================  ==========  =======  =====
 
 The two drops add, so a lane cell sees at most about 0.9% of vdd against the
@@ -275,35 +275,37 @@ specification*, section 5).
 9. Not signed off
 =================
 
-Release 1.4 was built and judged in run R10 (*Gomera-LSU release 1.4*). The
-lane passes the sign-off command, and the chip passes every check in all
-three modes at every corner except the load of its bidirectional bus pads.
-The items that affect a user of the part are listed below, and
-``signoff/pending`` holds the sign-off row.
+Release 1.5 was built and judged in run R18 (*Gomera-LSU release 1.5*). The
+lane passes the sign-off command. The chip fails it on routing, at one
+place where two wires on TopMetal2 stand closer than the rule, and its bus
+pads' load is the one open row; it passes every other check in all three
+modes at every corner. The items that affect a user of the part are listed
+below, and ``signoff/pending`` holds the sign-off row.
 
-.. list-table:: Open items of release 1.4
+.. list-table:: Open items of release 1.5
    :header-rows: 1
    :widths: 24 36 40
 
    * - Item
      - Figure
      - Effect
+   * - TopMetal2 spacing
+     - two signal wires 1.26 um apart for 4 um near (1060, 900) um, where
+       the rule is 2 um (run R18)
+     - The layout breaks a spacing rule there, so the GDS of release 1.5 is
+       not fit to be made until the two nets are routed again.
    * - Bus pad load
      - 10.39 pF on the 22 pins ``mem_data[15:0]`` and ``mem_check[5:0]``
-       against the pad tables' 10 pF (run R10)
+       against the pad tables' 10 pF (run R18)
      - The board load of section 2 plus the pad's own 0.39 pF lies beyond
        the characterized range of the bidirectional pad, so its output delay
        at that load is extrapolated.
-   * - Read data margin
-     - +0.003 ns of setup at the slow corner on ``mem_data[0]`` into the
-       read capture register, with read data valid 12 ns after the
-       sampling edge of ``mem_clk`` at its pin (run R10)
-     - The 12 ns budget of section 6 is met with no room to spare at the
-       slow corner. A memory and board that take longer than 12 ns, or a
-       board load on ``mem_clk`` above 10 pF, which delays the forwarded
-       clock, would miss it.
 
-The lane views of release 1.4 give every check of a lane input as a table
-over the input slew, and agree with flat timing within 0.026 ns in every
-mode and corner (run R10; the largest difference is in shift mode, at
-15.0 ns of slack).
+The read data margin is +1.052 ns of setup at the slow corner on
+``mem_data[0]`` into the read capture register, with read data valid 12 ns
+after the sampling edge of ``mem_clk`` at its pin (run R18; +0.003 ns in
+release 1.4).
+
+The lane views give every check of a lane input as a table over the input
+slew, and agree with flat timing within 0.022 ns in every mode and
+corner (run R18; the largest difference is in shift mode, at 14.9 ns of slack, and every other comparison is within 0.014 ns).

@@ -460,6 +460,26 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 294,706
+   * - R18 chip
+     - chip
+     - 61ac005
+     - final, whole sign-off (run again after a stop in its DRC), own checks and simulations
+     - +0.128
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 3 (routing), 1 (DRC)
+     - 533,606
+   * - R19 chip
+     - chip
+     - 0e59bcb, d1d3fc2, f2dd6fc, c76168d
+     - four starts of the ECO stage on run R18's routed chip, to keep its rerouted nets off TopMetal2; none served
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -500,7 +520,8 @@ Run R5 is one ``make signoff`` in a clean checkout with an empty build
 folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
 checkout of their commit with the earlier stages copied from R5. Run R7's
 report excerpts were, table for table, those of run R8, so only R8's were
-kept, and those gave way to run R10's (``reports_R10.rst``).
+kept; those gave way to run R10's, and run R10's to run R18's
+(``reports_R18.rst``).
 
 Run R8 makes release 1.3 (``chip_closure.rst``, run R8). It is one ``make
 signoff`` in a clean checkout of b5f648f with an empty build folder, followed
@@ -519,9 +540,8 @@ signoff`` in a clean checkout of 294c212, whose ECO stage takes out, once
 repair is over, the fanout buffers put on nets that are over the limit only
 by their antenna diodes; it was followed on the same build by the MBIST and
 timed scan-shift simulations, the hand-off, the reports, the pinout,
-``make correlation`` and the release runs. The picture ``gomera_final.png``
-and the report excerpts ``reports_R10.rst`` come from run R10's final
-databases. The trials that led to that ECO stage (T10 on run R9's routed
+``make correlation`` and the release runs. Its picture and report excerpts
+have since given way to run R18's. The trials that led to that ECO stage (T10 on run R9's routed
 chip, T12 on its routed lane) are recorded in ``correlation.rst`` section
 13 and are not runs of this table, nor is trial T13 (run R10's routed chip
 through the ECO stage with the forwarded clock's buffers sized up, and the
@@ -539,4 +559,10 @@ synthesis. Run R18 is a clean checkout of 61ac005 with run R16's stages up
 to the ECO stage's first round copied (the first round's code is the same
 at both commits), and runs the second round, the final stage and the lane's
 sign-off; trials T15, T17 and T18 on run R16's lane are recorded in
-``lane_closure.rst`` section 5.2 and are not runs of this table.
+``lane_closure.rst`` section 5.2 and are not runs of this table. Run R18's
+chip was built from synthesis on that lane in the same checkout; it makes
+release 1.5 (``chip_closure.rst``, runs R18 and R19), and the picture
+``gomera_final.png`` and the report excerpts ``reports_R18.rst`` come from
+its final databases. Run R19 took run
+R18's lane and chip up to the chip's detailed route into a clean checkout
+of each of its four commits in turn and ran the chip's ECO stage only.

@@ -746,3 +746,60 @@ routed chip, with the own checks and the timed scan shift after it. Why
 the stage's detailed route passes the two nets 1.26 um apart on a layer
 whose rule is 2 um was not found.
 
+Run R18's chip sign-off, run again on the same routed chip (14:17 to
+15:23), printed::
+
+    SIGNOFF FAIL gomera (not signed off): 27 passed; failed: routing, drc; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Chip sign-off, runs R10 and R18
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R18
+   * - Setup WNS, slow, func and mbist (ns)
+     - +0.003
+     - +0.128
+   * - Setup WNS, slow, shift (ns)
+     - +15.02
+     - +14.88
+   * - Hold WNS, fast, every mode (ns)
+     - +0.014
+     - +0.015
+   * - Hold WNS, typical / slow (ns)
+     - +0.044 / +0.030
+     - +0.033 / +0.090
+   * - Bus read capture ``mem_data[0]``, slow (ns)
+     - +0.003
+     - +1.052
+   * - Clock-pin slew at typical (ps)
+     - 61.8
+     - 58.3
+   * - Flat skew, slow / fast (ns)
+     - 0.475 / 0.288
+     - 0.591 / 0.283
+   * - IR drop (%)
+     - 0.78
+     - 0.78
+   * - Power, workload (mW)
+     - 186.9
+     - 186.5
+   * - Cell area (um2)
+     - 532,949
+     - 533,606
+   * - Router, DRC, LVS
+     - clean; DRC clean (54 minutes); LVS passed
+     - routing: 3 TopMetal2 spacing markers; DRC: 1 (TM2.b at (1060.03, 900.00) um, 3,939 s); LVS passed; antennas clean
+
+The worst setup path is now ``u_core.u_lsu.rd_tag[41]`` from the D-cache
+tag macro. The forwarded ``mem_clk``'s buffers, sized up by the ECO stage,
+give the bus read capture 1.05 ns more than run R10's.
+
+Own checks on run R18: floorplan-check, scan-shift (four chains of 2,234
+flops), xcheck, utilization (53.06%), clock-tree (skew 0.591 ns slow, 0.283
+ns fast, insertion 3.180 ns), tm2-spacing and flat-timing (0.022 ns at
+most) passed; reset-reach and pad-capacitance passed; density-check, lane-density-check and the timed scan shift had not ended when this record was written. ``make mbist-sim`` passed on the first sign-off's
+netlists; ``make scan-shift-timed`` was still running. ``make pinout``, ``make
+handoff``, ``make handoff-check`` (24 of 24) and ``make reports`` passed;
+the chip's release run and ``make correlation`` were not run.
+
