@@ -179,9 +179,9 @@ once its extraction was written.
      - pass; largest difference 0.022 ns (shift, slow, chip setup at
        14.9 ns of slack), every other comparison within 0.014 ns
    * - ``density-check``
-     - was still running when this release was written; result not known
+     - pass; no density marker on the chip (760 s)
    * - ``lane-density-check``
-     - not reached when this release was written (it runs after density-check); result not known
+     - pass (Metal2 26.80%)
    * - ``reset-reach``
      - pass on both levels
    * - ``pad-capacitance``

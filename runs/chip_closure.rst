@@ -798,7 +798,7 @@ give the bus read capture 1.05 ns more than run R10's.
 Own checks on run R18: floorplan-check, scan-shift (four chains of 2,234
 flops), xcheck, utilization (53.06%), clock-tree (skew 0.591 ns slow, 0.283
 ns fast, insertion 3.180 ns), tm2-spacing and flat-timing (0.022 ns at
-most) passed; reset-reach and pad-capacitance passed; density-check, lane-density-check and the timed scan shift had not ended when this record was written. ``make mbist-sim`` passed on the first sign-off's
+most) passed; reset-reach, pad-capacitance, density-check and lane-density-check (Metal2 26.80%) passed. ``make mbist-sim`` passed on the first sign-off's
 netlists; ``make scan-shift-timed`` was still running. ``make pinout``, ``make
 handoff``, ``make handoff-check`` (24 of 24) and ``make reports`` passed;
 the chip's release run and ``make correlation`` were not run.
