@@ -189,7 +189,8 @@ once its extraction was written.
    * - ``mbist-sim``
      - pass; clean run and three planted faults, each flagging exactly its macro
    * - ``scan-shift-timed``
-     - was still running when this release was written (both corners in simulation after 75 minutes); result not known
+     - pass; all four chains at the slow and fast corners, outputs 3.34 to
+       4.47 ns after the clock fast, 8.21 to 10.56 ns slow (5,151 s)
    * - ``pinout``, ``handoff-check``
      - pass (68 pads; 24 of 24 views)
 

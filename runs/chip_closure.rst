@@ -799,7 +799,7 @@ Own checks on run R18: floorplan-check, scan-shift (four chains of 2,234
 flops), xcheck, utilization (53.06%), clock-tree (skew 0.591 ns slow, 0.283
 ns fast, insertion 3.180 ns), tm2-spacing and flat-timing (0.022 ns at
 most) passed; reset-reach, pad-capacitance, density-check and lane-density-check (Metal2 26.80%) passed. ``make mbist-sim`` passed on the first sign-off's
-netlists; ``make scan-shift-timed`` was still running. ``make pinout``, ``make
+netlists; ``make scan-shift-timed`` passed at both corners (outputs 3.34 to 4.47 ns fast, 8.21 to 10.56 ns slow, 5,151 s). ``make pinout``, ``make
 handoff``, ``make handoff-check`` (24 of 24) and ``make reports`` passed;
 the chip's release run and ``make correlation`` were not run.
 
