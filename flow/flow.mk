@@ -18,6 +18,7 @@ CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl
 ECO_CORNERS := slow fast typ
+ROUTE_CHECK_DEPS := $(FLOW_DIR)/route_check.tcl $(FLOW_DIR)/route_check_drc.tcl
 # The ECO stage's first round writes its slow-corner setup slack. The second
 # round runs when that is negative (status 0 here); a missing file or any
 # other content gives status 2, which stops the recipe.
@@ -76,7 +77,15 @@ $(LANE_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/5_route.odb $(ECO_DEPS)
 	  $(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 CORNERS="$(ECO_CORNERS)" ECO_ROUND=2; \
 	fi
 
-$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_1_fill.odb
+# The router's check of the whole design after the ECO stage, whose own route
+# reports only what it finds while it routes (flow/route_check.tcl). It
+# reroutes the nets on any marker, rewrites 6_1_fill.odb if it did, and
+# writes its summary line last.
+$(LANE_RESULTS)/5_6_route_check.txt: $(LANE_RESULTS)/6_1_fill.odb $(ROUTE_CHECK_DEPS)
+	rm -f $@
+	$(LANE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_check.tcl RUN_LOG_NAME_STEM=5_6_route_check
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_6_route_check.txt
 	$(LANE_ORFS) $(FINAL_STEPS)
 
 # The lane is filled in its own GDS, so that its density can be checked
@@ -204,7 +213,12 @@ $(GOMERA_RESULTS)/6_1_fill.odb: $(GOMERA_RESULTS)/5_route.odb $(ECO_DEPS) $(FLOW
 	    ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl ECO_SETUP_MARGIN=0.2 ECO_FORWARD_CLOCKS=mem_clk; \
 	fi
 
-$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/6_1_fill.odb
+$(GOMERA_RESULTS)/5_6_route_check.txt: $(GOMERA_RESULTS)/6_1_fill.odb $(ROUTE_CHECK_DEPS) $(FLOW_DIR)/gomera/route_capacity.tcl
+	rm -f $@
+	$(GOMERA_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_check.tcl RUN_LOG_NAME_STEM=5_6_route_check \
+	  ECO_ROUTE_TCL=$(FLOW_DIR)/gomera/route_capacity.tcl
+
+$(GOMERA_RESULTS)/6_final.odb: $(GOMERA_RESULTS)/5_6_route_check.txt
 	$(GOMERA_ORFS) $(FINAL_STEPS)
 
 # The seal ring comes from the kit's script and is merged with the GDS. The
