@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(GOMERA_FLOW)/route_nets.tcl
 
 set started [clock seconds]
 
@@ -42,10 +43,6 @@ set block [ord::get_db_block]
 
 proc elapsed {} {
   return [format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]]
-}
-
-proc is_signal {net} {
-  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
 proc cell_state {inst} {
@@ -152,18 +149,6 @@ proc router_markers {report_name} {
   }
   close $report
   return [list $count $nets]
-}
-
-proc destroy_wires {nets} {
-  set count 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
 }
 
 # Each round takes out the wires of the nets on the markers left by the last

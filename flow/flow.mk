@@ -16,9 +16,9 @@ COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl f
                  repair_rounds.tcl post_grt.tcl lane/rc_fit.tcl gomera/rc_fit.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl
+ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl $(FLOW_DIR)/route_nets.tcl
 ECO_CORNERS := slow fast typ
-ROUTE_CHECK_DEPS := $(FLOW_DIR)/route_check.tcl $(FLOW_DIR)/route_check_drc.tcl
+ROUTE_CHECK_DEPS := $(FLOW_DIR)/route_check.tcl $(FLOW_DIR)/route_check_drc.tcl $(FLOW_DIR)/route_nets.tcl
 # The ECO stage's first round writes its slow-corner setup slack. The second
 # round runs when that is negative (status 0 here); a missing file or any
 # other content gives status 2, which stops the recipe.

@@ -24,6 +24,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set started [clock seconds]
 set ::route_check_dir [file dirname [file normalize [info script]]]
+source $::route_check_dir/route_nets.tcl
 set input  $::env(RESULTS_DIR)/6_1_fill.odb
 set output $input
 if {[info exists ::env(ROUTE_CHECK_ODB)]} {
@@ -40,10 +41,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 proc elapsed {} {
   return [format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]]
-}
-
-proc is_signal {net} {
-  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
 # Checks the whole design as written in odb and returns the number of
@@ -124,18 +121,6 @@ proc nets_near {boxes margin} {
     }
   }
   return $nets
-}
-
-proc destroy_wires {nets} {
-  set count 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
 }
 
 # One global route of the whole design at the level's own capacities, as
