@@ -88,6 +88,34 @@ $(LANE_RESULTS)/5_6_route_check.txt: $(LANE_RESULTS)/6_1_fill.odb $(ROUTE_CHECK_
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_6_route_check.txt
 	$(LANE_ORFS) $(FINAL_STEPS)
 
+# The route check on the kit's example design as the flow installed here
+# routes it, in three cases: the design as routed and a planted short must
+# end with no marker, the short rerouted; a cell moved onto another must
+# stop the stage (tests/cases/route_check_case.tcl).
+ROUTE_CASES      = $(FLOW_BUILD)/route_check_cases
+ROUTE_CASE_ORFS  = $(ORFS) DESIGN_CONFIG=$(FLOW_HOME)/designs/ihp-sg13g2/gcd/config.mk WORK_HOME=$(ROUTE_CASES)/gcd
+ROUTE_CASE_ODB   = $(ROUTE_CASES)/gcd/results/ihp-sg13g2/gcd/base/5_route.odb
+ROUTE_CASE_CHECK = $(ROUTE_CASE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_check.tcl REPORTS_DIR=$(ROUTE_CASES)/$(1) \
+                   ROUTE_CHECK_ODB=$(ROUTE_CASES)/$(1).odb ROUTE_CHECK_OUT=$(ROUTE_CASES)/$(1)_out.odb \
+                   ROUTE_CHECK_TXT=$(ROUTE_CASES)/$(1).txt RUN_LOG_NAME_STEM=route_check_$(1)
+
+.PHONY: route-check-cases
+route-check-cases: $(ROUTE_CHECK_DEPS) $(GOMERA_ROOT)/tests/cases/route_check_case.tcl
+	$(ROUTE_CASE_ORFS) route
+	rm -f $(ROUTE_CASES)/*.odb $(ROUTE_CASES)/*.txt
+	cp $(ROUTE_CASE_ODB) $(ROUTE_CASES)/routed.odb
+	$(foreach case,short overlap,\
+	  ROUTE_CASE=$(case) ROUTE_CASE_IN=$(ROUTE_CASE_ODB) ROUTE_CASE_OUT=$(ROUTE_CASES)/$(case).odb \
+	    openroad -no_init -no_splash -exit $(GOMERA_ROOT)/tests/cases/route_check_case.tcl &&) true
+	$(call ROUTE_CASE_CHECK,routed) > $(ROUTE_CASES)/routed.log
+	grep -x "markers 0 reroutes [0-9]* rounds [0-9]*" $(ROUTE_CASES)/routed.txt
+	$(call ROUTE_CASE_CHECK,short) > $(ROUTE_CASES)/short.log
+	grep -x "markers 0 reroutes [1-9][0-9]* rounds [0-9]*" $(ROUTE_CASES)/short.txt
+	! $(call ROUTE_CASE_CHECK,overlap) > $(ROUTE_CASES)/overlap.log
+	test ! -e $(ROUTE_CASES)/overlap.txt
+	grep -m 1 "ERROR" $(ROUTE_CASES)/overlap.log
+	@echo "route-check-cases: passed"
+
 # The lane is filled in its own GDS, so that its density can be checked
 # alone. Only Metal1 to Metal5 are filled, and the pins are kept clear,
 # because the chip routes to the pins and over the lane on the top metals and
