@@ -396,3 +396,34 @@ The useful skew costs margin elsewhere: ``u_fetch.fetch_addr[25]`` now
 takes its clock at 1.972 ns against the port registers' mean of 1.703 ns
 (0.270 ns of the 0.3 ns port skew that sign-off allows), and its clock pin
 has the lane's slowest clock slew, 120 ps against 150.
+
+5.3 Run R20, the lane from an empty build folder
+------------------------------------------------
+
+Run R20 built the lane again from synthesis in a clean checkout with an
+empty build folder, at eight threads: 960c4cb up to global route, then
+c9a3ba7 from the detailed route on (the run was restarted there to take
+the new route check stage; neither commit changes a stage before it). The
+detailed route repeated run R16's markers iteration for iteration (15,710,
+9,627, 9,662, 1,347, 209, 145, 76, 75, 75, 18, 14, ... 0), the ECO stage's
+first round ended at -0.023 ns and its second at +0.070 ns, with the same
+six skew cells as run R18. The route check that now follows the ECO stage
+(``flow/route_check.tcl``) found no marker on the lane (0.3 minutes). The
+lane's sign-off printed::
+
+    SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS gomera_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+and its ``--record`` left ``runs/signoff.csv`` unchanged: every lane figure
+equals run R18's. The whole lane, synthesis to sign-off, took 88 minutes
+(16:50 to 18:18), 35 of them in the detailed route.
+
+``make correlation`` on this lane fails: the global-route estimate of the
+worst 20 sign-off endpoints (18 found) lies 0.159 ns below sign-off on
+average, beyond the check's 0.1 ns. The estimate is taken before the ECO
+stage, and the largest gaps are on the paths that the stage changed: the
+fetch address and jump-target registers that its first round sized and
+its second round skewed read -0.26 to -0.55 ns on the estimate against
++0.07 to +0.15 ns at sign-off. On paths that the stage left alone the
+estimate is optimistic by up to 0.14 ns (``state_read_data[60]``). Run
+R10's lane, which had no second round, read -0.004 ns.

@@ -17,7 +17,7 @@ gomera,power_mw,186.532
 gomera,setup_slack_ns,0.127945
 gomera,synth_cells,23500
 gomera,timed_endpoints,36941
-gomera,wire_length_um,3.06343e+06
+gomera,wire_length_um,3.06367e+06
 gomera_lane,bench_aliased_loads_per_kcycle,997.8
 gomera_lane,bench_cycles,29942
 gomera_lane,bench_hit_loads_per_kcycle,997.8
