@@ -92,9 +92,9 @@ The measured drop and power are listed below.
 =====================================  ==========  =======  =====
 Figure                                 Measured    Limit    Run
 =====================================  ==========  =======  =====
-Static IR drop, chip top               0.78%       2%       R18
-Static IR drop, inside a lane          0.069%      1%       R18
-Power, testbench workload, typical     186.5 mW    none     R18
+Static IR drop, chip top               0.78%       2%       R20
+Static IR drop, inside a lane          0.069%      1%       R20
+Power, testbench workload, typical     186.5 mW    none     R20
 =====================================  ==========  =======  =====
 
 The two drops add, so a lane cell sees at most about 0.9% of vdd against the
@@ -107,7 +107,7 @@ The board drives ``clk`` at 133 MHz (7.5 ns) at most. Sign-off reserves
 225 ps of setup uncertainty and 50 ps of hold uncertainty on every clock, and
 the jitter of the board clock must stay within that reserve. ``spi_sck`` runs
 at 10 MHz at most and needs no phase relation to ``clk``, but ``clk`` must
-run at 0.77 times the SCK frequency or faster (7.7 MHz at SCK 10 MHz). A
+run at 0.84 times the SCK frequency or faster (8.4 MHz at SCK 10 MHz). A
 request and its acknowledgement must cross both ways between edges 8 and 16,
 and below that rate reads return zero and writes are lost without any sign.
 ``mem_clk`` is an output, ``clk`` divided by 3. In scan shift ``clk`` runs at
@@ -275,37 +275,31 @@ specification*, section 5).
 9. Not signed off
 =================
 
-Release 1.5 was built and judged in run R18 (*Gomera-LSU release 1.5*). The
-lane passes the sign-off command. The chip fails it on routing, at one
-place where two wires on TopMetal2 stand closer than the rule, and its bus
-pads' load is the one open row; it passes every other check in all three
-modes at every corner. The items that affect a user of the part are listed
-below, and ``signoff/pending`` holds the sign-off row.
+Release 1.6 was built and judged in run R20 (*Gomera-LSU release 1.6*). The
+lane passes the sign-off command. The chip passes every check of it in all
+three modes at every corner, routing, DRC and LVS among them, but its bus
+pads' load, which is the one open row. The item that affects a user of the
+part is listed below, and ``signoff/pending`` holds the sign-off row.
 
-.. list-table:: Open items of release 1.5
+.. list-table:: Open item of release 1.6
    :header-rows: 1
    :widths: 24 36 40
 
    * - Item
      - Figure
      - Effect
-   * - TopMetal2 spacing
-     - two signal wires 1.26 um apart for 4 um near (1060, 900) um, where
-       the rule is 2 um (run R18)
-     - The layout breaks a spacing rule there, so the GDS of release 1.5 is
-       not fit to be made until the two nets are routed again.
    * - Bus pad load
      - 10.39 pF on the 22 pins ``mem_data[15:0]`` and ``mem_check[5:0]``
-       against the pad tables' 10 pF (run R18)
+       against the pad tables' 10 pF (run R20)
      - The board load of section 2 plus the pad's own 0.39 pF lies beyond
        the characterized range of the bidirectional pad, so its output delay
        at that load is extrapolated.
 
 The read data margin is +1.052 ns of setup at the slow corner on
 ``mem_data[0]`` into the read capture register, with read data valid 12 ns
-after the sampling edge of ``mem_clk`` at its pin (run R18; +0.003 ns in
+after the sampling edge of ``mem_clk`` at its pin (run R20; +0.003 ns in
 release 1.4).
 
 The lane views give every check of a lane input as a table over the input
 slew, and agree with flat timing within 0.022 ns in every mode and
-corner (run R18; the largest difference is in shift mode, at 14.9 ns of slack, and every other comparison is within 0.014 ns).
+corner (run R20; the largest difference is in shift mode, at 14.9 ns of slack, and every other comparison is within 0.014 ns).

@@ -264,8 +264,8 @@ numbered 1 to 48, as listed below. Bits are sent most significant first.
 
 ``spi_miso`` changes only on SCK rising edges: the bit that the host samples at
 edge n+1 was launched at edge n. A read takes the register's value between
-edges 8 and 16, which needs ``clk`` at 0.77 times the SCK frequency or
-faster (7.7 MHz at SCK 10 MHz). A write takes effect after edge 48, within 8
+edges 8 and 16, which needs ``clk`` at 0.84 times the SCK frequency or
+faster (8.4 MHz at SCK 10 MHz). A write takes effect after edge 48, within 8
 CLK cycles. A
 frame that ends before edge 48 has no effect, except that a read has already
 taken its value. ``spi_cs_n`` high clears only the bit counter and the shift
@@ -368,7 +368,7 @@ writes.
      - RW, RW
      - bits 15:0 least number of CLK cycles between scrub steps of each
        cache, 0 stops the scrubbers (reset 0x0100). An I-cache step can take
-       one CLK cycle from the lanes when the fetch port has had no free cycle
+       two CLK cycles from the lanes when the fetch port has had no free cycle
        for four intervals. The throughput goal of the design specification
        (section 12.2) holds at 0x0080 and above
    * - 0x0E
