@@ -338,9 +338,13 @@ Throughput with no stall                        997.5 loads per kcycle    12.2
 
 The lane and chip of runs L6 and C6 were read as a block owner would hand
 them on. The findings are listed below with the failing case, the fix and
-the run or test that shows the result. Run R18 is the release run of
-release 1.5, in a clean checkout of 61ac005 (runs/lane_closure.rst section
-5, runs/chip_closure.rst, runs R18 and R19). Run R10 is the release run of
+the run or test that shows the result. Run R20 is the release run of
+release 1.6, both levels from an empty build folder in a clean checkout
+moved from 960c4cb to c9a3ba7 and 8f82d47 between stages
+(runs/lane_closure.rst section 5.3, runs/chip_closure.rst, run R20). Run
+R18 is the release run of release 1.5, in a clean checkout of 61ac005
+(runs/lane_closure.rst section 5, runs/chip_closure.rst, runs R18 and
+R19). Run R10 is the release run of
 release 1.4: one ``make signoff`` in a clean checkout of 294c212 with an
 empty build folder (runs/chip_closure.rst, run R10). Run R8 is that of
 release 1.3, built the same way from b5f648f. Run R7 is that of release 1.2, run
@@ -385,7 +389,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F7
      - The ECO stage did not finish (DRT-1010 on the lane, 64 markers on the chip).
      - Extraction in a session of its own, every changed net's wires taken out, detailed routing repeated until clean, antennas repaired, result handed to the final stage; slew buffers named; congestion allowed in its global route.
-     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns; chip +0.041 to +0.113 ns). Run R3: chip -0.619 ns before and -0.015 ns after at a margin of 0.1 ns; run R4, the chip at 0.2 ns: -0.619 to +0.119 ns, hold +0.026 ns fast, no router marker. Run R10, with the diode-only fanout buffers taken out after repair (294c212): lane +0.049 ns, chip +0.199 ns and hold +0.014 ns fast on the stage's figures, no router marker on either level. Run R18: the lane's first round left -0.023 ns and its second round (useful skew on six registers, 61ac005) +0.070 ns; the chip's first round +0.128 ns, but its reroute put two nets on TopMetal2 1.26 um apart, which sign-off's routing check fails (open).
+     - Runs E1 to E4 (runs/eco_stage.rst); in run R1 it ran as a stage on both levels with no router marker after one round (lane -0.507 to +0.103 ns; chip +0.041 to +0.113 ns). Run R3: chip -0.619 ns before and -0.015 ns after at a margin of 0.1 ns; run R4, the chip at 0.2 ns: -0.619 to +0.119 ns, hold +0.026 ns fast, no router marker. Run R10, with the diode-only fanout buffers taken out after repair (294c212): lane +0.049 ns, chip +0.199 ns and hold +0.014 ns fast on the stage's figures, no router marker on either level. Run R18: the lane's first round left -0.023 ns and its second round (useful skew on six registers, 61ac005) +0.070 ns; the chip's first round +0.128 ns, but its reroute put two nets on TopMetal2 1.26 um apart, which sign-off's routing check failed. Run R20 repeated those figures on both levels; the route check that now follows the stage (flow/route_check.tcl, c7bda07 to 8f82d47) found the three markers with the router's own checker and rerouted the two nets clean, and the chip's routing and DRC pass.
    * - F8
      - The chip was built on the lane's global-route abstract.
      - The chip is built only on the lane's final views, which are now timed on sign-off's extraction scaled per corner.
@@ -409,7 +413,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
      - None; the pending row covers the electrical check's capacitance items, which the sign-off command keys by mode and corner, not by pin. make pad-capacitance, run by make signoff, fails unless those items fail on exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
-     - Runs C7, C8, R1, R8, R10 and R18: capacitance fails on exactly those 22 pins; the only row in signoff/pending. make pad-capacitance passed on run R18's sign-off folder, its first real report.
+     - Runs C7, C8, R1, R8, R10, R18 and R20: capacitance fails on exactly those 22 pins; the only row in signoff/pending. make pad-capacitance passed on the sign-off folders of runs R18 and R20.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
      - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.

@@ -1,62 +1,50 @@
 =========================
-Gomera-LSU release 1.5
+Gomera-LSU release 1.6
 =========================
 
 1. Release
 ==========
 
-Release 1.5 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
-built and judged in run R18. It follows release 1.4 (run R10). Its RTL is
-that of the fetch-fault, SPI-reset and resync mends (*Gomera-LSU
-specification*, section 13): the lane takes the instruction access fault of
-a bad instruction word before the fetch-error interrupt can repeat, the
-chip refuses SPI frames while the CLK domain is in its chip reset, and the
-resync copy rebuilds a lane's FENCE.I wait and pending-load entries from
-the vote. The lane has one pin more (``fetch_fault``) and 111 more cells.
+Release 1.6 is the chip ``gomera`` with its hardened lane ``gomera_lane``, as
+built and judged in run R20. It follows release 1.5 (run R18), whose chip
+failed sign-off on a TopMetal2 spacing fault left by its ECO stage. Its
+RTL is release 1.5's, that of the fetch-fault, SPI-reset and resync mends
+(*Gomera-LSU specification*, section 13): the lane takes the instruction
+access fault of a bad instruction word before the fetch-error interrupt can
+repeat, the chip refuses SPI frames while the CLK domain is in its chip
+reset, and the resync copy rebuilds a lane's FENCE.I wait and pending-load
+entries from the vote.
 
-Run R18 is a clean checkout of 61ac005, whose flow main keeps. Its lane took
-run R16's stages up to the first round of the ECO stage: run R16 is a clean
-checkout of 0d16c13, whose flow gives the same result at those stages as
-61ac005's, and took synthesis to clock tree from run R12, whose inputs are
-the same. Run R18 then ran the ECO stage's second round on the lane, the
-lane's final stage, the lane's sign-off with ``--record`` and its release
-run, and the chip from synthesis to GDS on the lane's final views, all at
-eight threads. The chip's sign-off with ``--record`` was stopped in its
-DRC during the trials of run R19 and was run again on the same routed
-chip; the own checks, the MBIST and timed scan-shift simulations followed
-on the same build. The hand-off, its check, the reports and the pinout ran on that build;
-the chip's release run and ``make correlation`` were not run
-(section 7).
+Run R20 built both levels from an empty build folder in a clean checkout,
+at eight threads. The lane ran at 960c4cb up to its global route and at
+c9a3ba7 from its detailed route on; the chip ran at c9a3ba7 from synthesis
+to its ECO stage and at 8f82d47 from the route check on. The commits in
+between change no stage before the one at which the checkout moved (the
+dates of the results were put back in stage order at the second move, and
+the lane's route check ran again at 8f82d47). The lane's sign-off with
+``--record`` (run twice, the second time after the dates were put back,
+since ``make reports`` holds the lane's IR log to be newer than its final
+database) and its release run, the chip's sign-off with ``--record`` and
+its release run, the own checks, the simulations, the pinout, the hand-off
+and ``make correlation`` all ran on that build.
 
-The flow differs from release 1.4's as follows.
-
-* The lane's pins stand three tracks apart (446de97), its global-route
-  reserve is 0.45, 0.30, 0.05 and 0.05 on Metal2 to Metal5 (7cba586), and
-  its clock nets route on Metal3 to Metal5 (ca2ff59, 672aa4d). With release
-  1.4's settings the lane of this RTL overflowed in global route or
-  stalled in detailed route (runs R11 to R14, ``runs/lane_closure.rst``
-  section 5).
-* The chip's ECO stage sizes the buffers on the forwarded ``mem_clk``'s way
-  to its pad up to ``sg13g2_buf_8`` (8b9854f, e7e2bc0, 0538661).
-* The ECO stage runs a second round when its first leaves a setup miss at
-  the slow corner (fdad84e, 61ac005). The second round changes no data
-  path: a register within 0.05 ns of a miss whose own paths have slack to
-  spare gets its clock pin behind an ``sg13g2_buf_2`` (useful skew). It ran
-  on the lane, where the first round ended at -0.023 ns, and not on the
-  chip, whose first round ended at +0.128 ns.
-
-The chip's ECO stage rerouted two nets onto TopMetal2 1.26 um apart, where
-the rule is 2 um, and sign-off's routing check fails on them; four ways of
-keeping the stage's rerouted nets below TopMetal2 (run R19,
-``runs/chip_closure.rst``) did not serve, and the flow is run R18's.
+The flow differs from release 1.5's in one stage: after the ECO stage, the
+route check (``flow/route_check.tcl``, c7bda07 to 8f82d47) checks the whole
+routed database with the router's own checker in a session of its own,
+reroutes the signal nets on any marker on a fresh global route and checks
+again, and the final stage waits for it. On the lane it found no marker;
+on the chip it found the three TopMetal2 markers between
+``u_core.icache_fill_response_data[40]`` and ``[55]`` that the ECO stage's
+own route had not reported, and rerouted both nets clean in one round.
+Every other stage repeated run R18's figures.
 
 2. Sign-off verdicts
 ====================
 
 The verdicts below are the last lines that the sign-off command printed in
-run R18.
+run R20.
 
-.. list-table:: Verdicts of run R18
+.. list-table:: Verdicts of run R20
    :header-rows: 1
 
    * - Level
@@ -67,28 +55,25 @@ run R18.
      - ``SIGNOFF PASS gomera_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record``
    * - ``gomera``
      - ``--record``
-     - ``SIGNOFF FAIL gomera (not signed off): 27 passed; failed: routing, drc; open: electrical; not applicable: frozen, rebuilt, faults, record``
+     - ``SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record``
    * - ``gomera_lane``
      - ``--release``
      - ``SIGNOFF PASS gomera_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults``
    * - ``gomera``
      - ``--release``
-     - not run
+     - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
 
-**The chip is not signed off.** Its sign-off fails on routing and DRC at one place: the chip's
-ECO stage rerouted ``u_core.icache_fill_response_data[40]`` and ``[55]``
-onto TopMetal2 runs 1.26 um apart for 4 um near (1060, 900) um, where the
-rule (TM2.b) is 2 um; the routing check counts three markers there and the
-DRC one. Its other open check is electrical, on the capacitance of the 22
-inout bus pads, the one row of ``signoff/pending``. Every other check
-passes in func, shift and mbist at the slow, typical and fast corners, LVS
-and antennas among them.
+**The chip is not signed off.** Its one open check is electrical, on the
+capacitance of the 22 inout bus pads, the one row of ``signoff/pending``,
+which fails under the release bars. Every other check passes in func,
+shift and mbist at the slow, typical and fast corners: routing (no
+marker), DRC (4,000 s on the merged GDS), LVS and antennas among them.
 
 3. Open row of the pending list
 ===============================
 
-The pending list holds one row, given below with its figures from run R18,
-the same as run R10's.
+The pending list holds one row, given below with its figures from run R20,
+the same as runs R10 and R18's.
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1
@@ -108,10 +93,12 @@ the same as run R10's.
 ==========
 
 The main figures are listed below, as the sign-off command recorded them
-in ``runs/signoff.csv`` for run R18, with release 1.4's (run R10) for
-comparison.
+in ``runs/signoff.csv`` for run R20, with release 1.4's (run R10) for
+comparison. Every recorded figure of run R20 equals run R18's but the
+chip's wire length (3,063,670 um against 3,063,430 um), and the router
+and DRC row below, which failed in run R18.
 
-.. list-table:: Figures of run R18 (run R10 in brackets)
+.. list-table:: Figures of run R20 (run R10 in brackets)
    :header-rows: 1
 
    * - Figure
@@ -143,7 +130,7 @@ comparison.
      - 0.78 (0.78)
    * - DRC, LVS, antennas, router
      - clean
-     - routing: 3 TopMetal2 spacing markers; DRC: 1 (TM2.b at (1060.03, 900.00) um, 3,939 s); LVS passed; antennas clean
+     - clean; DRC clean (4,000 s); LVS passed; antennas clean
 
 The chip's worst setup path is ``u_core.u_lsu.rd_tag[41]`` from the D-cache
 tag macro's output. The bus read capture from ``mem_data[0]`` reads
@@ -154,11 +141,11 @@ tag macro's output. The bus read capture from ``mem_data[0]`` reads
 5. Project checks
 =================
 
-The project's own checks ran after the chip's sign-off; ``mbist-sim`` ran
-beside the first chip sign-off and ``scan-shift-timed`` beside the second,
-once its extraction was written.
+The project's own checks ran on the final databases of run R20 once the
+chip's sign-off had written its extraction; ``mbist-sim`` and
+``scan-shift-timed`` ran beside the chip's first sign-off.
 
-.. list-table:: Own checks of run R18
+.. list-table:: Own checks of run R20
    :header-rows: 1
 
    * - Check
@@ -179,38 +166,52 @@ once its extraction was written.
      - pass; largest difference 0.022 ns (shift, slow, chip setup at
        14.9 ns of slack), every other comparison within 0.014 ns
    * - ``density-check``
-     - pass; no density marker on the chip (760 s)
+     - pass; no density marker on the chip (691 s)
    * - ``lane-density-check``
      - pass (Metal2 26.80%)
    * - ``reset-reach``
      - pass on both levels
    * - ``pad-capacitance``
-     - pass on the real sign-off folder: every capacitance item fails with 22 pins over, the bus pads worst, and the session reports mark only pads' outside pins (46 or 47 a session)
+     - pass: every capacitance item fails with 22 pins over, the bus pads
+       worst, and the session reports mark only pads' outside pins (46 or
+       47 a session)
    * - ``mbist-sim``
-     - pass; clean run and three planted faults, each flagging exactly its macro
+     - pass; clean run and three planted faults, each flagging exactly its
+       macro
    * - ``scan-shift-timed``
      - pass; all four chains at the slow and fast corners, outputs 3.34 to
-       4.47 ns after the clock fast, 8.21 to 10.56 ns slow (5,151 s)
+       4.47 ns after the clock fast, 8.21 to 10.56 ns slow (4,525 s)
    * - ``pinout``, ``handoff-check``
      - pass (68 pads; 24 of 24 views)
+   * - ``correlation``
+     - **fails** on both levels: mean gap of the worst 20 sign-off
+       endpoints -0.159 ns (lane, 18 found) and -0.101 ns (chip, 18 found)
+       against at most 0.1 ns. The estimate is read at global route,
+       before the ECO stage; on the lane the largest gaps lie on the paths
+       that the stage's two rounds changed (README, section 3). It is not
+       one of ``make signoff``'s checks.
+
+``make route-check-cases`` passed at 8f82d47 (on the kit's example design,
+outside the release build).
 
 6. Hand-off
 ===========
 
 ``make handoff`` wrote the 24 views of both levels to ``build/handoff``
-from the final databases of run R18, with a manifest of sizes and checksums
-naming 61ac005-dirty: the lane's sign-off record had rewritten
-``runs/signoff.csv`` and ``make pinout`` ``doc/pinout.rst`` in the
-checkout (both committed afterwards). ``make handoff-check`` opened each
-view with the tool that reads it and passed on all 24. ``make reports``,
-which writes the hand-off again first, wrote the per-mode timing, clock and
-IR reports, excerpted in ``runs/reports_R18.rst``. ``make pinout`` checked
-the 68 pads against the RTL and the flow and passed. The hand-off holds the
-GDS with the TopMetal2 spacing fault and is not fit to be made.
+from the final databases of run R20, with a manifest of sizes and checksums
+naming 8f82d47-dirty: the chip's sign-off record had rewritten
+``runs/signoff.csv`` (the wire length) and ``make pinout`` ``doc/pinout.rst``
+in the checkout (both committed afterwards). ``make handoff-check`` opened
+each view with the tool that reads it and passed on all 24. ``make
+reports``, which writes the hand-off again first, wrote the per-mode
+timing, clock and IR reports, excerpted in ``runs/reports_R20.rst``, and
+``make handoff-check`` passed again on that hand-off (24 of 24). The
+reports name 8f82d47-dirty for both databases, the checkout's commit when
+they ran; the stages' commits are given in section 1. ``make pinout`` checked the 68 pads against the RTL and the flow and passed.
 
 ``make mbist-sim`` ran the MBIST over SPI on the final netlists at zero
-delay beside the first chip sign-off: the clean run passes, and each of the
-three planted faults sets exactly its macro's fail bit.
+delay: the clean run passes, and each of the three planted faults sets
+exactly its macro's fail bit.
 
 7. Not run
 ==========
@@ -218,14 +219,9 @@ three planted faults sets exactly its macro's fail bit.
 The items below were not run on the release build, or not in the form the
 release flow gives.
 
-* The chip's release run (``--release``) was not run, for time. Under the
-  release bars it would fail on routing, DRC and the pending pad row.
-* ``make correlation`` was not run on run R18.
-* ``make handoff-check`` was not run again after ``make reports`` rewrote
-  the hand-off.
-* The chip's first sign-off of run R18 was stopped in its DRC; its checks
-  up to that point passed but routing, as in the second.
-* The lane's stages up to the first round of its ECO stage are run R16's
-  (same flow at those stages), and its synthesis to clock tree run R12's
-  (same inputs); the release did not rebuild them from an empty folder.
-* Trials T15, T17 and T18 and run R19 are not part of the release.
+* The checkout was moved between stages (section 1), and the dates of the
+  lane's final files and of the chip's stages were put back in stage order
+  by hand at the second move, so that make would not start the chip again
+  from synthesis for a stage that it does not read. Neither level was built
+  by one ``make signoff`` from one commit.
+* ``make route-check-cases`` ran outside the release build.

@@ -480,6 +480,26 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - not run
      - not recorded
+   * - R20 lane
+     - lane
+     - 960c4cb, c9a3ba7
+     - from an empty build folder to the route check, final, whole sign-off; every recorded figure equals run R18's
+     - +0.070
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 294,706
+   * - R20 chip
+     - chip
+     - c9a3ba7, 8f82d47
+     - from synthesis to the ECO stage, the route check (the two nets of run R18's TopMetal2 markers rerouted), final, whole sign-off, release run, own checks and simulations
+     - +0.128
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - 533,606
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -520,8 +540,8 @@ Run R5 is one ``make signoff`` in a clean checkout with an empty build
 folder. Runs R6 and R7 rebuilt R5's chip from the ECO stage in a clean
 checkout of their commit with the earlier stages copied from R5. Run R7's
 report excerpts were, table for table, those of run R8, so only R8's were
-kept; those gave way to run R10's, and run R10's to run R18's
-(``reports_R18.rst``).
+kept; those gave way to run R10's, run R10's to run R18's, and run R18's
+to run R20's (``reports_R20.rst``).
 
 Run R8 makes release 1.3 (``chip_closure.rst``, run R8). It is one ``make
 signoff`` in a clean checkout of b5f648f with an empty build folder, followed
@@ -561,8 +581,19 @@ at both commits), and runs the second round, the final stage and the lane's
 sign-off; trials T15, T17 and T18 on run R16's lane are recorded in
 ``lane_closure.rst`` section 5.2 and are not runs of this table. Run R18's
 chip was built from synthesis on that lane in the same checkout; it makes
-release 1.5 (``chip_closure.rst``, runs R18 and R19), and the picture
-``gomera_final.png`` and the report excerpts ``reports_R18.rst`` come from
-its final databases. Run R19 took run
+release 1.5 (``chip_closure.rst``, runs R18 and R19); its picture and
+report excerpts have since given way to run R20's. Run R19 took run
 R18's lane and chip up to the chip's detailed route into a clean checkout
 of each of its four commits in turn and ran the chip's ECO stage only.
+
+Run R20 makes release 1.6 (``lane_closure.rst`` section 5.3,
+``chip_closure.rst``, run R20). It built both levels from an empty build
+folder in one clean checkout at eight threads, moved between stages: the
+lane at 960c4cb up to its global route and at c9a3ba7 from its detailed
+route on, the chip at c9a3ba7 from synthesis to its ECO stage and at
+8f82d47 from the route check on; the commits in between change no stage
+before the move. The sign-off command on both levels with ``--record`` and
+``--release``, the own checks, the MBIST and timed scan-shift simulations,
+the pinout, the hand-off, the reports and ``make correlation`` ran on that
+build. The picture ``gomera_final.png`` and the report excerpts
+``reports_R20.rst`` come from its final databases.

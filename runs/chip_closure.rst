@@ -803,3 +803,84 @@ netlists; ``make scan-shift-timed`` passed at both corners (outputs 3.34 to 4.47
 handoff``, ``make handoff-check`` (24 of 24) and ``make reports`` passed;
 the chip's release run and ``make correlation`` were not run.
 
+
+Run R20
+=======
+
+Run R20 is the release run of release 1.6: the lane and the chip from an
+empty build folder in a clean checkout, at eight threads. The lane is
+recorded in ``lane_closure.rst`` section 5.3 (960c4cb, then c9a3ba7 from
+its detailed route on). The chip was built in the same checkout at
+c9a3ba7 from synthesis to its ECO stage (18:07 to 19:00), and the route
+check that now follows the ECO stage (``flow/route_check.tcl``, added in
+c7bda07) ran on it. Up to the ECO stage the flow is run R18's, and the chip's
+stages repeated run R18's figures: the detailed route ended at no marker,
+and the ECO stage printed the same lines as run R18's (the same 95 cells,
+176 nets and 143 wires; setup +0.128 ns slow, hold +0.015 ns fast).
+
+The route check checks the whole routed database with the router's own
+checker, in a session of its own, and on its first start it found the
+three markers that run R18's sign-off had found::
+
+    violation type: Metal Spacing
+        srcs: net:u_core.icache_fill_response_data\[40\] net:u_core.icache_fill_response_data\[55\]
+        bbox = (1059.4000, 897.0000) - (1060.6600, 903.0000) on Layer TopMetal2
+
+It then stopped on its own error, since it had unescaped the names and
+found no such net; 8f82d47 looks a name up as the report writes it first.
+The checkout was moved to 8f82d47, the dates of the lane's final files and
+of the chip's stages were put back in stage order (the lane's route check
+was run again at 8f82d47 and found nothing), and the chip went on from the
+route check::
+
+    route_check.tcl: round 1, 3 markers on 2 signal nets (0.4 min)
+    route_check.tcl: 2 wires taken out: {u_core.icache_fill_response_data\[40\]} {u_core.icache_fill_response_data\[55\]}
+    route_check.tcl: round 2, 0 markers on 0 signal nets (3.1 min)
+    route_check.tcl: 1 reroutes, result written to .../6_1_fill.odb (3.1 min)
+
+Net 40 now runs on Metal2 to Metal4 (581 um) and net 55 on Metal2 to
+TopMetal2 (360 um, 28 um of it on TopMetal2). No antenna repair was
+needed. The final stage and the GDS followed (to 19:21), then the chip's
+sign-off with ``--record`` (19:22 to 20:29)::
+
+    PASS  routing      5 of 5 items passed, 515 s
+    PASS  lvs          26 of 26 items passed, 1043 s
+    OPEN  electrical   19 of 28 items passed, 1640 s
+    PASS  slack        63 of 63 items passed, 1642 s
+    PASS  drc          3 of 3 items passed, 4000 s
+    SIGNOFF OPEN gomera (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+Its record differs from run R18's in one figure, the wire length
+(3,063,670 um against 3,063,430 um); setup (+0.128 ns), hold, power, IR,
+area and the other recorded figures are run R18's.
+
+The lane's sign-off was run a second time after the dates were put back
+(20:48 to 21:01, ``SIGNOFF PASS gomera_lane: 27 passed``), since ``make
+reports`` holds the lane's IR log to be newer than its final database.
+The chip's release run printed ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``.
+
+Own checks on run R20, all passed: floorplan-check, scan-shift (four chains
+of 2,234 flops, the lane's 1,768), xcheck, utilization (53.06%), clock-tree
+(skew 0.591 ns slow, 0.283 ns fast, insertion 3.180 ns), tm2-spacing,
+flat-timing (0.022 ns at most), density-check (no marker, 691 s),
+lane-density-check (Metal2 26.80%), reset-reach and pad-capacitance.
+``make mbist-sim`` passed (clean run and three planted faults), and ``make
+scan-shift-timed`` passed at both corners (outputs 3.34 to 4.47 ns fast,
+8.21 to 10.56 ns slow, 4,525 s). ``make pinout`` passed (68 pads), and
+``make handoff`` and ``make handoff-check`` (24 of 24) passed.
+
+``make correlation`` failed on both levels::
+
+    correlate: lane 5_1_grt estimate against sign-off's extraction of 6_final, slow corner, func
+    correlate: WNS estimate -0.548 ns, sign-off 0.070 ns
+    correlate: worst 20 sign-off endpoints, 18 found: mean gap -0.159 ns, largest +0.144, smallest -0.667 (estimate minus sign-off)
+    correlate: chip 5_1_grt estimate against sign-off's extraction of 6_final, slow corner, func
+    correlate: WNS estimate -0.183 ns, sign-off 0.128 ns
+    correlate: worst 20 sign-off endpoints, 18 found: mean gap -0.101 ns, largest +0.154, smallest -0.396 (estimate minus sign-off)
+
+On the chip the smallest gap is ``u_core.u_icache.invalidate_count[1]``
+(-0.183 ns estimated, +0.207 ns at sign-off); whether the ECO stage
+changed that path or the estimate misreads it was not traced. On the lane
+the largest gaps are on the paths that the ECO stage's two rounds changed
+(``lane_closure.rst`` section 5.3). Run R10 passed on both
+levels (lane -0.004 ns, chip +0.012 ns).
