@@ -129,7 +129,6 @@ proc router_markers {report_name} {
   if {![file exists $report_name]} {
     error "eco.tcl: no router report $report_name"
   }
-  set block [ord::get_db_block]
   set count 0
   set nets {}
   set report [open $report_name]
@@ -141,7 +140,7 @@ proc router_markers {report_name} {
       continue
     }
     foreach source [regexp -all -inline {net:\S+} $line] {
-      set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+      set net [marker_net $source $report_name]
       if {[is_signal $net]} {
         dict set nets [$net getName] $net
       }

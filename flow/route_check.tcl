@@ -69,17 +69,8 @@ proc check_design {odb report_name} {
     if {[regexp {^\s*violation type:} $line]} {
       incr count
     } elseif {[regexp {^\s*srcs:} $line]} {
-      # The database keeps the backslashes of escaped names, as the report
-      # writes them; a name found neither so nor unescaped stops the stage.
       foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "route_check.tcl: no net $name of $report_name in the database"
-        }
+        set net [marker_net $source $report_name]
         if {[is_signal $net]} {
           dict set nets [$net getName] $net
         }

@@ -19,3 +19,20 @@ proc destroy_wires {nets} {
   }
   return $count
 }
+
+# The net that a router report names as net:NAME. The database keeps the
+# backslashes of escaped names, as the report writes them, so the name is
+# looked up as written first and unescaped second; a name found neither way
+# is an error, never a skipped net.
+proc marker_net {source report_name} {
+  set block [ord::get_db_block]
+  set name  [string range $source 4 end]
+  set net   [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name of $report_name in the database"
+  }
+  return $net
+}
