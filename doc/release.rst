@@ -225,3 +225,6 @@ release flow gives.
   from synthesis for a stage that it does not read. Neither level was built
   by one ``make signoff`` from one commit.
 * ``make route-check-cases`` ran outside the release build.
+* Main's ECO stage is ahead of the release by 7eb1e73 (the reading of
+  marker names). It was replayed on run R20's routed lane only (trial T19,
+  the same lines), not on the chip and not through sign-off.

@@ -427,3 +427,12 @@ its second round skewed read -0.26 to -0.55 ns on the estimate against
 +0.07 to +0.15 ns at sign-off. On paths that the stage left alone the
 estimate is optimistic by up to 0.14 ns (``state_read_data[60]``). Run
 R10's lane, which had no second round, read -0.004 ns.
+
+Trial T19 took run R20's routed lane into a clean checkout of 7eb1e73,
+whose ECO stage reads the nets on the route stage's markers with the route
+check's lookup (an escaped name as the report writes it, and an error for
+a name not found, where it had unescaped the names and dropped the nets
+it then missed). ``make lane-eco`` ran both rounds at eight threads, and
+every line the stage printed but its times equals run R20's, as does the
+second round's setup slack. Run R20's route stage left no marker, so the
+mend changes nothing there.
