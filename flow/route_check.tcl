@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # The ECO stage's detailed route reports the markers that it finds while it
-# routes the changed nets. On the chip of run R18 it left two of them on
-# TopMetal2 runs 1.26 um apart, where the technology LEF's spacing is 2 um,
-# and reported no marker. This stage checks the whole design with the
+# routes the changed nets. On the chip of run R18 it left two of those nets
+# on TopMetal2 runs 1.26 um apart, where the technology LEF's spacing is
+# 2 um, and reported no marker. This stage checks the whole design with the
 # router's own checker (drt::check_drc), takes out the wires of the signal
 # nets on each marker, routes them again on a fresh global route and checks
 # again. It stops with an error while markers are left after three rounds,
