@@ -416,7 +416,7 @@ lane's sign-off printed::
 
 and its ``--record`` left ``runs/signoff.csv`` unchanged: every lane figure
 equals run R18's. The whole lane, synthesis to sign-off, took 88 minutes
-(16:50 to 18:18), 35 of them in the detailed route.
+(16:50 to 18:18), 50 of them in the detailed route after its restart.
 
 ``make correlation`` on this lane fails: the global-route estimate of the
 worst 20 sign-off endpoints (18 found) lies 0.159 ns below sign-off on
