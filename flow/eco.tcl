@@ -153,10 +153,7 @@ proc router_markers {report_name} {
 # Each round takes out the wires of the nets on the markers left by the last
 # one. A marker on a net that was not touched can be cleared only this way.
 proc route_until_clean {report_name} {
-  set iterations 20
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set iterations [eco_route_iterations]
   for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
     lassign [router_markers $report_name] count nets
@@ -771,18 +768,11 @@ puts "eco.tcl: [dict size $changed_cells] cells added, moved or resized, $remove
 # with GRT-0232, so unless the level gives its own capacity script (the
 # chip's, with its SRAM covers, so that rerouted nets keep off the SRAM rows
 # as the first route did), only a tenth of each layer is held back. The
-# detailed router still finds the real tracks.
-if {[info exists ::env(ECO_ROUTE_TCL)]} {
-  source $::env(ECO_ROUTE_TCL)
-} else {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# A few added buffers in a full region left global routing with overflow on
-# the lane of run L8; the detailed router routes only the changed nets and
-# sees the real tracks.
-global_route -allow_congestion
+# detailed router still finds the real tracks. A few added buffers in a full
+# region left global routing with overflow on the lane of run L8, so it
+# runs with congestion allowed; the detailed router routes only the changed
+# nets and sees the real tracks (flow/route_nets.tcl, eco_global_route).
+eco_global_route
 
 set drc_report $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt
 if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {

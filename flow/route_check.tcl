@@ -126,18 +126,8 @@ proc nets_near {boxes margin} {
 # One global route of the whole design at the level's own capacities, as
 # the ECO stage routes, then the detailed route of the nets without wires
 proc reroute {report_name} {
-  if {[info exists ::env(ECO_ROUTE_TCL)]} {
-    source $::env(ECO_ROUTE_TCL)
-  } else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
-  }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -allow_congestion
-  set iterations 20
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    set iterations $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
+  eco_global_route
+  detailed_route -output_drc $report_name -droute_end_iter [eco_route_iterations] -verbose 1
 }
 
 # ============================================================================

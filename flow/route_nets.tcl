@@ -36,3 +36,24 @@ proc marker_net {source report_name} {
   }
   return $net
 }
+
+# The ECO stage's global route of the whole design, which the route check
+# repeats for its reroutes: the level's own capacity script where it gives
+# one (ECO_ROUTE_TCL), else a tenth of each layer held back
+proc eco_global_route {} {
+  if {[info exists ::env(ECO_ROUTE_TCL)]} {
+    source $::env(ECO_ROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion
+}
+
+# The detailed router's last iteration in the ECO stage and the route check
+proc eco_route_iterations {} {
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    return $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  return 20
+}
