@@ -413,7 +413,7 @@ records give; runs L8, C7 and C8 are the closure runs before them.
    * - F13
      - Bus inout pads at 10.39 pF against their 10 pF table.
      - None; the pending row covers the electrical check's capacitance items, which the sign-off command keys by mode and corner, not by pin. make pad-capacitance, run by make signoff, fails unless those items fail on exactly the 22 inout pad pins (mem_data[15:0], mem_check[5:0]).
-     - Runs C7, C8, R1, R8, R10, R18 and R20: capacitance fails on exactly those 22 pins; the only row in signoff/pending. make pad-capacitance passed on the sign-off folders of runs R18 and R20.
+     - Runs C7, C8, R1, R8, R10, R18 and R20: capacitance fails on exactly those 22 pins; the only sign-off row in signoff/pending. make pad-capacitance passed on the sign-off folders of runs R18 and R20.
    * - F14
      - 72,700 synthesized cells against the requirements' 32,000.
      - Specification, section 2: cells by unit and sub-unit, measured from the frozen RTL by make size-table, beside the plan's figures with the cause of each overrun.

@@ -64,7 +64,7 @@ run R20.
      - ``SIGNOFF FAIL gomera (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults``
 
 **The chip is not signed off.** Its one open check is electrical, on the
-capacitance of the 22 inout bus pads, the one row of ``signoff/pending``,
+capacitance of the 22 inout bus pads, the one sign-off row of ``signoff/pending``,
 which fails under the release bars. Every other check passes in func,
 shift and mbist at the slow, typical and fast corners: routing (no
 marker), DRC (4,000 s on the merged GDS), LVS and antennas among them.
@@ -72,8 +72,10 @@ marker), DRC (4,000 s on the merged GDS), LVS and antennas among them.
 3. Open row of the pending list
 ===============================
 
-The pending list holds one row, given below with its figures from run R20,
-the same as runs R10 and R18's.
+The pending list holds two rows, given below with their figures from run
+R20: the pad row, whose figures are those of runs R10 and R18, and the
+failing ``make correlation``, which is one of the project's own checks and
+not of the sign-off command.
 
 .. list-table:: signoff/pending at the release
    :header-rows: 1
@@ -88,6 +90,12 @@ the same as runs R10 and R18's.
      - The specification's 10 pF board load on every bus pin, plus the
        bidirectional 30 mA pad's own 0.39 pF, lies beyond the largest load
        in the pad's tables. No layout change removes it.
+   * - ``checks:correlation``
+     - mean gap over the worst 20 sign-off endpoints -0.159 ns (lane) and
+       -0.101 ns (chip) against at most 0.1 ns
+     - The estimate is read at global route, before the ECO stage; on the
+       lane the largest gaps lie on the paths that the stage's two rounds
+       sized and skewed; the chip's largest was not traced.
 
 4. Figures
 ==========
