@@ -234,5 +234,7 @@ release flow gives.
   by one ``make signoff`` from one commit.
 * ``make route-check-cases`` ran outside the release build.
 * Main's ECO stage is ahead of the release by 7eb1e73 (the reading of
-  marker names). It was replayed on run R20's routed lane only (trial T19,
-  the same lines), not on the chip and not through sign-off.
+  marker names) and 278d1fd (its global route shared with the route
+  check). At 278d1fd it was replayed on run R20's routed lane and chip
+  (trial T19, the same lines); the replays did not go through the route
+  check, the final stage or sign-off.

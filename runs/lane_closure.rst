@@ -435,4 +435,8 @@ a name not found, where it had unescaped the names and dropped the nets
 it then missed). ``make lane-eco`` ran both rounds at eight threads, and
 every line the stage printed but its times equals run R20's, as does the
 second round's setup slack. Run R20's route stage left no marker, so the
-mend changes nothing there.
+mend changes nothing there. The ECO stage of 278d1fd, whose global route
+and detailed-route iteration count the route check now shares, was run the
+same way on run R20's routed lane (both rounds) and, by its ORFS command,
+on run R20's routed chip (first round, as the chip's second does not run):
+every line that it printed but its times equals run R20's on both levels.
