@@ -86,7 +86,7 @@ signoff-gomera: gomera-final | signoff-lane
 # of which runs even when one before it fails
 signoff: signoff-lane signoff-gomera
 	$(MAKE) -k floorplan-check scan-shift xcheck utilization clock-tree tm2-spacing flat-timing density-check \
-	  lane-density-check reset-reach pad-capacitance
+	  lane-density-check reset-reach pad-capacitance antenna-strict lane-edge-drc
 
 clean:
 	rm -rf $(BUILD)/*

@@ -704,6 +704,27 @@ foreach scd $sck_hops index [lsearch -all $sck_hops *] {
 }
 puts "eco.tcl: [llength $sck_hops] delay cells on scan hops into the $sck_flops SCK flops"
 
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+
+# Each gate on a lane input port's net, and at the chip each macro input and
+# each gate behind a lane output, has a diode beside it (flow/diodes.tcl).
+# Repair may have put new gates on such nets, so the targets are found after
+# it. On the lane the diodes come here, on the routed database, so that its
+# placement and route stand; the chip places its own before global routing.
+# The second round changes no data path, so it adds none.
+source $::env(GOMERA_FLOW)/diodes.tcl
+set diode_level [expr {$::env(DESIGN_NAME) eq "gomera_lane" ? "lane" : "chip"}]
+set diode_targets {}
+set diode_count 0
+if {$::eco_round == 1} {
+  set diode_targets [::gomera_diode_targets $diode_level]
+  set diode_count [::gomera_place_diodes $diode_targets eco_diode 8 40]
+  global_connect
+}
+puts "eco.tcl: $diode_count diodes added for [llength $diode_targets] $diode_level antenna targets"
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -719,6 +740,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+lassign [::gomera_diode_reach $diode_targets] most mean count
+puts [format "eco.tcl: nearest diode of %d antenna targets %.1f um at most, %.1f um on average" $count $most $mean]
 
 # ============================================================================
 # Reroute

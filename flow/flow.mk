@@ -16,7 +16,8 @@ COMMON_DEPS := $(addprefix $(FLOW_DIR)/,common.mk scan_flops.v make_tracks.tcl f
                  repair_rounds.tcl post_grt.tcl lane/rc_fit.tcl gomera/rc_fit.tcl)
 CTS_DEPS    := $(FLOW_DIR)/post_cts.tcl
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl $(FLOW_DIR)/route_nets.tcl
+ECO_DEPS    := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/repair_rounds.tcl $(FLOW_DIR)/route_nets.tcl \
+               $(FLOW_DIR)/diodes.tcl
 ECO_CORNERS := slow fast typ
 ROUTE_CHECK_DEPS := $(FLOW_DIR)/route_check.tcl $(FLOW_DIR)/route_check_drc.tcl $(FLOW_DIR)/route_nets.tcl
 # The ECO stage's first round writes its slow-corner setup slack. The second
@@ -119,12 +120,15 @@ route-check-cases: $(ROUTE_CHECK_DEPS) $(GOMERA_ROOT)/tests/cases/route_check_ca
 # The lane is filled in its own GDS, so that its density can be checked
 # alone. Only Metal1 to Metal5 are filled, and the pins are kept clear,
 # because the chip routes to the pins and over the lane on the top metals and
-# fills those itself.
+# fills those itself. Each layer is filled only inside its obstruction in the
+# lane's abstract, since the chip may route wherever the abstract leaves free,
+# inside the lane's outline too.
 LANE_FILL_METALS = Metal1,Metal2,Metal3,Metal4,Metal5
 
-$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb $(GOMERA_ROOT)/scripts/fill/fill.py
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/gomera_lane.lef $(GOMERA_ROOT)/scripts/fill/fill.py
 	$(LANE_ORFS) do-gds
-	$(FILL) $@ -o $(LANE_RESULTS)/6_final_filled.gds --block --metals $(LANE_FILL_METALS)
+	$(FILL) $@ -o $(LANE_RESULTS)/6_final_filled.gds --block --metals $(LANE_FILL_METALS) \
+	  --abstract $(LANE_RESULTS)/gomera_lane.lef
 	mv $(LANE_RESULTS)/6_final_filled.gds $@
 
 # The chip reads the routed lane through its abstract. Each timing view is
@@ -214,7 +218,8 @@ $(GOMERA_RESULTS)/4_cts.odb: $(GOMERA_PLACED_ODB) $(CTS_DEPS) $(FLOW_DIR)/gomera
                              $(FLOW_DIR)/gomera/route_capacity.tcl
 	$(GOMERA_ORFS) do-cts
 
-$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl $(FLOW_DIR)/gomera/route_capacity.tcl
+$(GOMERA_RESULTS)/5_1_grt.odb: $(GOMERA_RESULTS)/4_cts.odb $(FLOW_DIR)/gomera/global_route.tcl $(FLOW_DIR)/gomera/route_capacity.tcl \
+                              $(FLOW_DIR)/diodes.tcl
 	$(GOMERA_ORFS) do-5_1_grt
 
 $(GOMERA_RESULTS)/5_route.odb: $(GOMERA_RESULTS)/5_1_grt.odb

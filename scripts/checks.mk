@@ -8,7 +8,7 @@ CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 .PHONY: correlation scan-shift xcheck utilization clock-tree tm2-spacing tm2-spacing-cases flat-timing density-check \
         lane-density-check fill-cases reset-reach reset-reach-cases reset-reach-lists xcheck-cases size-table pinout \
         pinout-case sram-pins sram-pins-cases scan-shift-timed scan-shift-timed-cases pad-capacitance \
-        pad-capacitance-cases
+        pad-capacitance-cases antenna-strict antenna-strict-cases lane-edge-drc
 
 # The layout checks read the latest databases present and name their stage.
 # They start no flow step, and fail where a database is missing.
@@ -156,6 +156,11 @@ lane-density-check:
 	$(DENSITY_CHECK) $(LAYOUT_LANE)/6_final.gds --work $(CHECKS_BUILD)/lane_density \
 	  --block Activ,Metal1,Metal2,Metal3,Metal4,Metal5
 
+# The kit's main and extra rules in windows round each lane of the chip's
+# GDS, where the lane's fill meets the chip's wires
+lane-edge-drc:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/fill/lane_edge_drc.py $(LAYOUT_GOMERA)/6_final.gds --work $(CHECKS_BUILD)/lane_edge_drc
+
 # The density check must fail on the die without fill and pass once filled
 fill-cases:
 	mkdir -p $(FILL_CASES)
@@ -165,6 +170,27 @@ fill-cases:
 	! $(DENSITY_CHECK) $(FILL_CASES)/unfilled.gds --work $(FILL_CASES)/unfilled
 	$(FILL) $(FILL_CASES)/unfilled.gds -o $(FILL_CASES)/filled.gds
 	$(DENSITY_CHECK) $(FILL_CASES)/filled.gds --work $(FILL_CASES)/filled
+
+# ============================================================================
+# Antennas, a driver or diode counted only from the metal that joins it
+# ============================================================================
+
+STRICT_ANTENNA = python3 $(CHECKS_ROOT)/scripts/antenna/strict_antenna.py
+ANTENNA_CASES  = $(CHECKS_BUILD)/antenna_cases
+
+# The chip's final GDS, the lanes and SRAMs with their own gates and wires
+antenna-strict:
+	$(STRICT_ANTENNA) $(LAYOUT_GOMERA)/6_final.gds --top gomera --work $(CHECKS_BUILD)/antenna_strict
+
+# The check must fail on a bare plate and on a plate whose driver joins it
+# only through Metal3, which the kit's deck passes, and pass with a diode
+antenna-strict-cases:
+	$(foreach case,bare driver_above diode,\
+	  $(PYTHON_EXE) $(CHECKS_ROOT)/tests/cases/antenna_case.py $(case) $(ANTENNA_CASES)/$(case).gds &&) true
+	! $(STRICT_ANTENNA) $(ANTENNA_CASES)/bare.gds --top antenna_case --work $(ANTENNA_CASES)/bare
+	! $(STRICT_ANTENNA) $(ANTENNA_CASES)/driver_above.gds --top antenna_case --work $(ANTENNA_CASES)/driver_above
+	$(STRICT_ANTENNA) $(ANTENNA_CASES)/driver_above.gds --top antenna_case --work $(ANTENNA_CASES)/driver_above_kit --kit
+	$(STRICT_ANTENNA) $(ANTENNA_CASES)/diode.gds --top antenna_case --work $(ANTENNA_CASES)/diode
 
 # ============================================================================
 # Pictures for the run records

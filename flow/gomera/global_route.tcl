@@ -1,59 +1,35 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl  Chip routing capacity and lane-edge diodes
+# global_route.tcl  Chip routing capacity and macro-edge diodes
 # ----------------------------------------------------------------------------
 
 source $::env(GOMERA_FLOW)/gomera/route_capacity.tcl
 
 # ============================================================================
-# Lane-edge diodes
+# Diodes at the macro edges
 # ============================================================================
 
-# The lane's abstract carries no antenna values, so check_antennas can't see
-# the gates behind its inputs or the driver behind its outputs. A diode is
-# therefore placed beside every lane input pin and beside every top gate that
-# a lane output drives, before global routing.
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set count  0
+# A diode beside every signal input of a lane or SRAM and beside every chip
+# gate that a lane output drives, before global routing (flow/diodes.tcl).
+# Lane pins keep the names of earlier runs' diodes.
+source $::env(GOMERA_FLOW)/diodes.tcl
 
-proc place_diode {block diode net x y} {
-  upvar count count
-  set inst [odb::dbInst_create $block $diode "lane_diode_$count"]
-  incr count
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "gomera_lane"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      place_diode $block $diode $net [$box xMin] [$box yMin]
-      continue
-    }
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach sink [$net getITerms] {
-      set cell [$sink getInst]
-      if {![$sink isInputSignal] || [[$cell getMaster] getType] eq "BLOCK" || [[$cell getMaster] isPad]} {
-        continue
-      }
-      set location [$cell getLocation]
-      place_diode $block $diode $net [lindex $location 0] [lindex $location 1]
-    }
+set lane_targets {}
+set sram_targets {}
+foreach iterm [::gomera_diode_targets chip] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne "gomera_lane"} {
+    lappend sram_targets $iterm
+  } else {
+    lappend lane_targets $iterm
   }
 }
+set lane_count [::gomera_place_diodes $lane_targets lane_diode 8 40]
+set sram_count [::gomera_place_diodes $sram_targets sram_diode 8 40]
 
 global_connect
 detailed_placement
 check_placement -verbose
 
-puts "global_route: $count diodes at the lane edges"
+lassign [::gomera_diode_reach [concat $lane_targets $sram_targets]] most mean count
+puts [format "global_route: %d diodes at the lane edges, %d at the SRAM inputs; %d pins, nearest diode %.1f um at most, %.1f um on average" \
+  $lane_count $sram_count $count $most $mean]

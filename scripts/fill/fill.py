@@ -73,6 +73,14 @@ TOP_TRANS    = 4.9    # TM1Fil.d, TM2Fil.d
 BLOCK_EDGE   = DEVICE_SPACE
 PIN_SPACE    = 2.0
 
+# The parent routes wherever a block's abstract leaves a layer free, and that
+# can lie inside the block's outline: the lane's abstract obstructs each layer
+# only over the bounding box of its own shapes, which leaves a strip of 3.15 um
+# along its north edge and 0.96 um along its sides. With the abstract given,
+# a layer is filled only inside its obstructions, held off their edges by the
+# metal fill space, and a layer that the abstract leaves unobstructed is not
+# filled at all.
+
 # Activ and GatPoly fill share one cell of 5.2 x 5.2 um. The GatPoly square
 # covers the Activ square and overhangs it by 0.28 um on every side (GFil.j
 # asks 0.18). Activ takes 53% of the cell and GatPoly 70%, because on the
@@ -198,6 +206,46 @@ def block_area(layout, top):
     return outline.merged().sized(-um(layout, BLOCK_EDGE + SLACK))
 
 
+# The obstructions of one macro of a LEF, as a region of each layer name
+def read_obstructions(layout, path, macro):
+    if not path.is_file():
+        raise FillError(f"{path} not found")
+    tokens = path.read_text().replace(";", " ; ").split()
+    start = next((i for i in range(len(tokens) - 1) if tokens[i] == "MACRO" and tokens[i + 1] == macro), None)
+    if start is None:
+        raise FillError(f"{path} has no MACRO {macro}")
+    end = next((i for i in range(start, len(tokens) - 1) if tokens[i] == "END" and tokens[i + 1] == macro), None)
+    if end is None:
+        raise FillError(f"{path}: MACRO {macro} has no END")
+    body = tokens[start:end]
+    if "ORIGIN" in body:
+        origin = body.index("ORIGIN")
+        if [float(value) for value in body[origin + 1:origin + 3]] != [0.0, 0.0]:
+            raise FillError(f"{path}: MACRO {macro} has an ORIGIN other than 0 0")
+    if body.count("OBS") != 1:
+        raise FillError(f"{path}: MACRO {macro} has {body.count('OBS')} OBS sections, where one is read")
+    index = body.index("OBS") + 1
+    regions = {}
+    layer = None
+    while True:
+        if index >= len(body):
+            raise FillError(f"{path}: the OBS of {macro} has no END")
+        word = body[index]
+        if word == "END":
+            break
+        if word == "LAYER" and body[index + 2] == ";":
+            layer = body[index + 1]
+            regions.setdefault(layer, db.Region())
+            index += 3
+        elif word == "RECT" and layer is not None and body[index + 5] == ";":
+            x1, y1, x2, y2 = (um(layout, float(value)) for value in body[index + 1:index + 5])
+            regions[layer].insert(db.Box(x1, y1, x2, y2))
+            index += 6
+        else:
+            raise FillError(f"{path}: OBS of {macro}: cannot read '{' '.join(body[index:index + 6])}'")
+    return {name: region.merged() for name, region in regions.items()}
+
+
 def pin_keepout(layout, top, number):
     pins = flat(layout, top, (number, PIN), recursive=False)
     return pins.merged().sized(um(layout, PIN_SPACE + SLACK))
@@ -312,7 +360,7 @@ def count_fill(layout, cell, layer):
     return 0 if index is None else cell.shapes(index).size()
 
 
-def fill(layout, top, prefix, block, metals):
+def fill(layout, top, prefix, block, metals, obstructions=None):
     if block:
         seals = []
         area = block_area(layout, top)
@@ -339,7 +387,11 @@ def fill(layout, top, prefix, block, metals):
         start = time.time()
         rules, passes = PASSES[name]
         blocked = pin_keepout(layout, top, number) if block else pads
-        region = (area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, blocked)).merged()
+        layer_area = area
+        if obstructions is not None:
+            covered = obstructions.get(name, db.Region())
+            layer_area = area & covered.sized(-um(layout, METAL_SPACE + SLACK))
+        region = (layer_area - metal_keepout(layout, top, number, rules, rules[2] / 2, trans, blocked)).merged()
         fill_metal(layout, holder, region, f"{prefix}_{name.lower()}", number, passes)
         report.append((name, time.time() - start))
 
@@ -365,6 +417,8 @@ def main():
     parser.add_argument("--top", help="top cell, where the GDS holds more than one")
     parser.add_argument("--block", action="store_true",
                         help="fill a block inside its outline, without a seal ring, and keep clear of its pins")
+    parser.add_argument("--abstract", type=Path,
+                        help="with --block: the block's LEF abstract; each metal is filled only inside its obstructions")
     parser.add_argument("--metals", default=",".join(METALS),
                         help="comma-separated metal layers to fill (default all)")
     options = parser.parse_args()
@@ -372,6 +426,8 @@ def main():
     unknown = [name for name in metals if name not in METALS]
     if unknown or not metals:
         parser.error(f"unknown metal layer {', '.join(unknown) or '(none)'}; choose from {', '.join(METALS)}")
+    if options.abstract and not options.block:
+        parser.error("--abstract is read only with --block")
 
     start = time.time()
     try:
@@ -379,7 +435,13 @@ def main():
         prefix = f"{top.name}_fill"
         if any(cell.name.startswith(prefix) for cell in layout.each_cell()):
             raise FillError(f"{options.gds} already holds cells named {prefix}*")
-        report, counts = fill(layout, top, prefix, options.block, metals)
+        obstructions = None
+        if options.abstract:
+            obstructions = read_obstructions(layout, options.abstract, top.name)
+            for name in metals:
+                if name not in obstructions:
+                    print(f"fill: {name:<18} not filled: the abstract leaves it unobstructed")
+        report, counts = fill(layout, top, prefix, options.block, metals, obstructions)
     except (FillError, RuntimeError) as error:
         print(f"fill: FAIL  {error}")
         return 1

@@ -184,11 +184,12 @@ def scale_spef(source, target, scale):
 
 
 # The final netlists leave out the antenna diodes, which are physical only,
-# while the SPEFs still name them: the router's ANTENNA_* and the chip's
-# lane_diode_* from its global route hook. Any other name that a SPEF holds and
-# the netlist lacks means the two do not belong together.
+# while the SPEFs still name them: the router's ANTENNA_*, the chip's
+# lane_diode_* and sram_diode_* from its global route hook, and eco_diode_*
+# from the ECO stage of either level. Any other name that a SPEF holds and the
+# netlist lacks means the two do not belong together.
 SPEF_MISS = re.compile(r"^Warning \d+: .*\.spef line \d+, (?:net|instance|pin) (\S+) not found")
-DIODE     = re.compile(r"^(ANTENNA_|lane_diode_)")
+DIODE     = re.compile(r"^(ANTENNA_|lane_diode_|sram_diode_|eco_diode_)")
 
 
 def read_log(name, log, returncode):
