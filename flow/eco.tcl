@@ -718,6 +718,7 @@ source $::env(GOMERA_FLOW)/diodes.tcl
 set diode_level [expr {$::env(DESIGN_NAME) eq "gomera_lane" ? "lane" : "chip"}]
 set diode_targets {}
 set diode_count 0
+set ::gomera_new_diodes {}
 if {$::eco_round == 1} {
   set diode_targets [::gomera_diode_targets $diode_level]
   set diode_count [::gomera_place_diodes $diode_targets eco_diode 8 40]
@@ -725,7 +726,8 @@ if {$::eco_round == 1} {
 }
 puts "eco.tcl: $diode_count diodes added for [llength $diode_targets] $diode_level antenna targets"
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization. The cells that the new
+# diodes pushed aside already stand legal (flow/diodes.tcl).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -740,8 +742,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-lassign [::gomera_diode_reach $diode_targets] most mean count
-puts [format "eco.tcl: nearest diode of %d antenna targets %.1f um at most, %.1f um on average" $count $most $mean]
+# On the lane a third of the diodes are placed by legalization, up to 190 um
+# off on the routed lane of run R21 (flow/diodes.tcl); the bound catches a
+# diode thrown across the block.
+::gomera_diode_check $diode_targets 250 60 eco.tcl
 
 # ============================================================================
 # Reroute

@@ -30,6 +30,5 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-lassign [::gomera_diode_reach [concat $lane_targets $sram_targets]] most mean count
-puts [format "global_route: %d diodes at the lane edges, %d at the SRAM inputs; %d pins, nearest diode %.1f um at most, %.1f um on average" \
-  $lane_count $sram_count $count $most $mean]
+puts "global_route: $lane_count diodes at the lane edges, $sram_count at the SRAM inputs"
+::gomera_diode_check [concat $lane_targets $sram_targets] 30 60 global_route
