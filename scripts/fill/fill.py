@@ -75,11 +75,11 @@ PIN_SPACE    = 2.0
 
 # The parent routes wherever a block's abstract leaves a layer free, and that
 # can lie inside the block's outline: the lane's abstract obstructs each layer
-# only over the bounding box of its own shapes, which leaves a strip of 3.15 um
-# along its north edge and 0.96 um along its sides. With the abstract given,
-# a layer is filled only inside its obstructions, held off their edges by the
-# metal fill space, and a layer that the abstract leaves unobstructed is not
-# filled at all.
+# only over the bounding box of its own shapes, which on the routed lane
+# leaves a strip of 2.8 um along its north edge and 0.34 um along its sides.
+# With the abstract given, a layer is filled only inside its obstructions,
+# held off their edges by the metal fill space, and a layer that the abstract
+# leaves unobstructed is not filled at all.
 
 # Activ and GatPoly fill share one cell of 5.2 x 5.2 um. The GatPoly square
 # covers the Activ square and overhangs it by 0.28 um on every side (GFil.j

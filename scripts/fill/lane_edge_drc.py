@@ -7,10 +7,10 @@
 # chip's wires and the lane's fill meet is checked only in the chip's GDS.
 # Sign-off runs the kit's main rules on the chip, and its extra rules
 # (sg13g2_maximal.drc, with the metal fill spacings MxFil.c) only below
-# 10,000 cells. This check cuts a window out of the chip's final GDS around
-# each lane, its outline grown by the margin, and runs the kit's run_drc.py
-# on the windows with the main and the extra rules (no density, which a
-# window cannot judge). Markers within the cut distance of a window's edge
+# 10,000 cells. This check cuts a band out of the chip's final GDS along each
+# edge of each lane, 20 um either side of the edge, and runs the kit's
+# run_drc.py on the bands with the main and the extra rules (no density,
+# which a band cannot judge). Markers within the cut distance of a window's edge
 # are taken as cuts through shapes and listed apart; every other marker
 # fails the check. So does a run that does not end, a deck that raised, and
 # a report without the main and the extra rules' categories.
@@ -31,7 +31,7 @@ from drc_report import ReportError, read_report  # noqa: E402
 GDS  = ROOT / "build" / "flow" / "gomera" / "results" / "ihp-sg13g2" / "gomera" / "base" / "6_final.gds"
 WORK = ROOT / "build" / "checks" / "lane_edge_drc"
 
-MARGIN = 20.0   # um beyond each lane's outline
+MARGIN = 20.0   # um either side of each lane edge
 CUT    = 5.0    # um from a window's edge, where a marker may be a cut
 
 # One category of each deck that must be in the report
@@ -42,11 +42,17 @@ class CheckError(Exception):
     pass
 
 
+# A band round each edge of each placed block, margin um either side of it
 def windows(layout, top, cell_name, margin):
     boxes = []
+    grow = round(margin / layout.dbu)
     for instance in top.each_inst():
         if instance.cell.name == cell_name:
-            boxes.append(instance.bbox().enlarged(round(margin / layout.dbu)))
+            box = instance.bbox()
+            boxes += [db.Box(box.left - grow, box.bottom - grow, box.right + grow, box.bottom + grow),
+                      db.Box(box.left - grow, box.top - grow, box.right + grow, box.top + grow),
+                      db.Box(box.left - grow, box.bottom - grow, box.left + grow, box.top + grow),
+                      db.Box(box.right - grow, box.bottom - grow, box.right + grow, box.top + grow)]
     if not boxes:
         raise CheckError(f"{top.name} places no {cell_name}")
     return boxes
@@ -114,7 +120,7 @@ def read_markers(report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Kit DRC, main and extra rules, in windows round each lane.")
+    parser = argparse.ArgumentParser(description="Kit DRC, main and extra rules, in bands along each lane edge.")
     parser.add_argument("gds", nargs="?", type=Path, default=GDS)
     parser.add_argument("--top", default="gomera")
     parser.add_argument("--cell", default="gomera_lane", help="the block round which windows are cut")
@@ -143,7 +149,7 @@ def main():
             counted.append((rule, box))
         else:
             cuts += 1
-    print(f"lane-edge-drc: {len(boxes)} windows of {options.cell} + {options.margin:g} um, {rules} rules, "
+    print(f"lane-edge-drc: {len(boxes)} bands of {options.margin:g} um round the edges of {options.cell}, {rules} rules, "
           f"{time.time() - start:.0f} s; {cuts} markers within {CUT:g} um of a window edge not counted")
     for rule, box in counted:
         print(f"lane-edge-drc: {rule:<12} at ({box.center().x:.3f}, {box.center().y:.3f}) um")
