@@ -90,9 +90,10 @@ proc ::gomera_diode_anchor {iterm} {
 # Places a diode at each target that has none of its net within reach
 # (Manhattan, centre to centre): gate_radius um from a gate, pin_radius um
 # from a macro pin, whose diode lands beyond the macro's halo. Returns how
-# many it placed; ::gomera_new_diodes lists them. The new cells sit on their
-# targets and need legalization.
-proc ::gomera_place_diodes {targets prefix gate_radius pin_radius} {
+# many it placed; ::gomera_new_diodes lists them. With room 1, a diode
+# beside a gate first makes room for itself (Room beside a gate, below);
+# else, and where that finds none, it sits on its target for legalization.
+proc ::gomera_place_diodes {targets prefix gate_radius pin_radius {room 1}} {
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::gomera_diode_master]
@@ -133,7 +134,7 @@ proc ::gomera_place_diodes {targets prefix gate_radius pin_radius} {
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$index]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK" && ![::gomera_make_room $inst $x $y]} {
+    if {$room && [[[$iterm getInst] getMaster] getType] ne "BLOCK" && ![::gomera_make_room $inst $x $y]} {
       lappend roomless $inst
     } else {
       $inst setPlacementStatus PLACED
@@ -214,9 +215,11 @@ proc ::gomera_diode_check {targets gate_limit pin_limit label} {
 # gate. Fixed, locked and firm cells, macros and cells that drive a clock net
 # hold their places. The pushed cells keep their order and move by whole
 # sites. Where no stretch has the room, the diode stays on the gate for
-# legalization to place in the nearest free gap. On the lane's crowded input
-# buffers by its pins, a third of the diodes go that way, since the diodes
-# before them took the room; the distance check that follows prints how far.
+# legalization to place in the nearest free gap; the distance check that
+# follows prints how far. On the routed lane of run R22 this pushed 480 cells
+# and rerouted 1,263 nets in the crowded region by its pins, and the ECO
+# stage's setup went from -0.023 to -0.616 ns, so the ECO stage places its
+# diodes by legalization alone; the chip uses the room before global routing.
 set ::gomera_room_rows  4
 set ::gomera_room_reach 25.0
 

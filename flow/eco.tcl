@@ -721,13 +721,12 @@ set diode_count 0
 set ::gomera_new_diodes {}
 if {$::eco_round == 1} {
   set diode_targets [::gomera_diode_targets $diode_level]
-  set diode_count [::gomera_place_diodes $diode_targets eco_diode 8 40]
+  set diode_count [::gomera_place_diodes $diode_targets eco_diode 8 40 0]
   global_connect
 }
 puts "eco.tcl: $diode_count diodes added for [llength $diode_targets] $diode_level antenna targets"
 
-# Only new and resized cells move in legalization. The cells that the new
-# diodes pushed aside already stand legal (flow/diodes.tcl).
+# Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -742,9 +741,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-# On the lane a third of the diodes are placed by legalization, up to 190 um
-# off on the routed lane of run R21 (flow/diodes.tcl); the bound catches a
-# diode thrown across the block.
+# Legalization places the lane's diodes in the nearest free gaps, 74 um from
+# their gates on average and 213 um at most on the routed lane of run R21
+# (flow/diodes.tcl); the bound catches a diode thrown across the block.
 ::gomera_diode_check $diode_targets 250 60 eco.tcl
 
 # ============================================================================
