@@ -4,19 +4,17 @@
 
 # The lane's abstract carries no antenna values, so the chip's check_antennas
 # sees neither the gates behind a lane input nor the driver behind a lane
-# output, and the lane's own check sees none of the chip's wire on its inputs.
-# The SRAMs' own wire takes up to 41% of the limit, which the chip's repair
-# leaves unmet on some nets. A driver or diode protects a gate only from the
-# metal layer that joins them. So an sg13g2_antennanp is placed beside each
-# such gate or pin, where a short wire on the lowest layers joins it:
-#
-#   lane   each gate input on a net of an input port, the clock too
-#   chip   each signal input of a lane or SRAM, and each input of a chip
-#          gate that a lane output drives
+# output. The SRAMs' own wire takes up to 41% of the limit, which the chip's
+# repair leaves unmet on some nets. A driver or diode protects a gate only
+# from the metal layer that joins them. So the chip places an sg13g2_antennanp
+# beside each signal input of a lane or SRAM and beside each chip gate that a
+# lane output drives, where a short wire on the lowest layers joins it.
 #
 # The procedures are idempotent: a pin that already has a diode of its net
-# within the radius gets no other, so that the ECO stage can run them after
-# its repair, which may have put new gates on such nets.
+# within the radius gets no other. Repair after global routing splits nets
+# with buffers, and a diode can end up on the driver's side: in run R21 the
+# diode of u_core.u_lane2/rst_n did, and the GDS read 308 on Metal4 against
+# 200. So the ECO stage runs them again after its own repair.
 
 set ::gomera_diode_master sg13g2_antennanp
 
@@ -25,27 +23,10 @@ proc ::gomera_is_diode {inst} {
   string match -nocase *antenna* [[$inst getMaster] getName]
 }
 
-# The pins that need a diode beside them, as ITerms. level: lane or chip.
-proc ::gomera_diode_targets {level} {
+# The pins that need a diode beside them, as ITerms
+proc ::gomera_diode_targets {} {
   set block   [ord::get_db_block]
   set targets {}
-  if {$level eq "lane"} {
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![::gomera_is_diode [$iterm getInst]]} {
-          lappend targets $iterm
-        }
-      }
-    }
-    return $targets
-  }
-  if {$level ne "chip"} {
-    error "diodes.tcl: level $level, where lane or chip is known"
-  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "BLOCK"} {
@@ -90,9 +71,9 @@ proc ::gomera_diode_anchor {iterm} {
 # Places a diode at each target that has none of its net within reach
 # (Manhattan, centre to centre): gate_radius um from a gate, pin_radius um
 # from a macro pin, whose diode lands beyond the macro's halo. Returns how
-# many it placed; ::gomera_new_diodes lists them. With room 1, a diode
-# beside a gate first makes room for itself (Room beside a gate, below);
-# else, and where that finds none, it sits on its target for legalization.
+# many it placed; ::gomera_new_diodes lists them. With room 1, a diode first
+# makes room for itself (Room beside a target, below); else, and where that
+# finds none, it sits on its target for legalization.
 proc ::gomera_place_diodes {targets prefix gate_radius pin_radius {room 1}} {
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -104,6 +85,9 @@ proc ::gomera_place_diodes {targets prefix gate_radius pin_radius {room 1}} {
   set count 0
   set ::gomera_new_diodes {}
   set roomless {}
+  if {$room} {
+    ::gomera_index_rows
+  }
   foreach iterm $targets {
     set net [$iterm getNet]
     lassign [::gomera_diode_anchor $iterm] x y
@@ -134,7 +118,7 @@ proc ::gomera_place_diodes {targets prefix gate_radius pin_radius {room 1}} {
     }
     set inst [odb::dbInst_create $block $master ${prefix}_$index]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    if {$room && [[[$iterm getInst] getMaster] getType] ne "BLOCK" && ![::gomera_make_room $inst $x $y]} {
+    if {$room && ![::gomera_make_room $inst $x $y]} {
       lappend roomless $inst
     } else {
       $inst setPlacementStatus PLACED
@@ -147,7 +131,7 @@ proc ::gomera_place_diodes {targets prefix gate_radius pin_radius {room 1}} {
     $inst setPlacementStatus PLACED
   }
   if {[llength $roomless] > 0} {
-    puts "diodes.tcl: [llength $roomless] of $count diodes found no room beside their gates and are left to legalization"
+    puts "diodes.tcl: [llength $roomless] of $count diodes found no room beside their targets and are left to legalization"
   }
   return $count
 }
@@ -201,41 +185,45 @@ proc ::gomera_diode_check {targets gate_limit pin_limit label} {
 }
 
 # ============================================================================
-# Room beside a gate
+# Room beside a target
 # ============================================================================
 
 # Legalization alone places each new cell in the nearest free gap with every
 # other cell held, and in a full region such a gap lies far off: on the
-# routed lane a gap of three sites lay 42 um from the median input buffer
-# (212 um at most). So a diode beside a gate gets its room here: in the
-# gate's row or one of the four rows above or below, within 25 um either
-# side (a cell across the window's edge counts as inside it), the movable
-# cells of a stretch between held ones are pushed apart
+# routed lane a gap of three sites lay 42 um from the median input buffer.
+# So a diode gets its room here: in the row of its target or one of the six
+# rows above or below (a macro pin's rows lie beyond the macro's 10 um halo),
+# within 25 um either side (a cell across the window's edge counts as inside
+# it), the movable cells of a stretch between held ones are pushed apart
 # just enough to open a gap of the diode's width, where it lies nearest the
-# gate. Fixed, locked and firm cells, macros and cells that drive a clock net
-# hold their places. The pushed cells keep their order and move by whole
-# sites. Where no stretch has the room, the diode stays on the gate for
+# target. Fixed, locked and firm cells, macros and cells that drive a clock
+# net hold their places. The pushed cells keep their order and move by whole
+# sites. Where no stretch has the room, the diode stays on its target for
 # legalization to place in the nearest free gap; the distance check that
-# follows prints how far. On the routed lane of run R22 this pushed 480 cells
-# and rerouted 1,263 nets in the crowded region by its pins, and the ECO
-# stage's setup went from -0.023 to -0.616 ns, so the ECO stage places its
-# diodes by legalization alone; the chip uses the room before global routing.
-set ::gomera_room_rows  4
+# follows prints how far. The chip uses the room before global routing,
+# while every cell is still free. On the routed lane it pushed 480 cells and
+# rerouted 1,263 nets in the crowded region by its pins, and the ECO stage's
+# setup fell from -0.023 to -0.616 ns, so the ECO stage places its diodes by
+# legalization alone.
+set ::gomera_room_rows  6
 set ::gomera_room_reach 25.0
 
-proc ::gomera_row_cells {block row_box} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+# Placed cells by the yMin of their row, built once per placement run
+proc ::gomera_index_rows {} {
+  set ::gomera_row_index {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] eq "BLOCK"} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
-        && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
-      lappend cells $inst
-    }
+    dict lappend ::gomera_row_index [[$inst getBBox] yMin] $inst
   }
-  return $cells
+}
+
+proc ::gomera_row_cells {block row_box} {
+  if {[dict exists $::gomera_row_index [$row_box yMin]]} {
+    return [dict get $::gomera_row_index [$row_box yMin]]
+  }
+  return {}
 }
 
 proc ::gomera_is_held {inst} {
@@ -374,5 +362,6 @@ proc ::gomera_make_room {diode x y} {
   }
   $diode setOrient [$row getOrient]
   $diode setLocation $g [$row_box yMin]
+  dict lappend ::gomera_row_index [$row_box yMin] $diode
   return 1
 }

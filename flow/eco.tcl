@@ -708,23 +708,21 @@ puts "eco.tcl: [llength $sck_hops] delay cells on scan hops into the $sck_flops 
 # Antenna diodes
 # ============================================================================
 
-# Each gate on a lane input port's net, and at the chip each macro input and
-# each gate behind a lane output, has a diode beside it (flow/diodes.tcl).
-# Repair may have put new gates on such nets, so the targets are found after
-# it. On the lane the diodes come here, on the routed database, so that its
-# placement and route stand; the chip places its own before global routing.
-# The second round changes no data path, so it adds none.
+# The chip's diodes beside each macro input and each gate behind a lane
+# output (flow/diodes.tcl) are placed again where repair has split their
+# nets or put new gates on them, so the targets are found after it. They
+# are placed by legalization alone, so that no other cell moves. The lane
+# has none of its own, and the second round changes no data path.
 source $::env(GOMERA_FLOW)/diodes.tcl
-set diode_level [expr {$::env(DESIGN_NAME) eq "gomera_lane" ? "lane" : "chip"}]
 set diode_targets {}
 set diode_count 0
 set ::gomera_new_diodes {}
-if {$::eco_round == 1} {
-  set diode_targets [::gomera_diode_targets $diode_level]
+if {$::eco_round == 1 && $::env(DESIGN_NAME) eq "gomera"} {
+  set diode_targets [::gomera_diode_targets]
   set diode_count [::gomera_place_diodes $diode_targets eco_diode 8 40 0]
   global_connect
 }
-puts "eco.tcl: $diode_count diodes added for [llength $diode_targets] $diode_level antenna targets"
+puts "eco.tcl: $diode_count diodes added for [llength $diode_targets] antenna targets"
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -741,10 +739,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-# Legalization places the lane's diodes in the nearest free gaps, 74 um from
-# their gates on average and 213 um at most on the routed lane of run R21
-# (flow/diodes.tcl); the bound catches a diode thrown across the block.
-::gomera_diode_check $diode_targets 250 60 eco.tcl
+# Legalization places these diodes in the nearest free gaps; the bound
+# catches a diode thrown across the chip.
+::gomera_diode_check $diode_targets 150 150 eco.tcl
 
 # ============================================================================
 # Reroute

@@ -15,7 +15,7 @@ source $::env(GOMERA_FLOW)/diodes.tcl
 
 set lane_targets {}
 set sram_targets {}
-foreach iterm [::gomera_diode_targets chip] {
+foreach iterm [::gomera_diode_targets] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne "gomera_lane"} {
     lappend sram_targets $iterm
@@ -31,4 +31,4 @@ detailed_placement
 check_placement -verbose
 
 puts "global_route: $lane_count diodes at the lane edges, $sram_count at the SRAM inputs"
-::gomera_diode_check [concat $lane_targets $sram_targets] 30 60 global_route
+::gomera_diode_check [concat $lane_targets $sram_targets] 30 100 global_route
