@@ -6,6 +6,7 @@ import re
 import xml.etree.ElementTree as ElementTree
 
 SHAPE = re.compile(r"^(polygon|box|edge-pair|edge): \((.*)\)$")
+POINT = re.compile(r"(-?[\d.]+),(-?[\d.]+)")
 
 
 class ReportError(Exception):
@@ -17,7 +18,10 @@ def shape_box(text):
     match = SHAPE.match(text.strip())
     if not match:
         raise ReportError(f"cannot read the marker shape '{text.strip()[:80]}'")
-    points = [tuple(float(value) for value in point.split(",")) for point in re.split(r"[;/]", match.group(2))]
+    # an edge pair is written (x,y;x,y)|(x,y;x,y) or with / between its edges
+    points = [(float(x), float(y)) for x, y in POINT.findall(match.group(2))]
+    if not points:
+        raise ReportError(f"cannot read the marker shape '{text.strip()[:80]}'")
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     return min(xs), min(ys), max(xs), max(ys)
