@@ -809,12 +809,13 @@ if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
 # ============================================================================
 
 # Rerouted nets can break the antenna rule again, so diodes are added and
-# the design routed once more until check_antennas is clean.
+# the design routed once more until check_antennas is clean. The diodes' nets
+# are routed globally with the level's capacity script (flow/route_nets.tcl).
 for {set round 1} {[check_antennas] > 0} {incr round} {
   if {$round > 3} {
     error "eco.tcl: antenna violations left after three repairs"
   }
-  repair_antennas
+  repair_antennas_rerouted
   route_until_clean $drc_report
 }
 

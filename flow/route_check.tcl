@@ -171,14 +171,15 @@ for {set round 1} {1} {incr round} {
 
 # Rerouted wires can break the antenna rule again. Diodes need free sites,
 # so the filler cells come out for the repair and go back after it. The
-# repair routes its diodes' nets itself, as in the flow's own detailed route.
+# diodes' nets are routed globally with the level's capacity script, as the
+# ECO stage routes them (flow/route_nets.tcl).
 if {$rerouted > 0} {
   for {set antenna_round 1} {[check_antennas] > 0} {incr antenna_round} {
     if {$antenna_round > 3} {
       error "route_check.tcl: antenna violations left after three repairs"
     }
     remove_fillers
-    repair_antennas
+    repair_antennas_rerouted
     detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_check_antenna_$antenna_round.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     write_db $work

@@ -50,6 +50,38 @@ proc eco_global_route {} {
   global_route -allow_congestion
 }
 
+# Antenna repair on a routed design. repair_antennas routes the nets of its
+# diodes on an incremental global route of its own, and on the chip the
+# guides it left sent nets across an SRAM row into the SRAM's Metal4 supply
+# pins, shorts that a detailed reroute of every signal net on those guides
+# kept. So the nets given a diode lose their wires, and the whole design is
+# routed globally again as the ECO stage routes it, with the level's capacity
+# script and SRAM covers. Returns the number of nets given a diode.
+proc repair_antennas_rerouted {} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[is_signal $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed [destroy_wires $nets]
+  puts "repair_antennas_rerouted: diodes on [dict size $nets] nets, $destroyed wires taken out"
+  eco_global_route
+  return [dict size $nets]
+}
+
 # The detailed router's last iteration in the ECO stage and the route check
 proc eco_route_iterations {} {
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
