@@ -124,57 +124,70 @@ proc report_eco {label} {
   puts "eco.tcl: $label violations $counts"
 }
 
-# Signal nets named on the markers of a router report
+# Signal nets named on the markers of a router report, and the markers'
+# boxes in database units
 proc router_markers {report_name} {
   if {![file exists $report_name]} {
     error "eco.tcl: no router report $report_name"
   }
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  set nets {}
+  set nets  {}
+  set boxes {}
   set report [open $report_name]
   while {[gets $report line] >= 0} {
     if {[regexp {^violation type:} $line]} {
       incr count
-    }
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach source [regexp -all -inline {net:\S+} $line] {
-      set net [marker_net $source $report_name]
-      if {[is_signal $net]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $report
-  return [list $count $nets]
-}
-
-# Each round takes out the wires of the nets on the markers left by the last
-# one. A marker on a net that was not touched can be cleared only this way.
-proc route_until_clean {report_name} {
-  set iterations [eco_route_iterations]
-  for {set round 1} {$round <= 3} {incr round} {
-    detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
-    lassign [router_markers $report_name] count nets
-    puts "eco.tcl: detailed route round $round, $count markers on [dict size $nets] signal nets ([elapsed])"
-    if {$count == 0} {
-      return
-    }
-    # Rerouting only the marked nets went from 19 to 27 and 47 markers on
-    # the chip of run C8, so the second round routes every signal net again
-    # on the guides of this stage's global route.
-    if {$round == 1} {
-      set nets {}
-      foreach net [[ord::get_db_block] getNets] {
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [marker_net $source $report_name]
         if {[is_signal $net]} {
           dict set nets [$net getName] $net
         }
       }
+    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
     }
-    destroy_wires $nets
   }
-  error "eco.tcl: $count router markers left after three rounds, see $report_name"
+  close $report
+  if {[llength $boxes] != $count} {
+    error "eco.tcl: $count markers but [llength $boxes] boxes in $report_name"
+  }
+  return [list $count $nets $boxes]
+}
+
+# Routes the nets without wires, then reroutes what the router leaves on its
+# markers. Rerouting only the marked nets on their guides went from 19 to 27
+# and 47 markers on the chip of run C8, and routing every signal net again on
+# the same guides kept run R22's 9 markers where they were, over an SRAM row
+# that only TopMetal1 crosses upright. So each later round takes out the
+# wires of the marked nets and of every signal net within 10 um, then 30 um,
+# of a marker, and routes them on a fresh global route, as the route check
+# does. Should markers be left, the database is written as the stage's
+# _failed.odb before the stage stops, so that they can be looked at.
+proc route_until_clean {report_name} {
+  set iterations [eco_route_iterations]
+  set margins {10 30}
+  for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
+    lassign [router_markers $report_name] count nets boxes
+    puts "eco.tcl: detailed route round $round, $count markers on [dict size $nets] signal nets ([elapsed])"
+    foreach box $boxes {
+      puts "eco.tcl:   marker at [lmap value $box { format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }] um"
+    }
+    if {$count == 0} {
+      return
+    }
+    if {$round > [llength $margins]} {
+      break
+    }
+    set margin [lindex $margins [expr {$round - 1}]]
+    set nets [dict merge $nets [nets_near $boxes $margin]]
+    puts "eco.tcl: [destroy_wires $nets] wires taken out on the markers and within $margin um of them"
+    eco_global_route
+  }
+  orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_failed.odb
+  error "eco.tcl: $count router markers left after $round rounds, see $report_name"
 }
 
 # ============================================================================
@@ -803,6 +816,9 @@ if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
 } else {
   close [open $drc_report w]
 }
+# The routed database before antenna repair, from which the repair can be
+# tried again on its own
+orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_routed.odb
 
 # ============================================================================
 # Antennas
@@ -811,7 +827,7 @@ if {[dict size $changed_nets] > 0 || [dict size $marked] > 0} {
 # Rerouted nets can break the antenna rule again, so diodes are added and
 # the design routed once more until check_antennas is clean. The diodes' nets
 # are routed globally with the level's capacity script (flow/route_nets.tcl).
-for {set round 1} {[check_antennas] > 0} {incr round} {
+for {set round 1} {[check_antennas -report_file $::env(REPORTS_DIR)/${::eco_stem}_antennas_$round.log] > 0} {incr round} {
   if {$round > 3} {
     error "eco.tcl: antenna violations left after three repairs"
   }

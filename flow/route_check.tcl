@@ -86,43 +86,6 @@ proc check_design {odb report_name} {
   return [list $count $nets $boxes]
 }
 
-# Signal nets with a wire shape within margin (um) of any of the boxes
-proc nets_near {boxes margin} {
-  set block [ord::get_db_block]
-  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set areas [lmap marker $boxes {
-    lassign $marker x0 y0 x1 y1
-    list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
-  }]
-  set paths  [odb::new_dbWirePathItr]
-  set path   [odb::new_dbWirePath]
-  set pshape [odb::new_dbWirePathShape]
-  set nets {}
-  foreach net [$block getNets] {
-    if {![is_signal $net] || [set wire [$net getWire]] eq "NULL"} {
-      continue
-    }
-    $paths begin $wire
-    set near 0
-    while {!$near && [$paths getNextPath $path]} {
-      while {!$near && [$paths getNextShape $pshape]} {
-        set shape [$pshape cget -shape]
-        foreach area $areas {
-          lassign $area x0 y0 x1 y1
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-            set near 1
-            break
-          }
-        }
-      }
-    }
-    if {$near} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-
 # One global route of the whole design at the level's own capacities, as
 # the ECO stage routes, then the detailed route of the nets without wires
 proc reroute {report_name} {

@@ -37,6 +37,43 @@ proc marker_net {source report_name} {
   return $net
 }
 
+# Signal nets with a wire shape within margin (um) of any of the boxes
+proc nets_near {boxes margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set areas [lmap marker $boxes {
+    lassign $marker x0 y0 x1 y1
+    list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+  }]
+  set paths  [odb::new_dbWirePathItr]
+  set path   [odb::new_dbWirePath]
+  set pshape [odb::new_dbWirePathShape]
+  set nets {}
+  foreach net [$block getNets] {
+    if {![is_signal $net] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    set near 0
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        foreach area $areas {
+          lassign $area x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 # The ECO stage's global route of the whole design, which the route check
 # repeats for its reroutes: the level's own capacity script where it gives
 # one (ECO_ROUTE_TCL), else a tenth of each layer held back
