@@ -825,15 +825,13 @@ orfs_write_db $::env(RESULTS_DIR)/${::eco_stem}_routed.odb
 # ============================================================================
 
 # Rerouted nets can break the antenna rule again, so diodes are added and
-# the design routed once more until check_antennas is clean. The nets given
-# diodes are routed again together with every net that the stage has routed
-# so far, on a fresh global route (flow/route_nets.tcl).
-set rerouted_nets $changed_nets
+# the design routed once more until check_antennas is clean. The diodes' nets
+# are routed globally with the level's capacity script (flow/route_nets.tcl).
 for {set round 1} {[check_antennas -report_file $::env(REPORTS_DIR)/${::eco_stem}_antennas_$round.log] > 0} {incr round} {
   if {$round > 3} {
     error "eco.tcl: antenna violations left after three repairs"
   }
-  set rerouted_nets [dict merge $rerouted_nets [repair_antennas_rerouted $rerouted_nets]]
+  repair_antennas_rerouted
   route_until_clean $drc_report
 }
 

@@ -87,19 +87,14 @@ proc eco_global_route {} {
   global_route -allow_congestion
 }
 
-# Antenna repair on a routed design. repair_antennas takes out the wires of
-# the nets that it gives a diode and routes them again on an incremental
-# global route of its own. On the chip, the detailed route of those nets
-# alone (run R22), and again on a fresh global route with the SRAM covers and
-# with the nets within 10 and 30 um of the markers (run R23), left the same
-# shorts where the D-cache tag SRAM lies across the LSU channel, which only
-# TopMetal1 crosses upright there; the ECO stage's first route, which had
-# routed those nets together with every other net that the stage changed,
-# was clean. So the nets given a diode lose their wires together with the
-# caller's nets (a dict of name to net, those that the caller routed last),
-# and the whole design is routed globally again as the ECO stage routes it.
-# Returns the nets given a diode, as a dict of name to net.
-proc repair_antennas_rerouted {{also {}}} {
+# Antenna repair on a routed design. repair_antennas routes the nets of its
+# diodes on an incremental global route of its own, and on the chip the
+# guides it left sent nets across an SRAM row into the SRAM's Metal4 supply
+# pins, shorts that a detailed reroute of every signal net on those guides
+# kept. So the nets given a diode lose their wires, and the whole design is
+# routed globally again as the ECO stage routes it, with the level's capacity
+# script and SRAM covers. Returns the number of nets given a diode.
+proc repair_antennas_rerouted {} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -118,11 +113,10 @@ proc repair_antennas_rerouted {{also {}}} {
       }
     }
   }
-  set destroyed [destroy_wires [dict merge $also $nets]]
-  puts "repair_antennas_rerouted: diodes on [dict size $nets] nets, $destroyed wires taken out\
-    with those of [dict size $also] other nets"
+  set destroyed [destroy_wires $nets]
+  puts "repair_antennas_rerouted: diodes on [dict size $nets] nets, $destroyed wires taken out"
   eco_global_route
-  return $nets
+  return [dict size $nets]
 }
 
 # The detailed router's last iteration in the ECO stage and the route check
