@@ -163,7 +163,8 @@ proc router_markers {report_name} {
 # that only TopMetal1 crosses upright. So each later round takes out the
 # wires of the marked nets and of every signal net within 10 um, then 30 um,
 # of a marker, and routes them on a fresh global route, as the route check
-# does. Should markers be left, the database is written as the stage's
+# does (after the chip's antenna repair, the 10 um round of runs R24 and R25
+# and the 30 um round of run R25 kept every marker). Should markers be left, the database is written as the stage's
 # _failed.odb before the stage stops, so that they can be looked at.
 proc route_until_clean {report_name} {
   set iterations [eco_route_iterations]

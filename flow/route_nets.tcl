@@ -87,13 +87,15 @@ proc eco_global_route {} {
   global_route -allow_congestion
 }
 
-# Antenna repair on a routed design. repair_antennas routes the nets of its
-# diodes on an incremental global route of its own, and on the chip the
-# guides it left sent nets across an SRAM row into the SRAM's Metal4 supply
-# pins, shorts that a detailed reroute of every signal net on those guides
-# kept. So the nets given a diode lose their wires, and the whole design is
-# routed globally again as the ECO stage routes it, with the level's capacity
-# script and SRAM covers. Returns the number of nets given a diode.
+# Antenna repair on a routed design. repair_antennas routes the nets that it
+# gives a diode on an incremental global route of its own, without the
+# level's capacity script. So those nets lose their wires, and the whole
+# design is routed globally again as the ECO stage routes it, with the
+# level's capacity script and SRAM covers. On the chip neither route lets the
+# detailed router place the repaired nets again over the D-cache tag SRAM,
+# across the gap between the two macros of the rows above and below it
+# (README, section 3). Returns the number of nets
+# given a diode.
 proc repair_antennas_rerouted {} {
   set block [ord::get_db_block]
   set before {}

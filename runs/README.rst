@@ -500,6 +500,56 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 0
      - 533,606
+   * - R21 lane
+     - lane
+     - 37bdce9
+     - release 1.6 rebuilt from an empty build folder to its GDS; ECO stage and route check print run R20's lines
+     - +0.070
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - R21 chip
+     - chip
+     - 37bdce9
+     - from synthesis to its filled GDS; ECO stage and route check print run R20's lines; antenna-strict (42 markers) and lane-edge-drc (135) fail
+     - +0.128
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - R22 lane
+     - lane
+     - a9a50ed
+     - run R21's lane, its GDS filled again inside its abstract's obstructions; whole sign-off passes (again in run R23 at 3cc2ebc, every recorded figure run R20's)
+     - +0.070
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 294,706
+   * - R22 chip
+     - chip
+     - a9a50ed
+     - from synthesis on run R22's lane; ECO stage stopped, 9 markers after its antenna repair
+     - -0.096 (before ECO)
+     - -0.424 (before ECO)
+     - -0.025 (fast, before ECO)
+     - 0
+     - 9 (stopped)
+     - not recorded
+   * - R23 to R25 chip
+     - chip
+     - 3cc2ebc, 471a252, 6170cd0
+     - the ECO stage alone on run R22's routed chip; stopped after its antenna repair (11, 11 and 67 markers)
+     - -0.096 (before ECO)
+     - -0.424 (before ECO)
+     - -0.025 (fast, before ECO)
+     - 0
+     - 11, 11, 67 (stopped)
+     - not recorded
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -597,3 +647,14 @@ before the move. The sign-off command on both levels with ``--record`` and
 the pinout, the hand-off, the reports and ``make correlation`` ran on that
 build. The picture ``gomera_final.png`` and the report excerpts
 ``reports_R20.rst`` come from its final databases.
+
+Runs R21 to R25 are recorded in ``chip_closure.rst`` (runs R21 to R25).
+Run R21 rebuilt release 1.6 (37bdce9) from an empty build folder in a clean
+checkout at eight threads, to show the fill and antenna faults of its GDS;
+its sign-off was not run. Run R22 (a9a50ed) took run R21's lane with its
+GDS filled again by main's fill and built the chip from synthesis; its ECO
+stage stopped. Runs R23 to R25 ran that stage alone on run R22's routed
+chip, each in a clean checkout of its commit with the results' dates put
+back in stage order, and each stopped in it; run R24's round of 30 um was
+stopped by hand at 102 markers in its search. No chip of main has reached
+its GDS, so the picture and report excerpts stay run R20's.

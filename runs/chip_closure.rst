@@ -884,3 +884,87 @@ changed that path or the estimate misreads it was not traced. On the lane
 the largest gaps are on the paths that the ECO stage's two rounds changed
 (``lane_closure.rst`` section 5.3). Run R10 passed on both
 levels (lane -0.004 ns, chip +0.012 ns).
+
+
+Runs R21 to R25
+===============
+
+Run R21 rebuilt release 1.6 (37bdce9) from an empty build folder in a clean
+checkout at eight threads, both levels to their filled GDS, to show the
+faults that its sign-off does not. Its ECO stage and route check printed
+run R20's lines (setup +0.128 ns slow, hold +0.015 ns fast; the route
+check rerouted the same two nets in one round). On its chip GDS, ``make
+antenna-strict`` failed with 42 markers at five places (2,353 s), among
+them ``u_core.u_lane2/rst_n``, and ``make lane-edge-drc`` found 135
+markers along the lanes' north edges (M3Fil.c 132, M4Fil.c 2, M5Fil.c 1).
+Its sign-off was not run.
+
+Run R22 (a9a50ed) took run R21's lane, its GDS filled again inside the
+abstract's obstructions (the lane's sign-off passed, ``SIGNOFF PASS
+gomera_lane: 27 passed``), and built the chip from synthesis. Before global
+routing the chip placed 1,257 diodes beside the lanes' inputs and the
+gates behind their outputs and 1,562 beside SRAM inputs, 13.5 um from
+their pins on average and 71.3 um at most (74 of the SRAM diodes found no
+room and were left to legalization). The ECO stage began at -0.096 ns of
+setup (slow) and -0.025 ns of hold (fast), added 115 diodes where its
+repair had split a net, and its first detailed route was clean (14.7 min).
+check_antennas then found 17 nets and repair_antennas gave them 18
+diodes; the reroute left 9 markers on 5 nets, and so did two more rounds,
+the second on every signal net (to 50.0 min)::
+
+    violation type: Short
+        srcs: net:VDD net:net18052
+        bbox = (1094.7800, 837.7550) - (1094.9800, 840.9850) on Layer Metal4
+
+The stage stopped there. Runs R23 to R25 ran it alone on run R22's routed
+chip, each in a clean checkout of its commit with the results' dates put
+back in stage order; each first route was clean again (17 to 18 min) and
+found the same 17 nets (ratios 205 to 797 against 200; 13 of them the
+long nets of the wire buffers and the SRAM clock taps):
+
+- Run R23 (3cc2ebc) routed the repaired nets on a fresh global route with
+  the SRAM covers: 11 markers on 7 nets between x 1017 and 1040 um
+  (30.2 min). It was stopped by hand in its second round.
+- Run R24 (471a252) took out, in its later rounds, the nets within 10 um
+  and then 30 um of a marker as well, on a fresh global route: 11 markers
+  again with 19 more nets (30.7 min); with 103 more, its search stood at
+  102 when it was stopped by hand. It wrote the routed database before
+  the repair (``5_4_eco_routed.odb``).
+- Run R25 (6170cd0) routed the repaired nets again together with all 357
+  nets that the stage had changed: 67 markers on 13 nets, and 67 again
+  after each of the 10 um and 30 um rounds (69 and 272 nets; to 34.4 min).
+  6170cd0 is reverted in 8652ada.
+
+Every marker of these runs lies over the D-cache tag SRAM, between x 989
+and 1100 um and y 835 and 952 um; of run R25's 67, 27 are on Metal4 (the
+SRAM's VDD! and VSS! pins), 23 on Metal5, 13 on Via4 and 4 on TopMetal1.
+There the D-cache tag SRAM spans the gap that the I-cache data row and
+both D-cache rows leave between their macros (x 988 to 1078 um), while the
+tag row's own gap lies at 808 to 898 um. Over the SRAM only TopMetal1 runs
+upright, between supply straps at x 997, 1035 and 1073 um (5 um wide).
+
+Five trials on run R24's routed database, in sessions of their own with
+the route procedures and capacity script of 471a252 and no timing, from
+scripts that were not kept:
+
+- T20: the repair as run R24 routes it, with the router's seed 7: 30
+  markers.
+- T21: the wires of 14 of the 17 nets taken out (three escaped names were
+  missed by the trial's lookup) and a fresh global route: check_antennas
+  found 3 of them on their global-route wires, and repair_antennas
+  (3 iterations) added 5 diodes. A repair before the first route would
+  not see most of the nets.
+- T22: a diode beside each of the 33 gate pins of check_antennas's report,
+  legalized with every other cell held, the nets' wires kept: the detailed
+  route ended with no marker in 40 s, but check_antennas still found the
+  17 nets, so the router did not join the new diodes to the kept wires.
+- T23: the 17 nets' wires taken out, no diode, a fresh global route: 28
+  markers. The diodes are not the cause.
+- T24: the repair of run R24 with Metal5, TopMetal1 and TopMetal2 held at
+  0.9 in global routing over x 985 to 1085 um and y 830 to 960 um: 20
+  markers, at x 989 to 1005 um.
+
+A mend that lines the tag row's gap up with the others puts the D-cache
+tag SRAM's east edge at 1,863 um and leaves a memory-controller strip of
+273 um, where the plan and ``make floorplan-check`` want 300 um; it was
+not tried. Main's ECO stage is run R24's, and main's chip does not build.
