@@ -550,6 +550,16 @@ counts are given once a run reaches global and detailed routing.
      - 0
      - 11, 11, 67 (stopped)
      - not recorded
+   * - R26 chip
+     - chip
+     - a99ec1c (side branch)
+     - the tag row lined up with the other rows' gap as far as the 300 um strip allows (62 um of the 90 um column open); from the floorplan, stopped in the route stage's reroute after its antenna repair (74 markers, one thread busy for 20 minutes)
+     - -1.323 (global route)
+     - not recorded
+     - +0.050 (global route)
+     - 0
+     - 74 (stopped)
+     - not recorded
 
 The records of the runs that decided something are ``first_placement.rst``
 and ``clock_tree.rst``; ``routing.rst`` covers L3 and C3. Run L4 is the lane after its RTL timing fixes (commits 6238846 to 96b59cf), placed by the CI target from a clean clone of 9c241f2 at 8 threads; its record is ``lane_timing.rst``. Run C4 is the chip placed in the same clean clone, recorded in ``chip_placement.rst``. Runs L2 to C3 were made from a working tree that also
@@ -648,7 +658,7 @@ the pinout, the hand-off, the reports and ``make correlation`` ran on that
 build. The picture ``gomera_final.png`` and the report excerpts
 ``reports_R20.rst`` come from its final databases.
 
-Runs R21 to R25 are recorded in ``chip_closure.rst`` (runs R21 to R25).
+Runs R21 to R26 are recorded in ``chip_closure.rst`` (runs R21 to R26).
 Run R21 rebuilt release 1.6 (37bdce9) from an empty build folder in a clean
 checkout at eight threads, to show the fill and antenna faults of its GDS;
 its sign-off was not run. Run R22 (a9a50ed) took run R21's lane with its
@@ -657,4 +667,7 @@ stage stopped. Runs R23 to R25 ran that stage alone on run R22's routed
 chip, each in a clean checkout of its commit with the results' dates put
 back in stage order, and each stopped in it; run R24's round of 30 um was
 stopped by hand at 102 markers in its search. No chip of main has reached
-its GDS, so the picture and report excerpts stay run R20's.
+its GDS, so the picture and report excerpts stay run R20's. Run R26 is a
+clean checkout of a99ec1c, a commit on a side branch that was not merged,
+started from run R25's synthesis and lane and stopped by hand in its route
+stage.

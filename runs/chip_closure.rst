@@ -886,7 +886,7 @@ the largest gaps are on the paths that the ECO stage's two rounds changed
 levels (lane -0.004 ns, chip +0.012 ns).
 
 
-Runs R21 to R25
+Runs R21 to R26
 ===============
 
 Run R21 rebuilt release 1.6 (37bdce9) from an empty build folder in a clean
@@ -964,7 +964,20 @@ scripts that were not kept:
   0.9 in global routing over x 985 to 1085 um and y 830 to 960 um: 20
   markers, at x 989 to 1005 um.
 
-A mend that lines the tag row's gap up with the others puts the D-cache
-tag SRAM's east edge at 1,863 um and leaves a memory-controller strip of
-273 um, where the plan and ``make floorplan-check`` want 300 um; it was
-not tried. Main's ECO stage is run R24's, and main's chip does not build.
+A tag row whose gap lines up fully with the others puts the D-cache tag
+SRAM's east edge at 1,863 um and leaves a memory-controller strip of 273
+um, where the plan and ``make floorplan-check`` want 300 um. Run R26
+(a99ec1c, on a side branch that was not merged) tried the part of it that
+the strip allows: the I-cache tag SRAM at x 572.10 to 988.74 um and the
+D-cache tag SRAM at 1,050.66 to 1,835.14 um, so that 62 um of the column
+runs straight through all four rows. It ran from the floorplan on run R25's
+synthesis and lane. At global route the repair's own view read -1.323 ns
+of setup (run R22: -0.897 ns), 27 SRAM diodes found no room (run R22: 74),
+and the antenna repair put in 156 jumpers on 128 nets and 61 diodes (run
+R22: 135 on 105, and 55). The route stage's first detailed route ended
+clean; its antenna repair then added 81 diodes (run R22: 95, rerouted
+clean, 13.5 minutes for the whole stage), and the reroute stood at 74
+markers after four iterations, with its fifth running on one thread for 20
+minutes. It was stopped by hand, 47 minutes into the stage.
+
+Main's ECO stage is run R24's, and main's chip does not build.
