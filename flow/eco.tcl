@@ -124,38 +124,6 @@ proc report_eco {label} {
   puts "eco.tcl: $label violations $counts"
 }
 
-# Signal nets named on the markers of a router report, and the markers'
-# boxes in database units
-proc router_markers {report_name} {
-  if {![file exists $report_name]} {
-    error "eco.tcl: no router report $report_name"
-  }
-  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  set nets  {}
-  set boxes {}
-  set report [open $report_name]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:} $line]} {
-      foreach source [regexp -all -inline {net:\S+} $line] {
-        set net [marker_net $source $report_name]
-        if {[is_signal $net]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-    }
-  }
-  close $report
-  if {[llength $boxes] != $count} {
-    error "eco.tcl: $count markers but [llength $boxes] boxes in $report_name"
-  }
-  return [list $count $nets $boxes]
-}
-
 # Routes the nets without wires, then reroutes what the router leaves on its
 # markers. Rerouting only the marked nets on their guides went from 19 to 27
 # and 47 markers on the chip of run C8, and routing every signal net again on
@@ -164,8 +132,9 @@ proc router_markers {report_name} {
 # wires of the marked nets and of every signal net within 10 um, then 30 um,
 # of a marker, and routes them on a fresh global route, as the route check
 # does (after the chip's antenna repair, the 10 um round of runs R24 and R25
-# and the 30 um round of run R25 kept every marker). Should markers be left, the database is written as the stage's
-# _failed.odb before the stage stops, so that they can be looked at.
+# and the 30 um round of run R25 kept every marker). Should markers be left,
+# the database is written as the stage's _failed.odb before the stage stops,
+# so that they can be looked at.
 proc route_until_clean {report_name} {
   set iterations [eco_route_iterations]
   set margins {10 30}
@@ -173,8 +142,9 @@ proc route_until_clean {report_name} {
     detailed_route -output_drc $report_name -droute_end_iter $iterations -verbose 1
     lassign [router_markers $report_name] count nets boxes
     puts "eco.tcl: detailed route round $round, $count markers on [dict size $nets] signal nets ([elapsed])"
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach box $boxes {
-      puts "eco.tcl:   marker at [lmap value $box { format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }] um"
+      puts "eco.tcl:   marker at [lmap value $box { format %.3f [expr {$value / double($dbu)}] }] um"
     }
     if {$count == 0} {
       return

@@ -59,31 +59,7 @@ proc check_design {odb report_name} {
   if {![file exists $report_name]} {
     error "route_check.tcl: the router's check wrote no report $report_name"
   }
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set count 0
-  set nets  {}
-  set boxes {}
-  set report [open $report_name]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:} $line]} {
-      foreach source [regexp -all -inline {net:\S+} $line] {
-        set net [marker_net $source $report_name]
-        if {[is_signal $net]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-    }
-  }
-  close $report
-  if {[llength $boxes] != $count} {
-    error "route_check.tcl: $count markers but [llength $boxes] boxes in $report_name"
-  }
-  return [list $count $nets $boxes]
+  return [router_markers $report_name]
 }
 
 # One global route of the whole design at the level's own capacities, as

@@ -37,6 +37,39 @@ proc marker_net {source report_name} {
   return $net
 }
 
+# The markers of a router report: their number, the signal nets that they
+# name (a dict of name to net) and their boxes in database units. A missing
+# report, or a marker without a box, is an error.
+proc router_markers {report_name} {
+  if {![file exists $report_name]} {
+    error "route_nets.tcl: no router report $report_name"
+  }
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set nets  {}
+  set boxes {}
+  set report [open $report_name]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        set net [marker_net $source $report_name]
+        if {[is_signal $net]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    }
+  }
+  close $report
+  if {[llength $boxes] != $count} {
+    error "route_nets.tcl: $count markers but [llength $boxes] boxes in $report_name"
+  }
+  return [list $count $nets $boxes]
+}
+
 # Signal nets with a wire shape within margin (um) of any of the boxes
 proc nets_near {boxes margin} {
   set block [ord::get_db_block]
@@ -88,13 +121,12 @@ proc eco_global_route {} {
 }
 
 # Antenna repair on a routed design. repair_antennas routes the nets that it
-# gives a diode on an incremental global route of its own, without the
-# level's capacity script. So those nets lose their wires, and the whole
-# design is routed globally again as the ECO stage routes it, with the
-# level's capacity script and SRAM covers. On the chip neither route lets the
-# detailed router place the repaired nets again over the D-cache tag SRAM,
-# across the gap between the two macros of the rows above and below it
-# (README, section 3). Returns the number of nets
+# gives a diode on an incremental global route of its own. So those nets
+# lose their wires, and the whole design is routed globally again as the ECO
+# stage routes it, with the level's capacity script and SRAM covers. On the
+# chip neither route lets the detailed router place the repaired nets again
+# over the D-cache tag SRAM, across the gap between the two macros of the
+# rows above and below it (README, section 3). Returns the number of nets
 # given a diode.
 proc repair_antennas_rerouted {} {
   set block [ord::get_db_block]
